@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan of the track core was reviewed twice against the requirements before design work,
+each time by working concrete cases through it. Every fault below held for the plan as it
+then stood. The fixes are part of the specification and the interface specification, and
+each row names the test or run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 10 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The token was issued at E3, after row 0's SRAM address was needed at E1. Rows met
+       the wrong history, a resynchronization could read rows 0, 0, 1, 2, and a late
+       ``CONTROL`` change mixed two mask sets or minimums in one crossing.
+     - serious
+     - Token at E0, every later stage from its delay line, ``ACTIVE_SET`` and
+       ``MIN_LAYERS`` sampled with it, ``min_layers`` registered in the partition at E5.
+     - bench runs test=control_offsets and test=resync
+   * - 2
+     - At full rate stage B of the next crossing overwrote the best road and count while
+       the candidate encoder was still reading them, so words carried the wrong road.
+     - serious
+     - Peak register takes flag, best road and count at E10, and the encoder reads only it.
+     - bench run test=workload
+   * - 3
+     - Seeds beyond the sector counted as 0, so a straight track through cell 31 of sector 1
+       gave a word in sector 1 and another in sector 2.
+     - serious
+     - A guard seed at each end for the peak test, with the one remaining duplicate case
+       specified.
+     - bench run test=boundaries
+   * - 4
+     - Port delays counted from the PLL output took in the whole tree delay, so the link
+       outputs missed by about 2 ns and the track words by about 0.9 ns.
+     - serious
+     - Port delays at both levels against the mean arrival at the port registers, which the
+       PLL gives on silicon by aligning ``FB``.
+     - signoff run (timing: sdc, slack) at both levels, feedback-tap script
+   * - 5
+     - A reset just after ``reg_ack`` rose gave a short acknowledge, and a master that
+       caught it read ``reg_rdata`` already cleared.
+     - moderate
+     - ``reg_rdata`` is not reset, and a reset ends the handshake early by specification.
+     - bench run test=resets
+   * - 6
+     - In test mode the PLL loses lock, so a reset synchronizer cleared by ``rst_n`` AND
+       ``LOCK`` would hold its flip-flops at 0 and break their chain.
+     - moderate
+     - The synchronizer is cleared by ``rst_n`` AND (``LOCK`` OR ``test_mode``).
+     - scan shift simulation
+   * - 7
+     - A 200 um mask band had about 352 horizontal tracks on met3 and met5 for about 370
+       east-west nets.
+     - moderate
+     - Mask band widened to 300 um (529 tracks).
+     - global route of the top (run record)
+   * - 8
+     - The SRAM's data comes half a cycle after its clock in a typical-only view, and a
+       1.1 mm route from the upper row left little margin.
+     - moderate
+     - The top's mask registers stand beside each row's read port. Every figure on the path
+       is an estimate.
+     - signoff run (timing: sdc, slack) at the top, ss and ff
+   * - 9
+     - Partition budgets summed to 11.4 ns of 11.442 ns, with nothing left for clock
+       spread and derate between the levels.
+     - moderate
+     - The partition's constraints take the top's share plus a 0.4 ns reserve.
+     - flat timing script
+   * - 10
+     - The SRAM's Liberty limits the slew at its address and write-mask pins to 0.04 ns,
+       which no cell meets.
+     - moderate
+     - A run-time Liberty copy without that limit, a maximum transition in the constraints,
+       and the pins listed as macro pins with that reason.
+     - signoff run (electrical) at the top
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 10 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Values that fall in steps (8, 7, 7, 0) made both the top and the east end of the
+       lower step peaks, so one track gave two words, also across a sector boundary.
+     - serious
+     - Fixed. A descending seed is never a candidate (prefix over the seed row). The case
+       left at the west guard is specified.
+     - bench run test=boundaries, reference model tests
+   * - 2
+     - An asynchronous reset during a mask write cleared the SRAM address bits at different
+       times, so the macro could write a word of another set.
+     - serious
+     - Fixed. The SRAM pin registers have no reset, and reset deselects only the chip
+       selects. Only the word being written may be left undefined.
+     - bench run test=resets
+   * - 3
+     - After a short reset the core repeated a request whose ``reg_req`` was still high,
+       and its acknowledge could be taken for the master's next request, losing a write.
+     - serious
+     - Fixed in the specification. The master keeps ``reg_req`` low and the bundle
+       unchanged for 16 core cycles before it looks for ``reg_ack`` low.
+     - bench run test=resets
+   * - 4
+     - In shift mode no PLL cancels the tree's insertion delay, so a scan input that changes
+       early in the period is sampled after the change although timing passes.
+     - moderate
+     - Not built yet, because scan is inserted in the layout. The rule is specified: a
+       falling-edge register at the head of every top scan input.
+     - scan shift simulation
+   * - 5
+     - After a resynchronization the history kept hits of any age, which combined with
+       new hits into false tracks.
+     - serious
+     - Fixed. ``win_first`` with the first load after each alignment zeros the three older
+       crossings.
+     - bench run test=resync
+   * - 6
+     - The PLL aligns ``FB``, which may sit 250 ps from the mean arrival at the port
+       registers, so real hold slack at the ports can be 0.25 ns less than reported.
+     - moderate
+     - Fixed in the constraints. Every synchronous top port window is widened by 0.25 ns
+       on both sides, and the tap check is kept.
+     - signoff run (timing: sdc, slack), feedback-tap script
