@@ -1,0 +1,65 @@
+# Synthesis, router, simulator and equivalence checker of the flow
+
+SYNTH_EXE ?= gatesyn
+ROUTER_EXE ?= $(shell command -v laypnr)
+SIMULATOR_EXE ?= poppy
+EQUIV_EXE ?= eqcheck
+
+SYNTH_FILES = tools/synth.tcl tools/tools.mk
+EQUIV_FILES = tools/eqcheck_job.py tools/tools.mk
+CHECK_FILES = tools/unmatched_constraints.py
+
+ROUTER = $(ROUTER_EXE) -no_init -threads $(NUM_CORES) -exit
+SIMULATE = $(SIMULATOR_EXE) sim
+TOOL_VERSIONS = $(shell $(SYNTH_EXE) --version; $(ROUTER_EXE) --version; $(EQUIV_EXE) --version)
+
+# Synthesis of one level
+# $(1) top, $(2) sources, $(3) constraints, $(4) output folder, $(5) 1 to name cells by their module,
+# $(6) Liberty of macros
+define synthesize
+	rm -rf $(4)/stages
+	mkdir -p $(4)/stages
+	SYNTH_TOP=$(1) SYNTH_SOURCES="$(2)" SYNTH_SDC=$(3) SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	SYNTH_LIBERTY="$(SLOW_LIB) $(6)" SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEF=$(CELL_LEF) \
+	SYNTH_DONT_USE="$(DONT_USE_CELLS)" SYNTH_GROUP_MODULES=$(if $(5),$(5),0) SYNTH_THREADS=$(NUM_CORES) \
+	SYNTH_STAGES=$(4)/stages SYNTH_REPORTS=$(4) SYNTH_NETLIST=$(4)/$(1).v \
+	$(SYNTH_EXE) tools/synth.tcl > $(4)/synth.log 2>&1 || { tail -20 $(4)/synth.log; exit 1; }
+	grep -h "FLOW-040\|FLOW-042\|PROOF-001" $(4)/synth.log
+	if grep -h "SDC-002" $(4)/synth.log; then exit 1; fi
+endef
+
+# Stage gate on a saved database
+# $(1) database, $(2) constraints, $(3) stage name, $(4) report folder
+define check_stage
+	mkdir -p $(4)
+	CHECK_DB=$(1) CHECK_SDC=$(2) CHECK_STAGE=$(3) CHECK_REPORT_DIR=$(4) \
+	CHECK_LEFS="$(TECH_LEF) $(CELL_LEF)" CHECK_LIBERTY="$(SLOW_LIB)" \
+	$(ROUTER) flow/scripts/check_design.tcl > $(4)/check_design.log 2>&1; \
+	status=$$?; grep "check_design" $(4)/check_design.log; \
+	$(PYTHON) tools/unmatched_constraints.py $(4)/check_design.log && test $$status -eq 0
+endef
+
+# DEF of a saved database, for sign-off and pictures
+# $(1) database, $(2) DEF
+define write_def
+	ODB_FILE=$(1) DEF_FILE=$(2) $(ROUTER) $(FLOW_HOME)/scripts/write_def.tcl > $(2).log 2>&1 \
+	  || { tail -20 $(2).log; exit 1; }
+endef
+
+# Equivalence of a synthesized netlist and its RTL
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real build folder with its inputs one folder below.
+# $(1) top, $(2) sources, $(3) netlist, $(4) synthesis stages, $(5) work folder, $(6) clocks
+define prove_equivalence
+	rm -rf $(5)
+	mkdir -p $(5)/inputs
+	cp $(3) $(5)/inputs/netlist.v
+	cp -r $(4) $(5)/inputs/stages
+	$(SYNTH_EXE) ref --top $(1) --lib $(SLOW_LIB) -o $(5)/inputs/reference.v \
+	  --findings $(5)/inputs/reference.findings --threads $(NUM_CORES) $(2) > $(5)/reference.log 2>&1 \
+	  || { tail -20 $(5)/reference.log; exit 1; }
+	$(PYTHON) tools/eqcheck_job.py --top $(1) --liberty $(SLOW_LIB) --clock $(6) \
+	  --threads $(NUM_CORES) --output $(5)/job.yaml
+	cd $$(realpath $(5)) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; \
+	  status=$$?; echo "$$status" > exit_code; grep -h "Verdict" eqcheck.log run.log | tail -1; exit $$status
+endef
