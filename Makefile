@@ -1,0 +1,137 @@
+# Hardened levels from RTL through placement
+
+PROJECT_ROOT := $(abspath .)
+BUILD ?= $(PROJECT_ROOT)/build
+NUM_CORES ?= 8
+RTL_DIR ?= rtl
+CONSTRAINTS_DIR ?= constraints
+PYTHON ?= python3
+
+# Kit
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SLOW_LIB = $(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB = $(LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+SIGNOFF_SDC_DIR ?= /opt/signoff
+
+include tools/tools.mk
+
+.PHONY: all FORCE
+all: place-sector_finder eqcheck-sector_finder image-sector_finder
+FORCE:
+
+# sector_finder
+SF_BUILD = $(BUILD)/sector_finder
+SF_RTL = $(RTL_DIR)/track_pkg.sv $(RTL_DIR)/clock_gate.sv $(sort $(wildcard $(RTL_DIR)/sector_*.sv))
+SF_CONSTRAINTS = func shift flow
+SF_SDC = $(abspath $(CONSTRAINTS_DIR))/sector_finder_flow.sdc
+SF_SDCS = $(foreach name,$(SF_CONSTRAINTS),$(abspath $(CONSTRAINTS_DIR))/sector_finder_$(name).sdc)
+SF_CONFIG = $(PROJECT_ROOT)/flow/sector_finder/config.mk
+SF_NETLIST = $(SF_BUILD)/synth/sector_finder.v
+SF_RESULTS = $(SF_BUILD)/orfs/results/sky130hd/sector_finder/base
+SF_ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(SF_CONFIG) WORK_HOME=$(SF_BUILD)/orfs PARTITION_BUILD=$(SF_BUILD) \
+  CONSTRAINTS_DIR=$(abspath $(CONSTRAINTS_DIR)) OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(NUM_CORES)
+FLOORPLAN_SCRIPTS = flow/scripts/floorplan.py flow/scripts/pins.tcl flow/scripts/pdn.tcl \
+  flow/scripts/check_design.tcl $(CHECK_FILES)
+PLACE_SCRIPTS = flow/scripts/tie_padding.tcl flow/scripts/check_design.tcl $(CHECK_FILES) \
+  flow/scripts/check_floorplan.py flow/scripts/report_timing.tcl
+
+.PHONY: synth-sector_finder floorplan-sector_finder place-sector_finder eqcheck-sector_finder image-sector_finder
+synth-sector_finder: $(SF_NETLIST)
+floorplan-sector_finder: $(SF_BUILD)/floorplan.done
+place-sector_finder: $(SF_BUILD)/place.done
+eqcheck-sector_finder: $(SF_BUILD)/equivalence.done
+image-sector_finder: $(SF_BUILD)/place.png
+
+$(SF_BUILD)/synth.inputs: FORCE
+	@mkdir -p $(SF_BUILD)/synth
+	@$(PYTHON) flow/scripts/stamp.py $@ $(SF_RTL) $(SF_SDCS) $(SYNTH_FILES) $(SLOW_LIB) \
+	  --text "$(DONT_USE_CELLS)" --text "$(TOOL_VERSIONS)"
+
+$(SF_NETLIST): $(SF_BUILD)/synth.inputs
+	$(call synthesize,sector_finder,$(SF_RTL),$(SF_SDC),$(SF_BUILD)/synth,1)
+
+$(SF_BUILD)/floorplan.inputs: $(SF_NETLIST) FORCE
+	@$(PYTHON) flow/scripts/stamp.py $@ $(SF_NETLIST) $(SF_SDCS) $(SF_CONFIG) $(FLOORPLAN_SCRIPTS) \
+	  --text "$(TOOL_VERSIONS)" --done $(SF_BUILD)/floorplan.done --outputs $(SF_RESULTS)/2_floorplan.odb
+
+$(SF_BUILD)/floorplan.done: $(SF_BUILD)/floorplan.inputs
+	rm -f $@
+	$(PYTHON) flow/scripts/floorplan.py --netlist $(SF_NETLIST) --lef $(CELL_LEF) \
+	  --output $(SF_BUILD)/floorplan.mk
+	$(SF_ORFS) clean_synth clean_floorplan > /dev/null
+	$(SF_ORFS) do-yosys > $(SF_BUILD)/floorplan.log 2>&1 || { tail -30 $(SF_BUILD)/floorplan.log; exit 1; }
+	# The flow reads its own copy of the SDC, which sources the others from its folder.
+	cp $(SF_SDCS) $(SF_RESULTS)/
+	$(SF_ORFS) do-1_synth do-floorplan >> $(SF_BUILD)/floorplan.log 2>&1 \
+	  || { tail -30 $(SF_BUILD)/floorplan.log; exit 1; }
+	$(call check_modes,$(SF_RESULTS)/2_floorplan.odb,floorplan)
+	cp $< $@
+
+$(SF_BUILD)/place.inputs: $(SF_BUILD)/floorplan.done FORCE
+	@$(PYTHON) flow/scripts/stamp.py $@ $(SF_BUILD)/floorplan.inputs $(SF_CONFIG) $(PLACE_SCRIPTS) \
+	  --text "$(TOOL_VERSIONS)" --done $(SF_BUILD)/place.done --outputs $(SF_RESULTS)/3_place.odb
+
+$(SF_BUILD)/place.done: $(SF_BUILD)/place.inputs
+	rm -f $@
+	$(SF_ORFS) clean_place > /dev/null
+	$(SF_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp > $(SF_BUILD)/place.log 2>&1 \
+	  || { tail -30 $(SF_BUILD)/place.log; exit 1; }
+	$(call check_modes,$(SF_RESULTS)/3_3_place_gp.odb,global_place)
+	$(call write_def,$(SF_RESULTS)/3_3_place_gp.odb,$(SF_BUILD)/global_place.def)
+	$(SF_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc >> $(SF_BUILD)/place.log 2>&1 \
+	  || { tail -30 $(SF_BUILD)/place.log; exit 1; }
+	$(call check_modes,$(SF_RESULTS)/3_place.odb,placed)
+	$(call write_def,$(SF_RESULTS)/3_place.odb,$(SF_BUILD)/placed.def)
+	$(PYTHON) flow/scripts/check_floorplan.py --global-place $(SF_BUILD)/global_place.def \
+	  --placed $(SF_BUILD)/placed.def --config $(SF_CONFIG) --floorplan $(SF_BUILD)/floorplan.mk \
+	  --lef $(TECH_LEF) $(CELL_LEF)
+	$(foreach corner,slow fast,$(call report_timing,$(SF_RESULTS)/3_place.odb,$(SF_SDC),$(corner),$(SF_BUILD)/timing/place_$(corner)))
+	cat $(SF_BUILD)/timing/place_slow.txt $(SF_BUILD)/timing/place_fast.txt
+	cp $< $@
+
+$(SF_BUILD)/equivalence.inputs: $(SF_NETLIST) FORCE
+	@$(PYTHON) flow/scripts/stamp.py $@ $(SF_NETLIST) $(SF_RTL) $(EQUIV_FILES) \
+	  --text "$(TOOL_VERSIONS)"
+
+$(SF_BUILD)/equivalence.done: $(SF_BUILD)/equivalence.inputs
+	rm -f $@
+	$(call prove_equivalence,sector_finder,$(SF_RTL),$(SF_NETLIST),$(SF_BUILD)/synth/stages,$(SF_BUILD)/equivalence,clk)
+	cp $< $@
+
+# Stage gate under the constraints of each mode and of the flow
+# $(1) database, $(2) stage
+define check_modes
+	$(foreach name,$(SF_CONSTRAINTS),$(call check_stage,$(1),$(filter %_$(name).sdc,$(SF_SDCS)),$(2),$(SF_BUILD)/checks/$(2)/$(name))
+	)
+endef
+
+# Placed picture
+$(SF_BUILD)/image.inputs: $(SF_BUILD)/place.done FORCE
+	@$(PYTHON) flow/scripts/stamp.py $@ $(SF_BUILD)/place.done flow/scripts/image.tcl
+
+$(SF_BUILD)/place.png: $(SF_BUILD)/image.inputs
+	IMAGE_TECH_LEF=$(TECH_LEF) IMAGE_CELL_LEF=$(CELL_LEF) IMAGE_DEF=$(SF_BUILD)/placed.def \
+	IMAGE_PNG=$@ IMAGE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/scripts/image.tcl > $(SF_BUILD)/image.log 2>&1 \
+	  || { tail -20 $(SF_BUILD)/image.log; exit 1; }
+
+# Timing at one corner
+# $(1) database, $(2) constraints, $(3) corner, $(4) report stem
+define report_timing
+	mkdir -p $(dir $(4))
+	TIMING_LEFS="$(TECH_LEF) $(CELL_LEF)" TIMING_LIBERTY=$(if $(filter slow,$(3)),$(SLOW_LIB),$(FAST_LIB)) \
+	TIMING_DB=$(1) TIMING_SDC=$(2) TIMING_RC=$(PLATFORM_DIR)/setRC.tcl TIMING_CORNER=$(3) TIMING_REPORT=$(4) \
+	  $(ROUTER) flow/scripts/report_timing.tcl > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
+
+endef
+
+.PHONY: clean-sector_finder
+clean-sector_finder:
+	rm -rf $(SF_BUILD)
