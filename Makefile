@@ -19,7 +19,11 @@ CELL_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
 SIGNOFF_SDC_DIR ?= /opt/signoff
 
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
+include flow/track_core.mk
+include checks.mk
 
 .PHONY: all FORCE
 all: place-sector_finder eqcheck-sector_finder image-sector_finder
@@ -38,14 +42,22 @@ SF_ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_H
   DESIGN_CONFIG=$(SF_CONFIG) WORK_HOME=$(SF_BUILD)/orfs PARTITION_BUILD=$(SF_BUILD) \
   CONSTRAINTS_DIR=$(abspath $(CONSTRAINTS_DIR)) OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(NUM_CORES)
 FLOORPLAN_SCRIPTS = flow/scripts/floorplan.py flow/scripts/pins.tcl flow/scripts/pdn.tcl \
-  flow/scripts/check_design.tcl $(CHECK_FILES)
-PLACE_SCRIPTS = flow/scripts/tie_padding.tcl flow/scripts/check_design.tcl $(CHECK_FILES) \
-  flow/scripts/check_floorplan.py flow/scripts/report_timing.tcl
+  flow/scripts/scan_swap.tcl flow/scripts/check_design.tcl $(CHECK_FILES)
+PLACE_SCRIPTS = flow/scripts/scan_stitch.tcl flow/scripts/tie_padding.tcl flow/scripts/check_design.tcl \
+  $(CHECK_FILES) flow/scripts/check_floorplan.py flow/scripts/report_timing.tcl
+SF_STAGE_CONFIG = $(PROJECT_ROOT)/flow/sector_finder
+GRT_SCRIPTS = flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl flow/scripts/tie_padding.tcl \
+  flow/scripts/route_summary.py flow/scripts/check_design.tcl $(CHECK_FILES) flow/scripts/report_timing.tcl
+CTS_SCRIPTS = flow/scripts/post_cts.tcl flow/scripts/tie_padding.tcl flow/scripts/check_design.tcl \
+  $(CHECK_FILES) flow/scripts/report_timing.tcl
 
 .PHONY: synth-sector_finder floorplan-sector_finder place-sector_finder eqcheck-sector_finder image-sector_finder
+.PHONY: cts-sector_finder grt-sector_finder
 synth-sector_finder: $(SF_NETLIST)
 floorplan-sector_finder: $(SF_BUILD)/floorplan.done
 place-sector_finder: $(SF_BUILD)/place.done
+cts-sector_finder: $(SF_BUILD)/cts.done
+grt-sector_finder: $(SF_BUILD)/grt.done
 eqcheck-sector_finder: $(SF_BUILD)/equivalence.done
 image-sector_finder: $(SF_BUILD)/place.png
 
@@ -63,7 +75,7 @@ $(SF_BUILD)/floorplan.inputs: $(SF_NETLIST) FORCE
 
 $(SF_BUILD)/floorplan.done: $(SF_BUILD)/floorplan.inputs
 	rm -f $@
-	$(PYTHON) flow/scripts/floorplan.py --netlist $(SF_NETLIST) --lef $(CELL_LEF) \
+	$(PYTHON) flow/scripts/floorplan.py --netlist $(SF_NETLIST) --lef $(CELL_LEF) --scan \
 	  --output $(SF_BUILD)/floorplan.mk
 	$(SF_ORFS) clean_synth clean_floorplan > /dev/null
 	$(SF_ORFS) do-yosys > $(SF_BUILD)/floorplan.log 2>&1 || { tail -30 $(SF_BUILD)/floorplan.log; exit 1; }
@@ -96,6 +108,37 @@ $(SF_BUILD)/place.done: $(SF_BUILD)/place.inputs
 	cat $(SF_BUILD)/timing/place_slow.txt $(SF_BUILD)/timing/place_fast.txt
 	cp $< $@
 
+# Clock tree, then repair against the ports as the tree has moved them
+$(SF_BUILD)/cts.inputs: $(SF_BUILD)/place.done FORCE
+	@$(PYTHON) flow/scripts/stamp.py $@ $(SF_BUILD)/place.inputs $(SF_STAGE_CONFIG)/cts.mk $(CTS_SCRIPTS) \
+	  --text "$(TOOL_VERSIONS)" --done $(SF_BUILD)/cts.done --outputs $(SF_RESULTS)/4_cts.odb
+
+$(SF_BUILD)/cts.done: $(SF_BUILD)/cts.inputs
+	rm -f $@
+	rm -rf $(SF_BUILD)/timing/cts_*
+	$(SF_ORFS) clean_cts > /dev/null
+	$(SF_ORFS) do-4_1_cts do-4_cts > $(SF_BUILD)/cts.log 2>&1 || { tail -30 $(SF_BUILD)/cts.log; exit 1; }
+	$(call check_modes,$(SF_RESULTS)/4_cts.odb,cts)
+	$(foreach corner,slow fast,$(call report_timing,$(SF_RESULTS)/4_cts.odb,$(SF_SDC),$(corner),$(SF_BUILD)/timing/cts_$(corner),TIMING_CLOCK_TREE=1))
+	cat $(SF_BUILD)/timing/cts_slow.txt $(SF_BUILD)/timing/cts_fast.txt
+	cp $< $@
+
+# Global routing with repair on its wires, and antenna repair
+$(SF_BUILD)/grt.inputs: $(SF_BUILD)/cts.done FORCE
+	@$(PYTHON) flow/scripts/stamp.py $@ $(SF_BUILD)/cts.inputs $(SF_STAGE_CONFIG)/route.mk $(GRT_SCRIPTS) \
+	  --text "$(TOOL_VERSIONS)" --done $(SF_BUILD)/grt.done --outputs $(SF_RESULTS)/5_1_grt.odb
+
+$(SF_BUILD)/grt.done: $(SF_BUILD)/grt.inputs
+	rm -f $@
+	rm -rf $(SF_BUILD)/timing/grt_*
+	$(SF_ORFS) clean_route > /dev/null
+	$(SF_ORFS) do-5_1_grt > $(SF_BUILD)/grt.log 2>&1 || { tail -30 $(SF_BUILD)/grt.log; exit 1; }
+	$(call check_modes,$(SF_RESULTS)/5_1_grt.odb,grt)
+	$(foreach corner,slow fast,$(call report_timing,$(SF_RESULTS)/5_1_grt.odb,$(SF_SDC),$(corner),$(SF_BUILD)/timing/grt_$(corner),TIMING_CLOCK_TREE=1 TIMING_PARASITICS=global_routing))
+	$(PYTHON) flow/scripts/route_summary.py $(SF_BUILD)/grt.log $(SF_RESULTS)/../../../reports/sky130hd/sector_finder/base/congestion.rpt
+	cat $(SF_BUILD)/timing/grt_slow.txt $(SF_BUILD)/timing/grt_fast.txt
+	cp $< $@
+
 $(SF_BUILD)/equivalence.inputs: $(SF_NETLIST) FORCE
 	@$(PYTHON) flow/scripts/stamp.py $@ $(SF_NETLIST) $(SF_RTL) $(EQUIV_FILES) \
 	  --text "$(TOOL_VERSIONS)"
@@ -123,10 +166,10 @@ $(SF_BUILD)/place.png: $(SF_BUILD)/image.inputs
 	  || { tail -20 $(SF_BUILD)/image.log; exit 1; }
 
 # Timing at one corner
-# $(1) database, $(2) constraints, $(3) corner, $(4) report stem
+# $(1) database, $(2) constraints, $(3) corner, $(4) report stem, $(5) settings of the stage
 define report_timing
 	mkdir -p $(dir $(4))
-	TIMING_LEFS="$(TECH_LEF) $(CELL_LEF)" TIMING_LIBERTY=$(if $(filter slow,$(3)),$(SLOW_LIB),$(FAST_LIB)) \
+	$(5) TIMING_LEFS="$(TECH_LEF) $(CELL_LEF)" TIMING_LIBERTY=$(if $(filter slow,$(3)),$(SLOW_LIB),$(FAST_LIB)) \
 	TIMING_DB=$(1) TIMING_SDC=$(2) TIMING_RC=$(PLATFORM_DIR)/setRC.tcl TIMING_CORNER=$(3) TIMING_REPORT=$(4) \
 	  $(ROUTER) flow/scripts/report_timing.tcl > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
 

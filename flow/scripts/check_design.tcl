@@ -15,7 +15,36 @@ set block [ord::get_db_block]
 # Unconstrained endpoints, unclocked registers, loops
 set setup_report $::env(CHECK_REPORT_DIR)/check_setup.rpt
 check_setup -verbose -no_clock -unconstrained_endpoints -loops -generated_clocks > $setup_report
-if {[file size $setup_report] > 0} {
+
+# Ports wired straight to a macro's analog or static pins (CHECK_ANALOG_PORTS)
+# carry no timing by design, so they are taken off the endpoint list; a
+# heading left with no entries under it goes too.
+set analog_ports {}
+if {[info exists ::env(CHECK_ANALOG_PORTS)]} {
+  set analog_ports $::env(CHECK_ANALOG_PORTS)
+}
+set report_file [open $setup_report]
+set kept {}
+foreach line [split [string trimright [read $report_file]] "\n"] {
+  if {[string trim $line] in $analog_ports} {
+    continue
+  }
+  lappend kept $line
+}
+close $report_file
+set findings {}
+for {set index 0} {$index < [llength $kept]} {incr index} {
+  set line [lindex $kept $index]
+  set next [lindex $kept [expr {$index + 1}]]
+  if {[string match "Warning: There * unconstrained endpoint*" $line] && ![string match "  *" $next]} {
+    continue
+  }
+  if {[string trim $line] ne ""} {
+    lappend findings $line
+  }
+}
+if {[llength $findings] > 0} {
+  puts [join $findings "\n"]
   lappend failures "timing setup, see $setup_report"
 }
 

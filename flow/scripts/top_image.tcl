@@ -1,0 +1,22 @@
+# Picture of the placed top level: cells, macros and blockages, without nets and the grid's layers
+
+# The graphical mode, which alone takes display controls, stays open after an error: leave on any.
+if {[catch {
+  foreach lef $::env(IMAGE_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(IMAGE_DEF)
+
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Misc/Instances/Pins" visible false
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
+  save_image -area $area -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)
+} message]} {
+  puts stderr "top_image: $message"
+  exit 1
+}
+exit

@@ -1,0 +1,60 @@
+# Keep-out, channel blockages, rows and taps of track_core
+
+source $::env(TOP_FLOORPLAN_TCL)
+set block [ord::get_db_block]
+
+proc to_dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# PLL keep-out: no cells
+lassign $::floorplan(keepout) keep_x1 keep_y1 keep_x2 keep_y2
+lassign $::floorplan(core) core_x1 core_y1 core_x2 core_y2
+create_blockage -region [list [expr {max($keep_x1, $core_x1)}] [expr {max($keep_y1, $core_y1)}] $keep_x2 $keep_y2]
+
+# Rows under the keep-out are cut away, so that no followpin rail of the core grid is drawn over it.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= [to_dbu $keep_x1] || [$box xMin] >= [to_dbu $keep_x2]
+      || [$box yMax] <= [to_dbu $keep_y1] || [$box yMin] >= [to_dbu $keep_y2]} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set origin_y [$box yMin]
+  set orient [$row getOrient]
+  set west_sites [expr {([to_dbu $keep_x1] - [$box xMin]) / $site_width}]
+  set east_start [expr {[$box xMin] + int(ceil(double([to_dbu $keep_x2] - [$box xMin]) / $site_width)) * $site_width}]
+  set east_sites [expr {([$box xMax] - $east_start) / $site_width}]
+  set west_start [$box xMin]
+  odb::dbRow_destroy $row
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $west_start $origin_y $orient HORIZONTAL $west_sites $site_width
+  }
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $east_start $origin_y $orient HORIZONTAL $east_sites $site_width
+  }
+}
+
+# PLL keep-out: no core signal wires and no core grid. The PLL's signal pins are on met2 and met3, so those
+# layers and met1 keep a corridor from each pin to the halo's edge; met4 and met5 are closed over all of it.
+foreach box $::floorplan(halo_obstructions) {
+  foreach layer {met1 met2 met3} {
+    create_obstruction -region $box -layer $layer -except_pg
+  }
+}
+foreach layer {met4 met5} {
+  create_obstruction -region $::floorplan(keepout) -layer $layer -except_pg
+}
+
+# The placer fills SRAM column channels with logic, and global routing then overflows at their mouths.
+# Soft blockages keep cells out of the channels and out of a mouth at each end.
+set mouth 20.0
+foreach channel $::floorplan(sram_channels) {
+  lassign $channel x1 y1 x2 y2
+  create_blockage -region [list $x1 [expr {$y1 - $mouth}] $x2 [expr {$y2 + $mouth}]] -soft
+}
+
+# taps
+tapcell -distance 14 -tapcell_master $::env(TAP_CELL_NAME)
