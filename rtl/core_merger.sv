@@ -67,10 +67,13 @@ module core_merger
   end
 
   // sectors reporting overflow, counted once per crossing
+  // Counted from the output registers in output cycle 0, one cycle after the
+  // words are taken, so that the counter in the north band does not load the
+  // long candidate wires from the partitions.
   always_comb begin
     overflow_sectors = 3'd0;
-    for (int sector = 0; sector < SECTORS; sector++) begin
-      if (output_first && offered[sector] && cand_overflow[sector]) begin
+    for (int lane = 0; lane < SECTORS; lane++) begin
+      if (trk_start && trk_valid[lane] && trk_data[lane*TRACK_BITS]) begin
         overflow_sectors = overflow_sectors + 3'd1;
       end
     end
