@@ -496,7 +496,7 @@ write data. Unlisted bits read 0 and ignore writes.
      - 0x01
    * - 7:0
      - seeds
-     - SEEDS of this build (0x20 for 32 seeds, so ``ID`` reads 0x5443_0120)
+     - SEEDS of this build (0x28 for 40 seeds, so ``ID`` reads 0x5443_0128)
 
 .. list-table:: ``CONTROL``
    :header-rows: 1

@@ -59,9 +59,10 @@ cycles of each crossing, so each cycle one row of two roads goes to all four sec
 Seeds and guard seeds
 ~~~~~~~~~~~~~~~~~~~~~
 
-A sector has ``SEEDS`` seed positions, a package parameter. We plan 32, and any value from
-16 to 48 is allowed. It is set after the first synthesis to bring the whole design nearest
-69,000 placed cells, and ``ID`` reports it. Seed i has the half-cell position
+A sector has ``SEEDS`` seed positions, a package parameter. The plan started at 32, and any
+value from 16 to 48 is allowed. It was set after the first synthesis to bring the whole
+design nearest 69,000 placed cells, and ``ID`` reports it. The build uses 40 seeds; the
+counts behind that choice are in the run records (run 1). Seed i has the half-cell position
 h = floor(64i / SEEDS). In layer l its road covers window cells start to start + 15, with
 start = (h + (l mod 2)) >> 1 (arithmetic shift), because odd layers are staggered by half a
 cell. With 32 seeds, start = i in every layer, so seed i is centered on own cell i.

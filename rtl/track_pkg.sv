@@ -1,7 +1,7 @@
 package track_pkg;
 
   // sector geometry
-  localparam int SEEDS = 32;
+  localparam int SEEDS = 40;
   localparam int LAYERS = 8;
   localparam int CELLS = 32;
   localparam int EDGE_CELLS = 8;
