@@ -8,8 +8,16 @@ EQUIV_EXE ?= eqcheck
 SYNTH_FILES = tools/synth.tcl tools/tools.mk
 EQUIV_FILES = tools/eqcheck_job.py tools/tools.mk
 CHECK_FILES = tools/unmatched_constraints.py
+ROUTE_FILES = tools/route_summary.py
 
 ROUTER = $(ROUTER_EXE) -no_init -threads $(NUM_CORES) -exit
+
+# Options of the router's own, given to the partition's flow
+# The tree builder spends skew on timing unless -max_skew bounds it. Its leaves
+# aim at a slew of about 200 ps at ss (-load_ratio 0.75, a third over the
+# libraries' pace), which keeps the insertion inside its 1.8 ns budget and the
+# typical slew under 150 ps.
+SF_ROUTER_VARS = CTS_ARGS="-max_skew 0.1 -load_ratio 0.75"
 SIMULATE = $(SIMULATOR_EXE) sim
 TOOL_VERSIONS = $(shell $(SYNTH_EXE) --version; $(ROUTER_EXE) --version; $(EQUIV_EXE) --version)
 
@@ -62,4 +70,10 @@ define prove_equivalence
 	  --threads $(NUM_CORES) --output $(5)/job.yaml
 	cd $$(realpath $(5)) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; \
 	  status=$$?; echo "$$status" > exit_code; grep -h "Verdict" eqcheck.log run.log | tail -1; exit $$status
+endef
+
+# Overflow left by global routing, from the router's log; fails on any
+# $(1) log
+define route_summary
+	$(PYTHON) tools/route_summary.py $(1)
 endef
