@@ -40,24 +40,42 @@ SF_NETLIST = $(SF_BUILD)/synth/sector_finder.v
 SF_RESULTS = $(SF_BUILD)/orfs/results/sky130hd/sector_finder/base
 SF_ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(SF_CONFIG) WORK_HOME=$(SF_BUILD)/orfs PARTITION_BUILD=$(SF_BUILD) \
-  CONSTRAINTS_DIR=$(abspath $(CONSTRAINTS_DIR)) OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(NUM_CORES)
+  CONSTRAINTS_DIR=$(abspath $(CONSTRAINTS_DIR)) OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(NUM_CORES) \
+  $(SF_ROUTER_VARS)
 FLOORPLAN_SCRIPTS = flow/scripts/floorplan.py flow/scripts/pins.tcl flow/scripts/pdn.tcl \
   flow/scripts/scan_swap.tcl flow/scripts/check_design.tcl $(CHECK_FILES)
 PLACE_SCRIPTS = flow/scripts/scan_stitch.tcl flow/scripts/tie_padding.tcl flow/scripts/check_design.tcl \
   $(CHECK_FILES) flow/scripts/check_floorplan.py flow/scripts/report_timing.tcl
 SF_STAGE_CONFIG = $(PROJECT_ROOT)/flow/sector_finder
+SF_REPORTS = $(SF_BUILD)/orfs/reports/sky130hd/sector_finder/base
+RC_RULES_slow = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RC_RULES_fast = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+RC_RULES_typical = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+SF_FINAL = $(SF_BUILD)/final
+SF_VIEWS = $(SF_BUILD)/views
+FINAL_SCRIPTS = flow/scripts/gds_pins.py flow/scripts/check_design.tcl $(CHECK_FILES) flow/scripts/report_timing.tcl
+VIEW_SCRIPTS = flow/scripts/write_views.tcl flow/scripts/write_sdc.tcl
+VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_RC_RULES_ss_100C_1v60 = $(RC_RULES_slow)
+VIEW_RC_RULES_tt_025C_1v80 = $(RC_RULES_typical)
+VIEW_RC_RULES_ff_n40C_1v95 = $(RC_RULES_fast)
+ROUTE_SCRIPTS = flow/scripts/check_design.tcl $(CHECK_FILES) flow/scripts/report_timing.tcl
 GRT_SCRIPTS = flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl flow/scripts/tie_padding.tcl \
-  flow/scripts/route_summary.py flow/scripts/check_design.tcl $(CHECK_FILES) flow/scripts/report_timing.tcl
+  $(ROUTE_FILES) flow/scripts/check_design.tcl $(CHECK_FILES) flow/scripts/report_timing.tcl
 CTS_SCRIPTS = flow/scripts/post_cts.tcl flow/scripts/tie_padding.tcl flow/scripts/check_design.tcl \
   $(CHECK_FILES) flow/scripts/report_timing.tcl
 
 .PHONY: synth-sector_finder floorplan-sector_finder place-sector_finder eqcheck-sector_finder image-sector_finder
-.PHONY: cts-sector_finder grt-sector_finder
+.PHONY: cts-sector_finder grt-sector_finder route-sector_finder final-sector_finder views-sector_finder sector_finder
 synth-sector_finder: $(SF_NETLIST)
 floorplan-sector_finder: $(SF_BUILD)/floorplan.done
 place-sector_finder: $(SF_BUILD)/place.done
 cts-sector_finder: $(SF_BUILD)/cts.done
 grt-sector_finder: $(SF_BUILD)/grt.done
+route-sector_finder: $(SF_BUILD)/route.done
+final-sector_finder: $(SF_BUILD)/final.done $(SF_BUILD)/final.png
+views-sector_finder: $(SF_BUILD)/views.done
+sector_finder: views-sector_finder $(SF_BUILD)/final.png
 eqcheck-sector_finder: $(SF_BUILD)/equivalence.done
 image-sector_finder: $(SF_BUILD)/place.png
 
@@ -135,9 +153,97 @@ $(SF_BUILD)/grt.done: $(SF_BUILD)/grt.inputs
 	$(SF_ORFS) do-5_1_grt > $(SF_BUILD)/grt.log 2>&1 || { tail -30 $(SF_BUILD)/grt.log; exit 1; }
 	$(call check_modes,$(SF_RESULTS)/5_1_grt.odb,grt)
 	$(foreach corner,slow fast,$(call report_timing,$(SF_RESULTS)/5_1_grt.odb,$(SF_SDC),$(corner),$(SF_BUILD)/timing/grt_$(corner),TIMING_CLOCK_TREE=1 TIMING_PARASITICS=global_routing))
-	$(PYTHON) flow/scripts/route_summary.py $(SF_BUILD)/grt.log $(SF_RESULTS)/../../../reports/sky130hd/sector_finder/base/congestion.rpt
+	$(call route_summary,$(SF_BUILD)/grt.log)
 	cat $(SF_BUILD)/timing/grt_slow.txt $(SF_BUILD)/timing/grt_fast.txt
 	cp $< $@
+
+# Detailed routing, antenna repair and filler cells
+$(SF_BUILD)/route.inputs: $(SF_BUILD)/grt.done FORCE
+	@$(PYTHON) flow/scripts/stamp.py $@ $(SF_BUILD)/grt.inputs $(ROUTE_SCRIPTS) \
+	  --text "$(TOOL_VERSIONS)" --done $(SF_BUILD)/route.done --outputs $(SF_RESULTS)/5_route.odb
+
+$(SF_BUILD)/route.done: $(SF_BUILD)/route.inputs
+	rm -f $@
+	rm -rf $(SF_BUILD)/timing/route_*
+	$(SF_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(SF_BUILD)/route.log 2>&1 \
+	  || { tail -30 $(SF_BUILD)/route.log; exit 1; }
+	$(call check_modes,$(SF_RESULTS)/5_route.odb,route)
+	$(foreach corner,slow fast,$(call report_timing,$(SF_RESULTS)/5_route.odb,$(SF_SDC),$(corner),$(SF_BUILD)/timing/route_$(corner),TIMING_CLOCK_TREE=1 TIMING_PARASITICS=extract TIMING_RC_RULES=$(RC_RULES_$(corner))))
+	test -f $(SF_REPORTS)/5_route_drc.rpt
+	echo "route: $$(grep -c 'violation type' $(SF_REPORTS)/5_route_drc.rpt) router violations"
+	cat $(SF_BUILD)/timing/route_slow.txt $(SF_BUILD)/timing/route_fast.txt
+	cp $< $@
+
+# Final database, its DEF, netlist and GDS
+# The GDS gets the pin shapes as drawn metal too, or the top's wires can stop
+# short of them.
+$(SF_BUILD)/final.inputs: $(SF_BUILD)/route.done FORCE
+	@$(PYTHON) flow/scripts/stamp.py $@ $(SF_BUILD)/route.inputs $(FINAL_SCRIPTS) \
+	  --text "$(TOOL_VERSIONS)" --done $(SF_BUILD)/final.done --outputs $(SF_FINAL)/sector_finder.gds
+
+$(SF_BUILD)/final.done: $(SF_BUILD)/final.inputs
+	rm -f $@
+	rm -rf $(SF_FINAL) $(SF_BUILD)/timing/final_*
+	$(SF_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(SF_BUILD)/final.log 2>&1 \
+	  || { tail -30 $(SF_BUILD)/final.log; exit 1; }
+	$(SF_ORFS) do-gds >> $(SF_BUILD)/final.log 2>&1 || { tail -30 $(SF_BUILD)/final.log; exit 1; }
+	$(call check_modes,$(SF_RESULTS)/6_final.odb,final)
+	mkdir -p $(SF_FINAL)
+	klayout -b -r flow/scripts/gds_pins.py -rd input=$(SF_RESULTS)/6_final.gds \
+	  -rd output=$(SF_FINAL)/sector_finder.gds
+	cp $(SF_RESULTS)/6_final.def $(SF_FINAL)/sector_finder.def
+	cp $(SF_RESULTS)/6_final.v $(SF_FINAL)/sector_finder.v
+	$(foreach corner,slow fast,$(call report_timing,$(SF_RESULTS)/6_final.odb,$(SF_SDC),$(corner),$(SF_BUILD)/timing/final_$(corner),TIMING_CLOCK_TREE=1 TIMING_PARASITICS=extract TIMING_RC_RULES=$(RC_RULES_$(corner))))
+	cat $(SF_BUILD)/timing/final_slow.txt $(SF_BUILD)/timing/final_fast.txt
+	cp $< $@
+
+# Hand-off views: abstract, timing view and parasitics at each corner, netlist and constraints
+# Each timing view is written in a session with its own corner alone, because
+# with several loaded every view gets the slow corner's clock to output.
+$(SF_BUILD)/views.inputs: $(SF_BUILD)/final.done FORCE
+	@$(PYTHON) flow/scripts/stamp.py $@ $(SF_BUILD)/final.inputs $(VIEW_SCRIPTS) $(SF_SDCS) \
+	  --text "$(TOOL_VERSIONS)" --done $(SF_BUILD)/views.done --outputs $(SF_VIEWS)/sector_finder.lef
+
+$(SF_BUILD)/views.done: $(SF_BUILD)/views.inputs
+	rm -f $@
+	rm -rf $(SF_VIEWS)
+	mkdir -p $(SF_VIEWS)/constraints
+	# The views' constraints are the flow's without the driving cells.
+	$(foreach name,func flow,sed '/^set_driving_cell/d' $(CONSTRAINTS_DIR)/sector_finder_$(name).sdc \
+	  > $(SF_VIEWS)/constraints/sector_finder_$(name).sdc;)
+	$(foreach corner,$(VIEW_CORNERS),$(call write_view,$(corner)))
+	$(foreach name,func shift,$(call write_view_sdc,$(name)))
+	cp $(SF_FINAL)/sector_finder.v $(SF_VIEWS)/sector_finder.v
+	ls $(SF_VIEWS)
+	cp $< $@
+
+# $(1) corner
+define write_view
+	VIEW_LEFS="$(TECH_LEF) $(CELL_LEF)" VIEW_LIBERTY=$(LIB_DIR)/sky130_fd_sc_hd__$(1).lib \
+	VIEW_DB=$(SF_RESULTS)/6_final.odb VIEW_SDC=$(SF_VIEWS)/constraints/sector_finder_flow.sdc \
+	VIEW_CORNER=$(1) VIEW_RC_RULES=$(VIEW_RC_RULES_$(1)) VIEW_DIR=$(SF_VIEWS) \
+	VIEW_ABSTRACT=$(if $(filter $(firstword $(VIEW_CORNERS)),$(1)),1,0) \
+	  $(ROUTER) flow/scripts/write_views.tcl > $(SF_VIEWS)/$(1).log 2>&1 || { tail -20 $(SF_VIEWS)/$(1).log; exit 1; }
+
+endef
+
+# $(1) mode
+define write_view_sdc
+	VIEW_LEFS="$(TECH_LEF) $(CELL_LEF)" VIEW_LIBERTY=$(SLOW_LIB) VIEW_DB=$(SF_RESULTS)/6_final.odb \
+	VIEW_SDC=$(abspath $(CONSTRAINTS_DIR))/sector_finder_$(1).sdc VIEW_OUTPUT=$(SF_VIEWS)/sector_finder_$(1).sdc \
+	  $(ROUTER) flow/scripts/write_sdc.tcl > $(SF_VIEWS)/sdc_$(1).log 2>&1 || { tail -20 $(SF_VIEWS)/sdc_$(1).log; exit 1; }
+
+endef
+
+# Routed picture
+$(SF_BUILD)/final_image.inputs: $(SF_BUILD)/final.done FORCE
+	@$(PYTHON) flow/scripts/stamp.py $@ $(SF_BUILD)/final.inputs flow/scripts/image.tcl
+
+$(SF_BUILD)/final.png: $(SF_BUILD)/final_image.inputs
+	IMAGE_TECH_LEF=$(TECH_LEF) IMAGE_CELL_LEF=$(CELL_LEF) IMAGE_DEF=$(SF_FINAL)/sector_finder.def \
+	IMAGE_PNG=$@ IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/scripts/image.tcl > $(SF_BUILD)/final_image.log 2>&1 \
+	  || { tail -20 $(SF_BUILD)/final_image.log; exit 1; }
 
 $(SF_BUILD)/equivalence.inputs: $(SF_NETLIST) FORCE
 	@$(PYTHON) flow/scripts/stamp.py $@ $(SF_NETLIST) $(SF_RTL) $(EQUIV_FILES) \

@@ -82,7 +82,7 @@ foreach net_name {VDD VSS} {
   set grid_args [list -net $net_name -error_file $::env(CHECK_REPORT_DIR)/grid_$net_name.rpt]
   # Cells reach the rails only once they are legalized, so before that the
   # grid is checked alone.
-  if {$::env(CHECK_STAGE) ne "placed"} {
+  if {$::env(CHECK_STAGE) in {floorplan global_place}} {
     lappend grid_args -floorplanning
   }
   if {[catch {check_power_grid {*}$grid_args} message]} {

@@ -26,8 +26,17 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/pdn.tcl
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 
-# Scan insertion swaps the flops in this hook, once it exists.
-export POST_FLOORPLAN_TCL ?=
+# Scan: flops swapped before placement, chains stitched after global placement
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
 
 # Placement
+# Every seed reads all 256 mask bits and 128 history cells, so the fabric is
+# wire-bound. The placer swells cells where the routes would fill more than
+# 80% of a region, not 100%, which leaves global routing without overflow.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/tie_padding.tcl
+
+# Later stages, each stamped on its own
+include $(PROJECT_ROOT)/flow/sector_finder/cts.mk
+include $(PROJECT_ROOT)/flow/sector_finder/route.mk

@@ -1,0 +1,77 @@
+{
+ "top": "sector_finder",
+ "files": [
+  "rtl/track_pkg.sv",
+  "rtl/clock_gate.sv",
+  "rtl/sector_history.sv",
+  "rtl/sector_fabric.sv",
+  "rtl/sector_select.sv",
+  "rtl/sector_peak.sv",
+  "rtl/sector_encoder.sv",
+  "rtl/sector_finder.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 11.792,
+   "target_ns": 11.792
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "bench": {
+  "top": "track_core_tb",
+  "files": [
+   "rtl/clock_mux.sv",
+   "rtl/reset_sync.sv",
+   "rtl/sync_bit.sv",
+   "rtl/mask_sram.sv",
+   "rtl/core_hit_port.sv",
+   "rtl/core_window.sv",
+   "rtl/core_crossing.sv",
+   "rtl/core_mask_reader.sv",
+   "rtl/core_merger.sv",
+   "rtl/core_registers.sv",
+   "rtl/track_core.sv",
+   "views/sram/sky130_sram_1kbyte_1rw1r_32x256_8.v",
+   "views/pll/clock_pll.v",
+   "tb/track_bench_pkg.sv",
+   "tb/track_core_tb.sv"
+  ],
+  "inc": [
+   "tb"
+  ],
+  "data": [],
+  "seconds": 40,
+  "instance": "dut.u_sector0",
+  "plusargs": [
+   "+test=workload +seed=1"
+  ],
+  "timescale": "1ns/1ps"
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/track_model.py",
+ "macros": [],
+ "platform": "sky130hd",
+ "flow": {
+  "config": "flow/sector_finder/config.mk",
+  "sdc": [
+   "constraints/sector_finder_func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "placed_cells",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": [
+   "doc/specification.rst",
+   "doc/interface.rst"
+  ]
+ }
+}

@@ -1,0 +1,13 @@
+# Clock tree and the timing repair behind it
+
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/tie_padding.tcl
+
+# The tree builder's own options stand with the router in tools/tools.mk.
+
+# Repair waits until the constraints are read again against the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/post_cts.tcl
+export PARTITION_SDC = $(CONSTRAINTS_DIR)/sector_finder_flow.sdc
+
+# Hold is repaired at both corners with some margin for the extracted wires.
+export HOLD_SLACK_MARGIN = 0.15
