@@ -26,7 +26,7 @@ include flow/track_core.mk
 include checks.mk
 
 .PHONY: all FORCE
-all: place-sector_finder eqcheck-sector_finder image-sector_finder
+all: place-sector_finder equivalence-sector_finder image-sector_finder
 FORCE:
 
 # sector_finder
@@ -65,7 +65,7 @@ GRT_SCRIPTS = flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.t
 CTS_SCRIPTS = flow/scripts/post_cts.tcl flow/scripts/tie_padding.tcl flow/scripts/check_design.tcl \
   $(CHECK_FILES) flow/scripts/report_timing.tcl
 
-.PHONY: synth-sector_finder floorplan-sector_finder place-sector_finder eqcheck-sector_finder image-sector_finder
+.PHONY: synth-sector_finder floorplan-sector_finder place-sector_finder equivalence-sector_finder image-sector_finder
 .PHONY: cts-sector_finder grt-sector_finder route-sector_finder final-sector_finder views-sector_finder sector_finder
 synth-sector_finder: $(SF_NETLIST)
 floorplan-sector_finder: $(SF_BUILD)/floorplan.done
@@ -76,7 +76,7 @@ route-sector_finder: $(SF_BUILD)/route.done
 final-sector_finder: $(SF_BUILD)/final.done $(SF_BUILD)/final.png
 views-sector_finder: $(SF_BUILD)/views.done
 sector_finder: views-sector_finder $(SF_BUILD)/final.png
-eqcheck-sector_finder: $(SF_BUILD)/equivalence.done
+equivalence-sector_finder: $(SF_BUILD)/equivalence.done
 image-sector_finder: $(SF_BUILD)/place.png
 
 $(SF_BUILD)/synth.inputs: FORCE

@@ -12,7 +12,7 @@ ci:
 	  "sector_finder_function=$(SIGNOFF) run signoff/sector_finder.toml --only lock,design,bench --out $(BUILD)/signoff/ci_sector_finder_function -j $(SIGNOFF_CORES)" \
 	  "track_core_function=$(SIGNOFF) run signoff/track_core.toml --only lock,design,bench --out $(BUILD)/signoff/ci_track_core_function -j $(SIGNOFF_CORES)" \
 	  "sector_finder_place=$(MAKE) --no-print-directory place-sector_finder" \
-	  "sector_finder_equivalence=$(MAKE) --no-print-directory eqcheck-sector_finder" \
+	  "sector_finder_equivalence=$(MAKE) --no-print-directory equivalence-sector_finder" \
 	  "sector_finder_early=$(SIGNOFF) run signoff/sector_finder.toml --early $(BUILD)/sector_finder/placed.def --out $(BUILD)/signoff/ci_sector_finder_early -j $(SIGNOFF_CORES)" \
 	  "track_core_place=$(MAKE) --no-print-directory place-track_core" \
 	  "sram_registers=$(MAKE) --no-print-directory check-sram-registers" \

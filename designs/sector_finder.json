@@ -49,7 +49,16 @@
   "seconds": 40,
   "instance": "dut.u_sector0",
   "plusargs": [
-   "+test=workload +seed=1"
+   "+test=workload +seed=1",
+   "+test=control +seed=2",
+   "+test=resync +seed=3",
+   "+test=boundary +seed=4",
+   "+test=resets +seed=5",
+   "+test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+   "+test=registers +seed=7",
+   "+test=masks +seed=10",
+   "+test=random +seed=8",
+   "+test=random +seed=9 +verilator+rand+reset+2 +verilator+seed+9"
   ],
   "timescale": "1ns/1ps"
  },

@@ -53,7 +53,16 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload +seed=1"
+   "+test=workload +seed=1",
+   "+test=control +seed=2",
+   "+test=resync +seed=3",
+   "+test=boundary +seed=4",
+   "+test=resets +seed=5",
+   "+test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+   "+test=registers +seed=7",
+   "+test=masks +seed=10",
+   "+test=random +seed=8",
+   "+test=random +seed=9 +verilator+rand+reset+2 +verilator+seed+9"
   ],
   "timescale": "1ns/1ps"
  },
