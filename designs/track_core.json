@@ -62,7 +62,8 @@
    "+test=registers +seed=7",
    "+test=masks +seed=10",
    "+test=random +seed=8",
-   "+test=random +seed=9 +verilator+rand+reset+2 +verilator+seed+9"
+   "+test=random +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+   "+test=boundary +seed=11 +clock=test"
   ],
   "timescale": "1ns/1ps"
  },

@@ -15,6 +15,11 @@ module track_core_tb;
   real period_ns = 47.168;
   real core_ns;
 
+  // +clock=test runs the core on test_clk in test mode, PLL and reset
+  // synchronizer bypassed, with the bench's cycle on test_clk's 50 ns
+  string clock_name = "pll";
+  localparam real TEST_CLOCK_NS = 50.0;
+
   // ports
   logic clk_ref = 1'b0;
   logic test_clk = 1'b0;
@@ -98,11 +103,14 @@ module track_core_tb;
 
   initial begin
     if ($value$plusargs("period_ns=%f", period_ns)) ;
-    core_ns = period_ns / 4.0;
+    if ($value$plusargs("clock=%s", clock_name)) ;
+    test_mode = clock_name == "test";
+    core_ns = test_mode ? TEST_CLOCK_NS : period_ns / 4.0;
     forever begin
       #(core_ns / 2.0);
       bench_clk = ~bench_clk;
-      if (bench_clk) begin
+      if (test_mode) test_clk = bench_clk;
+      if (bench_clk && !test_mode) begin
         if (ref_count % 4 == 0) clk_ref = ~ref_stopped;
         if (ref_count % 4 == 2) clk_ref = 1'b0;
         ref_count++;
@@ -110,7 +118,22 @@ module track_core_tb;
     end
   end
 
-  initial forever #25.0 test_clk = ~test_clk;
+  initial begin
+    #1;
+    while (!test_mode) #(TEST_CLOCK_NS / 2.0) test_clk = ~test_clk;
+  end
+
+  // In test mode the reference keeps its own period, so a PLL clock taken in
+  // place of test_clk would run the core four times too fast.
+  initial begin
+    #1;
+    while (test_mode) begin
+      clk_ref = 1'b1;
+      #(period_ns / 2.0);
+      clk_ref = 1'b0;
+      #(period_ns / 2.0);
+    end
+  end
 
   task automatic at_offset(real fraction);
     @(posedge bench_clk);
@@ -259,8 +282,10 @@ module track_core_tb;
   end
 
   always @(negedge pll_lock) begin
-    reset_seen = 1'b1;
-    access_reset = 1'b1;
+    if (!test_mode) begin
+      reset_seen = 1'b1;
+      access_reset = 1'b1;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -536,12 +561,14 @@ module track_core_tb;
     edge_no++;
     t = edge_no;
 
-    reset_now = reset_seen || !rst_n || !lock_mid;
+    reset_now = reset_seen || !rst_n || (!lock_mid && !test_mode);
     reset_seen = 1'b0;
     if (reset_now) begin
       sync_first = 1'b0;
       sync_second = 1'b0;
       core_active = 1'b0;
+    end else if (test_mode) begin
+      core_active = 1'b1;
     end else begin
       core_active = sync_second;
       sync_second = sync_first;
@@ -615,7 +642,7 @@ module track_core_tb;
     bit match;
     int kept;
     int e0;
-    in_reset = !core_active || !rst_n || !pll_lock;
+    in_reset = !core_active || !rst_n || (!pll_lock && !test_mode);
 
     // From a random start the outputs are judged only once the core clock
     // runs and reset has acted

@@ -23,9 +23,15 @@ module clock_pll (
   integer  edges;
   integer  toggle;
 
-  // Feedback and configuration do not change the model, which locks in
-  // phase with REF by construction.
-  wire unused = FB ^ (^CFG);
+  // The configuration does not change the model, which runs in phase with
+  // REF by construction. It locks only while the feedback toggles, as the
+  // loop does when FB is wired to the clock tree.
+  wire unused = ^CFG;
+  reg  feedback_seen;
+
+  always @(posedge FB) begin
+    feedback_seen = 1'b1;
+  end
 
   initial begin
     CLK = 1'b0;
@@ -33,6 +39,7 @@ module clock_pll (
     last_edge = 0.0;
     period = 0.0;
     edges = 0;
+    feedback_seen = 1'b0;
   end
 
   // measure the reference and emit four output periods per reference period
@@ -42,9 +49,15 @@ module clock_pll (
       period = $realtime - last_edge;
     end
     last_edge = $realtime;
-    if (edges < LOCK_EDGES) begin
-      edges = edges + 1;
+    if (edges <= 1 || feedback_seen) begin
+      if (edges < LOCK_EDGES) begin
+        edges = edges + 1;
+      end
+    end else begin
+      edges = 1;
+      LOCK = 1'b0;
     end
+    feedback_seen = 1'b0;
     if (period > 0.0) begin
       CLK = 1'b1;
       for (toggle = 0; toggle < 7; toggle = toggle + 1) begin
