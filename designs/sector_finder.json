@@ -59,7 +59,8 @@
    "+test=masks +seed=10",
    "+test=random +seed=8",
    "+test=random +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-   "+test=boundary +seed=11 +clock=test"
+   "+test=boundary +seed=11 +clock=test",
+   "+test=sparse +seed=12"
   ],
   "timescale": "1ns/1ps"
  },

@@ -366,6 +366,16 @@ package track_bench_pkg;
       return masks;
     endfunction
 
+    // Roads of scattered offsets, about a quarter of the bits set, so that
+    // every offset of a road, the edges too, decides a layer now and then
+    function mask_set_t scattered_set();
+      mask_set_t masks = '0;
+      for (int road = 0; road < 8; road++)
+        for (int layer = 0; layer < LAYERS; layer++)
+          masks = set_road(masks, road, layer, 16'(word() & word()));
+      return masks;
+    endfunction
+
     // A track along a road of a set, through seed i of chip sector s (s may be
     // -1 or 4 for the neighbors); layers set in lost are left out
     function hit_map_t add_track(hit_map_t map, mask_set_t masks, int sector, int seed, int road, logic [7:0] lost);

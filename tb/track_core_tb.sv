@@ -103,6 +103,9 @@ module track_core_tb;
 
   initial begin
     if ($value$plusargs("period_ns=%f", period_ns)) ;
+    // Sign-off passes the period of its level's first clock: the reference's
+    // at the top, the core clock's at the partition, which is a quarter of it.
+    if (period_ns < 20.0) period_ns = 4.0 * period_ns;
     if ($value$plusargs("clock=%s", clock_name)) ;
     test_mode = clock_name == "test";
     core_ns = test_mode ? TEST_CLOCK_NS : period_ns / 4.0;
@@ -939,7 +942,8 @@ module track_core_tb;
   task automatic start_up();
     int waited = 0;
     rst_n = 1'b0;
-    while (pll_lock !== 1'b1) begin
+    // In test mode the PLL is bypassed and its lock is not needed.
+    while (pll_lock !== 1'b1 && !test_mode) begin
       @(posedge clk_ref);
       waited++;
       if (waited > 64) begin
@@ -1012,7 +1016,7 @@ module track_core_tb;
     if ($value$plusargs("seed=%d", seed)) ;
     rng = new(64'(seed));
     $display("track_core_tb: test %s seed %0d reference period %0.3f ns", test_name, seed, period_ns);
-    if (!(test_name inside {"workload", "control", "resync", "boundary", "resets", "registers", "masks", "random"})) begin
+    if (!(test_name inside {"workload", "control", "resync", "boundary", "resets", "registers", "masks", "random", "sparse"})) begin
       fail($sformatf("unknown test %s", test_name));
       $finish;
     end
@@ -1081,6 +1085,14 @@ module track_core_tb;
     wait (started);
     if (test_name == "random") begin
       test_random();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "sparse") begin
+      test_sparse();
       finish_run();
     end
   end

@@ -102,6 +102,28 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // Sparse hits against scattered roads, so that single AND terms of the
+  // fabric decide a layer, at low and high minimums
+
+  localparam int SPARSE_CROSSINGS = 1600;
+
+  task automatic test_sparse();
+    start_up();
+    for (int set = 0; set < 4; set++) write_set(set, rng.scattered_set());
+    traffic_sets = '{0, 1, 2, 3};
+    traffic_tracks = 2;
+    traffic_sparsity = 6;
+    write_control(1'b1, 6'd0, 4'd3);
+    traffic_start();
+    for (int i = 0; i < SPARSE_CROSSINGS / 100; i++) begin
+      wait_cycles(400);
+      write_control(1'b1, 6'(random_below(4)), 4'(2 + random_below(6)));
+    end
+    traffic_stop();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // ACTIVE_SET and MIN_LAYERS written at every offset against the crossing
 
   logic [3:0] limit_values [4] = '{4'd0, 4'd9, 4'd15, 4'd1};
