@@ -25,7 +25,7 @@ First review
      - serious
      - Token at E0, every later stage from its delay line, ``ACTIVE_SET`` and
        ``MIN_LAYERS`` sampled with it, ``min_layers`` registered in the partition at E5.
-     - bench runs test=control_offsets and test=resync
+     - bench runs test=control and test=resync
    * - 2
      - At full rate stage B of the next crossing overwrote the best road and count while
        the candidate encoder was still reading them, so words carried the wrong road.
@@ -38,7 +38,7 @@ First review
      - serious
      - A guard seed at each end for the peak test, with the one remaining duplicate case
        specified.
-     - bench run test=boundaries
+     - bench run test=boundary
    * - 4
      - Port delays counted from the PLL output took in the whole tree delay, so the link
        outputs missed by about 2 ns and the track words by about 0.9 ns.
@@ -103,14 +103,15 @@ Second review
      - serious
      - Fixed. A descending seed is never a candidate (prefix over the seed row). The case
        left at the west guard is specified.
-     - bench run test=boundaries, reference model tests
+     - bench run test=boundary, reference model tests
    * - 2
      - An asynchronous reset during a mask write cleared the SRAM address bits at different
        times, so the macro could write a word of another set.
      - serious
      - Fixed. The SRAM pin registers have no reset, and reset deselects only the chip
        selects. Only the word being written may be left undefined.
-     - bench run test=resets
+     - SRAM register check on the synthesized top (``make check-sram-registers``); bench
+       run test=resets for the words not being written
    * - 3
      - After a short reset the core repeated a request whose ``reg_req`` was still high,
        and its acknowledge could be taken for the master's next request, losing a write.
