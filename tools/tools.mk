@@ -77,3 +77,12 @@ endef
 define route_summary
 	$(PYTHON) tools/route_summary.py $(1)
 endef
+
+# Four-state simulation of a bench, every register starting unknown, with the
+# kit's cells in their functional form and without timing
+# $(1) bench top, $(2) sources, $(3) cell models, $(4) log, $(5) threads
+define simulate_four_state
+	mkdir -p $(dir $(4))
+	$(SIMULATE) --top $(1) --seed 1 --threads $(5) --build-threads $(5) -DFUNCTIONAL -DUNIT_DELAY= -nospecify \
+	  $(addprefix -v ,$(3)) $(2) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+endef
