@@ -1,0 +1,60 @@
+Runs
+====
+
+One row per run that decided something; each has a record beside this file. Slack is the
+worst over modes at the slow corner (setup) and the fast corner (hold), from the flow's
+reports where no sign-off run is named. Cells exclude taps, fill and antenna diodes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 1
+     - sector_finder, 32 / 40 / 48 seeds
+     - placement
+     - +1.417 / +1.308 / +2.104
+     - 0
+     - -0.234 / -0.272 / -0.297 (no hold repair yet)
+     - 
+     - 
+     - 126,419 / 137,573 / 146,656 synthesized
+     - 001_first_synthesis_and_seeds.rst
+   * - 1
+     - track_core (stand-in partition)
+     - placement
+     - +0.936
+     - 0
+     - -0.230 (no hold repair yet)
+     - 
+     - 
+     - die 2700.20 x 2075.36 um
+     - 001_first_synthesis_and_seeds.rst
+   * - 2
+     - sector_finder, 40 seeds
+     - GDS, whole sign-off
+     - +0.542 (flow), +0.574 (sign-off)
+     - 0
+     - +0.144 (flow), +0.143 (sign-off)
+     - 0
+     - 0
+     - 177,181 cells in a 587.52 um square die
+     - 002_partition_first_pass.rst
+   * - 3
+     - sector_finder, 40 seeds
+     - SIGNOFF PASS
+     - +0.574
+     - 0
+     - +0.143
+     - 0
+     - 0
+     - 177,181 cells, 10.56 mW
+     - 003_partition_signoff_pass.rst
