@@ -57,3 +57,46 @@ define four_state
 	grep -q "^four-state reset check: PASS" $(FOUR_STATE_BUILD)/$(1).log
 
 endef
+
+# Flat timing of the top and its four partitions from each level's sign-off run,
+# one session per mode and corner. The clock tree is measured in func, where the
+# PLL drives it.
+FLAT_TOP_RUN ?= $(BUILD)/signoff/track_core_full
+FLAT_PARTITION_RUN ?= $(BUILD)/signoff/sector_finder_full
+FLAT_BUILD = $(BUILD)/flat_timing
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= ss_100C_1v60 ff_n40C_1v95
+FLAT_PARTITIONS = u_sector0 u_sector1 u_sector2 u_sector3
+FLAT_THREADS = 2
+STA_EXE ?= sta
+# Every loaded net must carry parasitics. Open outputs are not counted.
+FLAT_UNANNOTATED_LIMIT = 0
+FLAT_LIBERTY_ss_100C_1v60 = $(SLOW_LIB) $(filter-out %/sector_finder_ss_100C_1v60.lib,$(TC_SLOW_LIBS))
+FLAT_LIBERTY_ff_n40C_1v95 = $(FAST_LIB) $(filter-out %/sector_finder_ff_n40C_1v95.lib,$(TC_FAST_LIBS))
+
+.PHONY: flat-timing
+flat-timing:
+	rm -rf $(FLAT_BUILD)
+	mkdir -p $(FLAT_BUILD)
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_timing,$(mode),$(corner))))
+	cat $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_BUILD)/$(mode)_$(corner).txt)) \
+	  > $(FLAT_BUILD)/summary.txt; status=$$?; cat $(FLAT_BUILD)/summary.txt; test $$status -eq 0
+	test $$(grep -c " pass$$" $(FLAT_BUILD)/summary.txt) -eq $(words $(foreach mode,$(FLAT_MODES),$(FLAT_CORNERS)))
+
+# A failed session leaves its line in the summary, so the others still run.
+# $(1) mode, $(2) corner
+define flat_timing
+	-FLAT_LIBERTY="$(FLAT_LIBERTY_$(2))" FLAT_NETLISTS="$(FLAT_TOP_RUN)/layout/final.v $(FLAT_PARTITION_RUN)/layout/final.v" \
+	FLAT_TOP=track_core FLAT_SDC=$(filter %_$(1).sdc,$(TC_SDCS)) FLAT_TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$(2).spef \
+	FLAT_PARTITION=sector_finder FLAT_PARTITION_SPEF=$(FLAT_PARTITION_RUN)/parasitics/$(2).spef \
+	FLAT_PARTITION_INSTANCES="$(FLAT_PARTITIONS)" FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORT=$(FLAT_BUILD)/$(1)_$(2) \
+	FLAT_CLOCK=$(if $(filter func,$(1)),clk_core) FLAT_CLOCK_SOURCE=u_pll/CLK FLAT_FEEDBACK_PIN=u_pll/FB \
+	FLAT_HIT_PORTS="hit_data[*] hit_valid hit_start" FLAT_MACRO_CELLS=$(SRAM_MACRO) \
+	FLAT_SKEW_LIMIT=$(TC_SKEW_LIMIT) FLAT_FEEDBACK_LIMIT=$(TC_FEEDBACK_LIMIT) \
+	FLAT_INSERTION_LIMIT=$(if $(filter ss_%,$(2)),$(TC_INSERTION_LIMIT)) \
+	  timeout 1800 $(STA_EXE) -no_init -no_splash -threads $(FLAT_THREADS) -exit flow/scripts/flat_timing.tcl \
+	  > $(FLAT_BUILD)/$(1)_$(2).log 2>&1
+	@grep "flat_timing FAIL" $(FLAT_BUILD)/$(1)_$(2).log || true
+
+endef

@@ -1,4 +1,4 @@
-# Top level track_core, from synthesis through placement
+# Top level track_core, from synthesis to the routed layout
 
 TC_BUILD = $(BUILD)/track_core
 TC_CONFIG = $(PROJECT_ROOT)/flow/track_core/config.mk
@@ -10,6 +10,7 @@ TC_ANALOG_PORTS = pll_lock
 TC_SDCS = $(foreach name,$(TC_CONSTRAINTS),$(abspath $(CONSTRAINTS_DIR))/track_core_$(name).sdc)
 TC_NETLIST = $(TC_BUILD)/synth/track_core.v
 TC_RESULTS = $(TC_BUILD)/orfs/results/sky130hd/track_core/base
+TC_REPORTS = $(TC_BUILD)/orfs/reports/sky130hd/track_core/base
 
 # Macro views: the partition's own abstract and timing views once its flow has written them, else a
 # stand-in of the planned size; run-time SRAM copies; the PLL's
@@ -24,22 +25,49 @@ TC_SLOW_LIBS = $(TC_SRAM_VIEWS)/$(SRAM_MACRO)_TT_1p8V_25C.lib views/pll/clock_pl
 TC_FAST_LIBS = $(TC_SRAM_VIEWS)/$(SRAM_MACRO)_TT_1p8V_25C.lib views/pll/clock_pll_ff_n40C_1v95.lib \
   $(TC_PARTITION_VIEWS)/sector_finder_ff_n40C_1v95.lib
 TC_VIEWS = $(TC_LEFS) $(sort $(TC_SLOW_LIBS) $(TC_FAST_LIBS))
+TC_PARTITION_GDS = $(BUILD)/sector_finder/final/sector_finder.gds
+TC_FINAL = $(TC_BUILD)/final
 
 TC_ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TC_CONFIG) WORK_HOME=$(TC_BUILD)/orfs TOP_BUILD=$(TC_BUILD) \
   CONSTRAINTS_DIR=$(abspath $(CONSTRAINTS_DIR)) \
   PARTITION_VIEWS=$(abspath $(TC_PARTITION_VIEWS)) SRAM_VIEWS=$(abspath $(TC_SRAM_VIEWS)) \
+  PARTITION_GDS=$(abspath $(TC_PARTITION_GDS)) \
   OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(NUM_CORES)
 TC_FLOORPLAN_SCRIPTS = flow/scripts/top_floorplan.py flow/scripts/top_pins.tcl flow/scripts/top_tapcell.tcl \
-  flow/scripts/top_pdn.tcl flow/scripts/top_feeds.tcl flow/scripts/top_clock_root.tcl \
-  flow/track_core/post_pdn.tcl flow/scripts/check_design.tcl \
+  flow/scripts/top_pdn.tcl flow/scripts/top_feeds.tcl flow/scripts/top_clock_root.tcl flow/scripts/top_port_buffers.tcl \
+  flow/track_core/post_pdn.tcl flow/scripts/top_check_design.tcl flow/scripts/check_design.tcl \
   flow/scripts/check_top_floorplan.py
-TC_PLACE_SCRIPTS = flow/scripts/top_image.tcl flow/scripts/top_timing.tcl
+TC_PLACE_SCRIPTS = flow/scripts/top_image.tcl flow/scripts/top_timing.tcl flow/scripts/tie_padding.tcl
+TC_STAGE_CONFIG = $(PROJECT_ROOT)/flow/track_core
+TC_GATE_SCRIPTS = flow/scripts/top_check_design.tcl flow/scripts/check_design.tcl $(CHECK_FILES) \
+  flow/scripts/top_timing.tcl
+TC_CTS_SCRIPTS = flow/track_core/pre_cts.tcl flow/track_core/post_cts.tcl flow/scripts/top_feedback_tap.tcl \
+  flow/scripts/top_shift_hold.tcl \
+  flow/scripts/tie_padding.tcl flow/scripts/top_clock_report.tcl $(TC_GATE_SCRIPTS)
+TC_GRT_SCRIPTS = flow/track_core/pre_global_route.tcl flow/track_core/post_global_route.tcl \
+  flow/scripts/tie_padding.tcl flow/scripts/top_clock_report.tcl flow/scripts/top_congestion_map.py \
+  $(ROUTE_FILES) $(TC_GATE_SCRIPTS)
+TC_ROUTE_SCRIPTS = flow/scripts/top_clock_report.tcl flow/scripts/top_antenna_report.tcl flow/scripts/top_antenna_eco.tcl \
+  flow/track_core/pre_global_route.tcl $(TC_GATE_SCRIPTS)
+TC_FINAL_SCRIPTS = flow/scripts/top_clock_report.tcl flow/scripts/check_top_floorplan.py $(TC_GATE_SCRIPTS)
 
-.PHONY: synth-track_core floorplan-track_core place-track_core clean-track_core
+# Clock tree limits: feedback tap against the hit port registers at every
+# corner, insertion from the PLL output at ss, skew over the flat design
+TC_FEEDBACK_LIMIT = 0.25
+TC_INSERTION_LIMIT = 6.0
+TC_SKEW_LIMIT = 0.7
+TC_SHIFT_HOLD_MARGIN = 0.05
+
+.PHONY: synth-track_core floorplan-track_core place-track_core cts-track_core grt-track_core route-track_core final-track_core \
+  clean-track_core
 synth-track_core: $(TC_NETLIST)
 floorplan-track_core: $(TC_BUILD)/floorplan.done
 place-track_core: $(TC_BUILD)/place.done
+cts-track_core: $(TC_BUILD)/cts.done
+grt-track_core: $(TC_BUILD)/grt.done
+route-track_core: $(TC_BUILD)/route.done
+final-track_core: $(TC_BUILD)/final.done $(TC_BUILD)/final.png
 
 # Macro views
 $(TC_BUILD)/standin/sector_finder.lef $(TC_BUILD)/standin/sector_finder_ss_100C_1v60.lib \
@@ -104,6 +132,98 @@ $(TC_BUILD)/place.done: $(TC_BUILD)/place.inputs
 	  > $(TC_BUILD)/image.log 2>&1 && test -s $(TC_BUILD)/place.png || { tail -20 $(TC_BUILD)/image.log; exit 1; }
 	cp $< $@
 
+# Clock tree, then repair against the ports as the tree has moved them
+$(TC_BUILD)/cts.inputs: $(TC_BUILD)/place.done FORCE
+	@$(PYTHON) flow/scripts/stamp.py $@ $(TC_BUILD)/place.inputs $(TC_STAGE_CONFIG)/cts.mk $(TC_CTS_SCRIPTS) \
+	  --text "$(TOOL_VERSIONS)" --done $(TC_BUILD)/cts.done --outputs $(TC_RESULTS)/4_cts.odb
+
+$(TC_BUILD)/cts.done: $(TC_BUILD)/cts.inputs
+	rm -f $@
+	rm -rf $(TC_BUILD)/timing/cts_* $(TC_BUILD)/clock/cts_*
+	$(TC_ORFS) clean_cts > /dev/null
+	$(TC_ORFS) do-4_1_cts > $(TC_BUILD)/cts.log 2>&1 || { tail -30 $(TC_BUILD)/cts.log; exit 1; }
+	$(call top_shift_hold,$(TC_RESULTS)/4_1_cts.odb,placement,$(TC_BUILD)/cts_shift_hold.log)
+	$(TC_ORFS) do-4_cts >> $(TC_BUILD)/cts.log 2>&1 || { tail -30 $(TC_BUILD)/cts.log; exit 1; }
+	$(call top_modes,$(TC_RESULTS)/4_cts.odb,cts)
+	$(foreach mode,func shift,$(foreach corner,slow fast,$(call top_timing,$(TC_RESULTS)/4_cts.odb,$(mode),$(corner),$(TC_BUILD)/timing/cts_$(mode)_$(corner),TIMING_CLOCK_TREE=1)))
+	cat $(TC_BUILD)/timing/cts_*.txt
+	$(foreach corner,slow fast,$(call top_clock,$(TC_RESULTS)/4_cts.odb,$(corner),$(TC_BUILD)/clock/cts_$(corner),placement))
+	cp $< $@
+
+# Global routing with repair on its wires, antenna repair, and the congestion of the mask band
+$(TC_BUILD)/grt.inputs: $(TC_BUILD)/cts.done FORCE
+	@$(PYTHON) flow/scripts/stamp.py $@ $(TC_BUILD)/cts.inputs $(TC_STAGE_CONFIG)/route.mk $(TC_GRT_SCRIPTS) \
+	  --text "$(TOOL_VERSIONS)" --done $(TC_BUILD)/grt.done --outputs $(TC_RESULTS)/5_1_grt.odb
+
+$(TC_BUILD)/grt.done: $(TC_BUILD)/grt.inputs
+	rm -f $@
+	rm -rf $(TC_BUILD)/timing/grt_* $(TC_BUILD)/clock/grt_* $(TC_BUILD)/congestion
+	$(TC_ORFS) clean_route > /dev/null
+	$(TC_ORFS) do-5_1_grt > $(TC_BUILD)/grt.log 2>&1 || { tail -30 $(TC_BUILD)/grt.log; exit 1; }
+	$(call route_summary,$(TC_BUILD)/grt.log)
+	$(call top_modes,$(TC_RESULTS)/5_1_grt.odb,grt)
+	$(foreach mode,func shift,$(foreach corner,slow fast,$(call top_timing,$(TC_RESULTS)/5_1_grt.odb,$(mode),$(corner),$(TC_BUILD)/timing/grt_$(mode)_$(corner),TIMING_CLOCK_TREE=1 TIMING_PARASITICS=global_routing)))
+	cat $(TC_BUILD)/timing/grt_*.txt
+	$(foreach corner,slow fast,$(call top_clock,$(TC_RESULTS)/5_1_grt.odb,$(corner),$(TC_BUILD)/clock/grt_$(corner),global_routing))
+	$(call write_def,$(TC_RESULTS)/5_1_grt.odb,$(TC_BUILD)/global_route.def)
+	$(PYTHON) flow/scripts/top_congestion_map.py --guides $(TC_RESULTS)/route.guide --def $(TC_BUILD)/global_route.def \
+	  --lef $(TECH_LEF) $(TC_LEFS) --floorplan $(TC_BUILD)/floorplan/floorplan.json --out $(TC_BUILD)/congestion
+	cp $< $@
+
+# Detailed routing and filler cells
+$(TC_BUILD)/route.inputs: $(TC_BUILD)/grt.done FORCE
+	@$(PYTHON) flow/scripts/stamp.py $@ $(TC_BUILD)/grt.inputs $(TC_ROUTE_SCRIPTS) \
+	  --text "$(TOOL_VERSIONS)" --done $(TC_BUILD)/route.done --outputs $(TC_RESULTS)/5_route.odb
+
+$(TC_BUILD)/route.done: $(TC_BUILD)/route.inputs
+	rm -f $@
+	rm -rf $(TC_BUILD)/timing/route_* $(TC_BUILD)/clock/route_*
+	$(TC_ORFS) do-5_2_route do-5_3_fillcell > $(TC_BUILD)/route.log 2>&1 || { tail -30 $(TC_BUILD)/route.log; exit 1; }
+	echo "route: $$(grep -c 'violation type' $(TC_REPORTS)/5_route_drc.rpt) router violations"
+	# A pin that one diode leaves over its ratio gets another in the next round.
+	$(foreach round,1 2 3,$(call top_antenna_round,$(TC_RESULTS)/5_3_fillcell.odb,$(TC_BUILD)/antenna,$(round)))
+	$(call top_antenna,$(TC_RESULTS)/5_3_fillcell.odb,$(TC_BUILD)/antenna/repaired)
+	grep -q "top_antenna_report: 0 nets" $(TC_BUILD)/antenna/repaired.log
+	$(TC_ORFS) do-5_route do-5_route.sdc >> $(TC_BUILD)/route.log 2>&1 || { tail -30 $(TC_BUILD)/route.log; exit 1; }
+	$(call top_modes,$(TC_RESULTS)/5_route.odb,route)
+	$(foreach mode,func shift,$(foreach corner,slow fast,$(call top_timing,$(TC_RESULTS)/5_route.odb,$(mode),$(corner),$(TC_BUILD)/timing/route_$(mode)_$(corner),TIMING_CLOCK_TREE=1 TIMING_PARASITICS=extract TIMING_RC_RULES=$(RC_RULES_$(corner)))))
+	cat $(TC_BUILD)/timing/route_*.txt
+	$(foreach corner,slow fast,$(call top_clock,$(TC_RESULTS)/5_route.odb,$(corner),$(TC_BUILD)/clock/route_$(corner),extract))
+	cp $< $@
+
+# Final database, its DEF, netlist and GDS; the keep-out held on the routed layout
+$(TC_BUILD)/final.inputs: $(TC_BUILD)/route.done FORCE
+	@$(PYTHON) flow/scripts/stamp.py $@ $(TC_BUILD)/route.inputs $(TC_FINAL_SCRIPTS) $(TC_PARTITION_GDS) \
+	  --text "$(TOOL_VERSIONS)" --done $(TC_BUILD)/final.done --outputs $(TC_FINAL)/track_core.gds
+
+$(TC_BUILD)/final.done: $(TC_BUILD)/final.inputs
+	rm -f $@
+	rm -rf $(TC_FINAL) $(TC_BUILD)/timing/final_* $(TC_BUILD)/clock/final_*
+	$(TC_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report > $(TC_BUILD)/final.log 2>&1 \
+	  || { tail -30 $(TC_BUILD)/final.log; exit 1; }
+	$(TC_ORFS) do-gds >> $(TC_BUILD)/final.log 2>&1 || { tail -30 $(TC_BUILD)/final.log; exit 1; }
+	grep "GDS_ALLOW_EMPTY\|LEF Cell" $(TC_BUILD)/final.log
+	mkdir -p $(TC_FINAL)
+	cp $(TC_RESULTS)/6_final.def $(TC_FINAL)/track_core.def
+	cp $(TC_RESULTS)/6_final.gds $(TC_FINAL)/track_core.gds
+	cp $(TC_RESULTS)/6_final.v $(TC_FINAL)/track_core.v
+	$(call top_check,$(TC_FINAL)/track_core.def)
+	$(call top_modes,$(TC_RESULTS)/6_final.odb,final)
+	$(foreach mode,func shift,$(foreach corner,slow fast,$(call top_timing,$(TC_RESULTS)/6_final.odb,$(mode),$(corner),$(TC_BUILD)/timing/final_$(mode)_$(corner),TIMING_CLOCK_TREE=1 TIMING_PARASITICS=extract TIMING_RC_RULES=$(RC_RULES_$(corner)))))
+	cat $(TC_BUILD)/timing/final_*.txt
+	$(foreach corner,slow fast,$(call top_clock,$(TC_RESULTS)/6_final.odb,$(corner),$(TC_BUILD)/clock/final_$(corner),extract))
+	cp $< $@
+
+# Routed picture
+$(TC_BUILD)/final_image.inputs: $(TC_BUILD)/final.done FORCE
+	@$(PYTHON) flow/scripts/stamp.py $@ $(TC_BUILD)/final.inputs flow/scripts/top_image.tcl
+
+$(TC_BUILD)/final.png: $(TC_BUILD)/final_image.inputs
+	IMAGE_LEFS="$(TECH_LEF) $(CELL_LEF) $(TC_LEFS)" IMAGE_DEF=$(TC_FINAL)/track_core.def IMAGE_PNG=$@ \
+	IMAGE_WIDTH=2400 IMAGE_ROUTED=1 QT_QPA_PLATFORM=offscreen timeout 900 openroad -gui -no_init -no_splash \
+	  flow/scripts/top_image.tcl > $(TC_BUILD)/final_image.log 2>&1 && test -s $@ \
+	  || { tail -20 $(TC_BUILD)/final_image.log; exit 1; }
+
 # Stage gate on the top's database under each mode's constraints and the flow's: constraints, supplies, macros
 # $(1) database, $(2) stage
 define top_modes
@@ -116,7 +236,7 @@ define top_gate
 	mkdir -p $(4)
 	CHECK_DB=$(1) CHECK_SDC=$(2) CHECK_STAGE=$(3) CHECK_REPORT_DIR=$(4) CHECK_ANALOG_PORTS="$(TC_ANALOG_PORTS)" \
 	CHECK_LEFS="$(TECH_LEF) $(CELL_LEF) $(TC_LEFS)" CHECK_LIBERTY="$(SLOW_LIB) $(TC_SLOW_LIBS)" \
-	$(ROUTER) flow/scripts/check_design.tcl > $(4)/check_design.log 2>&1; \
+	$(ROUTER) flow/scripts/top_check_design.tcl > $(4)/check_design.log 2>&1; \
 	status=$$?; grep "check_design" $(4)/check_design.log; \
 	$(PYTHON) tools/unmatched_constraints.py $(4)/check_design.log && test $$status -eq 0
 endef
@@ -129,14 +249,73 @@ define top_check
 endef
 
 # Timing of one mode at one corner, macros' views included
-# $(1) database, $(2) mode, $(3) corner, $(4) report stem
+# $(1) database, $(2) mode, $(3) corner, $(4) report stem, $(5) settings of the stage
 define top_timing
 	mkdir -p $(dir $(4))
-	TIMING_LEFS="$(TECH_LEF) $(CELL_LEF) $(TC_LEFS)" \
+	$(5) TIMING_LEFS="$(TECH_LEF) $(CELL_LEF) $(TC_LEFS)" \
 	TIMING_LIBERTY="$(if $(filter slow,$(3)),$(SLOW_LIB) $(TC_SLOW_LIBS),$(FAST_LIB) $(TC_FAST_LIBS))" \
 	TIMING_DB=$(1) TIMING_SDC=$(filter %_$(2).sdc,$(TC_SDCS)) TIMING_RC=$(PLATFORM_DIR)/setRC.tcl \
 	TIMING_CORNER=$(2)_$(3) TIMING_REPORT=$(4) \
 	  $(ROUTER) flow/scripts/top_timing.tcl > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
+
+endef
+
+# Hold repair in scan shift, in place on a database
+# $(1) database, $(2) parasitics: placement or global_routing, $(3) log
+define top_shift_hold
+	HOLD_LEFS="$(TECH_LEF) $(CELL_LEF) $(TC_LEFS)" HOLD_SLOW_LIBERTY="$(SLOW_LIB) $(TC_SLOW_LIBS)" \
+	HOLD_FAST_LIBERTY="$(FAST_LIB) $(TC_FAST_LIBS)" HOLD_DB=$(1) HOLD_OUTPUT=$(1) \
+	HOLD_SDC=$(filter %_shift.sdc,$(TC_SDCS)) HOLD_RC=$(PLATFORM_DIR)/setRC.tcl HOLD_PARASITICS=$(2) \
+	HOLD_DONT_USE="$(DONT_USE_CELLS)" HOLD_MARGIN=$(TC_SHIFT_HOLD_MARGIN) \
+	  $(ROUTER) flow/scripts/top_shift_hold.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+	grep "worst slack" $(3)
+endef
+
+# Antenna check of a routed database through its DEF, with the kit's rules
+# and the macros' pin values, as sign-off reads them
+# $(1) database, $(2) report stem
+define top_antenna
+	mkdir -p $(dir $(2))
+	$(call write_def,$(1),$(2).def)
+	ANTENNA_LEFS="$(TECH_LEF) $(CELL_LEF) $(TC_LEFS)" ANTENNA_DEF=$(2).def ANTENNA_REPORT=$(2).rpt \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/scripts/top_antenna_report.tcl > $(2).log 2>&1 \
+	  || { tail -20 $(2).log; exit 1; }
+	grep "top_antenna_report" $(2).log
+endef
+
+# Antenna diodes where the check found a pin over its ratio, in place on a routed database
+# $(1) database, $(2) check's report, $(3) log stem
+define top_antenna_eco
+	ECO_LEFS="$(TECH_LEF) $(CELL_LEF) $(TC_LEFS)" ECO_LIBERTY="$(SLOW_LIB) $(TC_SLOW_LIBS)" ECO_DB=$(1) \
+	ECO_REPORT=$(2) ECO_DRC_REPORT=$(3)_drc.rpt ECO_DIODE_CELL=sky130_fd_sc_hd__diode_2 ECO_DIODE_STEP=150 ECO_DIODE_MOST=12 \
+	ECO_FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
+	  $(ROUTER) flow/scripts/top_antenna_eco.tcl > $(3).log 2>&1 && grep "top_antenna_eco" $(3).log \
+	  || { tail -20 $(3).log; exit 1; }
+endef
+
+# One round of antenna check and repair on a routed database
+# $(1) database, $(2) report folder, $(3) round
+define top_antenna_round
+	$(call top_antenna,$(1),$(2)/round$(3))
+	if ! grep -q "top_antenna_report: 0 nets" $(2)/round$(3).log; then \
+	  $(call top_antenna_eco,$(1),$(2)/round$(3).rpt,$(2)/eco$(3)); fi
+
+endef
+
+# Clock tree report at one corner; fails on a missed limit
+# $(1) database, $(2) corner, $(3) report stem, $(4) parasitics: placement, global_routing or extract
+define top_clock
+	mkdir -p $(dir $(3))
+	CLOCK_LEFS="$(TECH_LEF) $(CELL_LEF) $(TC_LEFS)" \
+	CLOCK_LIBERTY="$(if $(filter slow,$(2)),$(SLOW_LIB) $(TC_SLOW_LIBS),$(FAST_LIB) $(TC_FAST_LIBS))" \
+	CLOCK_PARTITION_LIBERTY=$(filter %/sector_finder_$(if $(filter slow,$(2)),ss_100C_1v60,ff_n40C_1v95).lib,$(TC_SLOW_LIBS) $(TC_FAST_LIBS)) \
+	CLOCK_PARTITION_MASTER=sector_finder CLOCK_SRAM_MASTER=$(SRAM_MACRO) CLOCK_FEEDBACK_PIN=u_pll/FB \
+	CLOCK_FEEDBACK_LIMIT=$(TC_FEEDBACK_LIMIT) CLOCK_SKEW_LIMIT=$(TC_SKEW_LIMIT) \
+	CLOCK_INSERTION_LIMIT=$(if $(filter slow,$(2)),$(TC_INSERTION_LIMIT)) \
+	CLOCK_DB=$(1) CLOCK_SDC=$(filter %_func.sdc,$(TC_SDCS)) CLOCK_RC=$(PLATFORM_DIR)/setRC.tcl \
+	CLOCK_PARASITICS=$(4) CLOCK_RC_RULES=$(RC_RULES_$(2)) CLOCK_CORNER=$(2) CLOCK_REPORT=$(3).txt \
+	  $(ROUTER) flow/scripts/top_clock_report.tcl > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+	cat $(3).txt
 
 endef
 

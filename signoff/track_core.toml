@@ -41,7 +41,7 @@ name = ["pll_cfg*", "pll_lock"]
 reason = "static configuration straps into the PLL and its lock status pin, wired straight between port and PLL pin"
 
 [[timing.macro_pin]]
-name = ["u_mask_reader/u_mask_sram*/u_macro/addr0*", "u_mask_reader/u_mask_sram*/u_macro/addr1*", "u_mask_reader/u_mask_sram*/u_macro/wmask0*"]
+name = ["u_mask_reader.u_mask_sram*.u_macro/addr0*", "u_mask_reader.u_mask_sram*.u_macro/addr1*", "u_mask_reader.u_mask_sram*.u_macro/wmask0*"]
 reason = "the SRAM's Liberty limits slew at these pins to 0.04 ns, which no kit cell meets; the SDC's maximum transition holds them instead"
 
 [[crossing]]

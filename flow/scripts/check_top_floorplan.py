@@ -213,10 +213,14 @@ def check_macros(block, plan, scale):
         wanted = "MX" if rows and box[1] == rows[0] else "R0"
         if inst.getOrient() != wanted:
             fail(f"SRAM {inst.getName()} is {inst.getOrient()}, not {wanted}")
-        remainder = (box[3] - SRAM_EDGE_OFFSET) % SRAM_EDGE_PERIOD
+        # The port 0 edge faces the gap between the rows: the lower row's top edge lies the offset above a
+        # multiple of the period, the upper row's bottom edge the offset below one.
+        lower = bool(rows) and box[1] == rows[0]
+        edge = box[3] if lower else box[1]
+        remainder = (edge - (SRAM_EDGE_OFFSET if lower else -SRAM_EDGE_OFFSET)) % SRAM_EDGE_PERIOD
         if min(remainder, SRAM_EDGE_PERIOD - remainder) > SRAM_EDGE_TOLERANCE:
-            fail(f"SRAM {inst.getName()} top edge {box[3]:.3f} is not {SRAM_EDGE_OFFSET} um above a multiple "
-                 f"of {SRAM_EDGE_PERIOD} um")
+            fail(f"SRAM {inst.getName()} {'top' if lower else 'bottom'} edge {edge:.3f} is not {SRAM_EDGE_OFFSET} um "
+                 f"{'above' if lower else 'below'} a multiple of {SRAM_EDGE_PERIOD} um")
     if len(rows) != 2:
         fail(f"SRAMs stand in {len(rows)} rows, expected 2")
 

@@ -69,9 +69,11 @@ foreach iterm [$mux getITerms] {
   }
 }
 
+# Both stand a routing cell clear of the keep-out's edge: beside it, the PLL's
+# clock output turning east out of the halo's corridor found too few tracks.
 lassign $::floorplan(keepout) keep_x1 keep_y1 keep_x2 keep_y2
 set corner_x [expr {round(($keep_x2 + 1.0) * $dbu)}]
-set corner_y [expr {round(($keep_y2 + 1.0) * $dbu)}]
+set corner_y [expr {round(($keep_y2 + 8.0) * $dbu)}]
 set next_x [place_firm $mux $corner_x $corner_y]
 
 # Root buffer on the core clock, beside the mux; the tree is built from its output.

@@ -11,8 +11,10 @@ from pathlib import Path
 PLL_HALO = 40.0
 PARTITION_CHANNEL = 40.0
 MASK_BAND = 300.0
-SRAM_ROW_GAP = 60.0
-SRAM_CHANNEL = 80.0
+SRAM_ROW_GAP = 90.0
+# The middle column channel carries the upper row's mask bits and the port 0 write and read data; at 80 um its
+# mouths at the upper row were short of tracks in global routing.
+SRAM_CHANNEL = 120.0
 NORTH_BAND = 120.0
 EAST_COLUMN = 80.0
 CORE_MARGIN = 10.0
@@ -25,6 +27,8 @@ HORIZONTAL_TRACKS = 0.68
 MANUFACTURING_GRID = 0.005
 
 # A column of SRAMs routed where its top edge stood 0.8 um above a multiple of 6.9 um; 2.5 and 3.6 overflowed.
+# Here the edge that holds the port 0 pins keeps to that rule, mirrored for a bottom edge: the upper row's bottom
+# edge at 3.5 um into a routing cell left its column channels' mouths short of tracks.
 SRAM_EDGE_PERIOD = 6.9
 SRAM_EDGE_OFFSET = 0.8
 
@@ -96,6 +100,12 @@ def sram_origin(floor, height):
     top = floor + height - SRAM_EDGE_OFFSET
     k = math.ceil(top / SRAM_EDGE_PERIOD - 1e-9)
     return round(k * SRAM_EDGE_PERIOD + SRAM_EDGE_OFFSET - height, 3)
+
+
+# Lowest SRAM origin at or above floor whose bottom edge lies SRAM_EDGE_OFFSET below a multiple of SRAM_EDGE_PERIOD
+def sram_origin_from_bottom(floor):
+    k = math.ceil((floor + SRAM_EDGE_OFFSET) / SRAM_EDGE_PERIOD - 1e-9)
+    return round(k * SRAM_EDGE_PERIOD - SRAM_EDGE_OFFSET, 3)
 
 
 def subtract(span, holes):
@@ -199,7 +209,7 @@ def derive(partition_size, sram_size, pll_size, pll_pins):
     array_width = (SRAM_COLUMNS - 1) * column_pitch + sram_width
     array_x = snap_down((row_x + row_east - array_width) / 2, VERTICAL_TRACKS)
     lower_y = sram_origin(row_north + MASK_BAND, sram_height)
-    upper_y = sram_origin(lower_y + sram_height + SRAM_ROW_GAP, sram_height)
+    upper_y = sram_origin_from_bottom(lower_y + sram_height + SRAM_ROW_GAP)
     srams = []
     for row, (y, orient) in enumerate(((lower_y, "MX"), (upper_y, "R0"))):
         for column in range(SRAM_COLUMNS):
@@ -212,6 +222,7 @@ def derive(partition_size, sram_size, pll_size, pll_pins):
             snap_down(die[2] - CORE_MARGIN, SITE_WIDTH), snap_down(die[3] - CORE_MARGIN, ROW_HEIGHT)]
 
     sram_top = upper_y + sram_height
+    row_gap = [round(array_x, 3), round(lower_y + sram_height, 3), round(array_x + array_width, 3), upper_y]
     channels = []
     for column in range(SRAM_COLUMNS - 1):
         west = srams[column]["x"] + sram_width
@@ -225,7 +236,8 @@ def derive(partition_size, sram_size, pll_size, pll_pins):
                       "channel": round(pitch - side, 3), "origins": partitions, "orient": "R0"},
         "sram": {"master": SRAM_MASTER, "width": sram_width, "height": sram_height,
                  "column_pitch": column_pitch, "channel": round(column_pitch - sram_width, 3),
-                 "row_gap": round(upper_y - lower_y - sram_height, 3), "slots": srams, "channels": channels},
+                 "row_gap": round(upper_y - lower_y - sram_height, 3), "row_gap_box": row_gap, "slots": srams,
+                 "channels": channels},
         "pll": {"master": PLL_MASTER, "origin": [pll_x, pll_y], "size": [pll_width, pll_height],
                 "orient": "R0", "halo": PLL_HALO, "keepout": keepout,
                 "obstructions": halo_obstructions(pll_pins, (pll_x, pll_y), pll_size, keepout),
@@ -263,6 +275,7 @@ def write_figures_tcl(path, plan):
         f"set ::floorplan(sram_master) {sram['master']}",
         f"set ::floorplan(sram_size) {tcl_list([sram['width'], sram['height']])}",
         f"set ::floorplan(sram_channels) {{{' '.join(tcl_list(box) for box in sram['channels'])}}}",
+        f"set ::floorplan(sram_row_gap) {tcl_list(sram['row_gap_box'])}",
         f"set ::floorplan(pll_master) {pll['master']}",
         f"set ::floorplan(pll_origin) {tcl_list(pll['origin'])}",
         f"set ::floorplan(pll_size) {tcl_list(pll['size'])}",

@@ -1,4 +1,4 @@
-# Picture of the placed top level: cells, macros and blockages, without nets and the grid's layers
+# Picture of the top level: cells, macros and blockages; with IMAGE_ROUTED the signal wires too, never the grid
 
 # The graphical mode, which alone takes display controls, stays open after an error: leave on any.
 if {[catch {
@@ -7,8 +7,13 @@ if {[catch {
   }
   read_def $::env(IMAGE_DEF)
 
-  gui::set_display_controls "Nets/*" visible false
-  gui::set_display_controls "Layers/*" visible false
+  if {[info exists ::env(IMAGE_ROUTED)] && $::env(IMAGE_ROUTED)} {
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+  } else {
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Layers/*" visible false
+  }
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Instances/Pins" visible false
   set die [[ord::get_db_block] getDieArea]

@@ -12,30 +12,42 @@ lassign $::floorplan(keepout) keep_x1 keep_y1 keep_x2 keep_y2
 lassign $::floorplan(core) core_x1 core_y1 core_x2 core_y2
 create_blockage -region [list [expr {max($keep_x1, $core_x1)}] [expr {max($keep_y1, $core_y1)}] $keep_x2 $keep_y2]
 
-# Rows under the keep-out are cut away, so that no followpin rail of the core grid is drawn over it.
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box xMax] <= [to_dbu $keep_x1] || [$box xMin] >= [to_dbu $keep_x2]
-      || [$box yMax] <= [to_dbu $keep_y1] || [$box yMin] >= [to_dbu $keep_y2]} {
-    continue
-  }
-  set site [$row getSite]
-  set site_width [$site getWidth]
-  set name [$row getName]
-  set origin_y [$box yMin]
-  set orient [$row getOrient]
-  set west_sites [expr {([to_dbu $keep_x1] - [$box xMin]) / $site_width}]
-  set east_start [expr {[$box xMin] + int(ceil(double([to_dbu $keep_x2] - [$box xMin]) / $site_width)) * $site_width}]
-  set east_sites [expr {([$box xMax] - $east_start) / $site_width}]
-  set west_start [$box xMin]
-  odb::dbRow_destroy $row
-  if {$west_sites > 0} {
-    odb::dbRow_create $block ${name}_west $site $west_start $origin_y $orient HORIZONTAL $west_sites $site_width
-  }
-  if {$east_sites > 0} {
-    odb::dbRow_create $block ${name}_east $site $east_start $origin_y $orient HORIZONTAL $east_sites $site_width
+# Rows that cross a box are cut back to its west and east edges
+proc cut_rows {x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= [to_dbu $x1] || [$box xMin] >= [to_dbu $x2]
+        || [$box yMax] <= [to_dbu $y1] || [$box yMin] >= [to_dbu $y2]} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set origin_y [$box yMin]
+    set orient [$row getOrient]
+    set west_sites [expr {([to_dbu $x1] - [$box xMin]) / $site_width}]
+    set east_start [expr {[$box xMin] + int(ceil(double([to_dbu $x2] - [$box xMin]) / $site_width)) * $site_width}]
+    set east_sites [expr {([$box xMax] - $east_start) / $site_width}]
+    set west_start [$box xMin]
+    odb::dbRow_destroy $row
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $west_start $origin_y $orient HORIZONTAL $west_sites $site_width
+    }
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_start $origin_y $orient HORIZONTAL $east_sites $site_width
+    }
   }
 }
+
+# Rows under the keep-out are cut away, so that no followpin rail of the core grid is drawn over it.
+cut_rows $keep_x1 $keep_y1 $keep_x2 $keep_y2
+
+# The gap between the SRAM rows carries every port 0 pin of both rows. Logic
+# placed there (the register port's read logic) left global routing short of
+# tracks, so a soft blockage keeps it out. The rows stay for the buffers that
+# the read data pins need, whose drive limit no wire out of the gap meets.
+create_blockage -region $::floorplan(sram_row_gap) -soft
 
 # PLL keep-out: no core signal wires and no core grid. The PLL's signal pins are on met2 and met3, so those
 # layers and met1 keep a corridor from each pin to the halo's edge; met4 and met5 are closed over all of it.

@@ -45,4 +45,8 @@ export MAX_ROUTING_LAYER = met5
 
 # Placement
 export PLACE_DENSITY = 0.60
-export HOLD_SLACK_MARGIN = 0.05
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/tie_padding.tcl
+
+# Later stages, each stamped on its own
+include $(PROJECT_ROOT)/flow/track_core/cts.mk
+include $(PROJECT_ROOT)/flow/track_core/route.mk

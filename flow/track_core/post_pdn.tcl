@@ -1,4 +1,5 @@
-# After the grid: supply feed points, then the clock mux and root buffer
+# After the grid: supply feed points, the clock mux and root buffer, then port buffers
 set scripts [file join [file dirname [file normalize [info script]]] .. scripts]
 source [file join $scripts top_feeds.tcl]
 source [file join $scripts top_clock_root.tcl]
+source [file join $scripts top_port_buffers.tcl]

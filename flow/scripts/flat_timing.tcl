@@ -1,0 +1,402 @@
+# Flat timing of track_core with its partitions, one mode at one corner
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set report $::env(FLAT_REPORT)
+file mkdir [file dirname $report]
+file delete -force $report.txt $report.rpt
+set failures {}
+set figures {}
+
+proc fail {message} {
+  lappend ::failures $message
+  puts "flat_timing FAIL: $message"
+}
+
+proc figure {name value} {
+  lappend ::figures $name $value
+  puts "flat_timing $name $value"
+}
+
+# One line for the summary: figures, then pass or the findings
+proc summary {} {
+  set line [list $::mode $::corner {*}$::figures]
+  if {[llength $::failures] > 0} {
+    lappend line FAIL [join $::failures "; "]
+  } else {
+    lappend line pass
+  }
+  set handle [open $::report.txt w]
+  puts $handle [join $line " "]
+  close $handle
+}
+
+# A session that cannot go on still leaves its line.
+proc stop {message} {
+  fail $message
+  summary
+  exit 1
+}
+
+proc ns {seconds} {
+  return [format %.3f [sta::time_sta_ui $seconds]]
+}
+
+# inputs
+foreach name {FLAT_LIBERTY FLAT_NETLISTS FLAT_TOP FLAT_SDC FLAT_TOP_SPEF FLAT_PARTITION FLAT_PARTITION_SPEF
+  FLAT_PARTITION_INSTANCES FLAT_UNANNOTATED_LIMIT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    stop "no $name given"
+  }
+}
+set partitions $::env(FLAT_PARTITION_INSTANCES)
+foreach file [concat $::env(FLAT_LIBERTY) $::env(FLAT_NETLISTS) $::env(FLAT_SDC) \
+  $::env(FLAT_TOP_SPEF) $::env(FLAT_PARTITION_SPEF)] {
+  if {![file isfile $file] || [file size $file] == 0} {
+    stop "missing or empty input $file"
+  }
+}
+
+# libraries and netlists
+foreach liberty $::env(FLAT_LIBERTY) {
+  if {[catch {read_liberty $liberty} message]} {
+    stop "liberty $liberty: $message"
+  }
+}
+foreach netlist $::env(FLAT_NETLISTS) {
+  if {[catch {read_verilog $netlist} message]} {
+    stop "netlist $netlist: $message"
+  }
+}
+if {[catch {link_design $::env(FLAT_TOP)} message] || !$message} {
+  stop "link of $::env(FLAT_TOP) failed: $message"
+}
+
+# A module that no netlist defines becomes a black box at link, with a
+# warning only, so every leaf instance must have a Liberty cell.
+set black_boxes {}
+foreach cell [get_cells -hierarchical *] {
+  if {![get_property $cell is_hierarchical] && [get_property $cell liberty_cell] in {"" NULL}} {
+    lappend black_boxes [get_full_name $cell]
+  }
+}
+if {[llength $black_boxes] > 0} {
+  stop "[llength $black_boxes] instances without a Liberty cell or a module, such as [lrange $black_boxes 0 3]"
+}
+set placed [lsort [lmap cell [get_cells -quiet -hierarchical -filter "ref_name == $::env(FLAT_PARTITION)"] {get_full_name $cell}]]
+if {$placed ne [lsort $partitions]} {
+  stop "instances of $::env(FLAT_PARTITION) are {$placed}, parasitics are given for {$partitions}"
+}
+
+# parasitics
+# The SPEF's warnings go to a log of their own, since a name it cannot find
+# in the netlist is only a warning to the timer.
+proc read_parasitics {file args} {
+  set divider /
+  set handle [open $file]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
+      break
+    }
+    if {[string match "*D_NET*" $line]} {
+      break
+    }
+  }
+  close $handle
+  sta::set_path_divider $divider
+  set status [catch {read_spef {*}$args $file} message]
+  sta::set_path_divider /
+  if {$status || !$message} {
+    stop "SPEF $file [join $args] not read: $message"
+  }
+}
+log_begin $report.spef.log
+read_parasitics $::env(FLAT_TOP_SPEF)
+foreach instance $partitions {
+  read_parasitics $::env(FLAT_PARTITION_SPEF) -path $instance
+}
+log_end
+set handle [open $report.spef.log]
+set spef_warnings [regexp -all -line {^Warning} [read $handle]]
+close $handle
+figure spef_warnings $spef_warnings
+if {$spef_warnings > 0} {
+  fail "$spef_warnings warnings while reading SPEF, see $report.spef.log"
+}
+
+# constraints
+# The clock tree is built, so the SDC counts port delays from the mean arrival.
+set ::clock_tree_built 1
+foreach sdc $::env(FLAT_SDC) {
+  if {[catch {read_sdc $sdc} message]} {
+    stop "SDC $sdc: $message"
+  }
+}
+set_propagated_clock [all_clocks]
+
+# Unannotated drivers that have loads, by level. Outputs left open (tie cells'
+# spare pins, antenna loads, dangling gates) have no wire to annotate.
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+  stop "report_parasitic_annotation not understood: [string range $text 0 200]"
+}
+set by_level [dict create top 0]
+foreach instance $partitions {
+  dict set by_level $instance 0
+}
+set handle [open $report.annotation.rpt w]
+puts $handle $text
+close $handle
+set listed 0
+set loaded {}
+# Drivers stand one space in, the loads that a partial one misses two.
+foreach line [split $text "\n"] {
+  if {![regexp {^ (\S+)$} $line -> name]} {
+    continue
+  }
+  incr listed
+  set pin [get_pins -quiet $name]
+  if {$pin ne "" && [llength [get_fanout -from $pin -pin_levels 1 -flat]] < 2} {
+    continue
+  }
+  lappend loaded $name
+  set level top
+  foreach instance $partitions {
+    if {[string match "$instance/*" $name]} {
+      set level $instance
+    }
+  }
+  dict incr by_level $level
+}
+if {$listed != $unannotated + $partial} {
+  stop "report_parasitic_annotation listed $listed drivers, counted [expr {$unannotated + $partial}]"
+}
+set handle [open $report.annotation.rpt a]
+puts $handle "Loaded drivers among them: [llength $loaded]"
+puts $handle [join $loaded "\n"]
+close $handle
+figure unannotated [llength $loaded]
+puts "flat_timing drivers without parasitics: $listed, of which loaded by level: $by_level"
+if {[llength $loaded] > $::env(FLAT_UNANNOTATED_LIMIT)} {
+  fail "[llength $loaded] loaded drivers without full parasitics, limit $::env(FLAT_UNANNOTATED_LIMIT) ($by_level)"
+}
+
+# slack
+set setup_wns [ns [sta::worst_slack_cmd max]]
+set setup_tns [ns [sta::total_negative_slack_cmd max]]
+set hold_wns [ns [sta::worst_slack_cmd min]]
+set hold_tns [ns [sta::total_negative_slack_cmd min]]
+foreach {name value} [list setup_wns $setup_wns setup_tns $setup_tns hold_wns $hold_wns hold_tns $hold_tns] {
+  figure $name $value
+}
+if {$setup_wns < 0} {
+  fail "setup slack $setup_wns ns"
+}
+if {$hold_wns < 0} {
+  fail "hold slack $hold_wns ns"
+}
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 >> $report.rpt
+
+# paths across the partition boundary
+set boundary [dict create top_to_partition {} partition_to_top {}]
+foreach instance $partitions {
+  foreach pin [get_pins $instance/*] {
+    if {[get_property $pin direction] eq "input"} {
+      dict lappend boundary top_to_partition $pin
+    } else {
+      dict lappend boundary partition_to_top $pin
+    }
+  }
+}
+dict for {direction pins} $boundary {
+  if {[llength $pins] == 0} {
+    stop "no partition pins for $direction"
+  }
+  foreach {side label} {max setup min hold} {
+    set ends [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -sort_by_slack]
+    if {[llength $ends] == 0} {
+      fail "no $label path from $direction"
+      continue
+    }
+    set slack [format %.3f [get_property [lindex $ends 0] slack]]
+    figure ${direction}_$label $slack
+    if {$slack < 0} {
+      fail "$label slack $slack ns from $direction"
+    }
+    set handle [open $report.rpt a]
+    puts $handle "\n$direction, $label"
+    close $handle
+    report_checks -through $pins -path_delay $side -group_path_count 5 -endpoint_path_count 1 \
+      -fields {slew cap fanout} -digits 3 >> $report.rpt
+  }
+}
+
+# clock tree, in the mode that runs on the PLL
+if {![info exists ::env(FLAT_CLOCK)] || $::env(FLAT_CLOCK) eq ""} {
+  summary
+  exit [expr {[llength $failures] > 0}]
+}
+set clock [get_clocks $::env(FLAT_CLOCK)]
+set sources [lmap pin [get_property $clock sources] {get_full_name $pin}]
+if {$sources ne [list $::env(FLAT_CLOCK_SOURCE)]} {
+  stop "clock $::env(FLAT_CLOCK) starts at $sources, not at $::env(FLAT_CLOCK_SOURCE)"
+}
+
+# Rising-edge arrival at a pin, midway between early and late
+proc arrival {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late]
+      || abs($early) > 1e6 || abs($late) > 1e6} {
+    return {}
+  }
+  return [list $early $late [expr {($early + $late) / 2.0}]]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Registers of the top and of every partition; macros and clock gates are no
+# registers here.
+set macros $::env(FLAT_MACRO_CELLS)
+set registers {}
+foreach pin [all_registers -clock_pins -edge_triggered -rise_clock $clock] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell ref_name] in $macros} {
+    continue
+  }
+  lappend registers $pin
+}
+# Only rising-edge arrivals are measured, so a falling-edge register stops the check.
+set falling {}
+foreach pin [all_registers -clock_pins -edge_triggered -fall_clock $clock] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ni $macros} {
+    lappend falling [get_full_name $pin]
+  }
+}
+if {[llength $falling] > 0} {
+  stop "[llength $falling] registers on the falling edge of [get_full_name $clock], such as [lrange $falling 0 2]"
+}
+set arrivals {}
+set unclocked {}
+foreach pin $registers {
+  set times [arrival $pin]
+  if {$times eq ""} {
+    lappend unclocked [get_full_name $pin]
+  } else {
+    lappend arrivals [list [get_full_name $pin] {*}$times]
+  }
+}
+if {[llength $arrivals] == 0} {
+  stop "no register with a clock arrival from [get_full_name $clock]"
+}
+if {[llength $unclocked] > 0} {
+  fail "[llength $unclocked] registers without a clock arrival, such as [lrange $unclocked 0 2]"
+}
+
+# insertion from the PLL output and skew over the flat design
+set latest [lindex [lsort -real -index 2 $arrivals] end]
+set order [lsort -real -index 3 $arrivals]
+set first [lindex $order 0]
+set last [lindex $order end]
+set insertion [format %.3f [lindex $latest 2]]
+set skew [format %.3f [expr {[lindex $last 3] - [lindex $first 3]}]]
+figure insertion_ns $insertion
+figure skew_ns $skew
+if {$::env(FLAT_INSERTION_LIMIT) ne "" && $insertion > $::env(FLAT_INSERTION_LIMIT)} {
+  fail "insertion $insertion ns at [lindex $latest 0], limit $::env(FLAT_INSERTION_LIMIT)"
+}
+if {$skew > $::env(FLAT_SKEW_LIMIT)} {
+  fail "skew $skew ns from [lindex $first 0] to [lindex $last 0], limit $::env(FLAT_SKEW_LIMIT)"
+}
+
+# hit port registers: those whose data pin a hit input reaches
+set hit_registers {}
+foreach port [get_ports $::env(FLAT_HIT_PORTS)] {
+  set reached 0
+  foreach pin [get_fanout -from $port -endpoints_only -flat] {
+    foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock"] {
+      lappend hit_registers [get_full_name $clock_pin]
+      set reached 1
+    }
+  }
+  if {!$reached} {
+    fail "hit input [get_full_name $port] reaches no register"
+  }
+}
+set hit_registers [lsort -unique $hit_registers]
+set hit_times {}
+foreach name $hit_registers {
+  set times [arrival [get_pins $name]]
+  if {$times ne ""} {
+    lappend hit_times [lindex $times 2]
+  }
+}
+figure hit_registers [llength $hit_times]
+if {[llength $hit_times] == 0 || [llength $hit_times] != [llength $hit_registers]} {
+  stop "[llength $hit_times] of [llength $hit_registers] hit port registers with a clock arrival"
+}
+
+# feedback tap against the mean of the hit port registers
+set hit_mean [mean $hit_times]
+set feedback [arrival [get_pins $::env(FLAT_FEEDBACK_PIN)]]
+if {$feedback eq ""} {
+  stop "$::env(FLAT_FEEDBACK_PIN) has no clock arrival"
+}
+set offset [format %.3f [expr {[lindex $feedback 2] - $hit_mean}]]
+figure feedback_offset_ns $offset
+if {abs($offset) > $::env(FLAT_FEEDBACK_LIMIT)} {
+  fail "feedback tap $offset ns from the mean arrival at the hit port registers, limit $::env(FLAT_FEEDBACK_LIMIT)"
+}
+
+# groups of clock sinks
+proc group_line {label times} {
+  if {[llength $times] == 0} {
+    return [format "  %-28s none" $label]
+  }
+  set mids [lmap item $times {lindex $item 3}]
+  set lates [lmap item $times {lindex $item 2}]
+  return [format "  %-28s %6d pins, mean %.3f, from %.3f to %.3f, latest %.3f" $label [llength $mids] \
+    [mean $mids] [tcl::mathfunc::min {*}$mids] [tcl::mathfunc::max {*}$mids] [tcl::mathfunc::max {*}$lates]]
+}
+set groups [dict create top {}]
+foreach instance $partitions {
+  dict set groups $instance {}
+}
+foreach item $arrivals {
+  set level top
+  foreach instance $partitions {
+    if {[string match "$instance/*" [lindex $item 0]]} {
+      set level $instance
+    }
+  }
+  dict lappend groups $level $item
+}
+set macro_times {}
+foreach macro $macros {
+  foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $macro"] {
+    foreach pin [get_pins -quiet -of_objects $cell -filter "is_clock"] {
+      set times [arrival $pin]
+      if {$times ne ""} {
+        lappend macro_times [list [get_full_name $pin] {*}$times]
+      }
+    }
+  }
+}
+set handle [open $report.clock.rpt w]
+puts $handle "clock [get_full_name $clock] from $::env(FLAT_CLOCK_SOURCE), $mode $corner, arrivals midway between early and late (ns)"
+dict for {level items} $groups {
+  puts $handle [group_line "registers $level" $items]
+}
+puts $handle [group_line "SRAM clock pins" $macro_times]
+puts $handle "port reference pins: [lsort [array names ::clock_arrival::chosen]]"
+puts $handle [format "  %-28s %6d pins, mean %.3f" "hit port registers" [llength $hit_times] $hit_mean]
+puts $handle [format "  %-28s arrival %.3f, offset %s" $::env(FLAT_FEEDBACK_PIN) [lindex $feedback 2] $offset]
+puts $handle "earliest [lindex $first 0], latest [lindex $last 0], insertion at [lindex $latest 0]"
+close $handle
+
+summary
+exit [expr {[llength $failures] > 0}]

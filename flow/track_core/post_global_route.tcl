@@ -1,0 +1,7 @@
+# Antenna repair on the global routes
+
+# A margin of 30% below the ratios leaves room for the detailed routes, which
+# run longer than their guides.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
