@@ -586,6 +586,22 @@ The top's own 13,000 cells take about 0.14 mm2 at the same mean area, a few perc
 free area between macros and partitions, so the bands are sized by macros and wiring and
 not by cell area.
 
+As built
+~~~~~~~~
+
+The layout keeps the bands but differs from the planned sizes in three places, each found
+in a run (run records 2 and 4). The architecture has not been reviewed again for them.
+
+* The partition is 587.52 um square, because its 50% sizing counts the scan flops.
+* The SRAM columns are 120 um apart, not 80 um, and the two rows 95 um, not 60 um. Global
+  routing overflowed by 1,745 tracks in the row gap and at the column mouths, where the
+  register-port read logic and the port 0 nets meet the column channels; the wider gap
+  also lets buffers stand next to the ``dout0`` pins.
+* The die is therefore 2,851.08 x 2,146.08 um.
+
+The top's own logic placed 6,796 cells in run 1 and 9,112 after the clock tree and hold
+repair in run 4 (taps, fill and antenna diodes not counted), against the planned 13,000.
+
 SRAM placement
 ~~~~~~~~~~~~~~
 

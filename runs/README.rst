@@ -58,3 +58,13 @@ reports where no sign-off run is named. Cells exclude taps, fill and antenna dio
      - 0
      - 177,181 cells, 10.56 mW
      - 003_partition_signoff_pass.rst
+   * - 4
+     - track_core
+     - GDS (flow)
+     - +1.221
+     - 0
+     - +0.078
+     - 0 (1,745 before the channel fix)
+     - 0
+     - die 2,851.08 x 2,146.08 um, 9,112 cells
+     - 004_top_first_route.rst

@@ -60,6 +60,12 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset, released through the reset synchronizer"
 
+[[crossing]]
+scheme = "reset"
+from = ["u_pll.LOCK"]
+modes = ["func"]
+reason = "the PLL's lock status joins rst_n ahead of the reset synchronizer, so the core leaves reset only on a locked clock"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
