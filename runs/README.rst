@@ -68,3 +68,13 @@ reports where no sign-off run is named. Cells exclude taps, fill and antenna dio
      - 0
      - die 2,851.08 x 2,146.08 um, 9,112 cells
      - 004_top_first_route.rst
+   * - 5
+     - track_core with four partitions
+     - whole sign-off, flat timing
+     - +1.210 (top), +0.918 (flat)
+     - 0
+     - +0.053 (top), +0.089 (flat)
+     - 0
+     - 0
+     - 101,440 um2 of cells at the top, 146 mW
+     - 005_top_signoff_and_flat_timing.rst
