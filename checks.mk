@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 CI_LOGS = $(BUILD)/ci
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci formal model-test check-sram-registers
+.PHONY: ci signoff formal model-test check-sram-registers
 ci:
 	$(PYTHON) flow/scripts/run_checks.py --logs $(CI_LOGS) \
 	  "model=$(MAKE) --no-print-directory model-test" \
@@ -18,6 +18,19 @@ ci:
 	  "sram_registers=$(MAKE) --no-print-directory check-sram-registers" \
 	  "four_state=$(MAKE) --no-print-directory four-state FOUR_STATE_LEVELS='rtl synth'" \
 	  "track_core_early=$(SIGNOFF) run signoff/track_core.toml --early $(BUILD)/track_core/placed.def --out $(BUILD)/signoff/ci_track_core_early -j $(SIGNOFF_CORES)"
+
+# Every level from RTL to GDS, the sign-off command on each, then the project's own
+# checks; a level's run must end before the level above it starts.
+signoff:
+	$(PYTHON) flow/scripts/run_checks.py --keep-going --logs $(BUILD)/signoff_logs \
+	  "sector_finder_layout=$(MAKE) --no-print-directory sector_finder" \
+	  "sector_finder_signoff=$(SIGNOFF) run signoff/sector_finder.toml --out $(BUILD)/signoff/sector_finder_full -j $(SIGNOFF_CORES)" \
+	  "track_core_layout=$(MAKE) --no-print-directory final-track_core" \
+	  "track_core_signoff=$(SIGNOFF) run signoff/track_core.toml --out $(BUILD)/signoff/track_core_full -j $(SIGNOFF_CORES)" \
+	  "flat_timing=$(MAKE) --no-print-directory flat-timing" \
+	  "four_state=$(MAKE) --no-print-directory four-state" \
+	  "sram_registers=$(MAKE) --no-print-directory check-sram-registers" \
+	  "handshake_proof=$(MAKE) --no-print-directory formal"
 
 model-test:
 	$(PYTHON) -m pytest -q model
