@@ -29,6 +29,10 @@ synchronizer; it is now listed as a reset crossing. The ``structure`` miss is th
 scan, which is not inserted yet (signoff/pending). ``record`` needs a run with
 ``--record``.
 
+A second whole run, at commit d83f039 with the lock crossing listed and the scan miss in
+``signoff/pending``, ended ``SIGNOFF OPEN track_core (not signed off): 29 passed; open:
+structure``, with the same figures, which it recorded in ``runs/signoff.csv``.
+
 Flat timing, one session per mode and corner, both levels' final netlists and SPEF (the
 partition's once per instance)::
 

@@ -17,7 +17,7 @@ corner, the four partitions in sector order, two rows of four mask SRAMs above t
 ## Targets and results
 
 The design is **not signed off**. `sector_finder` passes its whole sign-off run (SIGNOFF
-PASS, run 3). `track_core` passed 28 of its checks in its first whole run (run 5); its scan
+PASS, run 3). `track_core` ends its whole run SIGNOFF OPEN with 29 checks passed (run 5): its scan
 chains are not inserted yet, so the structure check fails on the eight scan outputs still
 tied low, and the scan shift simulation has not run. Open items are in `signoff/pending`.
 
@@ -25,7 +25,7 @@ tied low, and the scan shift simulation has not run. Open items are in `signoff/
 |---|---|---|---|
 | Core clock at ss (1.60 V, 100 C), 5% OCV, both modes | 11.792 ns | flat timing: setup +0.918 ns (ss), hold +0.089 ns (ff) | 5 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 3 |
-| Top sign-off | SIGNOFF PASS | 28 passed; structure (scan outputs), crossings (since listed), record | 5 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 passed, structure open (scan outputs tied low) | 5 |
 | Crossings processed | one per 4 cycles, none lost | 4 cycles, 0 lost | 5 |
 | Latency, last quarter to last track word | 18 cycles | 15 cycles | 5 |
 | Clock insertion from the PLL output, ss | 6.0 ns | 5.254 ns (flat) | 5 |
