@@ -86,3 +86,11 @@ define simulate_four_state
 	$(SIMULATE) --top $(1) --seed 1 --threads $(5) --build-threads $(5) -DFUNCTIONAL -DUNIT_DELAY= -nospecify \
 	  $(addprefix -v ,$(3)) $(2) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
 endef
+
+# Netlist simulation with defines from a file, every register starting unknown
+# $(1) bench top, $(2) sources, $(3) cell models, $(4) log, $(5) threads, $(6) file of defines
+define simulate_netlist
+	mkdir -p $(dir $(4))
+	$(SIMULATE) --top $(1) --seed 1 --threads $(5) --build-threads $(5) -DFUNCTIONAL -DUNIT_DELAY= -nospecify \
+	  $$(cat $(6)) $(addprefix -v ,$(3)) $(2) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+endef
