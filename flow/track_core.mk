@@ -37,8 +37,9 @@ TC_ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_H
 TC_FLOORPLAN_SCRIPTS = flow/scripts/top_floorplan.py flow/scripts/top_pins.tcl flow/scripts/top_tapcell.tcl \
   flow/scripts/top_pdn.tcl flow/scripts/top_feeds.tcl flow/scripts/top_clock_root.tcl flow/scripts/top_port_buffers.tcl \
   flow/track_core/post_pdn.tcl flow/scripts/top_check_design.tcl flow/scripts/check_design.tcl \
-  flow/scripts/check_top_floorplan.py
-TC_PLACE_SCRIPTS = flow/scripts/top_image.tcl flow/scripts/top_timing.tcl flow/scripts/tie_padding.tcl
+  flow/scripts/check_top_floorplan.py flow/scripts/scan_swap.tcl
+TC_PLACE_SCRIPTS = flow/scripts/top_image.tcl flow/scripts/top_timing.tcl flow/scripts/tie_padding.tcl \
+  flow/scripts/top_scan_stitch.tcl
 TC_STAGE_CONFIG = $(PROJECT_ROOT)/flow/track_core
 TC_GATE_SCRIPTS = flow/scripts/top_check_design.tcl flow/scripts/check_design.tcl $(CHECK_FILES) \
   flow/scripts/top_timing.tcl

@@ -43,6 +43,10 @@ export MACRO_PLACE_HALO = 2 2
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 
+# Scan: the top's flops swapped before placement, its eight chains stitched after global placement
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/top_scan_stitch.tcl
+
 # Placement
 export PLACE_DENSITY = 0.60
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/tie_padding.tcl
