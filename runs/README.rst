@@ -68,3 +68,13 @@ reports where no sign-off run is named. Cells exclude taps, fill and antenna dio
      - 0
      - die 2,851.08 x 2,146.08 um, 9,112 cells
      - 004_top_first_route.rst
+   * - 5
+     - track_core with scan
+     - GDS (flow, global routing gate failed)
+     - +0.500
+     - 0
+     - +0.083
+     - 2 over the adjusted capacity
+     - 0
+     - 9,645 cells
+     - 005_top_scan.rst
