@@ -78,3 +78,13 @@ reports where no sign-off run is named. Cells exclude taps, fill and antenna dio
      - 0
      - 101,440 um2 of cells at the top, 146 mW
      - 005_top_signoff_and_flat_timing.rst
+   * - 7
+     - track_core with scan
+     - GDS (flow, global routing gate failed)
+     - +0.500
+     - 0
+     - +0.083
+     - 2 over the adjusted capacity
+     - 0
+     - 9,645 cells
+     - 007_top_scan.rst
