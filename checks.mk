@@ -29,6 +29,7 @@ signoff:
 	  "track_core_signoff=$(SIGNOFF) run signoff/track_core.toml --out $(BUILD)/signoff/track_core_full -j $(SIGNOFF_CORES)" \
 	  "flat_timing=$(MAKE) --no-print-directory flat-timing" \
 	  "four_state=$(MAKE) --no-print-directory four-state" \
+	  "scan_shift=$(MAKE) --no-print-directory scan-shift" \
 	  "sram_registers=$(MAKE) --no-print-directory check-sram-registers" \
 	  "handshake_proof=$(MAKE) --no-print-directory formal"
 

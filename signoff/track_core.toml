@@ -66,8 +66,13 @@ from = ["u_pll.LOCK"]
 modes = ["func"]
 reason = "the PLL's lock status joins rst_n ahead of the reset synchronizer, so the core leaves reset only on a locked clock"
 
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 5.3]
+
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_sector*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched in the layout"
+reason = "scan chains are stitched in the layout; in functional mode the partitions' scan inputs, which the RTL wires from the top's scan ports and the layout from the top's chains, reach only the scan muxes that scan_en = 0 closes"

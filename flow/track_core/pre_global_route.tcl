@@ -2,9 +2,11 @@
 
 # met1 holds the cells' pins and rails, so it keeps the most in reserve. The
 # SRAM column channels carry the upper row's mask bits and the port 0 read
-# data north and south on met2 and met4, which keep little back.
+# data north and south on met2 and met4, which keep nothing back: with the
+# scan chains two met2 edges there ran 2 tracks over a 5% reserve while
+# both still had free tracks.
 set_global_routing_layer_adjustment met1 0.2
-set_global_routing_layer_adjustment met2 0.05
+set_global_routing_layer_adjustment met2 0.0
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.0
 set_global_routing_layer_adjustment met5 0.0
