@@ -123,9 +123,9 @@ Second review
      - In shift mode no PLL cancels the tree's insertion delay, so a scan input that changes
        early in the period is sampled after the change although timing passes.
      - moderate
-     - Not built yet, because scan is inserted in the layout. The rule is specified: a
-       falling-edge register at the head of every top scan input.
-     - scan shift simulation
+     - Fixed in the layout. Every top scan input feeds a falling-edge register
+       (``scan_head_j``) placed at its port buffer, ahead of the chain.
+     - scan shift simulation, with ``scan_in`` changing 1 ns after the test clock's edge
    * - 5
      - After a resynchronization the history kept hits of any age, which combined with
        new hits into false tracks.

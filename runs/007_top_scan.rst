@@ -2,7 +2,8 @@ Run 7: scan chains at the top
 =============================
 
 ``track_core`` was taken again from synthesis to a routed GDS with its eight scan chains,
-on 8 threads, with the partition views and final netlist of run 3. The top's 2,516 flops
+on 8 threads, with the partition views and final netlist of run 3. The first pass below was
+made on a branch; the rerun at the end is the layout that the project keeps. The top's 2,516 flops
 were swapped for scan flops after the floorplan. After global placement each chain was
 stitched by location as below, and the RTL's constant drivers of ``scan_out`` were removed.
 
@@ -91,3 +92,39 @@ structure,crossings,equiv,rtl,slack,clocks,electrical,sdc,constrained,exceptions
 Holding ``u_sector*/scan_in*`` at 0 under ``[[inserted]]`` beside ``scan_en`` made equiv and
 rtl pass in a trial run; that entry is not in the configuration yet. ``scan_out`` needs
 either a func budget in the limits or no output delay in the func constraints.
+
+Rerun with the fixes
+--------------------
+
+Two changes followed from the items above. The global-routing reserve on met2, 5%, was
+set to zero, because the two edges over capacity were met2 edges in the SRAM column
+channels with free tracks left; the top then routed with no overflow. The sign-off
+configuration now holds ``u_sector*/scan_in*`` at 0 in functional equivalence, where
+``scan_en = 0`` closes their muxes, and gives ``scan_out`` the track words' budget in func.
+
+The rerun of the whole top flow took 5 minutes on 8 threads. From the flow's reports after
+detailed routing, extracted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - func WNS / TNS (ns)
+     - func hold
+     - shift WNS / TNS
+     - shift hold
+   * - ss
+     - +0.450 / 0
+     - +0.369
+     - +3.332 / 0
+     - +0.531
+   * - ff
+     - +3.680 / 0
+     - +0.052
+     - +4.133 / 0
+     - +0.103
+
+Clock report: FB offset +0.032 ns at ss and +0.010 ns at ff, insertion 4.358 and 1.574 ns,
+skew 0.374 and 0.134 ns. The keep-out check passed on the final DEF, with channels of
+39.92 um between the partitions. ``make scan-shift`` on these netlists passed again with
+the same chain lengths (1698, 1696, 1697, 1697, 1698, 1696, 1697, 1697), 0 bits wrong.

@@ -79,7 +79,7 @@ reports where no sign-off run is named. Cells exclude taps, fill and antenna dio
      - 101,440 um2 of cells at the top, 146 mW
      - 005_top_signoff_and_flat_timing.rst
    * - 7
-     - track_core with scan
+     - track_core with scan, first pass
      - GDS (flow, global routing gate failed)
      - +0.500
      - 0
@@ -87,4 +87,14 @@ reports where no sign-off run is named. Cells exclude taps, fill and antenna dio
      - 2 over the adjusted capacity
      - 0
      - 9,645 cells
+     - 007_top_scan.rst
+   * - 7
+     - track_core with scan, rerun
+     - GDS (flow)
+     - +0.450
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 
      - 007_top_scan.rst
