@@ -270,13 +270,33 @@ foreach pin [all_registers -clock_pins -edge_triggered -rise_clock $clock] {
   }
   lappend registers $pin
 }
-# Only rising-edge arrivals are measured, so a falling-edge register stops the check.
+# Only rising-edge arrivals are measured, so a falling-edge register stops the
+# check, unless FLAT_FALLING_REGISTERS names it: the scan chains' head
+# registers take the falling edge on purpose, and only while shifting.
+set expected_falling {}
+if {[info exists ::env(FLAT_FALLING_REGISTERS)]} {
+  set expected_falling $::env(FLAT_FALLING_REGISTERS)
+}
 set falling {}
+set falling_expected 0
 foreach pin [all_registers -clock_pins -edge_triggered -fall_clock $clock] {
-  if {[get_property [get_cells -of_objects $pin] ref_name] ni $macros} {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell ref_name] in $macros} {
+    continue
+  }
+  set listed 0
+  foreach pattern $expected_falling {
+    if {[string match $pattern [get_full_name $cell]]} {
+      set listed 1
+    }
+  }
+  if {$listed} {
+    incr falling_expected
+  } else {
     lappend falling [get_full_name $pin]
   }
 }
+figure falling_edge_registers $falling_expected
 if {[llength $falling] > 0} {
   stop "[llength $falling] registers on the falling edge of [get_full_name $clock], such as [lrange $falling 0 2]"
 }
