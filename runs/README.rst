@@ -98,3 +98,13 @@ reports where no sign-off run is named. Cells exclude taps, fill and antenna dio
      - 0
      - 
      - 007_top_scan.rst
+   * - 9
+     - track_core with four partitions and scan
+     - SIGNOFF PASS at both levels, flat timing
+     - +0.584 (top), +0.626 (flat)
+     - 0
+     - +0.059 (top), +0.041 (flat)
+     - 0
+     - 0
+     - 9,617 cells at the top, 146.8 mW
+     - 009_signoff_both_levels.rst

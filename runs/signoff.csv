@@ -17,16 +17,16 @@ sector_finder,wire_length_um,985190
 track_core,bench_crossing_cycles,4
 track_core,bench_latency_cycles,15
 track_core,bench_lost_crossings,0
-track_core,cell_area_um2,101437
+track_core,cell_area_um2,117630
 track_core,core_area_um2,6.01361e+06
 track_core,die_area_um2,6.11865e+06
-track_core,excepted_endpoints,530
+track_core,excepted_endpoints,520
 track_core,exceptions,14
-track_core,hold_slack_ns,0.052883
+track_core,hold_slack_ns,0.059161
 track_core,max_delays_ns,11.792
 track_core,period_ns,47.168
-track_core,power_mw,146.058
-track_core,setup_slack_ns,1.21004
+track_core,power_mw,146.813
+track_core,setup_slack_ns,0.584263
 track_core,synth_cells,3472
-track_core,timed_endpoints,12204
-track_core,wire_length_um,1.90321e+06
+track_core,timed_endpoints,17263
+track_core,wire_length_um,2.04212e+06

@@ -11,36 +11,40 @@ team's PLL is a black box described by our own views.
 
 ![track_core after routing](doc/images/track_core_routed.png)
 
-`track_core` after detailed routing (run 4): 2,851 x 2,146 um, the PLL in the southwest
+`track_core` after detailed routing (run 4, before scan): 2,851 x 2,146 um, the PLL in the southwest
 corner, the four partitions in sector order, two rows of four mask SRAMs above them.
 
 ## Targets and results
 
-The design is **not signed off**. `sector_finder` passes its whole sign-off run (SIGNOFF
-PASS, run 3). `track_core` ends its whole run SIGNOFF OPEN with 29 checks passed (run 5): its scan
-chains are not inserted yet, so the structure check fails on the eight scan outputs still
-tied low, and the scan shift simulation has not run. Open items are in `signoff/pending`.
+Both levels give **SIGNOFF PASS** in their whole sign-off runs: `sector_finder` in run 3
+(28 checks) and `track_core`, with its scan chains, in run 9 (30 checks, with the
+partition's run under it). Flat timing across the hierarchy, the feedback tap, clock
+insertion and skew, the keep-out, the scan shift through all eight chains and the
+four-state reset check pass too. These come from separate runs of this session; `make
+signoff`, which rebuilds every level from a clean checkout and runs them all in one go,
+has not yet been run end to end, so the design is not yet declared signed off.
+`signoff/pending` is empty. The RTL is frozen at e1bfd36 (run 8).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at ss (1.60 V, 100 C), 5% OCV, both modes | 11.792 ns | flat timing: setup +0.918 ns (ss), hold +0.089 ns (ff) | 5 |
+| Core clock at ss (1.60 V, 100 C), 5% OCV, both modes | 11.792 ns | flat timing: setup +0.626 ns (ss), hold +0.041 ns (ff); top sign-off: +0.584 / +0.059 ns | 9 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 3 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 passed, structure open (scan outputs tied low) | 5 |
-| Crossings processed | one per 4 cycles, none lost | 4 cycles, 0 lost | 5 |
-| Latency, last quarter to last track word | 18 cycles | 15 cycles | 5 |
-| Clock insertion from the PLL output, ss | 6.0 ns | 5.254 ns (flat) | 5 |
-| Skew over the flat design | 0.7 ns | 0.560 ns (ss), 0.212 ns (ff) | 5 |
-| Feedback tap against the hit port registers | 250 ps | -171 ps (ss), -57 ps (ff) | 5 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 9 |
+| Crossings processed | one per 4 cycles, none lost | 4 cycles, 0 lost | 9 |
+| Latency, last quarter to last track word | 18 cycles | 15 cycles | 9 |
+| Clock insertion from the PLL output, ss | 6.0 ns | 4.554 ns (flat) | 9 |
+| Skew over the flat design | 0.7 ns | 0.343 ns (ss), 0.148 ns (ff) | 9 |
+| Feedback tap against the hit port registers | 250 ps | +70 ps (ss), +26 ps (ff) | 9 |
 | Partition insertion at ss | 1.8 ns | 1.645 ns | 3 |
-| Static IR drop, top and partition | 2% + 1% | 0.433% + 0.008% | 3, 5 |
-| PLL supply IR drop | 2% | 0.057% | 5 |
-| PLL keep-out | no cell, core signal or core grid | none (floorplan check on the final DEF) | 4 |
+| Static IR drop, top and partition | 2% + 1% | 0.435% + 0.008% | 3, 9 |
+| PLL supply IR drop | 2% | 0.057% | 9 |
+| PLL keep-out | no cell, core signal or core grid | none (floorplan check on the final DEF) | 7 |
 | Partition shape | square, 50% utilization | 587.52 um square, 50.9% at placement | 2 |
-| Channels between partitions | at most 40 um | 39.92 um | 4 |
-| Placed cells | about 69,000 | 69,908 at placement (run 1, 40 seeds); 79,184 after scan, tree and hold repair | 1, 5 |
-| Scan shift through every chain | passes | not run: the top's chains are not built | |
+| Channels between partitions | at most 40 um | 39.92 um | 7 |
+| Scan shift through every chain | passes | 8 chains of 1,696 to 1,698 registers, 0 bits wrong | 7 |
+| Placed cells | about 69,000 | 69,908 at placement (run 1, 40 seeds); 79,581 after scan, trees and hold repair | 1, 9 |
 
-The top's own logic is 9,220 placed cells against the plan's 13,000; run 1 explains the
+The top's own logic is 9,617 placed cells against the plan's 13,000; run 1 explains the
 difference. The layout widened the SRAM column channels to 120 um and the gap between the
 SRAM rows to 95 um to route without overflow (run 4), which the architecture has not been
 reviewed again for. SRAM timing rests on the macro's typical-only Liberty with a 10% derate,
