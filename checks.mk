@@ -25,7 +25,7 @@ signoff:
 	$(PYTHON) flow/scripts/run_checks.py --keep-going --logs $(BUILD)/signoff_logs \
 	  "sector_finder_layout=$(MAKE) --no-print-directory sector_finder" \
 	  "sector_finder_signoff=$(SIGNOFF) run signoff/sector_finder.toml --out $(BUILD)/signoff/sector_finder_full -j $(SIGNOFF_CORES)" \
-	  "track_core_layout=$(MAKE) --no-print-directory final-track_core" \
+	  "track_core_layout=$(MAKE) --no-print-directory track_core" \
 	  "track_core_signoff=$(SIGNOFF) run signoff/track_core.toml --out $(BUILD)/signoff/track_core_full -j $(SIGNOFF_CORES)" \
 	  "flat_timing=$(MAKE) --no-print-directory flat-timing" \
 	  "four_state=$(MAKE) --no-print-directory four-state" \

@@ -807,3 +807,46 @@ Window cell w of sector s is cell w + 24 of sector s - 1 for w below 8, own cell
 w from 8 to 39, and cell w - 40 of sector s + 1 from 40 up. Sector 0 takes its cells 0 to
 7 from ``west_rx_data`` and sector 3 its cells 40 to 47 from ``east_rx_data``. For example,
 ``win_hits`` bit 48 x 3 + 20 of sector 1 is layer 3, own cell 12.
+
+Hand-off views
+--------------
+
+``make track_core`` writes the top's views into ``build/track_core/views``, and ``make
+sector_finder`` the partition's into ``build/sector_finder/views``. Every timing view and
+every SPEF is written in a session with only its own corner loaded, because with several
+corners loaded the fast view gets the slow corner's clock-to-output and hides hold misses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Contents
+   * - ``track_core.gds``, ``track_core.v``
+     - Layout with the partitions' GDS inside it (the PLL is an abstract), and the final netlist.
+   * - ``track_core.lef``
+     - Abstract with the pins and every routing layer blocked.
+   * - ``track_core_MODE_CORNER.lib``
+     - Timing view of mode ``func`` or ``shift`` at ss, tt and ff, from constraints without
+       driving cells.
+   * - ``track_core_CORNER.spef``
+     - Parasitics of the top's own nets at ss, tt and ff.
+   * - ``track_core_func.sdc``, ``track_core_shift.sdc``
+     - Each mode's constraints as the layout resolves them, with every port delay's
+       reference register written out.
+   * - ``track_core_feedback.txt``
+     - Arrival at ``u_pll/FB`` from the PLL output at each corner.
+   * - ``clock_pll/``
+     - The PLL's abstract, timing views and model.
+
+The ``func`` timing view needs one more step at the chip level. A timing view can only
+count from a clock pin, and the PLL has no arc from ``REF`` to ``CLK``, so every arc of the
+``func`` view counts from the core clock's edge at the PLL output and names ``clk_ref`` as
+its clock pin. On silicon the PLL puts that edge ahead of the reference edge by the arrival
+at ``u_pll/FB``. When you time the view, give ``clk_ref`` the core period (11.792 ns) and a
+source latency of minus the feedback arrival of the same corner (for example, -4.018 ns at
+ss for the run 10 layout). The ``shift`` view counts from ``test_clk`` and needs nothing more.
+
+The timing views hold no timing exceptions. The register port's maximum delays and the
+false hold paths of the asynchronous ports must be taken from the constraints at the chip
+level.

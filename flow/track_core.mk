@@ -61,7 +61,7 @@ TC_SKEW_LIMIT = 0.7
 TC_SHIFT_HOLD_MARGIN = 0.05
 
 .PHONY: synth-track_core floorplan-track_core place-track_core cts-track_core grt-track_core route-track_core final-track_core \
-  clean-track_core
+  views-track_core track_core clean-track_core
 synth-track_core: $(TC_NETLIST)
 floorplan-track_core: $(TC_BUILD)/floorplan.done
 place-track_core: $(TC_BUILD)/place.done
@@ -69,6 +69,8 @@ cts-track_core: $(TC_BUILD)/cts.done
 grt-track_core: $(TC_BUILD)/grt.done
 route-track_core: $(TC_BUILD)/route.done
 final-track_core: $(TC_BUILD)/final.done $(TC_BUILD)/final.png
+views-track_core: $(TC_BUILD)/views.done
+track_core: views-track_core $(TC_BUILD)/final.png
 
 # Macro views
 $(TC_BUILD)/standin/sector_finder.lef $(TC_BUILD)/standin/sector_finder_ss_100C_1v60.lib \
@@ -224,6 +226,66 @@ $(TC_BUILD)/final.png: $(TC_BUILD)/final_image.inputs
 	IMAGE_WIDTH=2400 IMAGE_ROUTED=1 QT_QPA_PLATFORM=offscreen timeout 900 openroad -gui -no_init -no_splash \
 	  flow/scripts/top_image.tcl > $(TC_BUILD)/final_image.log 2>&1 && test -s $@ \
 	  || { tail -20 $(TC_BUILD)/final_image.log; exit 1; }
+
+# Hand-off views: abstract, timing views and parasitics at each corner, netlist,
+# GDS, constraints and the PLL's views. Each timing view is written in a session
+# of its own, with one corner and one mode loaded.
+TC_HANDOFF = $(TC_BUILD)/views
+TC_HANDOFF_MODES = func shift
+TC_VIEW_LIBERTY_ss_100C_1v60 = $(SLOW_LIB) $(TC_SLOW_LIBS)
+TC_VIEW_LIBERTY_tt_025C_1v80 = $(LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib \
+  $(TC_SRAM_VIEWS)/$(SRAM_MACRO)_TT_1p8V_25C.lib views/pll/clock_pll_tt_025C_1v80.lib \
+  $(TC_PARTITION_VIEWS)/sector_finder_tt_025C_1v80.lib
+TC_VIEW_LIBERTY_ff_n40C_1v95 = $(FAST_LIB) $(TC_FAST_LIBS)
+TC_VIEW_INPUTS = flow/scripts/top_write_views.tcl $(TC_SDCS) $(foreach corner,$(VIEW_CORNERS),$(TC_VIEW_LIBERTY_$(corner)))
+
+$(TC_BUILD)/views.inputs: $(TC_BUILD)/final.done FORCE
+	@$(PYTHON) flow/scripts/stamp.py $@ $(TC_BUILD)/final.inputs $(TC_VIEW_INPUTS) \
+	  --text "$(TOOL_VERSIONS)" --done $(TC_BUILD)/views.done --outputs $(TC_HANDOFF)/track_core.lef
+
+$(TC_BUILD)/views.done: $(TC_BUILD)/views.inputs
+	rm -f $@
+	rm -rf $(TC_HANDOFF)
+	mkdir -p $(TC_HANDOFF)/constraints $(TC_HANDOFF)/logs $(TC_HANDOFF)/clock_pll
+	# The timing views' constraints drop the driving cells, which the model
+	# would count into every arc. In func the core clock becomes a clock
+	# generated from clk_ref, so that the model has a clock pin to name.
+	sed -e '/^set_driving_cell/d' -e '/^create_clock -name clk_core /d' \
+	  -e '/^create_clock -name clk_ref /a create_generated_clock -name clk_core -source [get_ports clk_ref] -multiply_by 4 [get_pins u_pll/CLK]' \
+	  $(CONSTRAINTS_DIR)/track_core_func.sdc > $(TC_HANDOFF)/constraints/track_core_func.sdc
+	grep -q "^create_generated_clock -name clk_core " $(TC_HANDOFF)/constraints/track_core_func.sdc
+	sed '/^set_driving_cell/d' $(CONSTRAINTS_DIR)/track_core_shift.sdc > $(TC_HANDOFF)/constraints/track_core_shift.sdc
+	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(TC_HANDOFF_MODES),$(call top_write_view,$(corner),$(mode))))
+	$(foreach mode,$(TC_HANDOFF_MODES),$(call top_write_view_sdc,$(mode)))
+	cat $(foreach corner,$(VIEW_CORNERS),$(TC_HANDOFF)/track_core_feedback_$(corner).txt) > $(TC_HANDOFF)/track_core_feedback.txt
+	rm $(foreach corner,$(VIEW_CORNERS),$(TC_HANDOFF)/track_core_feedback_$(corner).txt)
+	cat $(TC_HANDOFF)/track_core_feedback.txt
+	cp $(TC_FINAL)/track_core.v $(TC_FINAL)/track_core.gds $(TC_HANDOFF)/
+	cp views/pll/clock_pll.lef views/pll/clock_pll.v views/pll/clock_pll_*.lib $(TC_HANDOFF)/clock_pll/
+	ls $(TC_HANDOFF)
+	cp $< $@
+
+# $(1) corner, $(2) mode
+define top_write_view
+	VIEW_LEFS="$(TECH_LEF) $(CELL_LEF) $(TC_LEFS)" VIEW_LIBERTY="$(TC_VIEW_LIBERTY_$(1))" \
+	VIEW_DB=$(TC_RESULTS)/6_final.odb VIEW_SDC=$(TC_HANDOFF)/constraints/track_core_$(2).sdc \
+	VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_RC_RULES=$(VIEW_RC_RULES_$(1)) VIEW_DIR=$(TC_HANDOFF) \
+	$(if $(filter func,$(2)),VIEW_FEEDBACK_PIN=u_pll/FB) \
+	VIEW_ABSTRACT=$(if $(filter $(firstword $(VIEW_CORNERS))_func,$(1)_$(2)),1,0) \
+	  $(ROUTER) flow/scripts/top_write_views.tcl > $(TC_HANDOFF)/logs/$(2)_$(1).log 2>&1 \
+	  || { tail -20 $(TC_HANDOFF)/logs/$(2)_$(1).log; exit 1; }
+
+endef
+
+# $(1) mode
+define top_write_view_sdc
+	VIEW_LEFS="$(TECH_LEF) $(CELL_LEF) $(TC_LEFS)" VIEW_LIBERTY="$(TC_VIEW_LIBERTY_ss_100C_1v60)" \
+	VIEW_DB=$(TC_RESULTS)/6_final.odb VIEW_SDC=$(filter %_$(1).sdc,$(TC_SDCS)) \
+	VIEW_SDC_OUTPUT=$(TC_HANDOFF)/track_core_$(1).sdc \
+	  $(ROUTER) flow/scripts/top_write_views.tcl > $(TC_HANDOFF)/logs/sdc_$(1).log 2>&1 \
+	  || { tail -20 $(TC_HANDOFF)/logs/sdc_$(1).log; exit 1; }
+
+endef
 
 # Stage gate on the top's database under each mode's constraints and the flow's: constraints, supplies, macros
 # $(1) database, $(2) stage

@@ -1,0 +1,54 @@
+# Hand-off views of the routed top: parasitics and a timing view in one mode at
+# one corner, or the constraints of one mode as the layout resolves them
+
+foreach lef $::env(VIEW_LEFS) {
+  read_lef $lef
+}
+foreach liberty $::env(VIEW_LIBERTY) {
+  read_liberty $liberty
+}
+read_db $::env(VIEW_DB)
+set ::clock_tree_built 1
+
+# Constraints
+if {[info exists ::env(VIEW_SDC_OUTPUT)]} {
+  read_sdc $::env(VIEW_SDC)
+  set_propagated_clock [all_clocks]
+  write_sdc -digits 4 $::env(VIEW_SDC_OUTPUT)
+  exit
+}
+
+# Parasitics, extracted once a corner
+set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
+set stem $::env(VIEW_DIR)/track_core
+if {![file exists ${stem}_$corner.spef]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(VIEW_RC_RULES)
+  write_spef ${stem}_$corner.spef
+}
+read_spef ${stem}_$corner.spef
+
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+
+# The timing view counts from the PLL output, which it names by clk_ref. The
+# PLL puts that edge ahead of the reference edge by the feedback arrival.
+if {[info exists ::env(VIEW_FEEDBACK_PIN)]} {
+  set feedback [get_pins $::env(VIEW_FEEDBACK_PIN)]
+  set early [get_property $feedback arrival_min_rise]
+  set late [get_property $feedback arrival_max_rise]
+  if {$early eq "" || $late eq ""} {
+    error "top_write_views: $::env(VIEW_FEEDBACK_PIN) has no clock arrival"
+  }
+  set handle [open ${stem}_feedback_$corner.txt w]
+  puts $handle [format "%s feedback_arrival_ns %.3f" $corner [expr {($early + $late) / 2.0}]]
+  close $handle
+}
+
+write_timing_model -library_name track_core_${mode}_$corner ${stem}_${mode}_$corner.lib
+
+# Abstract, once
+if {$::env(VIEW_ABSTRACT)} {
+  write_abstract_lef -bloat_occupied_layers ${stem}.lef
+}

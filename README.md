@@ -85,7 +85,8 @@ top's flow through placement, the SRAM register check, the four-state reset chec
 6 minutes on this machine.
 
 Other targets: `make sector_finder` (partition to GDS and its hand-off views),
-`make final-track_core` (top to GDS), `make flat-timing` (flat timing, clock insertion,
+`make track_core` (top to GDS and its hand-off views, listed in the interface
+specification under Hand-off views), `make flat-timing` (flat timing, clock insertion,
 skew and feedback tap from both levels' sign-off runs), `make four-state`, `make formal`.
 The sign-off runs themselves are `signoff run signoff/sector_finder.toml` and then
 `signoff run signoff/track_core.toml`, each whole.
