@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan of the track core was reviewed twice against the requirements before design work,
-each time by working concrete cases through it. Every fault below held for the plan as it
+each time by working concrete cases through it, and a third time after the layout had
+changed its floorplan. Every fault below held for the plan as it
 then stood. The fixes are part of the specification and the interface specification, and
 each row names the test or run that covers it.
 
@@ -140,3 +141,50 @@ Second review
      - Fixed in the constraints. Every synchronous top port window is widened by 0.25 ns
        on both sides, and the tap check is kept.
      - signoff run (timing: sdc, slack), feedback-tap script
+
+Third review: the floorplan as built
+------------------------------------
+
+The layout widened the SRAM column channels to 120 um and the row gap to 95 um (run 4),
+and the partition came out 587.52 um square (run 8). The plan with these changes was
+reviewed against the requirements in the same way. The review recomputed the bands,
+channels, track counts, wire lengths across the larger die, the clock branches, the
+feedback tap and the supply figures, and found no broken budget. Its faults were in the
+plan's text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 10 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The SRAM columns were said to stand at the partition pitch, which with 587.52 um
+       partitions gives 147.7 um channels, while the layout has 120 um channels and
+       columns up to 41 um off their partitions. The minimum side of 520 um still allowed
+       the 80 um channels that overflowed, and the row gap had no track count.
+     - moderate
+     - The specification states the centered array with 120 um channels, the 559.78 um
+       minimum side, and track counts for the channels (1,174) and the gap (168, 62%
+       taken).
+     - global route of the top (run 4), floorplan check on the final layout (run 9)
+   * - 2
+     - The band table still gave 550 um partitions and a 60 um gap, and the listed sizes
+       did not add up to the 2,851.08 x 2,146.08 um die.
+     - minor
+     - Bands given with their minimum and placed heights, and the snapping to sites, rows
+       and SRAM edges that makes up the difference.
+     - floorplan check (run 9)
+   * - 3
+     - The tree budget added 3.8 ns and 1.8 ns to 6.0 ns, which is 5.6 ns.
+     - minor
+     - The 0.4 ns left under the 6.0 ns limit is stated as reserve.
+     - flat timing script (insertion 4.554 ns, run 9)
+   * - 4
+     - The clock branch lengths (2.1 and 4.3 mm) were those of the first die.
+     - minor
+     - 2.2 mm to sector 3's clock pin and 4.5 mm to the northeast corner.
+     - flat timing script (insertion and skew, run 9)

@@ -425,8 +425,8 @@ segment j and then chain j mod 2 of partition j div 2. Scan is inserted in the l
 the RTL ties ``scan_out`` low and leaves ``scan_in`` unused.
 
 Every top ``scan_in`` port feeds a register clocked on the falling edge of the scan clock
-first. In shift mode no PLL removes the tree's insertion delay, which is about 6 ns
-(estimate from the tree budget). The tester may change ``scan_in`` from 0 to 20 ns after
+first. In shift mode no PLL removes the tree's insertion delay, which may be up to 6 ns
+(the insertion limit). The tester may change ``scan_in`` from 0 to 20 ns after
 the ``test_clk`` edge at its pin, so the data is stable from 20 ns to 50 ns. A rising-edge
 head register would sample at about 6 ns, inside the changing window. The falling-edge
 register samples at 25 ns plus the insertion, which lies in the stable window for any
@@ -526,56 +526,71 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is square at 50% utilization. With 14,000 cells and a mean cell area of
-about 10.8 um2 (assumed for the sky130hd mix until the first synthesis gives the real
-figure), its cells take 151,200 um2, its
-area is 302,400 um2 and its side is about 550 um. The outline is fixed at RTL freeze.
-Window pins stand on the south edge and mask, control and candidate pins on the north
-edge, with clock and scan pins in the middle of the south edge. The fabric is placed in
-seed order between the history (south) and the mask register (north). The partition routes
-on met1 to met4 with its supply straps on met4.
+The partition is square at 50% utilization. The plan assumed 14,000 cells of about
+10.8 um2 (the sky130hd mix), which gives 151,200 um2 of cells, 302,400 um2 of area and a
+side of about 550 um. The first synthesis with 40 seeds and scan counted more (run 1), and
+the outline fixed at RTL freeze is 587.52 um square (run 8). Window pins stand on the south
+edge and mask, control and candidate pins on the north edge, with clock and scan pins in
+the middle of the south edge. The fabric is placed in seed order between the history
+(south) and the mask register (north). The partition routes on met1 to met4 with its
+supply straps on met4.
 
 Top
 ~~~
 
-The four partitions stand in one row in sector order, 40 um apart, which makes the row
-4 x 550 + 3 x 40 = 2,320 um wide. The top is built in bands, south to north.
+The four partitions stand in one row in sector order, 39.92 um apart (40 um snapped down
+to the 0.92 um track pitch), which makes the row 4 x 587.52 + 3 x 39.92 = 2,469.84 um wide
+at a pitch of 627.44 um. The top is built in bands, south to north. Each band has a
+minimum, and the floorplan script moves every edge up to the next site, row or SRAM edge
+position, so that the bands come out slightly larger.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 18 66
+   :widths: 16 12 12 60
 
    * - Band
-     - Height
+     - Minimum
+     - As placed
      - Contents
    * - South
      - 240 um
+     - 242.08 um
      - hit pins in sector order, hit port, delay and window registers under each
        partition, PLL with its halo in the southwest corner, clock mux and root buffer at
        the keep-out's northeast corner
    * - Partitions
-     - 550 um
-     - the four partitions, west link registers in the 300 um west column, east link
-       registers in the 80 um east column
+     - 587.52 um
+     - 587.52 um
+     - the four partitions, west link registers in the west column, east link registers in
+       the east column
    * - Mask band
      - 300 um
+     - 305.50 um
      - the lower row's mask registers, mask reader, port 0 logic and merger
    * - SRAMs
-     - 855 um
-     - two rows of four SRAMs, 397.5 um each, 60 um apart
+     - 885 um
+     - 890 um
+     - two rows of four SRAMs, 397.5 um each, with a gap of at least 90 um (95 um placed)
    * - North
      - 120 um
+     - 120.98 um
      - the upper row's mask registers, register port, track output registers
 
 The sizes follow from the contents.
 
 * South band: the PLL keep-out is 180 + 2 x 40 = 260 um wide and 160 + 2 x 40 = 240 um
-  high, which sets the band's height. Its registers need far less.
-* West column: the keep-out's 260 um and a 40 um channel put partition 0 at 300 um from
-  the west edge.
-* Width: 300 + 2,320 + 80 = 2,700 um.
-* Height: 240 + 550 + 300 + 2 x 397.5 + 60 + 120 = 2,065 um, so the die is about
-  2.7 x 2.1 mm.
+  high, which sets the band's height. Its registers need far less. The partitions start
+  on the first row above it, at 242.08 um.
+* West column: the keep-out's 260 um and a 40 um channel put partition 0 at 300.84 um
+  from the west edge (the next track).
+* East column: at least 80 um for the east link registers.
+* Width: 300.84 + 2,469.84 + 80.40 = 2,851.08 um, where the east column takes the last
+  0.40 um to reach a whole site.
+* Height: 242.08 + 587.52 + 305.50 + 890 + 120.98 = 2,146.08 um. The mask band and the
+  row gap grow by 5.5 um and 5 um because each SRAM row's port 0 edge must stand 0.8 um
+  off a multiple of 6.9 um (see SRAM placement), and the north band by 0.98 um to end on a
+  whole row.
+* The die is therefore 2,851.08 x 2,146.08 um.
 * Mask band: the 256-bit broadcast and about 120 other nets run east and west here, about
   370 nets. Partitions and SRAMs block met1 to met4, so these nets use met3 (0.68 um
   pitch) and met5 (3.4 um pitch) in the band. A height of 300 um gives 441 + 88 = 529
@@ -584,40 +599,41 @@ The sizes follow from the contents.
 
 The top's own 13,000 cells take about 0.14 mm2 at the same mean area, a few percent of the
 free area between macros and partitions, so the bands are sized by macros and wiring and
-not by cell area.
+not by cell area. The top's own logic placed 6,796 cells in run 1 and 9,112 after the
+clock tree and hold repair in run 4 (taps, fill and antenna diodes not counted).
 
-As built
-~~~~~~~~
-
-The layout keeps the bands but differs from the planned sizes in three places, each found
-in a run (run records 2 and 4). The architecture has not been reviewed again for them.
-
-* The partition is 587.52 um square, because its 50% sizing counts the scan flops.
-* The SRAM columns are 120 um apart, not 80 um, and the two rows 95 um, not 60 um. Global
-  routing overflowed by 1,745 tracks in the row gap and at the column mouths, where the
-  register-port read logic and the port 0 nets meet the column channels; the wider gap
-  also lets buffers stand next to the ``dout0`` pins.
-* The die is therefore 2,851.08 x 2,146.08 um.
-
-The top's own logic placed 6,796 cells in run 1 and 9,112 after the clock tree and hold
-repair in run 4 (taps, fill and antenna diodes not counted), against the planned 13,000.
+The first plan had 550 um partitions, 80 um SRAM column channels and a 60 um row gap, for
+a die of about 2.7 x 2.1 mm. Global routing of that floorplan overflowed by 1,745 tracks in
+the row gap and at the column mouths, where the register-port read logic and the port 0
+nets meet the column channels (run 4). The wider channels and gap below fixed it, and the
+floorplan as it stands was reviewed again (see the design review).
 
 SRAM placement
 ~~~~~~~~~~~~~~
 
-The SRAMs stand in two rows of four columns, one column over each partition. Columns are
-centered over the partitions, at the partition pitch of 590 um, which leaves 110 um
-channels between columns at the 550 um side. The channels must be at least 80 um, so the
-partition side must stay at 520 um or more. Three 80 um channels give about 780 vertical
-tracks on met2 and met4, less the grid's met4 straps, for the upper row's 128 registered
-read bits and its port 0 nets.
+The SRAMs stand in two rows of four columns, one column over each partition. The columns
+are 120 um apart (120.06 um at a column pitch of 599.84 um, a whole number of tracks), and
+the array of 4 x 479.78 + 3 x 120.06 = 2,279.30 um is centered over the partition row.
+The column pitch is therefore 27.6 um less than the partition pitch, and the outer columns'
+centers stand about 41 um off their partitions' centers, toward the middle. Which SRAM
+stands in which slot is free, because every row bit goes to all four partitions, so the
+offset costs nothing. The partition side must stay at 559.78 um or more (479.78 + 120 -
+40), or the array no longer fits over the row.
+
+The three column channels give 3 x (120 / 0.46 + 120 / 0.92) = 1,174 vertical tracks on
+met2 and met4, less the grid's met4 straps. Each channel carries about 154 nets: the upper
+row's 32 registered read bits of the column, about 112 port 0 nets and about 10 port 1
+address and control nets.
 
 The lower row is mirrored (MX), so that ``dout1`` faces the mask band. The upper row is
 not mirrored, so that its ``dout1`` faces the north band, where its mask registers stand.
 Its registered bits then reach the mask band through the column channels in a full cycle.
-Both rows have their port 0 pins on the 60 um channel between them and on their west
-edges. Which SRAM stands in which slot is free, because every row bit goes to all four
-partitions.
+Both rows have their port 0 pins on the row gap between them and on their west edges. A
+row's port 0 edge stands 0.8 um off a multiple of 6.9 um, where the channel mouths routed;
+2.5 and 3.6 um overflowed. Across the gap, each column's share of the port 0 buses is about
+104 nets (a shared ``din0`` of 32, two ``dout0`` of 32 and two ``wmask0`` of 4). A 95 um gap
+gives 95 / 0.68 + 95 / 3.4 = 168 horizontal tracks on met3 and met5, 62% taken. The first
+plan's 60 um gave 106, 98% taken, which is where it overflowed.
 
 Pins
 ~~~~
@@ -673,15 +689,16 @@ Clock tree
 ----------
 
 The tree is budgeted at the slow corner. The PLL output reaches a partition clock pin in at
-most 3.8 ns and the partition's own tree reaches its registers in at most 1.8 ns, so the
-insertion from the PLL output is at most 3.8 + 1.8 = 6.0 ns. The top's own registers and
+most 3.8 ns and the partition's own tree reaches its registers in at most 1.8 ns, which is
+5.6 ns. The limit on the insertion from the PLL output is 6.0 ns, so 0.4 ns stays in
+reserve. The top's own registers and
 the SRAM clock pins are balanced to the partitions' registers, so the top reaches the
 partition pins earlier than its own registers by the partitions' insertion. Skew is at
 most 0.7 ns over the flat design.
 
-The root stands at the keep-out's northeast corner. The longest branches run about
-2.1 mm east to sector 3's clock pin and about 4.3 mm (Manhattan) to the northeast corner
-of the north band. ``FB`` is tapped from a leaf at the west end of the hit port register
+The root stands at the keep-out's northeast corner, at (260, 240) um. The longest branches
+run about 2.2 mm east to sector 3's clock pin and about 4.5 mm (Manhattan) to the
+northeast corner of the north band. ``FB`` is tapped from a leaf at the west end of the hit port register
 row, close to the PLL, and must lie within 250 ps of the mean arrival at the hit port
 registers at ss and at ff. The port windows are widened by that amount, as given under
 Timing constraints.

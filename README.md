@@ -46,8 +46,9 @@ has not yet been run end to end, so the design is not yet declared signed off.
 
 The top's own logic is 9,617 placed cells against the plan's 13,000; run 1 explains the
 difference. The layout widened the SRAM column channels to 120 um and the gap between the
-SRAM rows to 95 um to route without overflow (run 4), which the architecture has not been
-reviewed again for. SRAM timing rests on the macro's typical-only Liberty with a 10% derate,
+SRAM rows to 95 um to route without overflow (run 4), which makes the die 2,851 x 2,146 um.
+The floorplan as built had a review of its own, whose four faults in the plan's text are
+fixed in the specification (doc/design_review.rst, third review). SRAM timing rests on the macro's typical-only Liberty with a 10% derate,
 so every figure on the SRAM paths is an estimate.
 
 ## Layout of the repository
@@ -78,7 +79,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model tests, the handshake proof, `signoff run --only lock,design,bench,mutants`
+It runs the model tests, the handshake proof, `signoff run --only lock,design,bench,coverage,mutants`
 at both levels, the partition's flow through placement with its equivalence proof, the
 top's flow through placement, the SRAM register check, the four-state reset check and
 `signoff run --early` on both placed levels, and ends with a pass/fail count. It took about
