@@ -9,8 +9,8 @@ ci:
 	$(PYTHON) flow/scripts/run_checks.py --logs $(CI_LOGS) \
 	  "model=$(MAKE) --no-print-directory model-test" \
 	  "handshake_proof=$(MAKE) --no-print-directory formal" \
-	  "sector_finder_function=$(SIGNOFF) run signoff/sector_finder.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_sector_finder_function -j $(SIGNOFF_CORES)" \
-	  "track_core_function=$(SIGNOFF) run signoff/track_core.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_track_core_function -j $(SIGNOFF_CORES)" \
+	  "sector_finder_function=$(SIGNOFF) run signoff/sector_finder.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_sector_finder_function -j $(SIGNOFF_CORES)" \
+	  "track_core_function=$(SIGNOFF) run signoff/track_core.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_track_core_function -j $(SIGNOFF_CORES)" \
 	  "sector_finder_place=$(MAKE) --no-print-directory place-sector_finder" \
 	  "sector_finder_equivalence=$(MAKE) --no-print-directory equivalence-sector_finder" \
 	  "sector_finder_early=$(SIGNOFF) run signoff/sector_finder.toml --early $(BUILD)/sector_finder/placed.def --out $(BUILD)/signoff/ci_sector_finder_early -j $(SIGNOFF_CORES)" \
