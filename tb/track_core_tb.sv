@@ -100,6 +100,7 @@ module track_core_tb;
   int edge_no = 0;
   int ref_count = 0;
   bit ref_stopped = 1'b0;
+  bit test_clock_stopped = 1'b0;
 
   initial begin
     if ($value$plusargs("period_ns=%f", period_ns)) ;
@@ -112,7 +113,7 @@ module track_core_tb;
     forever begin
       #(core_ns / 2.0);
       bench_clk = ~bench_clk;
-      if (test_mode) test_clk = bench_clk;
+      if (test_mode) test_clk = bench_clk && !test_clock_stopped;
       if (bench_clk && !test_mode) begin
         if (ref_count % 4 == 0) clk_ref = ~ref_stopped;
         if (ref_count % 4 == 2) clk_ref = 1'b0;
@@ -121,9 +122,15 @@ module track_core_tb;
     end
   end
 
+  // A run may enter test mode part way, and test_clk must then follow the
+  // bench clock alone, so this loop stops before its next toggle.
   initial begin
     #1;
-    while (!test_mode) #(TEST_CLOCK_NS / 2.0) test_clk = ~test_clk;
+    forever begin
+      #(TEST_CLOCK_NS / 2.0);
+      if (test_mode) break;
+      test_clk = ~test_clk;
+    end
   end
 
   // In test mode the reference keeps its own period, so a PLL clock taken in

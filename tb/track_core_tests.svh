@@ -496,6 +496,75 @@
     wait_crossings(20);
     traffic_stop();
     check_counters();
+
+    stopped_clock_case();
+  endtask
+
+  // In test mode, with test_clk stopped, a request that was acknowledged
+  // and dropped during reset must not be taken again when the clock restarts
+  task automatic stopped_clock_case();
+    logic [31:0] word = random_word();
+
+    // test mode, entered in reset while the core clock is low
+    at_offset(0.45);
+    rst_n = 1'b0;
+    control_enable = 1'b0;
+    control_set = '0;
+    control_min = MIN_LAYERS_RESET;
+    @(negedge bench_clk);
+    #(core_ns * 0.25);
+    test_clk = 1'b0;
+    test_mode = 1'b1;
+    core_ns = TEST_CLOCK_NS;
+    wait_cycles(8);
+    @(negedge bench_clk);
+    rst_n = 1'b1;
+    wait_cycles(2);
+    check_register(ADDR_CONTROL);
+
+    // reg_req held high while test_clk stops and rst_n falls, dropped in reset
+    master_hold = 8;
+    fork
+      write_control(1'b0, 6'd3, 4'd7);
+      begin
+        wait (master_state == 2);
+        @(negedge bench_clk);
+        test_clock_stopped = 1'b1;
+        at_offset(0.45);
+        rst_n = 1'b0;
+        control_enable = 1'b0;
+        control_set = '0;
+        control_min = MIN_LAYERS_RESET;
+        wait (master_state == 3);
+        wait_cycles(2);
+        @(negedge bench_clk);
+        rst_n = 1'b1;
+        wait_cycles(2);
+        @(negedge bench_clk);
+        test_clock_stopped = 1'b0;
+
+        // no acknowledge after the restart
+        for (int cycle = 1; cycle <= 24; cycle++) begin
+          at_offset(0.5);
+          if (reg_ack !== 1'b0) begin
+            fail($sformatf("reg_ack high %0d test clock cycles after a reset that ended with reg_req low", cycle));
+            break;
+          end
+        end
+      end
+    join
+    master_hold = 0;
+    expect_register(ADDR_CONTROL, {20'b0, MIN_LAYERS_RESET, 8'b0});
+
+    // the port works as before
+    write_register(mask_addr(5, 1, 2), word);
+    expect_register(mask_addr(5, 1, 2), word);
+    write_control(1'b1, 6'd0, 4'd5);
+    check_register(ADDR_CONTROL);
+    traffic_start();
+    wait_crossings(8);
+    traffic_stop();
+    check_counters();
   endtask
 
   // LOCK falls when the reference stops; with rst_n low as well when together
