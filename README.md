@@ -11,8 +11,8 @@ team's PLL is a black box described by our own views.
 
 ![track_core after routing](doc/images/track_core_routed.png)
 
-`track_core` after detailed routing (run 4, before scan): 2,851 x 2,146 um, the PLL in the southwest
-corner, the four partitions in sector order, two rows of four mask SRAMs above them.
+`track_core` as signed off (run 10): 2,851 x 2,146 um, the PLL in the southwest corner, the
+four partitions in sector order, two rows of four mask SRAMs above them.
 
 ## Targets and results
 
