@@ -108,3 +108,13 @@ reports where no sign-off run is named. Cells exclude taps, fill and antenna dio
      - 0
      - 9,617 cells at the top, 146.8 mW
      - 009_signoff_both_levels.rst
+   * - 10
+     - both levels, make signoff from a clean checkout
+     - SIGNOFF PASS at both levels, all own checks
+     - +0.584 (top), +0.574 (partition), +0.626 (flat)
+     - 0
+     - +0.059 (top), +0.143 (partition), +0.041 (flat)
+     - 0
+     - 0
+     - same layout as run 9, 146.8 mW
+     - 010_signoff_from_clean_checkout.rst

@@ -16,32 +16,32 @@ four partitions in sector order, two rows of four mask SRAMs above them.
 
 ## Targets and results
 
-Both levels give **SIGNOFF PASS** in their whole sign-off runs: `sector_finder` in run 3
-(28 checks) and `track_core`, with its scan chains, in run 9 (30 checks, with the
-partition's run under it). Flat timing across the hierarchy, the feedback tap, clock
-insertion and skew, the keep-out, the scan shift through all eight chains and the
-four-state reset check pass too. These come from separate runs of this session; `make
-signoff`, which rebuilds every level from a clean checkout and runs them all in one go,
-has not yet been run end to end, so the design is not yet declared signed off.
-`signoff/pending` is empty. The RTL is frozen at e1bfd36 (run 8).
+The design is **signed off**. In run 10, `make signoff` on a clean checkout of commit
+8c97fb9 rebuilt both levels from RTL to GDS and gave **SIGNOFF PASS** for `sector_finder`
+(28 checks) and for `track_core` with its scan chains (31 checks, over the partition's
+run), and the project's own checks passed with it: flat timing across the hierarchy, the
+feedback tap, clock insertion and skew, the scan shift through all eight chains, the
+four-state reset check, the SRAM register check and the handshake proof. The keep-out is
+checked on every top layout by the flow. `signoff/pending` is empty. The RTL is frozen at
+e1bfd36 (run 8).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at ss (1.60 V, 100 C), 5% OCV, both modes | 11.792 ns | flat timing: setup +0.626 ns (ss), hold +0.041 ns (ff); top sign-off: +0.584 / +0.059 ns | 9 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 3 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 9 |
-| Crossings processed | one per 4 cycles, none lost | 4 cycles, 0 lost | 9 |
-| Latency, last quarter to last track word | 18 cycles | 15 cycles | 9 |
-| Clock insertion from the PLL output, ss | 6.0 ns | 4.554 ns (flat) | 9 |
-| Skew over the flat design | 0.7 ns | 0.343 ns (ss), 0.148 ns (ff) | 9 |
-| Feedback tap against the hit port registers | 250 ps | +70 ps (ss), +26 ps (ff) | 9 |
+| Core clock at ss (1.60 V, 100 C), 5% OCV, both modes | 11.792 ns | flat timing: setup +0.626 ns (ss), hold +0.041 ns (ff); top sign-off: +0.584 / +0.059 ns | 10 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 3, 10 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | 10 |
+| Crossings processed | one per 4 cycles, none lost | 4 cycles, 0 lost | 10 |
+| Latency, last quarter to last track word | 18 cycles | 15 cycles | 10 |
+| Clock insertion from the PLL output, ss | 6.0 ns | 4.554 ns (flat) | 10 |
+| Skew over the flat design | 0.7 ns | 0.343 ns (ss), 0.148 ns (ff) | 10 |
+| Feedback tap against the hit port registers | 250 ps | +70 ps (ss), +26 ps (ff) | 10 |
 | Partition insertion at ss | 1.8 ns | 1.645 ns | 3 |
-| Static IR drop, top and partition | 2% + 1% | 0.435% + 0.008% | 3, 9 |
-| PLL supply IR drop | 2% | 0.057% | 9 |
-| PLL keep-out | no cell, core signal or core grid | none (floorplan check on the final DEF) | 7 |
+| Static IR drop, top and partition | 2% + 1% | 0.435% + 0.008% | 10 |
+| PLL supply IR drop | 2% | 0.057% | 10 |
+| PLL keep-out | no cell, core signal or core grid | none (floorplan check on the final DEF) | 10 |
 | Partition shape | square, 50% utilization | 587.52 um square, 50.9% at placement | 2 |
 | Channels between partitions | at most 40 um | 39.92 um | 7 |
-| Scan shift through every chain | passes | 8 chains of 1,696 to 1,698 registers, 0 bits wrong | 7 |
+| Scan shift through every chain | passes | 8 chains of 1,696 to 1,698 registers, 0 bits wrong | 10 |
 | Placed cells | about 69,000 | 69,908 at placement (run 1, 40 seeds); 79,581 after scan, trees and hold repair | 1, 9 |
 
 The top's own logic is 9,617 placed cells against the plan's 13,000; run 1 explains the
