@@ -10,6 +10,8 @@ PYTHON ?= python3
 # Kit
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
+# The flow's own makefile and the scripts read the kit's location from the environment
+export FLOW_HOME PDK_ROOT
 PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
 LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SLOW_LIB = $(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib

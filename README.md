@@ -83,7 +83,7 @@ It runs the model tests, the handshake proof, `signoff run --only lock,design,be
 at both levels, the partition's flow through placement with its equivalence proof, the
 top's flow through placement, the SRAM register check, the four-state reset check and
 `signoff run --early` on both placed levels, and ends with a pass/fail count. It took about
-6 minutes on this machine.
+5.5 minutes on this machine from a clean clone, with coverage (run 10).
 
 Other targets: `make sector_finder` (partition to GDS and its hand-off views),
 `make track_core` (top to GDS and its hand-off views, listed in the interface
