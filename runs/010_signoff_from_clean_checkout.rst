@@ -96,6 +96,12 @@ timing reports byte for byte, and the sign-off figures equal those in
 ``runs/signoff.csv`` (the record check compared 18 figures at the top and 17 in the
 partition).
 
+CI on a clean clone of the same commit (``.ci/run`` with an empty ``HOME``) passed 11 of 11
+in 5.4 minutes, coverage at both levels included. A first try with the whole environment
+cleared failed in the partition's synthesis stage, because the flow's own makefile did not
+see the kit's location; the Makefile now exports it (commit ca0e4c7, which changes no
+stage input).
+
 Not checked
 -----------
 
