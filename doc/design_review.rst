@@ -46,7 +46,10 @@ First review
      - serious
      - Port delays at both levels against the mean arrival at the port registers, which the
        PLL gives on silicon by aligning ``FB``.
-     - signoff run (timing: sdc, slack) at both levels, feedback-tap script
+     - signoff run (timing: sdc, slack) at both levels, feedback-tap script. Run 10:
+       sdc holds at both levels; worst port slack at the top +0.584 ns output setup (ss)
+       and +0.069 ns input hold (ff), in the partition +0.574 ns input setup (ss) and
+       +0.143 ns input hold (ff); feedback tap +70 ps (ss), +26 ps (ff)
    * - 5
      - A reset just after ``reg_ack`` rose gave a short acknowledge, and a master that
        caught it read ``reg_rdata`` already cleared.
@@ -58,33 +61,41 @@ First review
        ``LOCK`` would hold its flip-flops at 0 and break their chain.
      - moderate
      - The synchronizer is cleared by ``rst_n`` AND (``LOCK`` OR ``test_mode``).
-     - scan shift simulation
+     - scan shift simulation (run 10: 8 chains, 0 bits wrong)
    * - 7
      - A 200 um mask band had about 352 horizontal tracks on met3 and met5 for about 370
        east-west nets.
      - moderate
      - Mask band widened to 300 um (529 tracks).
-     - global route of the top (run record)
+     - global route of the top with its congestion map (run 4: worst mask-band cut 329
+       east-west nets on 899 free tracks; the overflow lay between the SRAM rows and
+       was removed there)
    * - 8
      - The SRAM's data comes half a cycle after its clock in a typical-only view, and a
        1.1 mm route from the upper row left little margin.
      - moderate
      - The top's mask registers stand beside each row's read port. Every figure on the path
        is an estimate.
-     - signoff run (timing: sdc, slack) at the top, ss and ff
+     - signoff run (timing: sdc, slack) at the top, ss and ff. Run 10, estimates: port 1
+       read (``dout1`` to the mask registers) +3.469 ns at ss and +4.784 ns at ff; port 0
+       read (``dout0`` to ``reg_rdata``) +1.092 ns at ss, the top's worst register path,
+       and +3.957 ns at ff
    * - 9
      - Partition budgets summed to 11.4 ns of 11.442 ns, with nothing left for clock
        spread and derate between the levels.
      - moderate
      - The partition's constraints take the top's share plus a 0.4 ns reserve.
-     - flat timing script
+     - flat timing script (run 10: setup +0.626 ns, hold +0.041 ns worst over both
+       modes at ss and ff)
    * - 10
      - The SRAM's Liberty limits the slew at its address and write-mask pins to 0.04 ns,
        which no cell meets.
      - moderate
      - A run-time Liberty copy without that limit, a maximum transition in the constraints,
        and the pins listed as macro pins with that reason.
-     - signoff run (electrical) at the top
+     - signoff run (electrical) at the top (run 10: no pin over its slew, capacitance
+       or fanout limit at ss, tt or ff in either mode; the SRAM address and write-mask
+       pins are held to the constraints' maximum transition)
 
 Second review
 -------------

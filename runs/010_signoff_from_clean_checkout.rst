@@ -56,6 +56,14 @@ Excerpts from the top's sign-off report::
     PASS  record      18 of 18
     SIGNOFF PASS track_core: 31 passed; not applicable: frozen, rebuilt, faults
 
+SRAM paths, read from the top's sign-off timing path list (func mode). They rest on the
+macro's typical-only view with a 10% derate, so they are estimates::
+
+    port 1 read, dout1 to the mask registers     setup +3.469 ns (ss)  +4.784 ns (ff)
+    port 0 read, dout0 to reg_rdata              setup +1.092 ns (ss)  +3.957 ns (ff)
+    into the macro, worst din0[6]                setup +6.188 ns (ss)
+    chip select csb0                             hold  +0.337 ns (ff)
+
 Flat timing (``make flat-timing``)::
 
     func  ss  setup +0.626  hold +0.358  insertion 4.554  skew 0.343  FB offset +0.070  pass
