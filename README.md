@@ -48,7 +48,7 @@ The top's own logic is 9,617 placed cells against the plan's 13,000; run 1 expla
 difference. The layout widened the SRAM column channels to 120 um and the gap between the
 SRAM rows to 95 um to route without overflow (run 4), which makes the die 2,851 x 2,146 um.
 The floorplan as built had a review of its own, whose four faults in the plan's text are
-fixed in the specification (doc/design_review.rst, third review). SRAM timing rests on the macro's typical-only Liberty with a 10% derate,
+fixed in the specification (Design review, section "Third review: the floorplan as built"). SRAM timing rests on the macro's typical-only Liberty with a 10% derate,
 so every figure on the SRAM paths is an estimate.
 
 ## Layout of the repository
@@ -63,7 +63,7 @@ so every figure on the SRAM paths is an estimate.
 | `constraints/` | SDC by level and mode |
 | `views/` | PLL abstract, Liberty and model; SRAM simulation model |
 | `flow/` | floorplan, pins, power grid, scan, clock tree, routing, ECO and check scripts |
-| `tools/` | all that is specific to the synthesis, place-and-route, simulation and equivalence tools; see `tools/README.rst` |
+| `tools/` | all that is specific to the synthesis, place-and-route, simulation and equivalence tools; see the document Tools in that folder |
 | `signoff/` | sign-off configurations, the specification's locked limits, open items |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table, run records and pictures |
@@ -72,7 +72,7 @@ so every figure on the SRAM paths is an estimate.
 
 The project needs the installed sign-off command `signoff`, the open tools of this machine
 (OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD and OpenSTA, Yosys with SymbiYosys,
-Verilator, KLayout, Magic, Netgen), the tools named in `tools/README.rst`, and the sky130A kit
+Verilator, KLayout, Magic, Netgen), the tools named in the document Tools (in `tools/`), and the sky130A kit
 in `$PDK_ROOT`. Python's pytest runs the model tests.
 
 The test command, which CI runs, is
