@@ -118,3 +118,13 @@ reports where no sign-off run is named. Cells exclude taps, fill and antenna dio
      - 0
      - same layout as run 9, 146.8 mW
      - 010_signoff_from_clean_checkout.rst
+   * - 11
+     - both levels, make signoff from a clean checkout, kit's location unset
+     - SIGNOFF PASS at both levels, all own checks
+     - +0.584 (top), +0.574 (partition), +0.626 (flat)
+     - 0
+     - +0.059 (top), +0.143 (partition), +0.041 (flat)
+     - 0
+     - 0
+     - same DEF and netlists as run 10, 146.8 mW
+     - 011_signoff_with_ci_environment.rst

@@ -22,7 +22,9 @@ The design is **signed off**. In run 10, `make signoff` on a clean checkout of c
 run), and the project's own checks passed with it: flat timing across the hierarchy, the
 feedback tap, clock insertion and skew, the scan shift through all eight chains, the
 four-state reset check, the SRAM register check and the handshake proof. The keep-out is
-checked on every top layout by the flow. `signoff/pending` is empty. The RTL is frozen at
+checked on every top layout by the flow. Run 11 repeated `make signoff` on a clean checkout
+of 8a8eed9 with the kit's location unset in the environment, as CI has it: the same
+verdicts and figures, and the same DEF and netlists. `signoff/pending` is empty. The RTL is frozen at
 e1bfd36 (run 8).
 
 | Target | Limit | Measured | Run |
