@@ -21,3 +21,8 @@ name = "test_clk"
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.35]
+
+# Outline fixed at RTL freeze: 587.52 um square (345,180 um2) at 50% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 345200
