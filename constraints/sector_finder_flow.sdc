@@ -7,4 +7,4 @@ unset_case_analysis [get_ports scan_en]
 
 # scan_en is static in either mode and comes from the top like the window.
 set_input_delay {*}$outside -max 6.2 [get_ports scan_en]
-set_input_delay {*}$outside -min -0.25 [get_ports scan_en]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
