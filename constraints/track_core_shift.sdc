@@ -28,8 +28,10 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # slew
-# The SRAMs' address and write-mask pins are held to this limit in place of
-# their own 0.04 ns, which no cell meets.
+# The SRAMs' tables end at 0.04 ns, which no kit cell reaches at ss. Their data,
+# address, mask and select pins carry a 0.09 ns limit in the run-time copy of
+# their Liberty, since the timer takes no pin in set_max_transition. Buffers
+# beside the pins meet it. Every other pin is held to this limit.
 set_max_transition 1.5 [current_design]
 
 # Every port may change up to 40% of the period after the test clock, counted

@@ -35,7 +35,7 @@ TC_ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_H
   PARTITION_GDS=$(abspath $(TC_PARTITION_GDS)) \
   OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(NUM_CORES)
 TC_FLOORPLAN_SCRIPTS = flow/scripts/top_floorplan.py flow/scripts/top_pins.tcl flow/scripts/top_tapcell.tcl \
-  flow/scripts/top_pdn.tcl flow/scripts/top_feeds.tcl flow/scripts/top_clock_root.tcl flow/scripts/top_port_buffers.tcl \
+  flow/scripts/top_pdn.tcl flow/scripts/top_feeds.tcl flow/scripts/top_clock_root.tcl flow/scripts/top_port_buffers.tcl flow/scripts/top_sram_buffers.tcl \
   flow/track_core/post_pdn.tcl flow/scripts/top_check_design.tcl flow/scripts/check_design.tcl \
   flow/scripts/check_top_floorplan.py flow/scripts/scan_swap.tcl
 TC_PLACE_SCRIPTS = flow/scripts/top_image.tcl flow/scripts/top_timing.tcl flow/scripts/tie_padding.tcl \
@@ -308,7 +308,8 @@ endef
 # $(1) DEF
 define top_check
 	openroad -python -exit flow/scripts/check_top_floorplan.py --def $(1) --floorplan $(TC_BUILD)/floorplan/floorplan.json \
-	  --config $(TC_CONFIG) --lef $(TECH_LEF) $(CELL_LEF) $(TC_LEFS)
+	  --config $(TC_CONFIG) --lef $(TECH_LEF) $(CELL_LEF) $(TC_LEFS) > $(basename $(1)).floorplan_check.txt 2>&1; \
+	  status=$$?; cat $(basename $(1)).floorplan_check.txt; test $$status -eq 0
 endef
 
 # Timing of one mode at one corner, macros' views included

@@ -42,7 +42,7 @@ reason = "static configuration straps into the PLL and its lock status pin, wire
 
 [[timing.macro_pin]]
 name = ["u_mask_reader.u_mask_sram*.u_macro/addr0*", "u_mask_reader.u_mask_sram*.u_macro/addr1*", "u_mask_reader.u_mask_sram*.u_macro/wmask0*"]
-reason = "the SRAM's Liberty limits slew at these pins to 0.04 ns, which no kit cell meets; the SDC's maximum transition holds them instead"
+reason = "the kit's SRAM Liberty limits slew at these pins to 0.04 ns, the last point of its tables, which no kit cell reaches at ss at this load (about 0.05 ns at best); the run-time copy of the view holds them to 0.09 ns instead, met by a buffer beside each pin"
 
 [[crossing]]
 scheme = "synchroniser"

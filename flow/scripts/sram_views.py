@@ -9,6 +9,9 @@ from pathlib import Path
 
 MACRO = "sky130_sram_1kbyte_1rw1r_32x256_8"
 CLAMPED_BUSES = ("addr0", "wmask0", "addr1")
+LIMITED_INPUTS = ("din0", "addr0", "wmask0", "csb0", "web0", "addr1", "csb1")
+# Slew limit at the SRAM's data, address, mask and select inputs; the specification's Memories section derives it.
+PIN_MAX_TRANSITION = "0.09"
 GATE_AREA = "0.06"
 
 
@@ -22,30 +25,39 @@ def kit_file(kind, name):
     return path
 
 
-# Drop the kit's 0.04 ns slew limit on the address and write-mask pins, which no cell meets; the SDC sets one instead.
+# The kit's 0.04 ns limit on the address and write-mask pins, the last point of the tables, is met by no cell at ss.
+# Every data, address, mask and select input gets the project's limit instead, so both modes hold these pins to it.
 def write_liberty(source, target):
-    bus = None
-    removed = []
+    group = None
+    replaced = []
+    limited = []
     lines = []
     for line in source.read_text().splitlines(keepends=True):
-        opened = re.match(r"\s*bus\s*\(\s*(\w+)\s*\)", line)
+        opened = re.match(r"\s*(bus|pin)\s*\(\s*(\w+)\s*\)", line)
         if opened:
-            bus = opened.group(1)
+            group = opened.group(2)
         elif re.match(r"\s*pin\s*\(", line):
-            bus = None
-        if bus in CLAMPED_BUSES and re.match(r"\s*max_transition\s*:\s*0\.04\s*;", line):
-            removed.append(bus)
+            group = None
+        if group in CLAMPED_BUSES and re.match(r"\s*max_transition\s*:\s*0\.04\s*;", line):
+            replaced.append(group)
             continue
         lines.append(line)
+        if group in LIMITED_INPUTS and re.match(r"\s*capacitance\s*:", line):
+            indent = re.match(r"\s*", line).group(0)
+            lines.append(f"{indent}max_transition : {PIN_MAX_TRANSITION} ;\n")
+            limited.append(group)
 
-    if sorted(removed) != sorted(CLAMPED_BUSES):
-        sys.exit(f"sram_views: expected one 0.04 ns limit on each of {CLAMPED_BUSES}, found {removed}")
+    if sorted(replaced) != sorted(CLAMPED_BUSES):
+        sys.exit(f"sram_views: expected one 0.04 ns limit on each of {CLAMPED_BUSES}, found {replaced}")
+    if sorted(limited) != sorted(LIMITED_INPUTS):
+        sys.exit(f"sram_views: expected one capacitance line on each of {LIMITED_INPUTS}, found {limited}")
     if any(re.match(r"\s*max_transition\s*:\s*0\.04\s*;", line) for line in lines):
         sys.exit("sram_views: a 0.04 ns max_transition is left in the Liberty")
 
-    header = f"/* Run-time copy of {source.name}: max_transition removed on {', '.join(CLAMPED_BUSES)} */\n"
+    header = (f"/* Run-time copy of {source.name}: max_transition {PIN_MAX_TRANSITION} ns on "
+              f"{', '.join(LIMITED_INPUTS)} in place of the kit's 0.04 ns on {', '.join(CLAMPED_BUSES)} */\n")
     target.write_text(header + "".join(lines))
-    return len(removed)
+    return len(limited)
 
 
 # Give every input pin a gate area, which the kit's LEF lacks, so that antenna repair protects the nets into the macro.
@@ -83,10 +95,10 @@ def main():
     args.out.mkdir(parents=True, exist_ok=True)
 
     liberty = f"{MACRO}_TT_1p8V_25C.lib"
-    removed = write_liberty(kit_file("lib", liberty), args.out / liberty)
+    limited = write_liberty(kit_file("lib", liberty), args.out / liberty)
     lef = f"{MACRO}.lef"
     inputs = write_lef(kit_file("lef", lef), args.out / lef)
-    print(f"sram_views: {args.out / liberty} ({removed} limits removed)")
+    print(f"sram_views: {args.out / liberty} ({limited} inputs limited to {PIN_MAX_TRANSITION} ns)")
     print(f"sram_views: {args.out / lef} ({inputs} input pins)")
 
 
