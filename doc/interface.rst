@@ -42,7 +42,8 @@ Top ports
      - 1
      - south, by the PLL
      - asynchronous
-     - PLL lock, buffered.
+     - PLL lock, wired straight from the PLL's ``LOCK`` pin. The core's reset logic takes it
+       through a buffer of its own, so the pin drives the port's wire and that buffer only.
    * - ``test_clk``
      - in
      - 1
@@ -845,8 +846,16 @@ count from a clock pin, and the PLL has no arc from ``REF`` to ``CLK``, so every
 its clock pin. On silicon the PLL puts that edge ahead of the reference edge by the arrival
 at ``u_pll/FB``. When you time the view, give ``clk_ref`` the core period (11.792 ns) and a
 source latency of minus the feedback arrival of the same corner (for example, -4.018 ns at
-ss for the run 10 layout). The ``shift`` view counts from ``test_clk`` and needs nothing more.
+ss for the run 10 layout). The port budgets already count from the registers' mean clock
+arrival, which the PLL aligns to the reference, so every port delay on ``clk_ref`` must
+include that latency (``-source_latency_included``) rather than add it. The ``shift`` view
+counts from ``test_clk`` and needs no latency step, but its budgets count from the mean
+clock arrival at the port registers, which the views do not state.
 
 The timing views hold no timing exceptions. The register port's maximum delays and the
 false hold paths of the asynchronous ports must be taken from the constraints at the chip
-level.
+level. A maximum delay with ``-ignore_clock_latency`` on the ``func`` view must move by the
+feedback arrival, because the view folds the clock insertion into its arcs: from an input
+the bound becomes 11.792 ns minus the arrival, and to an output 11.792 ns plus the arrival.
+The project's view check (``make view-check``) applies the views this way and compares every
+port group with the flat timing run.

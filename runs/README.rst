@@ -46,7 +46,7 @@ reports where no sign-off run is named. Cells exclude taps, fill and antenna dio
      - +0.144 (flow), +0.143 (sign-off)
      - 0
      - 0
-     - 177,181 cells in a 587.52 um square die
+     - 177,181 um2 of cells in a 587.52 um square die
      - 002_partition_first_pass.rst
    * - 3
      - sector_finder, 40 seeds
@@ -56,7 +56,7 @@ reports where no sign-off run is named. Cells exclude taps, fill and antenna dio
      - +0.143
      - 0
      - 0
-     - 177,181 cells, 10.56 mW
+     - 177,181 um2 of cells, 10.56 mW
      - 003_partition_signoff_pass.rst
    * - 4
      - track_core
