@@ -36,6 +36,10 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
 # 80% of a region, not 100%, which leaves global routing without overflow.
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/tie_padding.tcl
+# Slew and capacitance repair aims 10% inside the limits: the mask rows' long
+# nets came out of the flow within them and 1% over at sign-off's extraction.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 
 # Later stages, each stamped on its own
 include $(PROJECT_ROOT)/flow/sector_finder/cts.mk
