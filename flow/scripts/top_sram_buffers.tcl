@@ -2,7 +2,7 @@
 
 # The SRAM's timing tables end at an input slew of 0.04 ns. Every address,
 # data, write-enable and chip-select pin gets its own buffer in the first free
-# sites outside the macro's halo, fixed there before placement, so that the
+# sites a routing cell out from the macro, fixed there before placement, so that the
 # pin sees one short wire from a strong driver. The buffer's input load equals
 # the pin's, so the nets from the registers see the load they saw before.
 
@@ -14,7 +14,9 @@ set buffer_master [[ord::get_db] findMaster $buffer_cell]
 set ::buffer_width [$buffer_master getWidth]
 set ::buffer_height [$buffer_master getHeight]
 set buffered_pins {addr0* addr1* din0* web0 csb0 csb1}
-set ::clearance [expr {round(2.5 * $dbu)}]
+# One routing cell out from the macro: the cell beside it carries the wires
+# into the side pins, and with the buffers there too it ran a track over.
+set ::clearance [expr {round(8.0 * $dbu)}]
 set ::search [expr {round(60.0 * $dbu)}]
 
 # Occupied stretches of every row segment, by the segment's bottom edge
