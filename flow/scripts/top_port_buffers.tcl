@@ -18,6 +18,9 @@ set lock_buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $l
   -location [list $lock_x $lock_y] -buffer_name lock_buffer -net_name lock_status]
 set_dont_touch $lock_net
 set_dont_touch $lock_buffer
+# Fixed there: once the placer drew it 60 um north, over the keep-out's corner,
+# and the pin's net came out at 58.6 fF.
+place_firm [$block findInst [get_full_name $lock_buffer]] [expr {round($lock_x * $dbu)}] [expr {round($lock_y * $dbu)}]
 
 # Scan inputs are held by case analysis in the functional constraints, and the
 # flow's port buffering skips such inputs. Timing repair would take these
