@@ -4,7 +4,7 @@ set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set report $::env(FLAT_REPORT)
 file mkdir [file dirname $report]
-file delete -force $report.txt $report.rpt
+file delete -force $report.txt $report.rpt ${report}_ports.txt
 set failures {}
 set figures {}
 
@@ -199,6 +199,20 @@ if {$hold_wns < 0} {
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $report.rpt
 
+# worst slack at each port and the port delays' reference registers, for the
+# comparison with the hand-off views
+set handle [open ${report}_ports.txt w]
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  set pin $::clock_arrival::chosen($key)
+  puts $handle [list reference [lindex [split $key ,] 0] [get_full_name $pin] \
+    [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+}
+foreach port [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} [get_ports *]] {
+  puts $handle [list port [get_full_name $port] [get_property $port direction] \
+    [get_property $port slack_max] [get_property $port slack_min]]
+}
+close $handle
+
 # paths across the partition boundary
 set boundary [dict create top_to_partition {} partition_to_top {}]
 foreach instance $partitions {
@@ -230,6 +244,53 @@ dict for {direction pins} $boundary {
     close $handle
     report_checks -through $pins -path_delay $side -group_path_count 5 -endpoint_path_count 1 \
       -fields {slew cap fanout} -digits 3 >> $report.rpt
+  }
+}
+
+# Earliest change at a partition's data inputs, after the mean clock arrival at
+# the registers they reach. The partition's constraints take it no earlier
+# than FLAT_PARTITION_INPUT_MIN, so a smaller figure would make them optimistic.
+if {[info exists ::env(FLAT_PARTITION_INPUT_MIN)] && $::env(FLAT_PARTITION_INPUT_MIN) ne ""} {
+  set earliest {}
+  foreach instance $partitions {
+    set clock_arrivals {}
+    set changes {}
+    foreach pin [get_pins $instance/*] {
+      if {[get_property $pin direction] ne "input"
+          || [regexp {/(clk|scan_en|scan_in\[\d+\])$} [get_full_name $pin]]} {
+        continue
+      }
+      foreach end [get_fanout -from $pin -endpoints_only -flat] {
+        foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "is_clock"] {
+          set time [get_property $clock_pin arrival_min_rise]
+          if {[string is double -strict $time] && abs($time) < 1e6} {
+            dict set clock_arrivals [get_full_name $clock_pin] $time
+          }
+        }
+      }
+      foreach load [get_fanout -from $pin -pin_levels 1 -flat] {
+        foreach property {arrival_min_rise arrival_min_fall} {
+          set time [get_property $load $property]
+          if {[string is double -strict $time] && abs($time) < 1e6} {
+            lappend changes $time
+          }
+        }
+      }
+    }
+    if {[dict size $clock_arrivals] == 0 || [llength $changes] == 0} {
+      fail "no timed input or port register in $instance"
+      continue
+    }
+    set values [dict values $clock_arrivals]
+    set mean_clock [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    lappend earliest [expr {[tcl::mathfunc::min {*}$changes] - $mean_clock}]
+  }
+  if {[llength $earliest] > 0} {
+    set figure [format %.3f [tcl::mathfunc::min {*}$earliest]]
+    figure partition_input_earliest_ns $figure
+    if {$figure < $::env(FLAT_PARTITION_INPUT_MIN)} {
+      fail "a partition input changes $figure ns after the mean port-register clock, its constraints assume $::env(FLAT_PARTITION_INPUT_MIN)"
+    }
   }
 }
 
