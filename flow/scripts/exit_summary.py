@@ -1,0 +1,413 @@
+#!/usr/bin/env python3
+"""One table of the specification's exit criteria, read from the outputs of make signoff."""
+import argparse
+import collections
+import json
+import pathlib
+import re
+import sys
+import tomllib
+
+PROJECT = pathlib.Path(__file__).resolve().parents[2]
+CLOCK_MODE = "func"
+PLL_SUPPLIES = ("vdda_pll", "vssa_pll")
+CORE_SUPPLIES = ("VDD", "VSS")
+
+# goal figure: criterion, unit
+GOALS = {
+    "bench_crossing_cycles": ("Crossings processed, cycles per crossing", "cycles"),
+    "bench_lost_crossings": ("Crossings processed, lost crossings", ""),
+    "bench_latency_cycles": ("Latency, last quarter to last track word", "cycles"),
+    "die_area_um2": ("Partition outline, die area", "um2"),
+}
+
+
+class Unread(Exception):
+    """An input that is missing, from an earlier run, or not understood."""
+
+
+class Inputs:
+    def __init__(self, since):
+        self.since = since.stat().st_mtime if since else None
+        self.since_name = since
+        self.texts = {}
+
+    def text(self, path, output=True):
+        path = pathlib.Path(path)
+        if path not in self.texts:
+            try:
+                if output and self.since is not None and path.stat().st_mtime < self.since:
+                    raise Unread(f"{path} is older than {self.since_name}, so from an earlier run")
+                self.texts[path] = path.read_text(errors="replace")
+            except OSError as error:
+                raise Unread(f"cannot read {path}: {error.strerror}")
+        return self.texts[path]
+
+    def json(self, path):
+        try:
+            return json.loads(self.text(path))
+        except json.JSONDecodeError as error:
+            raise Unread(f"{path} is not JSON: {error}")
+
+    def toml(self, path):
+        try:
+            return tomllib.loads(self.text(path, output=False))
+        except tomllib.TOMLDecodeError as error:
+            raise Unread(f"{path} is not TOML: {error}")
+
+
+def number(text, what):
+    try:
+        return float(text)
+    except (TypeError, ValueError):
+        raise Unread(f"{what}: {text!r} is not a number")
+
+
+def unreadable(error):
+    raise error
+
+
+def table_of(data, key, what):
+    value = data.get(key) if isinstance(data, dict) else None
+    if value is None:
+        raise Unread(f"no {key} in {what}")
+    return value
+
+
+# Sign-off reports
+
+def report(inputs, run, name):
+    path = run / "report.json"
+    data = inputs.json(path)
+    if data.get("name") != name:
+        raise Unread(f"{path} is the report of {data.get('name')!r}, not of {name}")
+    return data
+
+
+def signoff_verdict(inputs, run, name):
+    data = report(inputs, run, name)
+    verdict = table_of(data, "verdict", run / "report.json")
+    checks = table_of(data, "checks", run / "report.json")
+    counts = collections.Counter(check.get("status") for check in checks.values())
+    figure = f"SIGNOFF {verdict}, {counts['pass']} checks pass"
+    if counts["n/a"]:
+        figure += f", {counts['n/a']} n/a"
+    others = len(checks) - counts["pass"] - counts["n/a"]
+    if others:
+        figure += f", {others} do not pass"
+    if data.get("not_run"):
+        figure += f", not run: {' '.join(data['not_run'])}"
+    return figure, verdict == "PASS", None if verdict == "PASS" else f"the sign-off verdict is {verdict}"
+
+
+def signoff_item(inputs, run, name, check, item):
+    items = table_of(table_of(report(inputs, run, name), "checks", run / "report.json"), check,
+                     f"the checks of {run / 'report.json'}")
+    for entry in table_of(items, "items", f"check {check} of {run / 'report.json'}"):
+        if entry.get("name") == item:
+            return entry
+    raise Unread(f"no item {check}/{item} in {run / 'report.json'}")
+
+
+# The ir items read "0.057111 % (at most 2), 1.03 mV at u_pll (49.27, 49.37)".
+def ir_drop(inputs, run, name, nets):
+    figures = []
+    passed = True
+    for net in nets:
+        entry = signoff_item(inputs, run, name, "ir", f"drop/{net}")
+        found = re.match(r"\s*(-?[\d.]+(?:[eE][-+]?\d+)?) %", entry.get("text", ""))
+        if not found:
+            raise Unread(f"ir item drop/{net} of {run / 'report.json'} not understood: {entry.get('text')!r}")
+        figures.append(f"{number(found.group(1), f'drop/{net}'):.3f} % ({net})")
+        passed = passed and entry.get("status") == "pass"
+    return ", ".join(figures), passed, None if passed else f"ir items {', '.join(nets)} do not all pass"
+
+
+def goal(inputs, run, name, figure_name, unit):
+    entry = signoff_item(inputs, run, name, "goals", figure_name)
+    figures = table_of(report(inputs, run, name), "figures", run / "report.json")
+    value = number(figures.get(figure_name), f"figure {figure_name} of {run / 'report.json'}")
+    passed = entry.get("status") == "pass"
+    return f"{value:g} {unit}".strip(), passed, None if passed else f"goal {figure_name}: {entry.get('text')}"
+
+
+def limit(inputs, path, key):
+    value = table_of(table_of(inputs.toml(path), "limits", path), key, f"[limits] of {path}")
+    return f"<= {value} %"
+
+
+def goal_target(goal_entry, unit):
+    bounds = []
+    if "min" in goal_entry:
+        bounds.append(f">= {goal_entry['min']}")
+    if "max" in goal_entry:
+        bounds.append(f"<= {goal_entry['max']}")
+    if not bounds:
+        raise Unread(f"goal {goal_entry.get('figure')} has no bound")
+    return " and ".join(bounds) + (f" {unit}" if unit else "")
+
+
+# Flat timing: "MODE CORNER name value ... pass", or "... FAIL findings"
+def flat_sessions(inputs, path):
+    sessions = {}
+    for count, line in enumerate(inputs.text(path).splitlines(), 1):
+        tokens = line.split()
+        if len(tokens) < 3:
+            raise Unread(f"{path}:{count}: line not understood")
+        key, rest, figures = tuple(tokens[:2]), tokens[2:], {}
+        while rest and rest[0] not in ("pass", "FAIL"):
+            if len(rest) < 2:
+                raise Unread(f"{path}:{count}: no verdict at the end")
+            figures[rest[0]] = number(rest[1], f"{path}:{count}: {rest[0]}")
+            rest = rest[2:]
+        if not rest or (rest[0] == "pass" and len(rest) > 1):
+            raise Unread(f"{path}:{count}: no verdict at the end")
+        if key in sessions:
+            raise Unread(f"{path}: {' '.join(key)} stands twice")
+        sessions[key] = (figures, rest[0] == "pass", " ".join(rest[1:]))
+    return sessions
+
+
+def flat_figure(inputs, path, mode, corner, name, text):
+    sessions = flat_sessions(inputs, path)
+    if (mode, corner) not in sessions:
+        raise Unread(f"no {mode} {corner} line in {path}")
+    figures, passed, findings = sessions[(mode, corner)]
+    if name not in figures:
+        raise Unread(f"no {name} in the {mode} {corner} line of {path}")
+    return text(figures[name]), passed, None if passed else f"the {mode} {corner} session failed: {findings}"
+
+
+# Logs of the project's own checks
+def logged_verdict(inputs, path, verdict_pattern, figure_pattern=None):
+    text = inputs.text(path)
+    verdicts = list(re.finditer(verdict_pattern, text, re.M))
+    if not verdicts:
+        raise Unread(f"no verdict line in {path}")
+    source = verdicts[-1]
+    if figure_pattern:
+        source = re.search(figure_pattern, text, re.M)
+        if not source:
+            raise Unread(f"no figure line in {path}")
+    figure = source.groupdict().get("figure") or ""
+    failed = [match.group(0).strip() for match in verdicts if match.group("verdict") != "PASS"]
+    return figure.strip().strip("()"), not failed, "; ".join(failed[:3]) or None
+
+
+# "scan chain 0: 1698 cycles traced, marker back after 1698, 0 of 144 bits wrong"
+def scan_shift(inputs, path):
+    _, passed, failed = logged_verdict(inputs, path, r"^scan shift check: (?P<verdict>\w+)")
+    chains = re.findall(r"^scan chain \d+: \d+ cycles traced, marker back after (\d+), (\d+) of \d+ bits wrong",
+                        inputs.text(path), re.M)
+    if not chains:
+        raise Unread(f"no scan chain lines in {path}")
+    lengths = [int(length) for length, _ in chains]
+    wrong = sum(int(bits) for _, bits in chains)
+    figure = f"{len(chains)} chains of {min(lengths)} to {max(lengths)} registers, {wrong} bits wrong"
+    return figure, passed, failed
+
+
+# "reset: 60 core cycles checked, run: 256, cycles with an unknown output: 0"
+def four_state(inputs, path):
+    _, passed, failed = logged_verdict(inputs, path, r"^four-state reset check: (?P<verdict>\w+)")
+    found = re.search(r"^reset: (\d+) core cycles checked, .*cycles with an unknown output: (\d+)$",
+                      inputs.text(path), re.M)
+    if not found:
+        raise Unread(f"no reset line in {path}")
+    return f"{found.group(2)} of {found.group(1)} cycles with an unknown output", passed, failed
+
+
+# The floorplan check of the final DEF keeps its output beside the DEF.
+def keepout(inputs, path):
+    found = None
+    verdict = None
+    for line in inputs.text(path).splitlines():
+        match = re.match(r"check_top_floorplan: keep-out \[[^\]]*\]: (.*)", line)
+        if match:
+            found = match.group(1)
+        match = re.match(r"check_top_floorplan: (PASS|FAIL)", line)
+        if match:
+            verdict = match.group(1)
+    if found is None or verdict is None:
+        raise Unread(f"the floorplan check in {path} gave no keep-out line or verdict")
+    return found, verdict == "PASS", None if verdict == "PASS" else "the floorplan check of the final DEF failed"
+
+
+# One line per constraint set and corner, ending in pass or the findings
+def capture_timing(inputs, path, corners):
+    lines = [line for line in inputs.text(path).splitlines() if line.strip()]
+    figures = []
+    failed = []
+    for corner in corners:
+        for mode in ("func", "capture"):
+            found = [line for line in lines if line.startswith(f"{mode} {corner} ")]
+            if len(found) != 1:
+                raise Unread(f"{len(found)} lines for {mode} {corner} in {path}")
+            if not found[0].endswith(" pass"):
+                failed.append(f"{mode} {corner}")
+            if mode == "capture":
+                setup = re.search(r" setup_wns (-?[0-9.]+)", found[0])
+                hold = re.search(r" hold_wns (-?[0-9.]+)", found[0])
+                if not setup or not hold:
+                    raise Unread(f"no slack on the capture {corner} line of {path}")
+                figures.append(f"{corner.split('_')[0]} {float(setup.group(1)):+.3f} / {float(hold.group(1)):+.3f} ns")
+    return ", ".join(figures), not failed, ", ".join(failed) or None
+
+
+def handshake(inputs, prefix, tasks):
+    figures = []
+    for task in tasks:
+        words = inputs.text(f"{prefix}_{task}/status").split()
+        if not words:
+            raise Unread(f"{prefix}_{task}/status is empty")
+        figures.append(f"{task} {words[0]}")
+    passed = all(figure.endswith(" PASS") for figure in figures)
+    return ", ".join(figures), passed, None if passed else "a proof task did not pass"
+
+
+def criteria(args, inputs):
+    build = args.build
+    logs = args.logs or build / "signoff_logs"
+    partition_run = build / "signoff" / "sector_finder_full"
+    top_run = build / "signoff" / "track_core_full"
+    partition_limits = PROJECT / "signoff" / "sector_finder.limits.toml"
+    top_limits = PROJECT / "signoff" / "track_core.limits.toml"
+    flat = build / "flat_timing" / "summary.txt"
+    rows = []
+
+    def add(criterion, target, read):
+        rows.append((criterion, target, read))
+
+    # An empty list from make would drop its criteria without a trace.
+    for option in ("flat_modes", "flat_corners", "insertion_corners", "four_state_levels"):
+        if not getattr(args, option).split():
+            add(f"--{option.replace('_', '-')}", "-", lambda option=option: unreadable(Unread("empty list given")))
+
+    # sign-off verdicts
+    add("Partition sign-off", "SIGNOFF PASS", lambda: signoff_verdict(inputs, partition_run, "sector_finder"))
+    add("Top sign-off", "SIGNOFF PASS", lambda: signoff_verdict(inputs, top_run, "track_core"))
+
+    # flat timing, every mode and corner
+    for mode in args.flat_modes.split():
+        for corner in args.flat_corners.split():
+            for kind in ("setup", "hold"):
+                add(f"Flat timing, {kind} slack, {mode} {corner}", ">= 0 ns",
+                    lambda mode=mode, corner=corner, kind=kind: flat_figure(
+                        inputs, flat, mode, corner, f"{kind}_wns", lambda value: f"{value:+.3f} ns"))
+
+    # clock tree, measured in the mode that runs on the PLL
+    for corner in args.flat_corners.split():
+        add(f"Feedback tap against the hit port registers, {corner}", f"within {args.feedback_limit} ns",
+            lambda corner=corner: flat_figure(inputs, flat, CLOCK_MODE, corner, "feedback_offset_ns",
+                                              lambda value: f"{value:+.3f} ns"))
+    for corner in args.insertion_corners.split():
+        add(f"Clock insertion from the PLL output, {corner}", f"<= {args.insertion_limit} ns",
+            lambda corner=corner: flat_figure(inputs, flat, CLOCK_MODE, corner, "insertion_ns",
+                                              lambda value: f"{value:.3f} ns"))
+    for corner in args.flat_corners.split():
+        add(f"Skew over the flat design, {corner}", f"<= {args.skew_limit} ns",
+            lambda corner=corner: flat_figure(inputs, flat, CLOCK_MODE, corner, "skew_ns",
+                                              lambda value: f"{value:.3f} ns"))
+
+    # layout
+    add("PLL keep-out", "no cell, core signal or core grid",
+        lambda: keepout(inputs, build / "track_core" / "final" / "track_core.floorplan_check.txt"))
+    add("PLL supply IR drop", lambda: limit(inputs, top_limits, "ir_drop_pct"),
+        lambda: ir_drop(inputs, top_run, "track_core", PLL_SUPPLIES))
+    add("Static IR drop, top", lambda: limit(inputs, top_limits, "ir_drop_pct"),
+        lambda: ir_drop(inputs, top_run, "track_core", CORE_SUPPLIES))
+    add("Static IR drop, partition", lambda: limit(inputs, partition_limits, "ir_drop_pct"),
+        lambda: ir_drop(inputs, partition_run, "sector_finder", CORE_SUPPLIES))
+
+    # goals of the specification's limits
+    for limits, run, name in ((top_limits, top_run, "track_core"), (partition_limits, partition_run, "sector_finder")):
+        try:
+            goals = inputs.toml(limits).get("goal", [])
+        except Unread as error:
+            add(f"Goals of {name}", "-", lambda error=error: unreadable(error))
+            continue
+        for entry in goals:
+            label, unit = GOALS.get(entry.get("figure"), (f"{name} {entry.get('figure')}", ""))
+            add(label, lambda entry=entry, unit=unit: goal_target(entry, unit),
+                lambda entry=entry, unit=unit, run=run, name=name: goal(inputs, run, name, entry.get("figure"), unit))
+
+    # the project's own checks
+    add("Scan shift through every chain", "every chain, 0 bits wrong",
+        lambda: scan_shift(inputs, build / "scan_shift" / "scan_shift.log"))
+    for level in args.four_state_levels.split():
+        add(f"Four-state reset check, {level}", "0 cycles with an unknown output",
+            lambda level=level: four_state(inputs, build / "four_state" / f"{level}.log"))
+    add("SRAM register check", "chip selects alone reset",
+        lambda: logged_verdict(inputs, logs / "sram_registers.log",
+                               r"^(?P<verdict>PASS|FAIL): (?P<figure>[^;]*)"))
+    add("Scan capture timing", "setup and hold met, tree after the mux as in func",
+        lambda: capture_timing(inputs, build / "capture_timing" / "summary.txt", args.flat_corners.split()))
+    add("Chip-level timing of the hand-off views", "every port group within the flat run's tolerance",
+        lambda: logged_verdict(inputs, logs / "view_check.log", r"^view check: (?P<verdict>\w+)"))
+    add("Handshake proof", "prove and cover PASS",
+        lambda: handshake(inputs, build / "formal" / "reg_port", ("prove", "cover")))
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--build", type=pathlib.Path, required=True, help="build folder of make signoff")
+    parser.add_argument("--logs", type=pathlib.Path, help="step logs of make signoff (default BUILD/signoff_logs)")
+    parser.add_argument("--output", type=pathlib.Path, help="copy of the table (default BUILD/exit_summary.txt)")
+    parser.add_argument("--since", type=pathlib.Path, help="an input older than this file fails as stale")
+    parser.add_argument("--flat-modes", required=True)
+    parser.add_argument("--flat-corners", required=True)
+    parser.add_argument("--insertion-corners", required=True, help="corners that the insertion limit applies to")
+    parser.add_argument("--four-state-levels", required=True)
+    parser.add_argument("--feedback-limit", required=True, help="ns")
+    parser.add_argument("--insertion-limit", required=True, help="ns")
+    parser.add_argument("--skew-limit", required=True, help="ns")
+    args = parser.parse_args()
+    output = args.output or args.build / "exit_summary.txt"
+    inputs = Inputs(args.since)
+
+    table = []
+    reasons = []
+    for criterion, target, read in criteria(args, inputs):
+        figure, passed, reason = "-", False, None
+        try:
+            if callable(target):
+                target = target()
+        except Unread as error:
+            target, reason = "-", str(error)
+        except Exception as error:
+            target, reason = "-", f"target not understood ({type(error).__name__}: {error})"
+        try:
+            figure, passed, why = read()
+            reason = reason or why
+            passed = passed and reason is None
+        except Unread as error:
+            reason = reason or str(error)
+        except Exception as error:
+            reason = reason or f"not understood ({type(error).__name__}: {error})"
+        table.append((criterion, figure, target, "PASS" if passed else "FAIL"))
+        if not passed:
+            reasons.append(f"{criterion}: {reason or 'no reason given'}")
+
+    header = ("Criterion", "Figure", "Target", "Verdict")
+    widths = [max(len(row[column]) for row in [header] + table) for column in range(4)]
+    lines = [f"Exit criteria of track_core from {args.build}", ""]
+    for row in [header] + table:
+        lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+    failed = len(reasons)
+    if reasons:
+        lines += ["", "Failed:"] + [f"  {reason}" for reason in reasons]
+    lines += ["", f"exit summary: {'FAIL' if failed else 'PASS'}, {len(table) - failed} of {len(table)} criteria pass"]
+    text = "\n".join(lines) + "\n"
+
+    print(text, end="")
+    try:
+        output.parent.mkdir(parents=True, exist_ok=True)
+        output.write_text(text)
+    except OSError as error:
+        sys.exit(f"exit summary: FAIL, cannot write {output}: {error.strerror}")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
