@@ -28,10 +28,14 @@ signoff:
 	  "track_core_layout=$(MAKE) --no-print-directory track_core" \
 	  "track_core_signoff=$(SIGNOFF) run signoff/track_core.toml --out $(BUILD)/signoff/track_core_full -j $(SIGNOFF_CORES)" \
 	  "flat_timing=$(MAKE) --no-print-directory flat-timing" \
+	  "view_check=$(MAKE) --no-print-directory view-check" \
+	  "capture_timing=$(MAKE) --no-print-directory capture-timing" \
+	  "sram_slew=$(MAKE) --no-print-directory sram-slew" \
 	  "four_state=$(MAKE) --no-print-directory four-state" \
 	  "scan_shift=$(MAKE) --no-print-directory scan-shift" \
 	  "sram_registers=$(MAKE) --no-print-directory check-sram-registers" \
-	  "handshake_proof=$(MAKE) --no-print-directory formal"
+	  "handshake_proof=$(MAKE) --no-print-directory formal" \
+	  "exit_summary=$(MAKE) --no-print-directory exit-summary EXIT_SUMMARY_SINCE=$(BUILD)/signoff_logs/sector_finder_layout.log"
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -103,6 +107,8 @@ FLAT_THREADS = 2
 STA_EXE ?= sta
 # Every loaded net must carry parasitics. Open outputs are not counted.
 FLAT_UNANNOTATED_LIMIT = 0
+# The partition's functional constraints take their inputs' earliest change at the clock edge.
+FLAT_PARTITION_INPUT_MIN = 0.0
 FLAT_LIBERTY_ss_100C_1v60 = $(SLOW_LIB) $(filter-out %/sector_finder_ss_100C_1v60.lib,$(TC_SLOW_LIBS))
 FLAT_LIBERTY_ff_n40C_1v95 = $(FAST_LIB) $(filter-out %/sector_finder_ff_n40C_1v95.lib,$(TC_FAST_LIBS))
 
@@ -126,9 +132,140 @@ define flat_timing
 	FLAT_CLOCK=$(if $(filter func,$(1)),clk_core) FLAT_CLOCK_SOURCE=u_pll/CLK FLAT_FEEDBACK_PIN=u_pll/FB \
 	FLAT_HIT_PORTS="hit_data[*] hit_valid hit_start" FLAT_MACRO_CELLS=$(SRAM_MACRO) FLAT_FALLING_REGISTERS="scan_head_*" \
 	FLAT_SKEW_LIMIT=$(TC_SKEW_LIMIT) FLAT_FEEDBACK_LIMIT=$(TC_FEEDBACK_LIMIT) \
+	FLAT_PARTITION_INPUT_MIN=$(if $(filter func,$(1)),$(FLAT_PARTITION_INPUT_MIN)) \
 	FLAT_INSERTION_LIMIT=$(if $(filter ss_%,$(2)),$(TC_INSERTION_LIMIT)) \
 	  timeout 1800 $(STA_EXE) -no_init -no_splash -threads $(FLAT_THREADS) -exit flow/scripts/flat_timing.tcl \
 	  > $(FLAT_BUILD)/$(1)_$(2).log 2>&1
 	@grep "flat_timing FAIL" $(FLAT_BUILD)/$(1)_$(2).log || true
+
+endef
+
+# The specification's exit criteria, one line each with figure, target and verdict, from
+# the outputs of make signoff. Within make signoff, EXIT_SUMMARY_SINCE names the run's first
+# step log, so that an output left from an earlier run fails.
+EXIT_SUMMARY_OUTPUT ?= $(BUILD)/exit_summary.txt
+EXIT_SUMMARY_SINCE ?=
+
+.PHONY: exit-summary
+exit-summary:
+	$(PYTHON) flow/scripts/exit_summary.py --build $(BUILD) --output $(EXIT_SUMMARY_OUTPUT) \
+	  --flat-modes "$(FLAT_MODES)" --flat-corners "$(FLAT_CORNERS)" --insertion-corners "$(filter ss_%,$(FLAT_CORNERS))" \
+	  --four-state-levels "$(FOUR_STATE_LEVELS)" --feedback-limit $(TC_FEEDBACK_LIMIT) \
+	  --insertion-limit $(TC_INSERTION_LIMIT) --skew-limit $(TC_SKEW_LIMIT) $(if $(EXIT_SUMMARY_SINCE),--since $(EXIT_SUMMARY_SINCE))
+
+# Scan capture state (test_mode 1, scan_en 0) beside func, flat on the routed top and its
+# partitions. It is no sign-off mode. func runs first at each corner, and capture compares
+# its clock arrivals after the mux with func's.
+CAPTURE_BUILD ?= $(BUILD)/capture_timing
+CAPTURE_TOP_RUN ?= $(FLAT_TOP_RUN)
+CAPTURE_PARTITION_RUN ?= $(FLAT_PARTITION_RUN)
+CAPTURE_CORNERS ?= ss_100C_1v60 ff_n40C_1v95
+CAPTURE_THREADS = 2
+CAPTURE_MUX_PIN = u_clock_mux.u_cell/X
+# Both sets clock the same tree after the mux, so its arrivals may differ only by the
+# slew that each source leaves at the mux output.
+CAPTURE_ARRIVAL_LIMIT = 0.01
+CAPTURE_SDC_func = $(CONSTRAINTS_DIR)/track_core_func.sdc
+CAPTURE_SDC_capture = $(CONSTRAINTS_DIR)/track_core_capture.sdc
+CAPTURE_CLOCK_func = clk_core
+CAPTURE_CLOCK_capture = test_clk
+# Path classes that must have timed paths; capture holds rst_n inactive, so it has no reset paths.
+CAPTURE_CLASSES_func = internal input output reset
+CAPTURE_CLASSES_capture = internal input output
+CAPTURE_REFERENCE_capture = $(CAPTURE_BUILD)/func_$(2).arrivals
+CAPTURE_SESSIONS = $(foreach corner,$(CAPTURE_CORNERS),func_$(corner) capture_$(corner))
+
+.PHONY: capture-timing
+capture-timing:
+	mkdir -p $(CAPTURE_BUILD)
+	rm -f $(CAPTURE_BUILD)/summary.txt $(foreach session,$(CAPTURE_SESSIONS),$(CAPTURE_BUILD)/$(session).*)
+	$(foreach corner,$(CAPTURE_CORNERS),$(call capture_timing,func,$(corner))$(call capture_timing,capture,$(corner)))
+	cat $(foreach session,$(CAPTURE_SESSIONS),$(CAPTURE_BUILD)/$(session).txt) > $(CAPTURE_BUILD)/summary.txt; \
+	  status=$$?; cat $(CAPTURE_BUILD)/summary.txt; test $$status -eq 0
+	test $$(grep -c " pass$$" $(CAPTURE_BUILD)/summary.txt) -eq $(words $(CAPTURE_SESSIONS))
+
+# A failed session leaves its line in the summary, so the others still run.
+# $(1) constraint set, $(2) corner
+define capture_timing
+	-CAPTURE_LIBERTY="$(FLAT_LIBERTY_$(2))" \
+	CAPTURE_NETLISTS="$(CAPTURE_TOP_RUN)/layout/final.v $(CAPTURE_PARTITION_RUN)/layout/final.v" \
+	CAPTURE_TOP=track_core CAPTURE_SDC=$(CAPTURE_SDC_$(1)) CAPTURE_TOP_SPEF=$(CAPTURE_TOP_RUN)/parasitics/$(2).spef \
+	CAPTURE_PARTITION_SPEF=$(CAPTURE_PARTITION_RUN)/parasitics/$(2).spef CAPTURE_PARTITIONS="$(FLAT_PARTITIONS)" \
+	CAPTURE_MODE=$(1) CAPTURE_CORNER=$(2) CAPTURE_REPORT=$(CAPTURE_BUILD)/$(1)_$(2) \
+	CAPTURE_CLOCK=$(CAPTURE_CLOCK_$(1)) CAPTURE_REFERENCE=$(CAPTURE_REFERENCE_$(1)) \
+	CAPTURE_CLASSES="$(CAPTURE_CLASSES_$(1))" \
+	CAPTURE_MUX_PIN=$(CAPTURE_MUX_PIN) CAPTURE_ARRIVAL_LIMIT=$(CAPTURE_ARRIVAL_LIMIT) \
+	  timeout 1800 $(STA_EXE) -no_init -no_splash -threads $(CAPTURE_THREADS) -exit flow/scripts/capture_timing.tcl \
+	  > $(CAPTURE_BUILD)/$(1)_$(2).log 2>&1
+	@grep "capture_timing FAIL" $(CAPTURE_BUILD)/$(1)_$(2).log || true
+
+endef
+
+# The top's hand-off timing views timed at the chip level, one session per mode
+# and corner, against the flat run's worst slack at each group of ports
+VIEW_CHECK_VIEWS ?= $(BUILD)/track_core/views
+VIEW_CHECK_FLAT ?= $(FLAT_BUILD)
+VIEW_CHECK_BUILD ?= $(BUILD)/view_check
+VIEW_CHECK_MODES ?= func shift
+VIEW_CHECK_CORNERS ?= ss_100C_1v60 ff_n40C_1v95
+VIEW_CHECK_THREADS = 2
+VIEW_CHECK_LIBERTY_ss_100C_1v60 = $(SLOW_LIB)
+VIEW_CHECK_LIBERTY_ff_n40C_1v95 = $(FAST_LIB)
+VIEW_CHECK_CLOCK_func = clk_ref
+VIEW_CHECK_CLOCK_shift = test_clk
+VIEW_CHECK_SDC_CLOCK_func = clk_core
+VIEW_CHECK_SDC_CLOCK_shift = test_clk
+VIEW_CHECK_SESSIONS = $(foreach mode,$(VIEW_CHECK_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS),$(mode)_$(corner)))
+
+.PHONY: view-check
+view-check:
+	rm -rf $(VIEW_CHECK_BUILD)
+	mkdir -p $(VIEW_CHECK_BUILD)
+	$(foreach mode,$(VIEW_CHECK_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS),$(call view_check,$(mode),$(corner))))
+	@cat $(foreach session,$(VIEW_CHECK_SESSIONS),$(VIEW_CHECK_BUILD)/$(session).txt) > $(VIEW_CHECK_BUILD)/summary.txt; \
+	status=$$?; grep -v " constraints " $(VIEW_CHECK_BUILD)/summary.txt; \
+	if test $$status -eq 0 && ! grep -q " FAIL" $(VIEW_CHECK_BUILD)/summary.txt \
+	  && test $$(grep -c "^[a-z]* [A-Za-z0-9_]* pass$$" $(VIEW_CHECK_BUILD)/summary.txt) -eq $(words $(VIEW_CHECK_SESSIONS)); then \
+	  echo "view check: PASS"; else echo "view check: FAIL"; exit 1; fi
+
+# A failed session leaves its lines in the summary, so the others still run.
+# $(1) mode, $(2) corner
+define view_check
+	-VIEW_CHECK_MODE=$(1) VIEW_CHECK_CORNER=$(2) VIEW_CHECK_REPORT=$(VIEW_CHECK_BUILD)/$(1)_$(2) \
+	VIEW_CHECK_LIBERTY=$(VIEW_CHECK_LIBERTY_$(2)) VIEW_CHECK_VIEW=$(VIEW_CHECK_VIEWS)/track_core_$(1)_$(2).lib \
+	VIEW_CHECK_SDC=$(VIEW_CHECK_VIEWS)/track_core_$(1).sdc VIEW_CHECK_FLAT=$(VIEW_CHECK_FLAT)/$(1)_$(2)_ports.txt \
+	VIEW_CHECK_CLOCK=$(VIEW_CHECK_CLOCK_$(1)) VIEW_CHECK_SDC_CLOCK=$(VIEW_CHECK_SDC_CLOCK_$(1)) \
+	VIEW_CHECK_FEEDBACK=$(if $(filter func,$(1)),$(VIEW_CHECK_VIEWS)/track_core_feedback.txt) \
+	  timeout 1800 $(STA_EXE) -no_init -no_splash -threads $(VIEW_CHECK_THREADS) -exit flow/scripts/view_check.tcl \
+	  > $(VIEW_CHECK_BUILD)/$(1)_$(2).log 2>&1
+	@grep "view_check FAIL" $(VIEW_CHECK_BUILD)/$(1)_$(2).log || true
+
+endef
+
+# Slew at the SRAMs' input pins on the top's sign-off layout, by pin group, mode and corner
+SRAM_SLEW_BUILD = $(BUILD)/sram_slew
+SRAM_SLEW_GROUPS = addr0 din0 wmask0 web0 csb0 addr1 csb1 clk0 clk1
+SRAM_SLEW_LIBERTY_ss_100C_1v60 = $(SLOW_LIB) $(TC_SLOW_LIBS)
+SRAM_SLEW_LIBERTY_ff_n40C_1v95 = $(FAST_LIB) $(TC_FAST_LIBS)
+SRAM_SLEW_SESSIONS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+
+.PHONY: sram-slew
+sram-slew:
+	rm -rf $(SRAM_SLEW_BUILD)
+	mkdir -p $(SRAM_SLEW_BUILD)
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call sram_slew,$(mode),$(corner))))
+	cat $(foreach session,$(SRAM_SLEW_SESSIONS),$(SRAM_SLEW_BUILD)/$(session).txt) > $(SRAM_SLEW_BUILD)/summary.txt; \
+	  status=$$?; cat $(SRAM_SLEW_BUILD)/summary.txt; test $$status -eq 0
+	test $$(grep -c " pass$$" $(SRAM_SLEW_BUILD)/summary.txt) -eq $(words $(SRAM_SLEW_SESSIONS))
+
+# $(1) mode, $(2) corner
+define sram_slew
+	-SRAM_SLEW_MODE=$(1) SRAM_SLEW_CORNER=$(2) SRAM_SLEW_REPORT=$(SRAM_SLEW_BUILD)/$(1)_$(2) \
+	SRAM_SLEW_LIBERTY="$(SRAM_SLEW_LIBERTY_$(2))" SRAM_SLEW_NETLIST=$(FLAT_TOP_RUN)/layout/final.v \
+	SRAM_SLEW_SDC=$(filter %_$(1).sdc,$(TC_SDCS)) SRAM_SLEW_SPEF=$(FLAT_TOP_RUN)/parasitics/$(2).spef \
+	SRAM_SLEW_MACRO=$(SRAM_MACRO) SRAM_SLEW_MACROS=8 SRAM_SLEW_MACRO_LIBERTY=$(TC_SRAM_VIEWS)/$(SRAM_MACRO)_TT_1p8V_25C.lib \
+	SRAM_SLEW_GROUPS="$(SRAM_SLEW_GROUPS)" \
+	  timeout 900 $(STA_EXE) -no_init -no_splash -threads 2 -exit flow/scripts/sram_slew.tcl \
+	  > $(SRAM_SLEW_BUILD)/$(1)_$(2).log 2>&1
 
 endef
