@@ -48,7 +48,12 @@ export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/top_scan_stitch.tcl
 
 # Placement
+# The south band's window and hit port registers and the SRAM channels' buffers
+# fill global routing to its limit, and a different netlist or one moved buffer
+# left a track over in either. As in the partition, the placer swells cells where
+# the routes would fill more than 80% of a region, not 100%.
 export PLACE_DENSITY = 0.60
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/tie_padding.tcl
 
 # Later stages, each stamped on its own
