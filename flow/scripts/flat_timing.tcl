@@ -183,18 +183,21 @@ if {[llength $loaded] > $::env(FLAT_UNANNOTATED_LIMIT)} {
 }
 
 # slack
-set setup_wns [ns [sta::worst_slack_cmd max]]
+# Judged on the unrounded slack: a miss of under 0.5 ps prints as -0.000.
+set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set setup_wns [format %.3f $setup_worst]
 set setup_tns [ns [sta::total_negative_slack_cmd max]]
-set hold_wns [ns [sta::worst_slack_cmd min]]
+set hold_wns [format %.3f $hold_worst]
 set hold_tns [ns [sta::total_negative_slack_cmd min]]
 foreach {name value} [list setup_wns $setup_wns setup_tns $setup_tns hold_wns $hold_wns hold_tns $hold_tns] {
   figure $name $value
 }
-if {$setup_wns < 0} {
-  fail "setup slack $setup_wns ns"
+if {$setup_worst < 0} {
+  fail "setup slack [format %.4f $setup_worst] ns"
 }
-if {$hold_wns < 0} {
-  fail "hold slack $hold_wns ns"
+if {$hold_worst < 0} {
+  fail "hold slack [format %.4f $hold_worst] ns"
 }
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $report.rpt
@@ -234,10 +237,11 @@ dict for {direction pins} $boundary {
       fail "no $label path from $direction"
       continue
     }
-    set slack [format %.3f [get_property [lindex $ends 0] slack]]
+    set raw [get_property [lindex $ends 0] slack]
+    set slack [format %.3f $raw]
     figure ${direction}_$label $slack
-    if {$slack < 0} {
-      fail "$label slack $slack ns from $direction"
+    if {$raw < 0} {
+      fail "$label slack [format %.4f $raw] ns from $direction"
     }
     set handle [open $report.rpt a]
     puts $handle "\n$direction, $label"
