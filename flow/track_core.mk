@@ -58,7 +58,10 @@ TC_FINAL_SCRIPTS = flow/scripts/top_clock_report.tcl flow/scripts/check_top_floo
 TC_FEEDBACK_LIMIT = 0.25
 TC_INSERTION_LIMIT = 6.0
 TC_SKEW_LIMIT = 0.7
-TC_SHIFT_HOLD_MARGIN = 0.05
+# Shift-mode hold is repaired once, on placement estimates. Routing took up to
+# 0.05 ns from the register port's inputs (flat hold -0.000 ns at ff, run 12),
+# so the margin covers twice that.
+TC_SHIFT_HOLD_MARGIN = 0.1
 
 .PHONY: synth-track_core floorplan-track_core place-track_core cts-track_core grt-track_core route-track_core final-track_core \
   views-track_core track_core clean-track_core
