@@ -14,7 +14,7 @@ from collections import defaultdict
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?|\d+'[bhdBHD][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{},;.:=]")
 OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "COUT", "SUM"}
 PASS_THROUGH = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf|bufbuf)\w*")
-INVERTING = re.compile(r"sky130_fd_sc_hd__(inv|clkinv)\w*")
+INVERTING = re.compile(r"sky130_fd_sc_hd__(inv|clkinv|bufinv)\w*")
 SCAN_FLOP = re.compile(r"sky130_fd_sc_hd__s(d|ed)f\w*")
 FALLING_FLOP = re.compile(r"sky130_fd_sc_hd__(dfrtn|dfxbn|dfbbn|sdfbbn)\w*")
 
