@@ -254,6 +254,16 @@ def capture_timing(inputs, path, corners):
     return ", ".join(figures), not failed, ", ".join(failed) or None
 
 
+# The verdict from the step's log, the widest group difference from the check's summary
+def view_check(inputs, log, summary):
+    _, passed, failed = logged_verdict(inputs, log, r"^view check: (?P<verdict>\w+)")
+    differences = [float(value) for value in
+                   re.findall(r" (?:setup|hold) .* difference\s+(-?[0-9.]+) ", inputs.text(summary))]
+    if not differences:
+        raise Unread(f"no group differences in {summary}")
+    return f"{len(differences)} group checks, widest difference {max(differences):.3f} ns", passed, failed
+
+
 def handshake(inputs, prefix, tasks):
     figures = []
     for task in tasks:
@@ -343,7 +353,7 @@ def criteria(args, inputs):
     add("Scan capture timing", "setup and hold met, tree after the mux as in func",
         lambda: capture_timing(inputs, build / "capture_timing" / "summary.txt", args.flat_corners.split()))
     add("Chip-level timing of the hand-off views", "every port group within the flat run's tolerance",
-        lambda: logged_verdict(inputs, logs / "view_check.log", r"^view check: (?P<verdict>\w+)"))
+        lambda: view_check(inputs, logs / "view_check.log", build / "view_check" / "summary.txt"))
     add("Handshake proof", "prove and cover PASS",
         lambda: handshake(inputs, build / "formal" / "reg_port", ("prove", "cover")))
     return rows
