@@ -1,0 +1,407 @@
+Track core integration notes
+============================
+
+``track_core`` is a hard block of 2,851.08 x 2,146.08 um in sky130 (sky130hd cells),
+signed off in run 13. It holds four copies of the sector partition, eight mask
+SRAMs and the analog team's PLL, and runs at 84.8 MHz from the PLL, which multiplies the
+21.2 MHz reference ``clk_ref`` by four. The floorplan and the clock tree are described in
+the Track core specification, sections Floorplan and Clock tree, and the files handed over
+are listed in the Track core interface, section Hand-off views.
+
+Placing the block
+-----------------
+
+The block is placed with its southwest corner toward the pads of ``clk_ref`` and of the
+PLL's analog supply. The PLL stands in that corner, 40 um from both die edges, and the
+reference and the analog supply enter the block there. The abstract closes met1 to met5
+over the whole outline, so the chip routes no signal and no supply over the block. Chip
+straps stop at its edges and join it at the feed pins given under Supplies.
+
+Signal pins are on met2 on the south and north edges and on met3 on the west and east
+edges. Positions are pin centers along the edge, from the abstract of the signed-off layout
+(run 13), rounded to 1 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 46 36
+
+   * - Edge
+     - Layer
+     - Pins
+     - Position (um)
+   * - South
+     - met2
+     - ``clk_ref``, straight under the PLL's ``REF`` pin
+     - x 80
+   * -
+     -
+     - ``pll_cfg[5:0]``, ``pll_lock``, just east of the PLL keep-out
+     - x 262 to 279
+   * -
+     -
+     - ``scan_in``, chains 2s and 2s + 1 just west of partition s
+     - x 291 to 2,177
+   * -
+     -
+     - ``hit_data``, bits 64s to 64s + 63 under partition s
+     - x 315 to 2,756
+   * -
+     -
+     - ``hit_start``, ``hit_valid``, between partitions 1 and 2
+     - x 1,526 and 1,546
+   * - West
+     - met3
+     - ``test_clk``, ``test_mode``, ``scan_en``, ``rst_n``
+     - y 255 to 329
+   * -
+     -
+     - ``west_rx_data``, then ``west_tx_data``
+     - y 348 to 530, 542 to 724
+   * - East
+     - met3
+     - ``east_rx_data``, then ``east_tx_data``
+     - y 348 to 530, 542 to 724
+   * - North
+     - met2
+     - ``scan_out``
+     - x 226 to 296
+   * -
+     -
+     - ``trk_start``, ``trk_valid``, ``trk_data``
+     - x 310 to 1,507
+   * -
+     -
+     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - x 1,563 to 2,763
+
+Supplies
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 34 26
+
+   * - Nets
+     - Voltage
+     - Load
+     - Feed pins
+     - Static drop in the block
+   * - ``VDD``, ``VSS``
+     - 1.8 V (1.60 to 1.95 V over the corners)
+     - 147.2 mW for the whole block at tt (run 13)
+     - met5 at the end of every strap on the west and east edges, met4 at the end of every
+       strap on the south and north edges, each 5 um long and 1.6 um wide
+     - 0.435% and 0.433% at the top (limit 2%), 0.008% in a partition (limit 1%) (run 13)
+   * - ``vdda_pll``, ``vssa_pll``
+     - 1.8 V
+     - 2.5 mA
+     - met4 on the south edge (x 50.02 to 55.02 um and 60.02 to 65.02 um), met3 on the west
+       edge (y 50.12 to 55.12 um and 60.12 to 65.12 um)
+     - 0.057%, 1.03 mV (run 13), against 2% (36 mV) from the pad
+
+The core grid is met4 and met5 straps, 1.6 um wide at pitches of 27.14 and 27.2 um, with
+no strap and no feed pin over the PLL keep-out. The sign-off IR analysis held ``VDD`` and
+``VSS`` ideal at the met5 pins on the west and east edges, so the chip must join those
+pins. The met4 pins on the south and north edges are further feed points, which the
+figure above does not count. The block's 147.2 mW is taken on the workload test, with
+every SRAM at an assumed 7.2 mW and the PLL at 4.5 mW.
+
+The PLL's pair has no connection to ``VDD`` or ``VSS`` inside the block. Its analysis fed
+each net at its met4 pin on the south edge, so the chip joins at least that pin, and the
+met3 pin on the west edge is a second way in. The route from the pad to the feed point may
+then drop at most 36 - 1.03 = 35 mV at 2.5 mA, about 14 ohm.
+
+The PLL
+-------
+
+The PLL ``clock_pll`` (instance ``u_pll``) is a black box of 180 x 160 um at
+(40.02, 40.12) um in the block, with a 40 um halo that reaches the die edges. The block's
+layout has no shapes for it. The chip merges the analog team's layout at the place of the
+abstract, and the block's DRC and LVS did not look inside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 24 54
+
+   * - Pin
+     - Dir
+     - Layer, edge
+     - In the block
+   * - ``REF``
+     - in
+     - met2, south
+     - the ``clk_ref`` pin, wired straight with no buffer
+   * - ``CLK``
+     - out
+     - met2, north
+     - the clock mux, its only load
+   * - ``FB``
+     - in
+     - met3, east
+     - the feedback leaf of the clock tree
+   * - ``LOCK``
+     - out
+     - met3, east
+     - the ``pll_lock`` pin, wired straight, and the lock buffer to the reset logic
+   * - ``CFG[5:0]``
+     - in
+     - met3, east
+     - the ``pll_cfg`` pins, wired straight
+   * - ``VDDA``, ``VSSA``
+     - supply
+     - met4, south and met3, west
+     - ``vdda_pll`` and ``vssa_pll``, strapped to their own feed pins
+
+The PLL's timing views (ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, with ``VDDA`` at
+1.60, 1.80 and 1.95 V) have no timing arcs. ``REF`` and ``FB`` are clock pins marked as the
+PLL's reference and feedback, and ``CLK`` is marked as its output. The views give 2 fF on
+``REF`` and ``FB`` and 1.5 fF on each ``CFG`` pin, a maximum transition of 0.5 ns at
+``REF`` and ``FB``, and a maximum load of 100 fF on ``CLK`` and 50 fF on ``LOCK``. They
+state no power, because the 2.5 mA is given to the power analysis as the macro's own
+figure. With no arc from ``REF`` to ``CLK``, no timing passes through the PLL at either
+level, which is why the chip needs the latency step under Port timing.
+
+``FB`` is driven by a leaf of the core clock tree beside the westernmost hit port register,
+so the PLL aligns the hit port registers with ``clk_ref``. The leaf is sized so that the
+arrival at ``FB`` meets the mean clock arrival at the 258 hit port registers. The offset
+between the two, each taken midway between early and late arrival, is measured at ss and
+ff by the flow's clock report on every layout and by flat timing on the sign-off
+parasitics. Its limit is 250 ps, and flat timing gave -53 ps at ss and -30 ps at ff
+(run 13). The chip has nothing to add for it.
+
+Two of the PLL's pins face the chip directly. ``clk_ref`` reaches ``REF`` through about
+40 um of met2 with no buffer, so the chip's driver must meet ``REF``'s 0.5 ns maximum
+transition. ``LOCK`` drives the ``pll_lock`` pin directly and the lock buffer, which is
+fixed just east of the keep-out. At ss its load comes to 36.91 fF of its 50 fF limit with
+the 20 fF that the constraints put on the port (run 13), so about 13 fF are left beyond
+those 20 fF. The chip must keep the load on ``pll_lock`` within 20 fF or buffer it at the
+pin.
+
+Port timing
+-----------
+
+Synchronous ports are timed against the core clock at the hit port registers, which the
+PLL aligns with ``clk_ref``, so every fourth core edge at the ports falls on a rising
+reference edge. The block's constraints count every port delay from the mean clock arrival
+at the port registers and widen each window by 0.25 ns on both sides for the feedback
+offset. The budgets as the chip sees them are those of the Track core interface, section
+Top ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - Ports
+     - Dir
+     - At the pin, after a core edge
+     - Constraint min / max
+   * - ``hit_data``, ``hit_valid``, ``hit_start``
+     - in
+     - may change 0 to 4.7 ns
+     - input -0.25 / 4.95 ns
+   * - ``west_rx_data``, ``east_rx_data``
+     - in
+     - may change 0 to 6.4 ns
+     - input -0.25 / 6.65 ns
+   * - ``west_tx_data``, ``east_tx_data``
+     - out
+     - changes 0 to 5.392 ns
+     - output -0.25 / 6.65 ns
+   * - ``trk_data``, ``trk_valid``, ``trk_start``, and ``scan_out`` in func
+     - out
+     - changes 0 to 6.492 ns
+     - output -0.25 / 5.55 ns
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - asynchronous
+     - see exceptions
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - asynchronous
+     - see exceptions
+   * - ``rst_n``
+     - in
+     - asynchronous
+     - see exceptions
+   * - ``pll_cfg``, ``pll_lock``
+     -
+     - static straps, lock status
+     - not timed
+   * - scan, hit, link and register ports in shift mode
+     -
+     - 0 to 20 ns after a ``test_clk`` edge
+     - 0 / 20 ns
+
+In the block's sign-off the worst port paths keep +1.354 ns of output setup (``scan_out[6]``
+in func at ss) and +0.097 ns of input hold (func at ff) (run 13).
+
+The ``func`` timing view counts every arc from the core clock's edge at the PLL output and
+names ``clk_ref`` as its clock pin, because the PLL has no arc that the view could follow.
+On silicon the PLL puts that edge ahead of the reference edge by the arrival at ``FB``. To
+time the view, give ``clk_ref`` the core period, 11.792 ns, and a source latency of minus
+that arrival at the same corner, as the Track core interface, section Hand-off views,
+describes. For the run 13 layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Corner
+     - Arrival at ``FB``
+     - ``clk_ref`` source latency
+   * - ss_100C_1v60
+     - 4.164 ns
+     - -4.164 ns
+   * - tt_025C_1v80
+     - 2.249 ns
+     - -2.249 ns
+   * - ff_n40C_1v95
+     - 1.480 ns
+     - -1.480 ns
+
+The port budgets already count from the registers' mean clock arrival, which the PLL
+aligns with ``clk_ref``, so each port delay on ``clk_ref`` must include that latency
+(``-source_latency_included``) rather than add 4 ns to it. Take the arrival from the same
+hand-off as the view, because both come from one extraction. Flat timing on the sign-off
+parasitics puts ``FB`` 0.105 ns later at ss and 0.070 ns later at ff (run 13), and the hit
+port registers later by nearly as much, so the offset between them agrees to within 3 ps.
+The ``shift`` view counts from ``test_clk`` and needs nothing more.
+
+The timing views hold no timing exceptions. In the ``func`` view the register port inputs
+and ``rst_n`` carry ordinary setup arcs against ``clk_ref``, so the chip applies these
+exceptions again from the block's functional constraints. Because the view folds the clock
+insertion into its arcs, a maximum delay with clock latency ignored moves by the feedback
+arrival of the corner: from an input the bound is 11.792 ns minus the arrival, and to an
+output 11.792 ns plus the arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Paths
+     - Exception
+     - Reason
+   * - from ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - maximum delay 11.792 ns with clock latency ignored, no hold check
+     - The master is not clocked by the core clock. ``reg_req`` passes a two-flip-flop
+       synchronizer and the bundle is held until ``reg_ack``.
+   * - to ``reg_ack``, ``reg_rdata``
+     - maximum delay 11.792 ns with clock latency ignored, no hold check
+     - The master samples ``reg_ack`` through its own synchronizer, and ``reg_rdata`` is
+       loaded a cycle before ``reg_ack`` rises.
+   * - from ``rst_n``
+     - maximum delay 11.792 ns with clock latency ignored, no removal check
+     - ``rst_n`` reaches the core only through the reset synchronizer.
+
+Reset and lock
+--------------
+
+The PLL needs a running ``clk_ref`` and its straps on ``pll_cfg``, whose values and lock
+time are the analog team's. The core reset is ``rst_n`` AND (``LOCK`` OR ``test_mode``).
+It is asserted at once and released two core edges after both ``rst_n`` and ``LOCK`` are
+high, so the core never runs on an unlocked clock. A normal start is as follows.
+
+#. Hold ``test_mode`` and ``scan_en`` at 0 and ``rst_n`` low, and start ``clk_ref``.
+#. Keep ``rst_n`` low for at least two reference periods, 94.3 ns (eight core cycles).
+   ``rst_n`` may rise before or after ``LOCK``.
+#. The core leaves reset two core edges after the later of the two.
+#. Software loads the mask sets through the register port and writes ``CONTROL`` with
+   ``ENABLE`` set. The first quarter captured with ``hit_start`` and ``hit_valid`` then
+   aligns the core.
+
+A loss of lock resets the core at once, as ``rst_n`` does. ``CONTROL`` then returns to its
+reset value, so ``ENABLE`` must be written again, while the mask memory keeps its contents.
+The register port's master follows the rule of the Track core interface, section Register
+port, across every reset. The PLL's behavioral model raises ``LOCK`` after 16 reference
+edges and drops it after two reference periods without an edge. Those are the model's
+settings, not the analog team's figures.
+
+Test mode
+---------
+
+In shift mode ``test_mode`` and ``scan_en`` are 1, and ``test_clk`` runs at 20 MHz through
+the clock mux and the same tree, with the PLL bypassed. The tester holds ``rst_n`` high,
+because in test mode it clears the flip-flops directly, and holds ``clk_ref`` low. A
+``scan_in`` may change from 0 to 20 ns after a rising ``test_clk`` edge at its pin, and
+``scan_out`` is strobed in the last 20 ns of the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 36 20
+
+   * - Chain
+     - Enters
+     - Runs through
+     - Length (run 13)
+   * - 0
+     - ``scan_in[0]``, west of partition 0
+     - top segment 0, partition 0 chain 0
+     - 1,698
+   * - 1
+     - ``scan_in[1]``, west of partition 0
+     - top segment 1, partition 0 chain 1
+     - 1,696
+   * - 2
+     - ``scan_in[2]``, west of partition 1
+     - top segment 2, partition 1 chain 0
+     - 1,697
+   * - 3
+     - ``scan_in[3]``, west of partition 1
+     - top segment 3, partition 1 chain 1
+     - 1,697
+   * - 4
+     - ``scan_in[4]``, west of partition 2
+     - top segment 4, partition 2 chain 0
+     - 1,698
+   * - 5
+     - ``scan_in[5]``, west of partition 2
+     - top segment 5, partition 2 chain 1
+     - 1,696
+   * - 6
+     - ``scan_in[6]``, west of partition 3
+     - top segment 6, partition 3 chain 0
+     - 1,697
+   * - 7
+     - ``scan_in[7]``, west of partition 3
+     - top segment 7, partition 3 chain 1
+     - 1,697
+
+Lengths are in shift cycles from ``scan_in[j]`` to ``scan_out[j]``. Every chain starts with
+a register clocked on the falling edge of ``test_clk``, ``scan_head_j``, placed at its
+``scan_in`` port buffer in the south band. In shift mode no PLL cancels the tree's
+insertion delay, so a rising-edge register at the head would sample ``scan_in`` while the
+tester may still be changing it. The falling-edge register samples half a period later,
+inside the stable window for any insertion up to about 20 ns, and hands the bit to the
+chain half a period after that. The block's worst hold in shift mode is +0.070 ns at ff
+(run 13).
+
+Capture, with ``test_mode`` at 1 and ``scan_en`` at 0, is not a mode of the block's
+constraints. It is timed flat beside func by the project's capture check, as the Track
+core specification, section Scan capture, describes. In test mode ``rst_n`` reaches the
+flip-flops directly, so the tester must change it only while ``test_clk`` is stopped.
+
+Estimates and open items
+------------------------
+
+No sign-off item is open (run 13). The following rest on estimates or were not checked.
+
+* The SRAM has a typical-only timing view, used at every corner with a 10% derate, so
+  every SRAM path is an estimate. The port 1 read keeps +3.572 ns and the port 0 read,
+  the block's worst register path, +1.389 ns at ss (run 13). The SRAM's 7.2 mW is an
+  assumed figure, so the IR drop near the SRAMs is an estimate too.
+* The PLL's views have no arcs, no power and no layout. Its lock time, jitter and phase
+  error are in no view, and the only allowance for them in the block's timing is the clock
+  uncertainty of the constraints, 0.35 ns for setup and 50 ps for hold.
+* The feedback leaf is sized on estimated wires and not trimmed after routing. Its
+  offsets after extraction are those under The PLL.
+* The block's timing views are checked by one chip-level session per mode and corner
+  (``make view-check``), which applies them as described under Port timing and compares
+  each port group's worst slack with flat timing within 0.5 ns. The largest differences
+  were 0.246 ns in func and 0.390 ns in shift at ss, and 0.102 and 0.166 ns at ff
+  (run 13). The tolerance is wide against the ff differences, and the ``tt`` views are not
+  compared. The ``shift`` views carry no figure for the insertion that the shift budgets
+  count from, so the check takes it from flat timing.
+* The block's DRC did not check density, and it took the partitions, which passed in their
+  own run, and the kit's SRAMs as black boxes. The PLL was checked by neither DRC nor LVS.
+* ``pll_lock`` leaves about 13 fF of the ``LOCK`` pin's load limit beyond the constraints'
+  20 fF (run 13).
