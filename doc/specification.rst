@@ -304,10 +304,97 @@ reset that cleared the address registers would reach the macro's pins at differe
 and the macro could latch an active write at a half-cleared address in another set. With
 this rule, a reset during a port 0 write can leave only the word being written undefined.
 
-The macro's Liberty limits the slew at its address and write-mask pins to 0.04 ns, which no
-cell meets. The flow reads a run-time copy of the Liberty without that limit, the
-constraints set a maximum transition on those pins instead, and the pins are listed as
-macro pins with that reason.
+The macro's timing tables end at an input slew of 0.04 ns, and its Liberty limits the
+address and write-mask pins to that value. No kit cell reaches it at ss: at the pin's
+6.9 fF and a few um of wire the fastest buffer (``sky130_fd_sc_hd__buf_12``) gives about
+0.05 ns, and only with a sharp input. We therefore drive every data, address,
+write-enable and chip-select pin of both ports from its own ``sky130_fd_sc_hd__buf_8``,
+fixed before placement in the first free sites 8 um out from the macro's edge, so that the
+pin sees one short wire from a strong driver. The ``buf_8`` has the pin's own 6.9 fF at
+its input, so the nets from the registers keep the load they had. Its output transition at
+ss, from the kit's tables at 12 fF (the pin and up to 20 um of wire), is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Slew at the buffer's input
+     - Rise
+     - Fall
+   * - 0.3 ns
+     - 0.059 ns
+     - 0.046 ns
+   * - 1.5 ns (the design-wide limit)
+     - 0.085 ns
+     - 0.077 ns
+
+The pins are held to 0.09 ns, which the buffer meets for any input within the design-wide
+limit. A tighter limit would need the buffers' inputs held near 0.3 ns as well. The
+write-mask pins are tied and never switch. The timer takes no pin in
+``set_max_transition``, so the 0.09 ns limit stands in the run-time copy of the macro's
+Liberty that the flow and the sign-off read in both modes, in place of the kit's 0.04 ns,
+and the sign-off configuration lists the kit-limited pins as macro pins with that reason.
+
+At ss the pins still see about twice the tables' last point, so the setup and hold figures
+at the SRAM inputs rest on extrapolated tables and stay estimates. At ff they reach the
+tables' last point at most. The clock pins belong to the tree and its slew target, and at
+ss they lie past the tables too, by up to 0.155 ns. The worst slew per pin group on the
+signed-off layout (``make sram-slew``):
+
+.. list-table:: Worst slew at the SRAM pins in ns, either mode (run 13; before the buffers, run 10)
+   :header-rows: 1
+   :widths: 34 12 18 18 18
+
+   * - Pins
+     - Count
+     - ss
+     - ff
+     - ss, run 10
+   * - ``addr0`` (port 0 address)
+     - 64
+     - 0.083
+     - 0.038
+     - 1.047
+   * - ``din0`` (port 0 data)
+     - 256
+     - 0.086
+     - 0.040
+     - 1.109
+   * - ``wmask0`` (tied)
+     - 32
+     - 0.001
+     - 0.001
+     - 0.001
+   * - ``web0``
+     - 8
+     - 0.082
+     - 0.038
+     - 1.081
+   * - ``csb0``
+     - 8
+     - 0.085
+     - 0.039
+     - 0.871
+   * - ``addr1`` (port 1 address)
+     - 64
+     - 0.088
+     - 0.040
+     - 0.897
+   * - ``csb1``
+     - 8
+     - 0.083
+     - 0.039
+     - 0.783
+   * - ``clk0`` (clock tree)
+     - 8
+     - 0.177
+     - 0.073
+     - 0.204
+   * - ``clk1`` (clock tree)
+     - 8
+     - 0.195
+     - 0.084
+     - 0.172
 
 Clocks
 ------
@@ -414,8 +501,15 @@ Modes
      - 1
      - ``test_clk`` through the mux, PLL bypassed, reset synchronizer bypassed, all chains
        shifting
+   * - capture
+     - 1
+     - 0
+     - ``test_clk`` through the mux, PLL bypassed, reset synchronizer bypassed, flip-flops
+       take functional data
 
-Both pins are set by case analysis in each mode's constraints.
+func and shift are the sign-off modes, and both pins are set by case analysis in each
+mode's constraints. Capture is the state between two shifts and is described under Scan
+capture.
 
 Scan
 ~~~~
@@ -432,6 +526,84 @@ head register would sample at about 6 ns, inside the changing window. The fallin
 register samples at 25 ns plus the insertion, which lies in the stable window for any
 insertion from 0 to about 20 ns and leaves about 5 ns of setup even at zero insertion. It
 passes the bit to the first rising-edge register half a period later.
+
+Scan capture
+~~~~~~~~~~~~
+
+Between two shifts the tester holds ``scan_en`` low for one or more ``test_clk`` cycles,
+so that every flip-flop loads its functional data, and the next shift unloads the result.
+In this state the core runs its normal function at the tester's rate.
+
+* ``test_clk`` drives the whole tree through the clock mux, as in shift. ``FB`` then
+  carries ``test_clk``, so the PLL loses lock, and test mode ignores ``LOCK``.
+* The reset synchronizer is bypassed, so ``rst_n`` asserts and releases the core reset
+  directly, without waiting two edges. The synchronizer's own two flip-flops are clocked
+  and load their functional data, which nothing reads in test mode.
+* The clock gates see ``scan_en`` low at their test enable, so the history gates follow
+  ``win_load`` and each window gate follows its layer pair's write, as in func.
+* Every scan flip-flop of both levels takes its functional input, and both ports of every
+  SRAM are clocked from the same tree.
+
+The testbench uses this state for a whole run of its boundary test on ``test_clk`` and for
+the stopped-clock case of its reset test.
+
+Capture is not a sign-off mode. A separate check (``make capture-timing``) times it flat on
+the routed top and its partitions at ss and ff, with ``test_clk`` at 50 ns, ``test_mode``
+1, ``scan_en`` 0, ``rst_n`` held inactive and every data and scan port in the tester's
+window of 0 to 20 ns. It times func on the same layout in the same way. The table gives
+the worst slack of each kind of path (run 13).
+
+.. list-table:: Worst slack in ns, ss / ff (run 13)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Paths
+     - Setup, func
+     - Setup, capture
+     - Hold, func
+     - Hold, capture
+   * - between registers and SRAMs
+     - 0.451 / 4.023
+     - 20.553 / 23.145
+     - 0.399 / 0.093
+     - 0.399 / 0.093
+   * - from inputs
+     - 2.048 / 3.913
+     - 3.373 / 4.180
+     - 0.772 / 0.057
+     - 0.303 / 0.030
+   * - to outputs
+     - 1.300 / 3.785
+     - 25.058 / 28.103
+     - 1.498 / 0.279
+     - 1.527 / 0.459
+   * - reset pins (recovery, removal)
+     - 3.745 / 8.699
+     - held inactive
+     - 0.408 / 0.108
+     - held inactive
+
+Paths between registers are the paths of func on the same tree after the mux. The check
+measures the clock arrival after the mux at all 13,601 clock pins (registers of both
+levels, the SRAMs' clock pins and ``FB``) under both sets of constraints and finds them
+equal to within 0.1 ps at both corners (run 13). Only the part before the mux differs (at
+ss 0.292 ns from the PLL pin, 0.514 ns from the ``test_clk`` pin, run 13), and that part
+is common to launch and capture. Hold is therefore func's, and setup gains
+50 - 11.792 = 38.208 ns, or half of it on the SRAM read paths that launch on the falling
+edge. Shift times the same data paths at 50 ns as well, because the cells' Liberty checks
+the data and gate-enable pins whatever the test enable holds. Capture's worst setup and
+hold outside the reset pins equal shift's flat timing (3.373 and 0.303 ns at ss, 4.180 and
+0.030 ns at ff, run 13). The register port, which func treats as asynchronous, is
+synchronous to the tester here and meets hold by the 0.303 ns and 0.030 ns above.
+
+In test mode ``rst_n`` reaches the reset pins directly, through the synchronizer's bypass,
+and neither sign-off mode times it: func does not select the bypass and shift holds
+``rst_n`` at 1. Timed against a running ``test_clk`` with the tester's 0 ns edge, its
+release failed removal by 0.431 ns at ss and 0.167 ns at ff at the synchronizer's own two
+flip-flops, and the next worst reset pins, on the west link transmit registers, kept only
+0.116 ns at ss and 0.013 ns at ff (run 13). In test mode ``rst_n`` must therefore change
+only while ``test_clk`` is stopped, as it does in the testbench's stopped-clock case, and
+the capture constraints hold it inactive like the shift constraints.
 
 Timing constraints and port budgets
 -----------------------------------
@@ -520,6 +692,18 @@ the top's share plus the reserve, and flat timing holds the top to its share.
 The mask ports get the larger share because the top drives the 256-bit row from the
 mask band to all four partitions.
 
+For hold, the partition takes the earliest change at every functional port at the mean
+clock edge of its port registers (``-min 0.0``, the edge of the input window). Each of
+these ports faces a top register on the same clock tree, so the fastest change is the
+top's clock-to-output at ff plus its wire, less the skew between the levels, and flat
+timing measures it. Flat timing fails if any partition input changes earlier than that
+edge. The top's own ports are widened by 0.25 ns for the feedback tap, and that widening
+does not apply between the levels. When the partition carried it, hold repair put 1,138
+buffers into each partition, 1,109 of them on the ``win_hits`` and ``mask_row`` paths,
+where the top already delivered 0.191 ns or more after the edge (run 10). With the edge
+taken as it is, hold repair puts 70 buffers into each partition, 35 of them on inputs and
+32 on scan data pins (run 12).
+
 Floorplan
 ---------
 
@@ -529,20 +713,32 @@ Partition
 The partition is square at 50% utilization. The plan assumed 14,000 cells of about
 10.8 um2 (the sky130hd mix), which gives 151,200 um2 of cells, 302,400 um2 of area and a
 side of about 550 um. The first synthesis with 40 seeds and scan counted more (run 1), and
-the outline fixed at RTL freeze is 587.52 um square (run 8). Window pins stand on the south
-edge and mask, control and candidate pins on the north edge, with clock and scan pins in
-the middle of the south edge. The fabric is placed in seed order between the history
-(south) and the mask register (north). The partition routes on met1 to met4 with its
-supply straps on met4.
+the outline fixed at RTL freeze is 587.52 um square (run 8). All pins are on met2. The
+window pins stand on the south edge with ``win_load`` and ``win_first``, and the mask,
+``min_layers`` and candidate pins on the north edge. Clock, reset and scan pins stand
+together in the middle of the south edge. The fabric is placed in seed order between the
+history (south) and the mask register (north). The partition routes on met1 to met4 with
+its supply straps on met4, and its abstract closes met1 to met4 over the whole outline, so
+the top crosses it on met5 only.
 
 Top
 ~~~
+
+.. image:: images/track_core_routed.png
+   :width: 100%
+   :alt: track_core after routing, PLL in the southwest corner, four partitions in a row,
+         two rows of four SRAMs above them
+
+The routed top as released (run 13). The PLL stands in the southwest corner, the four
+partitions in one row above the south band, and the two SRAM rows above the mask band,
+with the row gap between them.
 
 The four partitions stand in one row in sector order, 39.92 um apart (40 um snapped down
 to the 0.92 um track pitch), which makes the row 4 x 587.52 + 3 x 39.92 = 2,469.84 um wide
 at a pitch of 627.44 um. The top is built in bands, south to north. Each band has a
 minimum, and the floorplan script moves every edge up to the next site, row or SRAM edge
-position, so that the bands come out slightly larger.
+position, so that the bands come out slightly larger. The table gives the contents as
+placed in the signed-off layout (run 13).
 
 .. list-table::
    :header-rows: 1
@@ -556,17 +752,18 @@ position, so that the bands come out slightly larger.
      - 240 um
      - 242.08 um
      - hit pins in sector order, hit port, delay and window registers under each
-       partition, PLL with its halo in the southwest corner, clock mux and root buffer at
-       the keep-out's northeast corner
+       partition, the eight scan head registers, PLL with its halo in the southwest
+       corner
    * - Partitions
      - 587.52 um
      - 587.52 um
-     - the four partitions, west link registers in the west column, east link registers in
-       the east column
+     - the four partitions. West column: west link registers, reset synchronizer, clock
+       mux and root buffer just north of the keep-out. East column: east link registers
    * - Mask band
      - 300 um
      - 305.50 um
-     - the lower row's mask registers, mask reader, port 0 logic and merger
+     - the lower row's mask registers, the phase counter and the registers that drive the
+       partitions' ``win_load``, ``win_first``, ``mask_first`` and ``min_layers``
    * - SRAMs
      - 885 um
      - 890 um
@@ -574,14 +771,24 @@ position, so that the bands come out slightly larger.
    * - North
      - 120 um
      - 120.98 um
-     - the upper row's mask registers, register port, track output registers
+     - the upper row's mask registers, register port, SRAM address and select registers of
+       both ports, most of the token delay line, merger and track output registers
+
+The plan put the mask reader's port 0 logic and the merger in the mask band. The placer
+works without regions and put them in the north band instead, beside the register port
+and track pins that they serve, and some of the register port's read logic went into the
+SRAM row gap (see SRAM placement). Two registers also stand away from their band: the
+``hit_start`` port register sits in the mask band beside the framing logic that it feeds,
+about 970 um north of its pin, and 21 of the 1,152 window register bits stand in the
+partition band, all in the channels between partitions (run 13). Timing passes with them.
 
 The sizes follow from the contents.
 
 * South band: the PLL keep-out is 180 + 2 x 40 = 260 um wide and 160 + 2 x 40 = 240 um
-  high, which sets the band's height. Its registers need far less. The partitions start
-  on the first row above it, at 242.08 um.
-* West column: the keep-out's 260 um and a 40 um channel put partition 0 at 300.84 um
+  high, which sets the band's height. It comes out 260.02 x 240.12 um, because the PLL's
+  origin is moved up to the next met2 and met3 track, to (40.02, 40.12) um. The band's
+  registers need far less. The partitions start on the first row above it, at 242.08 um.
+* West column: the keep-out's 260.02 um and a 40 um channel put partition 0 at 300.84 um
   from the west edge (the next track).
 * East column: at least 80 um for the east link registers.
 * Width: 300.84 + 2,469.84 + 80.40 = 2,851.08 um, where the east column takes the last
@@ -595,18 +802,22 @@ The sizes follow from the contents.
   370 nets. Partitions and SRAMs block met1 to met4, so these nets use met3 (0.68 um
   pitch) and met5 (3.4 um pitch) in the band. A height of 300 um gives 441 + 88 = 529
   tracks, of which the long nets take 70%, and leaves the rest to the band's own cells and
-  the met5 straps. A 200 um band gave only 294 + 58 = 352 tracks.
+  the met5 straps. A 200 um band gave only 294 + 58 = 352 tracks. Global routing counted
+  at most 329 east-west nets across the band against 899 free horizontal tracks (run 4).
+  The band was not the limit.
 
 The top's own 13,000 cells take about 0.14 mm2 at the same mean area, a few percent of the
 free area between macros and partitions, so the bands are sized by macros and wiring and
-not by cell area. The top's own logic placed 6,796 cells in run 1 and 9,112 after the
-clock tree and hold repair in run 4 (taps, fill and antenna diodes not counted).
+not by cell area. The top's own logic placed 6,796 cells in run 1, 9,112 after the
+clock tree and hold repair in run 4, and 10,092 with scan and the SRAM pin buffers in the
+signed-off layout (run 13), taps, fill and antenna diodes not counted.
 
 The first plan had 550 um partitions, 80 um SRAM column channels and a 60 um row gap, for
 a die of about 2.7 x 2.1 mm. Global routing of that floorplan overflowed by 1,745 tracks in
 the row gap and at the column mouths, where the register-port read logic and the port 0
 nets meet the column channels (run 4). The wider channels and gap below fixed it, and the
-floorplan as it stands was reviewed again (see the design review).
+floorplan as it stands was reviewed again (Design review, section Third review: the
+floorplan as built).
 
 SRAM placement
 ~~~~~~~~~~~~~~
@@ -635,6 +846,16 @@ row's port 0 edge stands 0.8 um off a multiple of 6.9 um, where the channel mout
 gives 95 / 0.68 + 95 / 3.4 = 168 horizontal tracks on met3 and met5, 62% taken. The first
 plan's 60 um gave 106, 98% taken, which is where it overflowed.
 
+Soft placement blockages cover the row gap and each column channel with a 20 um mouth at
+either end, because logic placed there left global routing short of tracks (run 4). They
+do not keep the gap empty. The signed-off layout has 296 of the SRAM pin buffers in it,
+about 150 cells of the register port's read logic, 467 buffers from the repair passes,
+25 clock buffers and the SRAMs' 32 tie cells (run 13). The column channels hold mostly
+buffers, among them 78 SRAM pin buffers and the clock branches to the SRAM rows (run 13).
+Global routing keeps no reserve on met2 and met4, so that every channel track counts.
+With a 5% reserve on met2, two channel edges came out 2 tracks over (run 7), and without
+it the layout routes with no overflow (run 7).
+
 Pins
 ~~~~
 
@@ -644,16 +865,24 @@ Pins
 
    * - Edge
      - Pins
-   * - South
+   * - South (met2)
      - ``hit_data`` in sector order (bits 64s to 64s + 63 under partition s),
-       ``hit_valid``, ``hit_start``, ``scan_in``, and by the PLL ``clk_ref``, ``pll_cfg``
-       and ``pll_lock``
-   * - West
-     - west link, and south of it ``test_clk``, ``test_mode``, ``scan_en`` and ``rst_n``
-   * - East
-     - east link
-   * - North
-     - track outputs, register port, ``scan_out``
+       ``hit_valid`` and ``hit_start`` in the channel between partitions 1 and 2,
+       ``scan_in[2s]`` and ``scan_in[2s + 1]`` just west of partition s, ``clk_ref``
+       straight under the PLL's ``REF`` pin, and ``pll_cfg`` and ``pll_lock`` just east of
+       the keep-out
+   * - West (met3)
+     - west link, and south of it ``test_clk``, ``test_mode``, ``scan_en`` and ``rst_n``,
+       all beside the partition row
+   * - East (met3)
+     - east link, at the same heights as the west link
+   * - North (met2)
+     - ``scan_out`` at the west end, then the track outputs, then the register port from
+       the middle of the edge to the east
+
+The positions follow from the partitions, so a pin stands beside the logic that it
+serves. ``clk_ref`` is the one pin inside the keep-out. It is placed on the die edge under
+``REF`` and runs straight up to it, with no buffer, like ``pll_cfg`` and ``pll_lock``.
 
 PLL keep-out
 ~~~~~~~~~~~~
@@ -662,12 +891,30 @@ The PLL (180 x 160 um) sits in the southwest corner by the reference and analog-
 pads, with a 40 um halo. No cell, no core signal and no core grid lies over the PLL or its
 halo, and only the PLL's own nets enter the halo.
 
+As built, the keep-out runs from the die corner to (260.02, 240.12) um, so the halo's
+south and west parts are the 40 um between the PLL and the die edges. A hard placement
+blockage covers it, and the rows are cut back to its edge, so no followpin rail crosses
+it. Routing obstructions close met4 and met5 over the whole keep-out, and met1 to met3
+over the halo except for a corridor from each signal pin to the halo's edge, 3 um wider
+than the pin on either side. The corridors lead south from ``REF``, north from ``CLK``, and
+east from ``FB``, ``LOCK`` and ``CFG``. The supply pins ``VDDA`` and ``VSSA`` are strapped
+out at their own 5 um width to feed points on the die edge, on met4 to the south edge and
+on met3 to the west edge (see Power). The flow checks the keep-out on every layout. The
+signed-off layout has no cell, row, core wire or core supply shape in it, and the only
+nets that enter are ``clk_ref``, ``pll_cfg``, ``pll_lock``, the PLL's clock output and the
+feedback tap (run 13).
+
 Layers
 ~~~~~~
 
 The partitions use met1 to met4 with supply straps on met4. The top uses met1 to met5,
 with its grid on met4 and met5. The top's met5 straps cross the partitions and join their
 met4 straps, and top signals cross the partitions and SRAMs on met5 only.
+
+In the signed-off layout two ``scan_out`` nets cross partition 0 on met5, 1.2 mm of wire
+together, and 30 nets cross the SRAMs on met5, about 14.4 mm of wire (run 13). The top's
+own abstract closes met1 to met5 over its whole outline, so the chip routes nothing over
+it.
 
 Power
 -----
@@ -676,14 +923,32 @@ VDD and VSS are fed at the die edge, where the supply pads will connect. The sta
 limit of 3% is shared between the levels, because their drops add: at most 2% at the top
 and 1% in a partition. At the slow corner's 1.60 V that is 32 mV and 16 mV, 48 mV in all.
 
+The top's grid has followpin rails on met1 (0.48 um) and straps 1.6 um wide on met4, at a
+pitch of 27.14 um, and on met5, at 27.2 um, joined met1 to met4 and met4 to met5. The met5
+straps run over the partitions and SRAMs and join the partitions' met4 straps and the
+SRAMs' met3 and met4 rings. Each strap ends on the die edge in a feed pin 5 um long, the
+met5 straps on the west and east edges and the met4 straps on the south and north edges.
+No strap crosses the PLL keep-out, so the edges beside it have no feed pins. The sign-off
+IR analysis holds VDD and VSS at their met5 pins and counts the SRAMs at the figure
+below. It found a drop of 0.435% on VDD and 0.433% on VSS at the top, 7.8 mV of 1.8 V,
+worst at the SRAM of the upper row's second column, and 0.008% in a partition (run 13).
+
 The PLL's pair ``vdda_pll`` and ``vssa_pll`` (1.8 V, 2.5 mA) has its own feed points by
 the analog-supply pads. Its drop limit of 2% is 36 mV, so the feed may have at most
 36 mV / 2.5 mA = 14.4 ohm.
 
+As built, each PLL supply pin is strapped out at its own 5 um width to two feed points of
+its own, on met4 to the south edge (x 50.02 to 55.02 um for ``vdda_pll``, 60.02 to
+65.02 um for ``vssa_pll``) and on met3 to the west edge (y 50.12 to 55.12 um and 60.12 to
+65.12 um). The PLL is analyzed at 4.5 mW, 2.5 mA at 1.8 V, fed at its south pin. The drop
+inside the block is 0.057%, 1.03 mV (run 13), about 0.4 ohm, so nearly all of the
+14.4 ohm is left for the chip's route from the pads.
+
 Each SRAM is analyzed at 7.2 mW, which is 4 mA at 1.8 V and 4.5 mA at 1.60 V, so the
 analysis covers the required 4 mA per SRAM. The eight SRAMs take 57.6 mW. This current is
 an assumed figure and the macro's model is typical-only, so the IR drop near the SRAMs is
-an estimate.
+an estimate. The whole block takes 147.2 mW at tt on the workload test, with every macro at
+its analysis figure and each partition at that of its own run (run 13).
 
 Clock tree
 ----------
@@ -691,14 +956,76 @@ Clock tree
 The tree is budgeted at the slow corner. The PLL output reaches a partition clock pin in at
 most 3.8 ns and the partition's own tree reaches its registers in at most 1.8 ns, which is
 5.6 ns. The limit on the insertion from the PLL output is 6.0 ns, so 0.4 ns stays in
-reserve. The top's own registers and
-the SRAM clock pins are balanced to the partitions' registers, so the top reaches the
-partition pins earlier than its own registers by the partitions' insertion. Skew is at
-most 0.7 ns over the flat design.
+reserve. The top's own registers and the SRAM clock pins are balanced to the partitions'
+registers, so the top reaches the partition pins earlier than its own registers by the
+partitions' insertion. Skew is at most 0.7 ns over the flat design. The rest of this
+section gives the tree as built, and every measured figure names its run.
 
-The root stands at the keep-out's northeast corner, at (260, 240) um. The longest branches
-run about 2.2 mm east to sector 3's clock pin and about 4.5 mm (Manhattan) to the
-northeast corner of the north band. ``FB`` is tapped from a leaf at the west end of the hit port register
-row, close to the PLL, and must lie within 250 ps of the mean arrival at the hit port
-registers at ss and at ff. The port windows are widened by that amount, as given under
-Timing constraints.
+The PLL's output ``CLK`` leaves the keep-out on met2 through its corridor and drives only
+the clock mux (``u_clock_mux``, one mux2 cell), which selects ``test_clk`` in test mode.
+The root buffer ``clock_root`` (clkbuf_16) stands beside the mux, and the tree is built
+from its output, so both modes use the same tree. The plan put the root at the keep-out's
+northeast corner, (260, 240) um. The mux and the root stand one routing cell clear of it,
+at (261.28, 247.52) and (265.42, 247.52) um, because beside the keep-out's edge the PLL's
+clock output found too few tracks to turn east out of its corridor. Both are fixed before
+placement.
+
+From the root the trunk runs east along the south band to the middle of the die. Its
+branches serve the south band's registers and the four partition clock pins, and climb
+north through the channels between the partitions and the SRAM column channels to the
+mask band, the SRAM rows and the north band. The longest branches run about 2.2 mm east
+to sector 3's clock pin and about 4.5 mm (Manhattan) to the northeast corner of the north
+band. The tree has about 390 buffers and inverters (run 13).
+
+The tree builder counts each partition's own tree from its timing view. It reaches the
+partition clock pins 6 levels below the root, and the top's registers and the SRAM clock
+pins 11 to 14 levels below it (run 13). At ss the partition pins see the clock at 2.37 to
+2.66 ns, inside their 3.8 ns budget, the partitions' own trees add 1.58 to 1.70 ns, and
+the top's registers see it at 4.12 to 4.40 ns (run 13). Both clock pins of every SRAM are
+leaves of the tree. ``clk0``, on the port 0 edge, faces the row gap in both rows, and
+``clk1``, on the read edge, faces the mask band in the lower row and the north band in the
+upper row. The 16 pins see the clock at 4.02 to 4.25 ns at ss (run 13), among the registers.
+
+``FB`` is taken off the clock net before the tree is built and gets a leaf of its own
+afterwards. The leaf (``feedback_leaf``) stands beside the westernmost hit port register,
+at (328.90, 193.12) um, is fed by the same net as that register's leaf and drives only
+``FB``, which it reaches through the halo's corridor on the PLL's east edge. Its size is
+chosen from buf_1 to buf_16 to bring ``FB`` nearest the mean arrival at the 258 hit port
+registers at the worse of ss and ff, on placement estimates of the wires, and buf_4 was
+kept (run 13). The offset is the arrival at ``FB`` less that mean, each taken midway
+between early and late arrival. ``FB`` must lie within 250 ps of the mean at ss and at ff.
+The port windows are widened by that amount, as given under Timing constraints and port
+budgets, Top ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 31 17 26 26
+
+   * - Figure
+     - Limit
+     - Flow report, routed (run 13), ss / ff
+     - Flat timing (run 13), ss / ff
+   * - ``FB`` offset
+     - 250 ps
+     - -56 / -32 ps
+     - -53 / -30 ps
+   * - Insertion from the PLL output
+     - 6.0 ns at ss
+     - 4.617 / 1.649 ns
+     - 4.751 / 1.732 ns
+   * - Skew
+     - 0.7 ns
+     - 0.382 / 0.122 ns
+     - 0.363 / 0.154 ns
+
+The flow's report takes a partition's registers as its pin arrival plus the tree delay of
+its timing view and counts the SRAM clock pins in the skew. Flat timing joins both levels'
+sign-off netlists and parasitics and measures every register of both levels. The leaf was
+sized at an offset of +10 ps at ss (run 13), and extraction moved it to the figures above.
+They stay inside the limit, and the leaf is not trimmed again after routing. The
+sign-off's own clock checks give a port skew of 0.113 ns at ss against 0.5 ns and a clock
+slew of 111.0 ps at tt against 150 ps (run 13).
+
+The arrival at ``FB`` from the PLL output, which timing at the chip level needs, is
+4.164 ns at ss, 2.249 ns at tt and 1.480 ns at ff with the flow's extraction (run 13).
+The interface specification, Hand-off views, gives its use.
