@@ -91,11 +91,13 @@ First review
      - The SRAM's Liberty limits the slew at its address and write-mask pins to 0.04 ns,
        which no cell meets.
      - moderate
-     - A run-time Liberty copy without that limit, a maximum transition in the constraints,
-       and the pins listed as macro pins with that reason.
-     - signoff run (electrical) at the top (run 10: no pin over its slew, capacitance
-       or fanout limit at ss, tt or ff in either mode; the SRAM address and write-mask
-       pins are held to the constraints' maximum transition)
+     - A buffer beside every SRAM data, address, write-enable and chip-select pin, and a
+       0.09 ns limit on those pins in a run-time Liberty copy, in place of the kit's 0.04 ns
+       (specification, section Memories). The kit-limited pins are listed as macro pins
+       with that reason. The pins still see about twice the tables' last point at ss.
+     - signoff run (electrical) at the top and the SRAM slew report (run 13: no pin over
+       its slew, capacitance or fanout limit at ss, tt or ff in either mode; SRAM inputs at
+       most 0.088 ns at ss and 0.040 ns at ff, against 1.109 and 0.478 ns in run 10)
 
 Second review
 -------------
