@@ -138,3 +138,13 @@ reports where no sign-off run is named. Cells exclude taps, fill and antenna dio
      - 0
      - 125,017 um2 of cells at the top, 147.2 mW; 170,858 um2 in the partition
      - 012_sram_slew_and_hold_repair.rst
+   * - 13
+     - both levels, release 1.0: make signoff and signoff run --release from a clean checkout
+     - SIGNOFF PASS at both levels, release bars passed, all own checks
+     - +1.354 (top), +0.441 (partition), +0.451 (flat)
+     - 0
+     - +0.070 (top), +0.125 (partition), +0.030 (flat)
+     - 0
+     - 0
+     - same DEF and netlists as run 12, 147.2 mW
+     - 013_release_1_0.rst
