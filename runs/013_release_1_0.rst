@@ -88,3 +88,6 @@ Nothing failed. Not checked in this run: the ``tt`` timing views against flat ti
 (flat timing covers ss and ff only), the GDS shape by shape against run 12's, and the
 PLL's own layout, which neither level's DRC or LVS sees. The project lists no
 ``[[fault]]`` of its own, so the release runs planted none.
+
+CI (``.ci/run``, which calls ``make ci``) on a fresh clone of 42b0e6a, the commit that
+added this record, with the kit's location unset, passed 11 of 11 steps in 7.2 minutes.
