@@ -845,8 +845,8 @@ count from a clock pin, and the PLL has no arc from ``REF`` to ``CLK``, so every
 ``func`` view counts from the core clock's edge at the PLL output and names ``clk_ref`` as
 its clock pin. On silicon the PLL puts that edge ahead of the reference edge by the arrival
 at ``u_pll/FB``. When you time the view, give ``clk_ref`` the core period (11.792 ns) and a
-source latency of minus the feedback arrival of the same corner (for example, -4.018 ns at
-ss for the run 10 layout). The port budgets already count from the registers' mean clock
+source latency of minus the feedback arrival of the same corner (for example, -4.164 ns at
+ss for the run 13 layout). The port budgets already count from the registers' mean clock
 arrival, which the PLL aligns to the reference, so every port delay on ``clk_ref`` must
 include that latency (``-source_latency_included``) rather than add it. The ``shift`` view
 counts from ``test_clk`` and needs no latency step, but its budgets count from the mean
