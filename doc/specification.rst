@@ -15,10 +15,10 @@ four-crossing history of its window and an AND-OR fabric that tests every seed p
 against eight roads. The whole design is planned at about 69,000 placed cells, with the
 eight SRAMs and the PLL macro.
 
-What is seen at the ports and registers is in the interface specification. The figures
-below are calculated from the planned sizes, not measured, and those that rest on the
-SRAM's typical-only timing model are marked as estimates. Measured figures are kept with
-the runs.
+What is seen at the ports and registers is in the interface specification. Sizes and
+budgets below are derived from the planned design. Figures measured on the layout name the
+run that made them, and those that rest on the SRAM's typical-only timing model are marked
+as estimates.
 
 Function
 --------
