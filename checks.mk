@@ -134,6 +134,8 @@ define flat_timing
 	FLAT_SKEW_LIMIT=$(TC_SKEW_LIMIT) FLAT_FEEDBACK_LIMIT=$(TC_FEEDBACK_LIMIT) \
 	FLAT_PARTITION_INPUT_MIN=$(if $(filter func,$(1)),$(FLAT_PARTITION_INPUT_MIN)) \
 	FLAT_INSERTION_LIMIT=$(if $(filter ss_%,$(2)),$(TC_INSERTION_LIMIT)) \
+	FLAT_PARTITION_PIN_LIMIT=$(if $(filter ss_%,$(2)),$(TC_PARTITION_PIN_LIMIT)) \
+	FLAT_PARTITION_TREE_LIMIT=$(if $(filter ss_%,$(2)),$(TC_PARTITION_TREE_LIMIT)) \
 	  timeout 1800 $(STA_EXE) -no_init -no_splash -threads $(FLAT_THREADS) -exit flow/scripts/flat_timing.tcl \
 	  > $(FLAT_BUILD)/$(1)_$(2).log 2>&1
 	@grep "flat_timing FAIL" $(FLAT_BUILD)/$(1)_$(2).log || true

@@ -58,6 +58,9 @@ TC_FINAL_SCRIPTS = flow/scripts/top_clock_report.tcl flow/scripts/check_top_floo
 TC_FEEDBACK_LIMIT = 0.25
 TC_INSERTION_LIMIT = 6.0
 TC_SKEW_LIMIT = 0.7
+# at ss, PLL output to each partition clock pin and that pin to its partition's registers
+TC_PARTITION_PIN_LIMIT = 3.8
+TC_PARTITION_TREE_LIMIT = 1.8
 # Shift-mode hold is repaired once, on placement estimates. Routing took up to
 # 0.05 ns from the register port's inputs (flat hold -0.000 ns at ff, run 12),
 # so the margin covers twice that.
@@ -379,6 +382,8 @@ define top_clock
 	CLOCK_PARTITION_MASTER=sector_finder CLOCK_SRAM_MASTER=$(SRAM_MACRO) CLOCK_FEEDBACK_PIN=u_pll/FB \
 	CLOCK_FEEDBACK_LIMIT=$(TC_FEEDBACK_LIMIT) CLOCK_SKEW_LIMIT=$(TC_SKEW_LIMIT) \
 	CLOCK_INSERTION_LIMIT=$(if $(filter slow,$(2)),$(TC_INSERTION_LIMIT)) \
+	CLOCK_PARTITION_PIN_LIMIT=$(if $(filter slow,$(2)),$(TC_PARTITION_PIN_LIMIT)) \
+	CLOCK_PARTITION_TREE_LIMIT=$(if $(filter slow,$(2)),$(TC_PARTITION_TREE_LIMIT)) \
 	CLOCK_DB=$(1) CLOCK_SDC=$(filter %_func.sdc,$(TC_SDCS)) CLOCK_RC=$(PLATFORM_DIR)/setRC.tcl \
 	CLOCK_PARASITICS=$(4) CLOCK_RC_RULES=$(RC_RULES_$(2)) CLOCK_CORNER=$(2) CLOCK_REPORT=$(3).txt \
 	  $(ROUTER) flow/scripts/top_clock_report.tcl > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }

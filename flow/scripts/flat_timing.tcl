@@ -471,6 +471,75 @@ foreach macro $macros {
     }
   }
 }
+
+# Partition clock pins and the partitions' own trees, on late arrivals like the
+# insertion. A hierarchical pin has no arrival in the timer, so a clock pin's
+# arrival is taken at the cells that it drives inside the partition, which
+# moves the few picoseconds of wire behind the pin to the top's side.
+proc limit_text {name} {
+  if {$::env($name) eq ""} {
+    return none
+  }
+  return $::env($name)
+}
+foreach name {FLAT_PARTITION_PIN_LIMIT FLAT_PARTITION_TREE_LIMIT} {
+  if {![info exists ::env($name)]} {
+    stop "no $name given"
+  }
+}
+set partition_lines {}
+set pin_worst {}
+set tree_worst {}
+foreach instance $partitions {
+  set clock_pins {}
+  foreach pin [get_pins $instance/*] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set lates {}
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $pin]]] {
+      if {[get_property $load is_hierarchical] || [get_property $load direction] ne "input"} {
+        continue
+      }
+      if {[get_full_name $clock] ni [lmap item [get_property $load clocks] {get_full_name $item}]} {
+        continue
+      }
+      set times [arrival $load]
+      if {$times ne ""} {
+        lappend lates [lindex $times 1]
+      }
+    }
+    if {[llength $lates] > 0} {
+      lappend clock_pins [list [get_full_name $pin] [tcl::mathfunc::min {*}$lates]]
+    }
+  }
+  set items [dict get $groups $instance]
+  if {[llength $clock_pins] != 1 || [llength $items] == 0} {
+    fail "$instance has [llength $clock_pins] clock pins with an arrival and [llength $items] clocked registers, expected one pin"
+    continue
+  }
+  lassign [lindex $clock_pins 0] pin_name pin_late
+  set register_late [tcl::mathfunc::max {*}[lmap item $items {lindex $item 2}]]
+  set tree [expr {$register_late - $pin_late}]
+  lappend pin_worst $pin_late
+  lappend tree_worst $tree
+  set line [format "  %-28s pin %.3f, limit %s; own tree %.3f, limit %s; latest register %.3f" \
+    $pin_name $pin_late [limit_text FLAT_PARTITION_PIN_LIMIT] $tree [limit_text FLAT_PARTITION_TREE_LIMIT] $register_late]
+  lappend partition_lines $line
+  puts "flat_timing$line"
+  if {$::env(FLAT_PARTITION_PIN_LIMIT) ne "" && $pin_late > $::env(FLAT_PARTITION_PIN_LIMIT)} {
+    fail [format "clock reaches %s at %.3f ns, limit %s" $pin_name $pin_late $::env(FLAT_PARTITION_PIN_LIMIT)]
+  }
+  if {$::env(FLAT_PARTITION_TREE_LIMIT) ne "" && $tree > $::env(FLAT_PARTITION_TREE_LIMIT)} {
+    fail [format "%s own tree %.3f ns from %s to its latest register, limit %s" \
+      $instance $tree $pin_name $::env(FLAT_PARTITION_TREE_LIMIT)]
+  }
+}
+if {[llength $pin_worst] > 0} {
+  figure partition_pin_ns [format %.3f [tcl::mathfunc::max {*}$pin_worst]]
+  figure partition_tree_ns [format %.3f [tcl::mathfunc::max {*}$tree_worst]]
+}
+
 set handle [open $report.clock.rpt w]
 puts $handle "clock [get_full_name $clock] from $::env(FLAT_CLOCK_SOURCE), $mode $corner, arrivals midway between early and late (ns)"
 dict for {level items} $groups {
@@ -481,6 +550,8 @@ puts $handle "port reference pins: [lsort [array names ::clock_arrival::chosen]]
 puts $handle [format "  %-28s %6d pins, mean %.3f" "hit port registers" [llength $hit_times] $hit_mean]
 puts $handle [format "  %-28s arrival %.3f, offset %s" $::env(FLAT_FEEDBACK_PIN) [lindex $feedback 2] $offset]
 puts $handle "earliest [lindex $first 0], latest [lindex $last 0], insertion at [lindex $latest 0]"
+puts $handle "partition clock pins and own trees, late arrivals (ns):"
+puts $handle [join $partition_lines "\n"]
 close $handle
 
 summary

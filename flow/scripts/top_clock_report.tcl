@@ -112,7 +112,14 @@ foreach pin [concat $registers $srams] {
   }
   lappend sinks [list [get_full_name $pin] {*}$times]
 }
+proc limit_text {name} {
+  if {$::env($name) eq ""} {
+    return none
+  }
+  return $::env($name)
+}
 set partition_lines {}
+set budget_lines {}
 foreach pin $partitions {
   set times [arrival $pin]
   if {$times eq ""} {
@@ -128,6 +135,19 @@ foreach pin $partitions {
     [expr {($inside_early + $inside_late) / 2.0}]]
   lappend partition_lines [format "  %-28s pin %.3f to %.3f, inside %.3f to %.3f, registers %.3f to %.3f" \
     [get_full_name $pin] $early $late [dict get $inside min] [dict get $inside max] $inside_early $inside_late]
+
+  # Budgets of the pin and of the partition's own tree. The view's tables hold the
+  # latest register's arrival without the late derate, so the own tree reads about
+  # 5% under flat timing's figure.
+  lappend budget_lines [format "  %-28s pin %.3f, limit %s; own tree %.3f, limit %s" [get_full_name $pin] \
+    $late [limit_text CLOCK_PARTITION_PIN_LIMIT] [dict get $inside max] [limit_text CLOCK_PARTITION_TREE_LIMIT]]
+  if {$::env(CLOCK_PARTITION_PIN_LIMIT) ne "" && $late > $::env(CLOCK_PARTITION_PIN_LIMIT)} {
+    fail [format "clock reaches %s at %.3f ns, limit %s" [get_full_name $pin] $late $::env(CLOCK_PARTITION_PIN_LIMIT)]
+  }
+  if {$::env(CLOCK_PARTITION_TREE_LIMIT) ne "" && [dict get $inside max] > $::env(CLOCK_PARTITION_TREE_LIMIT)} {
+    fail [format "own tree behind %s %.3f ns at a slew of %.3f ns, limit %s" [get_full_name $pin] \
+      [dict get $inside max] $slew $::env(CLOCK_PARTITION_TREE_LIMIT)]
+  }
 }
 if {[llength $unclocked] > 0} {
   fail "[llength $unclocked] sinks without a clock arrival, such as [lrange $unclocked 0 2]"
@@ -221,6 +241,8 @@ foreach handle [list stdout $report] {
   puts $handle [group_line "partition clock pins" $partitions]
   puts $handle "partitions, early to late:"
   puts $handle [join $partition_lines "\n"]
+  puts $handle "partition budgets, late arrivals (ns):"
+  puts $handle [join $budget_lines "\n"]
   puts $handle "earliest $earliest, latest $slowest"
   if {[llength $failures] > 0} {
     puts $handle "top_clock_report: FAIL, [llength $failures] findings"
