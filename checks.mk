@@ -111,6 +111,7 @@ FLAT_UNANNOTATED_LIMIT = 0
 FLAT_PARTITION_INPUT_MIN = 0.0
 FLAT_LIBERTY_ss_100C_1v60 = $(SLOW_LIB) $(filter-out %/sector_finder_ss_100C_1v60.lib,$(TC_SLOW_LIBS))
 FLAT_LIBERTY_ff_n40C_1v95 = $(FAST_LIB) $(filter-out %/sector_finder_ff_n40C_1v95.lib,$(TC_FAST_LIBS))
+FLAT_LIBERTY_tt_025C_1v80 = $(filter-out %/sector_finder_tt_025C_1v80.lib,$(TC_VIEW_LIBERTY_tt_025C_1v80))
 
 .PHONY: flat-timing
 flat-timing:
@@ -122,13 +123,13 @@ flat-timing:
 	test $$(grep -c " pass$$" $(FLAT_BUILD)/summary.txt) -eq $(words $(foreach mode,$(FLAT_MODES),$(FLAT_CORNERS)))
 
 # A failed session leaves its line in the summary, so the others still run.
-# $(1) mode, $(2) corner
+# $(1) mode, $(2) corner, $(3) output folder if not FLAT_BUILD
 define flat_timing
 	-FLAT_LIBERTY="$(FLAT_LIBERTY_$(2))" FLAT_NETLISTS="$(FLAT_TOP_RUN)/layout/final.v $(FLAT_PARTITION_RUN)/layout/final.v" \
 	FLAT_TOP=track_core FLAT_SDC=$(filter %_$(1).sdc,$(TC_SDCS)) FLAT_TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$(2).spef \
 	FLAT_PARTITION=sector_finder FLAT_PARTITION_SPEF=$(FLAT_PARTITION_RUN)/parasitics/$(2).spef \
 	FLAT_PARTITION_INSTANCES="$(FLAT_PARTITIONS)" FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
-	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORT=$(FLAT_BUILD)/$(1)_$(2) \
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORT=$(or $(3),$(FLAT_BUILD))/$(1)_$(2) \
 	FLAT_CLOCK=$(if $(filter func,$(1)),clk_core) FLAT_CLOCK_SOURCE=u_pll/CLK FLAT_FEEDBACK_PIN=u_pll/FB \
 	FLAT_HIT_PORTS="hit_data[*] hit_valid hit_start" FLAT_MACRO_CELLS=$(SRAM_MACRO) FLAT_FALLING_REGISTERS="scan_head_*" \
 	FLAT_SKEW_LIMIT=$(TC_SKEW_LIMIT) FLAT_FEEDBACK_LIMIT=$(TC_FEEDBACK_LIMIT) \
@@ -137,8 +138,8 @@ define flat_timing
 	FLAT_PARTITION_PIN_LIMIT=$(if $(filter ss_%,$(2)),$(TC_PARTITION_PIN_LIMIT)) \
 	FLAT_PARTITION_TREE_LIMIT=$(if $(filter ss_%,$(2)),$(TC_PARTITION_TREE_LIMIT)) \
 	  timeout 1800 $(STA_EXE) -no_init -no_splash -threads $(FLAT_THREADS) -exit flow/scripts/flat_timing.tcl \
-	  > $(FLAT_BUILD)/$(1)_$(2).log 2>&1
-	@grep "flat_timing FAIL" $(FLAT_BUILD)/$(1)_$(2).log || true
+	  > $(or $(3),$(FLAT_BUILD))/$(1)_$(2).log 2>&1
+	@grep "flat_timing FAIL" $(or $(3),$(FLAT_BUILD))/$(1)_$(2).log || true
 
 endef
 
@@ -209,20 +210,28 @@ VIEW_CHECK_VIEWS ?= $(BUILD)/track_core/views
 VIEW_CHECK_FLAT ?= $(FLAT_BUILD)
 VIEW_CHECK_BUILD ?= $(BUILD)/view_check
 VIEW_CHECK_MODES ?= func shift
-VIEW_CHECK_CORNERS ?= ss_100C_1v60 ff_n40C_1v95
+VIEW_CHECK_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_CHECK_THREADS = 2
 VIEW_CHECK_LIBERTY_ss_100C_1v60 = $(SLOW_LIB)
+VIEW_CHECK_LIBERTY_tt_025C_1v80 = $(LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
 VIEW_CHECK_LIBERTY_ff_n40C_1v95 = $(FAST_LIB)
 VIEW_CHECK_CLOCK_func = clk_ref
 VIEW_CHECK_CLOCK_shift = test_clk
 VIEW_CHECK_SDC_CLOCK_func = clk_core
 VIEW_CHECK_SDC_CLOCK_shift = test_clk
 VIEW_CHECK_SESSIONS = $(foreach mode,$(VIEW_CHECK_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS),$(mode)_$(corner)))
+# Corners that make flat-timing leaves out get flat sessions of their own here.
+# The view check reads only their port figures, and their verdicts count
+# toward neither check.
+VIEW_CHECK_OWN_FLAT_CORNERS = $(filter-out $(FLAT_CORNERS),$(VIEW_CHECK_CORNERS))
+VIEW_CHECK_OWN_FLAT = $(VIEW_CHECK_BUILD)/flat
+view_check_flat = $(if $(filter $(1),$(VIEW_CHECK_OWN_FLAT_CORNERS)),$(VIEW_CHECK_OWN_FLAT),$(VIEW_CHECK_FLAT))
 
 .PHONY: view-check
 view-check:
 	rm -rf $(VIEW_CHECK_BUILD)
-	mkdir -p $(VIEW_CHECK_BUILD)
+	mkdir -p $(VIEW_CHECK_BUILD) $(VIEW_CHECK_OWN_FLAT)
+	$(foreach mode,$(VIEW_CHECK_MODES),$(foreach corner,$(VIEW_CHECK_OWN_FLAT_CORNERS),$(call flat_timing,$(mode),$(corner),$(VIEW_CHECK_OWN_FLAT))))
 	$(foreach mode,$(VIEW_CHECK_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS),$(call view_check,$(mode),$(corner))))
 	@cat $(foreach session,$(VIEW_CHECK_SESSIONS),$(VIEW_CHECK_BUILD)/$(session).txt) > $(VIEW_CHECK_BUILD)/summary.txt; \
 	status=$$?; grep -v " constraints " $(VIEW_CHECK_BUILD)/summary.txt; \
@@ -235,9 +244,9 @@ view-check:
 define view_check
 	-VIEW_CHECK_MODE=$(1) VIEW_CHECK_CORNER=$(2) VIEW_CHECK_REPORT=$(VIEW_CHECK_BUILD)/$(1)_$(2) \
 	VIEW_CHECK_LIBERTY=$(VIEW_CHECK_LIBERTY_$(2)) VIEW_CHECK_VIEW=$(VIEW_CHECK_VIEWS)/track_core_$(1)_$(2).lib \
-	VIEW_CHECK_SDC=$(VIEW_CHECK_VIEWS)/track_core_$(1).sdc VIEW_CHECK_FLAT=$(VIEW_CHECK_FLAT)/$(1)_$(2)_ports.txt \
+	VIEW_CHECK_SDC=$(VIEW_CHECK_VIEWS)/track_core_$(1).sdc VIEW_CHECK_FLAT=$(call view_check_flat,$(2))/$(1)_$(2)_ports.txt \
 	VIEW_CHECK_CLOCK=$(VIEW_CHECK_CLOCK_$(1)) VIEW_CHECK_SDC_CLOCK=$(VIEW_CHECK_SDC_CLOCK_$(1)) \
-	VIEW_CHECK_FEEDBACK=$(if $(filter func,$(1)),$(VIEW_CHECK_VIEWS)/track_core_feedback.txt) \
+	VIEW_CHECK_FEEDBACK=$(VIEW_CHECK_VIEWS)/track_core_feedback.txt \
 	  timeout 1800 $(STA_EXE) -no_init -no_splash -threads $(VIEW_CHECK_THREADS) -exit flow/scripts/view_check.tcl \
 	  > $(VIEW_CHECK_BUILD)/$(1)_$(2).log 2>&1
 	@grep "view_check FAIL" $(VIEW_CHECK_BUILD)/$(1)_$(2).log || true

@@ -32,18 +32,34 @@ read_spef ${stem}_$corner.spef
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-# The timing view counts from the PLL output, which it names by clk_ref. The
-# PLL puts that edge ahead of the reference edge by the feedback arrival.
-if {[info exists ::env(VIEW_FEEDBACK_PIN)]} {
-  set feedback [get_pins $::env(VIEW_FEEDBACK_PIN)]
-  set early [get_property $feedback arrival_min_rise]
-  set late [get_property $feedback arrival_max_rise]
-  if {$early eq "" || $late eq ""} {
-    error "top_write_views: $::env(VIEW_FEEDBACK_PIN) has no clock arrival"
+# Clock arrival that the port budgets count from, early, late and their mean
+proc write_arrival {label pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late]} {
+    error "top_write_views: [get_full_name $pin] has no clock arrival"
   }
-  set handle [open ${stem}_feedback_$corner.txt w]
-  puts $handle [format "%s feedback_arrival_ns %.3f" $corner [expr {($early + $late) / 2.0}]]
+  set handle [open ${::stem}_feedback_$::corner.txt a]
+  puts $handle [format "%s %s %.3f early %.3f late %.3f at %s" $::corner $label \
+    [expr {($early + $late) / 2.0}] $early $late [get_full_name $pin]]
   close $handle
+}
+
+# The func view counts from the PLL output, which it names by clk_ref. The
+# PLL puts that edge ahead of the reference edge by the feedback arrival.
+# Without the PLL the budgets count from the register nearest the mean
+# arrival, which the constraints pick.
+if {[info exists ::env(VIEW_FEEDBACK_PIN)]} {
+  write_arrival feedback_arrival_ns [get_pins $::env(VIEW_FEEDBACK_PIN)]
+} else {
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set words [at_mean_arrival $name]
+    if {[lindex $words end-1] ne "-reference_pin"} {
+      error "top_write_views: no reference register for $name"
+    }
+    write_arrival ${name}_reference_arrival_ns [lindex $words end]
+  }
 }
 
 write_timing_model -library_name track_core_${mode}_$corner ${stem}_${mode}_$corner.lib

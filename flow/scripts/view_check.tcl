@@ -8,9 +8,13 @@ file delete -force $report.txt $report.rpt $report.v
 set failures {}
 set lines {}
 
-# Run 10 at ss: derate spread at the reference register (0.05 x 4.55 ns insertion), 0.16 ns at u_pll/FB between
-# the view's own extraction and the sign-off parasitics, and 0.1 ns for table lookup and the port wires.
-set tolerance 0.5
+# Largest differences left on the run 13 layout, over ss, tt and ff, and 0.03 ns
+# more for the per-net spread between the view's extraction and the sign-off
+# parasitics. In func 0.099 ns at the register inputs (ff), whose bound moves by
+# the feedback arrival while their registers sit off FB. In shift 0.225 ns at the
+# register outputs (ss), since flat timing counts the budgets from a partition
+# register 0.128 ns earlier than the view's reference register.
+set tolerance [dict get {func 0.13 shift 0.26} $mode]
 
 proc fail {message} {
   lappend ::failures $message
@@ -142,32 +146,33 @@ set_propagated_clock [get_clocks $clock]
 
 # The view counts from the clock edge at its input pin in shift, and from the
 # PLL output in func. Its port budgets count from the mean arrival at the
-# port registers. In func the PLL aligns that arrival to clk_ref, so the edge
-# inside is early by the feedback arrival of the view's corner. In shift
-# nothing aligns it, and the views carry no figure for it, so the flat run's
-# arrival at its reference register stands in.
-if {[info exists ::env(VIEW_CHECK_FEEDBACK)] && $::env(VIEW_CHECK_FEEDBACK) ne ""} {
-  set file $::env(VIEW_CHECK_FEEDBACK)
-  if {![file isfile $file]} {
-    stop "missing feedback arrivals $file"
+# port registers. In func the PLL aligns FB to clk_ref, so the edge inside is
+# early by the feedback arrival of the view's corner. In shift nothing aligns
+# it, and the budgets count from the reference register's arrival. The
+# hand-off gives both, early and late, from the view's own extraction.
+if {![info exists ::env(VIEW_CHECK_FEEDBACK)] || ![file isfile $::env(VIEW_CHECK_FEEDBACK)]} {
+  stop "missing clock arrivals of the hand-off"
+}
+set handle [open $::env(VIEW_CHECK_FEEDBACK)]
+set text [read $handle]
+close $handle
+set label [expr {$mode eq "func" ? "feedback_arrival_ns" : "${sdc_clock}_reference_arrival_ns"}]
+set pattern "^$corner $label (\\S+) early (\\S+) late (\\S+) at (\\S+)\$"
+set found [regexp -all -line $pattern $text]
+if {$found != 1} {
+  stop "$found lines of $label for $corner in $::env(VIEW_CHECK_FEEDBACK)"
+}
+regexp -line $pattern $text -> arrival early late pin
+foreach value [list $arrival $early $late] {
+  if {![string is double -strict $value]} {
+    stop "arrival at $pin not understood: $arrival $early $late"
   }
-  set handle [open $file]
-  set text [read $handle]
-  close $handle
-  if {![regexp -line "^$corner feedback_arrival_ns (-?\[0-9.\]+)\$" $text -> arrival]} {
-    stop "no feedback arrival for $corner in $file"
-  }
-  set frame "feedback arrival $arrival"
-} else {
-  if {![dict exists $references $::env(VIEW_CHECK_SDC_CLOCK)]} {
-    stop "no reference register of $::env(VIEW_CHECK_SDC_CLOCK) in $::env(VIEW_CHECK_FLAT)"
-  }
-  lassign [dict get $references $::env(VIEW_CHECK_SDC_CLOCK)] pin early late
-  if {![string is double -strict $early] || ![string is double -strict $late]} {
-    stop "reference arrival at $pin not understood: $early $late"
-  }
-  set arrival [format %.3f [expr {($early + $late) / 2.0}]]
-  set frame "flat arrival $arrival at $pin"
+}
+set spread [expr {($late - $early) / 2.0}]
+set frame "arrival $arrival ($early to $late) at $pin"
+if {[dict exists $references $sdc_clock]} {
+  lassign [dict get $references $sdc_clock] flat_pin flat_early flat_late
+  append frame ", flat reference [format %.3f [expr {($flat_early + $flat_late) / 2.0}]] at $flat_pin"
 }
 set_clock_latency -source [expr {-$arrival}] [get_clocks $clock]
 lappend lines "$mode $corner frame $frame"
@@ -175,8 +180,7 @@ lappend lines "$mode $corner frame $frame"
 # port budgets, from the hand-off constraints
 # Port delays take the clock's source latency by default. Here it stands for
 # the core's own insertion, which the budgets already count from, so every
-# port delay is marked as including it. Derates stay out, because the view's
-# arcs carry them already.
+# port delay is marked as including it.
 set command ""
 set applied [dict create]
 foreach line [split $sdc "\n"] {
@@ -188,7 +192,19 @@ foreach line [split $sdc "\n"] {
   set name [lindex [split $command] 0]
   switch -- $name {
     set_input_delay - set_output_delay {
-      regsub { -reference_pin \[get_pins \{[^\}]*\}\]} $command "" command
+      # The timer takes a reference register's late arrival on setup paths
+      # and its early one on hold paths. Against the mean this puts an input
+      # half the spread later on setup and earlier on hold, and an output's
+      # required time half the spread later on setup and earlier on hold.
+      if {[regsub { -reference_pin \[get_pins \{[^\}]*\}\]} $command "" command]} {
+        set max [string match "* -max *" $command]
+        set min [string match "* -min *" $command]
+        if {$max == $min || ![regexp {^(set_\w+) (-?[0-9.]+) (.*)$} $command -> head value tail]} {
+          stop "port delay not understood: $command"
+        }
+        set move [expr {($name eq "set_input_delay") == $max ? $spread : -$spread}]
+        set command "$head [format %.4f [expr {$value + $move}]] $tail"
+      }
       if {![regsub "\\\[get_clocks \\{$sdc_clock\\}\\\]" $command "\[get_clocks $clock\] -source_latency_included" command]} {
         stop "port delay not on $sdc_clock: $command"
       }
@@ -203,18 +219,36 @@ foreach line [split $sdc "\n"] {
     set_max_delay {
       # The view's arcs start at its clock's edge inside, and the source
       # latency that puts that edge in the frame is dropped with the clock
-      # latency. The bound moves by the same arrival instead: shorter from an
-      # input, longer to an output.
+      # latency. The bound moves by the arrival instead: shorter from an
+      # input by the early one, which the view's setup arcs take off, and
+      # longer to an output by the late one, which its delays add.
       if {[string match "* -ignore_clock_latency*" $command]} {
         set from [string match "* -from *" $command]
         set to [string match "* -to *" $command]
         if {$from == $to || ![regexp {^(.*\S)\s+(-?[0-9.]+)$} $command -> head bound]} {
           stop "maximum delay not understood: $command"
         }
-        set command "$head [expr {$from ? $bound - $arrival : $bound + $arrival}]"
+        set command "$head [expr {$from ? $bound - $early : $bound + $late}]"
       }
     }
-    set_false_path - set_load - set_driving_cell - set_case_analysis {}
+    set_timing_derate {
+      # The view's setup and hold arcs carry the derates already, and its
+      # clock-to-output arcs are nominal delays. The block's derates apply to
+      # delays only, so they are given again here. Those on the SRAMs stay
+      # out, since the SRAMs sit inside the view.
+      if {[string match {*\[get_lib_cells *} $command]} {
+        set command ""
+        continue
+      }
+    }
+    set_driving_cell {
+      # The view and its arrivals count from an ideal edge at its clock pin.
+      if {[string match "*\\\[get_ports \\{$clock\\}\\\]" $command]} {
+        set command ""
+        continue
+      }
+    }
+    set_false_path - set_load - set_case_analysis {}
     default {
       set command ""
       continue
@@ -226,7 +260,7 @@ foreach line [split $sdc "\n"] {
   dict incr applied $name
   set command ""
 }
-foreach name {set_input_delay set_output_delay set_clock_uncertainty set_load set_driving_cell} {
+foreach name {set_input_delay set_output_delay set_clock_uncertainty set_load set_driving_cell set_timing_derate} {
   if {![dict exists $applied $name]} {
     stop "no $name in $::env(VIEW_CHECK_SDC)"
   }
@@ -234,6 +268,10 @@ foreach name {set_input_delay set_output_delay set_clock_uncertainty set_load se
 lappend lines "$mode $corner constraints $applied"
 
 # port groups, as the constraints arrange them; a check left out has a false path
+# Flat timing's worst rst_n path in func ends at the test-mode input of the
+# reset mux, which the case analysis stops and no view arc stands for. Its
+# figure only bounds the view's from below, so the third list takes the checks
+# that may not fall short of flat timing by more than the tolerance.
 if {$mode eq "func"} {
   set groups {
     hit {{hit_data[*] hit_valid hit_start} {setup hold}}
@@ -242,7 +280,7 @@ if {$mode eq "func"} {
     track_outputs {{trk_data[*] trk_valid[*] trk_start scan_out[*]} {setup hold}}
     register_inputs {{reg_req reg_write reg_addr[*] reg_wdata[*]} {setup}}
     register_outputs {{reg_ack reg_rdata[*]} {setup}}
-    reset {{rst_n} {setup}}
+    reset {{rst_n} {setup} {setup}}
   }
 } else {
   set groups {
@@ -282,7 +320,7 @@ proc worst {values} {
 
 # comparison
 dict for {group entry} $groups {
-  lassign $entry patterns checks
+  lassign $entry patterns checks bounds
   set ports [get_ports -quiet $patterns]
   if {[llength $ports] == 0} {
     fail "$group: no ports $patterns at the chip"
@@ -314,10 +352,15 @@ dict for {group entry} $groups {
       fail "$group $check missing (view $view, flat $flat_slack)"
     } else {
       set difference [format %.3f [expr {abs($view - $flat_slack)}]]
-      append line [format " difference %6s ports %d/%d" $difference $view_count $flat_count]
+      set note ""
+      if {$check in $bounds} {
+        set difference [format %.3f [expr {max(0.0, $flat_slack - $view)}]]
+        set note ", flat a lower bound"
+      }
+      append line [format " difference %6s ports %d/%d%s" $difference $view_count $flat_count $note]
       if {$difference > $tolerance} {
         append line " beyond $tolerance"
-        fail "$group $check differs by $difference ns, tolerance $tolerance"
+        fail "$group $check [expr {$check in $bounds ? "falls short of flat timing" : "differs"}] by $difference ns, tolerance $tolerance"
       }
       if {$view_count != $flat_count} {
         append line " port count"
