@@ -60,6 +60,7 @@ def main():
 
     # Each chain of hold buffers counts once per buffer, under the endpoints it reaches.
     classes = collections.Counter()
+    groups = collections.Counter()
     chains = 0
     for cell, name, pins in cells:
         if not is_hold(name):
@@ -96,12 +97,25 @@ def main():
             kind = "input port of this level"
         else:
             kind = "internal functional path"
+            for _, load_name, _ in endpoints[:1]:
+                groups[register_group(load_name)] += length
         classes[kind] += length
 
     total = sum(classes.values())
     print(f"hold_buffers: {args.top}, {total} hold buffers in {chains} chains")
     for kind in ("input port of this level", "scan data pin", "internal functional path"):
         print(f"hold_buffers: {kind}: {classes[kind]}")
+    for group, count in groups.most_common():
+        print(f"hold_buffers: internal, ending at {group}: {count}")
+
+
+# Register bank of an endpoint, its bit and cell suffix dropped (u_window.g_pair[1].own_bank[7]$_DFF_P_ -> u_window own_bank)
+def register_group(name):
+    name = name.lstrip("\\").strip()
+    name = re.sub(r"\\?\[\d+\\?\]", "", name)
+    name = re.sub(r"\$.*$", "", name)
+    parts = [part for part in name.split(".") if not part.startswith("g_")]
+    return " ".join(parts) if len(parts) > 1 else "other cells"
 
 
 if __name__ == "__main__":
