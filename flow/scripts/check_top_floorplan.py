@@ -9,6 +9,7 @@ import sys
 import odb
 
 MAX_PARTITION_CHANNEL = 40.0
+PLL_PIN_REACH = 20.0
 SRAM_EDGE_PERIOD = 6.9
 SRAM_EDGE_OFFSET = 0.8
 SRAM_EDGE_TOLERANCE = 0.01
@@ -152,8 +153,9 @@ def check_pins(block, plan, scale, die, partitions):
             sector = int(hit.group(1)) // 64
             if sector >= len(columns) or not columns[sector][0] <= (box[0] + box[2]) / 2 <= columns[sector][2]:
                 misplaced_hits.append(name)
-        if re.fullmatch(r"(clk_ref|pll_cfg\[\d+\]|pll_lock)", name) and columns and box[2] > columns[0][0]:
-            fail(f"{name} is not by the PLL, west of the partition row")
+        if re.fullmatch(r"(clk_ref|pll_cfg\[\d+\]|pll_lock)", name) \
+                and box[2] > plan["pll"]["keepout"][2] + PLL_PIN_REACH:
+            fail(f"{name} is not by the PLL, within {PLL_PIN_REACH:.0f} um east of the keep-out")
 
     if misplaced_hits:
         fail(f"{len(misplaced_hits)} hit pins are not under their sector's partition, such as {misplaced_hits[:3]}")

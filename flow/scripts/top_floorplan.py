@@ -10,13 +10,17 @@ from pathlib import Path
 # Bands and margins, south to north
 PLL_HALO = 40.0
 PARTITION_CHANNEL = 40.0
-MASK_BAND = 300.0
+# The partition row stands over the keep-out, a channel clear of it, so that the PLL's clock output,
+# the root and the west column's nets can turn east.
+CLOCK_CHANNEL = 40.0
+WEST_COLUMN = 60.0
+MASK_BAND = 233.0
 SRAM_ROW_GAP = 90.0
 # The middle column channel carries the upper row's mask bits and the port 0 write and read data; at 80 um its
 # mouths at the upper row were short of tracks in global routing.
 SRAM_CHANNEL = 120.0
 NORTH_BAND = 120.0
-EAST_COLUMN = 80.0
+EAST_COLUMN = 60.0
 CORE_MARGIN = 10.0
 
 # sky130hd grids: sites and rows, vertical (met2, met4) and horizontal (met1, met3) tracks
@@ -30,6 +34,11 @@ MANUFACTURING_GRID = 0.005
 # Here the edge that holds the port 0 pins keeps to that rule, mirrored for a bottom edge: the upper row's bottom
 # edge at 3.5 um into a routing cell left its column channels' mouths short of tracks.
 SRAM_EDGE_PERIOD = 6.9
+ROUTING_CELL = 6.9
+ROUTING_CELL_SLACK = 0.1
+# Column pitch in whole vertical tracks and routing cells, so that every column's west edge sits alike
+COLUMN_STEP = 27.6
+SRAM_WEST_EDGE_OFFSET = 0.92
 SRAM_EDGE_OFFSET = 0.8
 
 # Macros
@@ -102,10 +111,27 @@ def sram_origin(floor, height):
     return round(k * SRAM_EDGE_PERIOD + SRAM_EDGE_OFFSET - height, 3)
 
 
+# SRAM column origin nearest x on a vertical track whose west edge, which holds port 0 pins too, keeps the
+# same offset into its routing cell as the port 0 rows. The west edges at 2.3 to 3.7 um into their cells left a
+# track over at the middle channel's crossing with the row gap.
+def sram_origin_x(x):
+    step = COLUMN_STEP / 2
+    return round(round((x - SRAM_WEST_EDGE_OFFSET) / step) * step + SRAM_WEST_EDGE_OFFSET, 3)
+
+
 # Lowest SRAM origin at or above floor whose bottom edge lies SRAM_EDGE_OFFSET below a multiple of SRAM_EDGE_PERIOD
 def sram_origin_from_bottom(floor):
     k = math.ceil((floor + SRAM_EDGE_OFFSET) / SRAM_EDGE_PERIOD - 1e-9)
     return round(k * SRAM_EDGE_PERIOD - SRAM_EDGE_OFFSET, 3)
+
+
+# Lowest row at or above floor that puts the partitions' south edge on a routing cell's edge. With the edge
+# 4.16 um into a cell, the cell kept 60% of its tracks under the window pins and ran a track over.
+def partition_row_origin(floor):
+    y = snap_up(floor, ROW_HEIGHT)
+    while not (y % ROUTING_CELL <= ROUTING_CELL_SLACK or y % ROUTING_CELL >= ROUTING_CELL - ROUTING_CELL_SLACK):
+        y = round(y + ROW_HEIGHT, 3)
+    return y
 
 
 def subtract(span, holes):
@@ -194,20 +220,23 @@ def derive(partition_size, sram_size, pll_size, pll_pins):
     # once its origin does.
     pll_x = snap_up(PLL_HALO, SITE_WIDTH)
     pll_y = snap_up(PLL_HALO, HORIZONTAL_TRACKS)
-    keepout = [0.0, 0.0, round(pll_x + pll_width + PLL_HALO, 3), round(pll_y + pll_height + PLL_HALO, 3)]
+    # The keep-out's north and east edges go out to the next routing cell edge: 5.5 um into a cell, the router
+    # counted 3 tracks over the sliver above the keep-out and sent 5 nets west through it.
+    keepout = [0.0, 0.0, snap_up(pll_x + pll_width + PLL_HALO, ROUTING_CELL),
+               snap_up(pll_y + pll_height + PLL_HALO, ROUTING_CELL)]
 
-    # partition row: the west column holds the keep-out and one channel
-    row_x = snap_up(keepout[2] + PARTITION_CHANNEL, VERTICAL_TRACKS)
-    row_y = snap_up(keepout[3], ROW_HEIGHT)
+    # partition row over the keep-out
+    row_x = snap_up(WEST_COLUMN, VERTICAL_TRACKS)
+    row_y = partition_row_origin(keepout[3] + CLOCK_CHANNEL)
     pitch = snap_down(side + PARTITION_CHANNEL, VERTICAL_TRACKS)
     partitions = [[round(row_x + s * pitch, 3), row_y] for s in range(SECTORS)]
     row_east = partitions[-1][0] + side
     row_north = row_y + partition_height
 
     # SRAM columns centred over the partition row
-    column_pitch = snap_up(sram_width + SRAM_CHANNEL, VERTICAL_TRACKS)
+    column_pitch = snap_up(sram_width + SRAM_CHANNEL, COLUMN_STEP)
     array_width = (SRAM_COLUMNS - 1) * column_pitch + sram_width
-    array_x = snap_down((row_x + row_east - array_width) / 2, VERTICAL_TRACKS)
+    array_x = sram_origin_x((row_x + row_east - array_width) / 2)
     lower_y = sram_origin(row_north + MASK_BAND, sram_height)
     upper_y = sram_origin_from_bottom(lower_y + sram_height + SRAM_ROW_GAP)
     srams = []

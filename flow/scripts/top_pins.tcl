@@ -37,11 +37,16 @@ proc place_along {names edge from to} {
   }
 }
 
-# hits: bit 64s + 32m + c under sector s
+# hits: bit 64s + 32m + c under sector s, east of the PLL's status pins and sector 0's scan inputs
+set pll_pins_x2 [expr {$keep_x2 + 20}]
+set hits_x1 {}
+foreach x $partition_x {
+  lappend hits_x1 [expr {max($x + 10, $pll_pins_x2 + 30)}]
+}
 set hit_bits [ports hit_data*]
-foreach x $partition_x sector {0 1 2 3} {
+foreach x $partition_x x1 $hits_x1 sector {0 1 2 3} {
   set bits [lrange $hit_bits [expr {64 * $sector}] [expr {64 * $sector + 63}]]
-  place_along $bits south [expr {$x + 10}] [expr {$x + $side - 10}]
+  place_along $bits south $x1 [expr {$x + $side - 10}]
 }
 set middle_channel [expr {[lindex $partition_x 1] + $side}]
 place_along [concat [ports hit_start] [ports hit_valid]] south $middle_channel [lindex $partition_x 2]
@@ -52,13 +57,13 @@ set ref_box [[lindex [[$pll_master findMTerm REF] getMPins] 0] getBBox]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set ref_x [expr {$pll_x + ([$ref_box xMin] + [$ref_box xMax]) / 2.0 / $dbu}]
 place_pin -pin_name [ports clk_ref] -layer met2 -location [list $ref_x $die_y1] -force_to_die_boundary
-place_along [concat [ports pll_cfg*] [ports pll_lock]] south $keep_x2 [expr {$keep_x2 + 20}]
+place_along [concat [ports pll_cfg*] [ports pll_lock]] south $keep_x2 $pll_pins_x2
 
 # scan inputs: chains 2s and 2s+1 run through sector s, so they enter west of its hits
 set scan_bits [ports scan_in*]
-foreach x $partition_x sector {0 1 2 3} {
+foreach x1 $hits_x1 sector {0 1 2 3} {
   set bits [lrange $scan_bits [expr {2 * $sector}] [expr {2 * $sector + 1}]]
-  place_along $bits south [expr {$x - 12}] [expr {$x - 4}]
+  place_along $bits south [expr {$x1 - 22}] [expr {$x1 - 14}]
 }
 
 # neighbour links beside the partition row, test and reset ports south of the west link
@@ -72,7 +77,7 @@ place_along [concat [ports test_clk] [ports test_mode] [ports scan_en] [ports rs
 set north_x1 [lindex $partition_x 0]
 set north_x2 [expr {[lindex $partition_x end] + $side}]
 set north_middle [expr {($north_x1 + $north_x2) / 2}]
-place_along [ports scan_out*] north [expr {$north_x1 - 80}] $north_x1
+place_along [ports scan_out*] north [expr {max(10.0, $north_x1 - 80)}] $north_x1
 place_along [concat [ports trk_start] [ports trk_valid*] [ports trk_data*]] north $north_x1 [expr {$north_middle - 20}]
 place_along [concat [ports reg_req] [ports reg_write] [ports reg_addr*] [ports reg_wdata*] [ports reg_ack] \
   [ports reg_rdata*]] north [expr {$north_middle + 20}] $north_x2

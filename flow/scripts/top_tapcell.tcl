@@ -40,8 +40,9 @@ proc cut_rows {x1 y1 x2 y2} {
   }
 }
 
-# Rows under the keep-out are cut away, so that no followpin rail of the core grid is drawn over it.
-cut_rows $keep_x1 $keep_y1 $keep_x2 $keep_y2
+# Rows under the keep-out are cut away, so that no followpin rail of the core grid is drawn over it. They
+# start a site clear of its east edge: a cell abutting the halo's met1 obstruction broke met1 spacing.
+cut_rows $keep_x1 $keep_y1 [expr {$keep_x2 + 0.46}] $keep_y2
 
 # The gap between the SRAM rows carries every port 0 pin of both rows. Logic
 # placed there (the register port's read logic) left global routing short of
@@ -66,6 +67,16 @@ set mouth 20.0
 foreach channel $::floorplan(sram_channels) {
   lassign $channel x1 y1 x2 y2
   create_blockage -region [list $x1 [expr {$y1 - $mouth}] $x2 [expr {$y2 + $mouth}]] -soft
+}
+
+# The channels between partitions lead the band's nets north and south, and the middle one's south mouth
+# ran a track over in global routing with window and repair cells placed round it. They get the same soft
+# blockage and mouths as the SRAM columns.
+set side $::floorplan(partition_side)
+set partition_y $::floorplan(partition_y)
+foreach west [lrange $::floorplan(partition_x) 0 end-1] east [lrange $::floorplan(partition_x) 1 end] {
+  create_blockage -region [list [expr {$west + $side}] [expr {$partition_y - $mouth}] $east \
+    [expr {$partition_y + $side + $mouth}]] -soft
 }
 
 # taps

@@ -51,8 +51,10 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/top_scan_stitch.tcl
 # The south band's window and hit port registers and the SRAM channels' buffers
 # fill global routing to its limit, and a different netlist or one moved buffer
 # left a track over in either. As in the partition, the placer swells cells where
-# the routes would fill more than 80% of a region, not 100%.
-export PLACE_DENSITY = 0.60
+# the routes would fill more than 80% of a region, not 100%. At a density of 0.6
+# the window registers packed against the partitions' south edges, whose strip
+# then ran a track over, while the lower half of the south band stood empty.
+export PLACE_DENSITY = 0.55
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/tie_padding.tcl
 
