@@ -7,7 +7,7 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/track_core/pre_cts.tcl
 # Bounding the skew also makes the builder count the partitions' own tree,
 # which their timing views give, so their clock pins are reached that much
 # earlier than the top's registers.
-export CTS_ARGS = -max_skew 0.2
+export CTS_ARGS = -max_skew 0.4
 
 # Repair waits until the constraints are read again against the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
