@@ -50,6 +50,7 @@ TC_GRT_SCRIPTS = flow/track_core/pre_global_route.tcl flow/track_core/post_globa
   flow/scripts/tie_padding.tcl flow/scripts/top_clock_report.tcl flow/scripts/top_congestion_map.py \
   $(ROUTE_FILES) $(TC_GATE_SCRIPTS)
 TC_ROUTE_SCRIPTS = flow/scripts/top_clock_report.tcl flow/scripts/top_antenna_report.tcl flow/scripts/top_antenna_eco.tcl \
+  flow/scripts/top_hold_eco.tcl flow/scripts/tie_padding.tcl \
   flow/track_core/pre_global_route.tcl $(TC_GATE_SCRIPTS)
 TC_FINAL_SCRIPTS = flow/scripts/top_clock_report.tcl flow/scripts/check_top_floorplan.py $(TC_GATE_SCRIPTS)
 
@@ -65,6 +66,10 @@ TC_PARTITION_TREE_LIMIT = 1.8
 # 0.05 ns from the register port's inputs (flat hold -0.000 ns at ff, run 12),
 # so the margin covers twice that.
 TC_SHIFT_HOLD_MARGIN = 0.1
+# Functional hold at ff is repaired once more on the routed layout. Sign-off
+# and the flow's routed report read it 0.022 ns apart (run 13: +0.093 against
+# +0.071 ns), and the margin covers twice that.
+TC_HOLD_ECO_MARGIN = 0.05
 
 .PHONY: synth-track_core floorplan-track_core place-track_core cts-track_core grt-track_core route-track_core final-track_core \
   views-track_core track_core clean-track_core
@@ -189,6 +194,7 @@ $(TC_BUILD)/route.done: $(TC_BUILD)/route.inputs
 	rm -rf $(TC_BUILD)/timing/route_* $(TC_BUILD)/clock/route_*
 	$(TC_ORFS) do-5_2_route do-5_3_fillcell > $(TC_BUILD)/route.log 2>&1 || { tail -30 $(TC_BUILD)/route.log; exit 1; }
 	echo "route: $$(grep -c 'violation type' $(TC_REPORTS)/5_route_drc.rpt) router violations"
+	$(call top_hold_eco,$(TC_RESULTS)/5_3_fillcell.odb,$(TC_BUILD)/hold_eco/eco)
 	# A pin that one diode leaves over its ratio gets another in the next round.
 	$(foreach round,1 2 3,$(call top_antenna_round,$(TC_RESULTS)/5_3_fillcell.odb,$(TC_BUILD)/antenna,$(round)))
 	$(call top_antenna,$(TC_RESULTS)/5_3_fillcell.odb,$(TC_BUILD)/antenna/repaired)
@@ -361,6 +367,18 @@ define top_antenna_eco
 	ECO_FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
 	  $(ROUTER) flow/scripts/top_antenna_eco.tcl > $(3).log 2>&1 && grep "top_antenna_eco" $(3).log \
 	  || { tail -20 $(3).log; exit 1; }
+endef
+
+# Hold repair at ff with extracted wires, in place on a routed database
+# $(1) database, $(2) log stem
+define top_hold_eco
+	mkdir -p $(dir $(2))
+	ECO_LEFS="$(TECH_LEF) $(CELL_LEF) $(TC_LEFS)" ECO_LIBERTY="$(FAST_LIB) $(TC_FAST_LIBS)" ECO_DB=$(1) \
+	ECO_SDC=$(filter %_func.sdc,$(TC_SDCS)) ECO_RC=$(PLATFORM_DIR)/setRC.tcl ECO_RC_RULES=$(RC_RULES_fast) \
+	ECO_HOLD_MARGIN=$(TC_HOLD_ECO_MARGIN) ECO_PADDING=flow/scripts/tie_padding.tcl ECO_DRC_REPORT=$(2)_drc.rpt \
+	ECO_FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
+	  $(ROUTER) flow/scripts/top_hold_eco.tcl > $(2).log 2>&1 && grep "top_hold_eco" $(2).log \
+	  || { tail -20 $(2).log; exit 1; }
 endef
 
 # One round of antenna check and repair on a routed database
