@@ -64,8 +64,8 @@ VIEW_RC_RULES_ff_n40C_1v95 = $(RC_RULES_fast)
 ROUTE_SCRIPTS = flow/scripts/check_design.tcl $(CHECK_FILES) flow/scripts/report_timing.tcl
 GRT_SCRIPTS = flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl flow/scripts/tie_padding.tcl \
   $(ROUTE_FILES) flow/scripts/check_design.tcl $(CHECK_FILES) flow/scripts/report_timing.tcl
-CTS_SCRIPTS = flow/scripts/post_cts.tcl flow/scripts/tie_padding.tcl flow/scripts/check_design.tcl \
-  $(CHECK_FILES) flow/scripts/report_timing.tcl
+CTS_SCRIPTS = flow/scripts/partition_pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/tie_padding.tcl \
+  flow/scripts/check_design.tcl $(CHECK_FILES) flow/scripts/report_timing.tcl
 
 .PHONY: synth-sector_finder floorplan-sector_finder place-sector_finder equivalence-sector_finder image-sector_finder
 .PHONY: cts-sector_finder grt-sector_finder route-sector_finder final-sector_finder views-sector_finder sector_finder

@@ -1,6 +1,6 @@
 # Clock tree and the timing repair behind it
 
-export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/tie_padding.tcl
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/partition_pre_cts.tcl
 
 # The tree builder's own options stand with the router in tools/tools.mk.
 
