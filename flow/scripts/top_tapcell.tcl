@@ -79,5 +79,14 @@ foreach west [lrange $::floorplan(partition_x) 0 end-1] east [lrange $::floorpla
     [expr {$partition_y + $side + $mouth}]] -soft
 }
 
+# The routing cells along the partitions' south and north edges carry the wires into the window and mask
+# pins, and with cells in them one of these ran a track over in global routing near a channel mouth (fpB to
+# fpI, run 14). A soft blockage one routing cell deep keeps the placer's cells out of both strips.
+set strip 6.9
+set row_x1 [lindex $::floorplan(partition_x) 0]
+set row_x2 [expr {[lindex $::floorplan(partition_x) end] + $side}]
+create_blockage -region [list $row_x1 [expr {$partition_y - $strip}] $row_x2 $partition_y] -soft
+create_blockage -region [list $row_x1 [expr {$partition_y + $side}] $row_x2 [expr {$partition_y + $side + $strip}]] -soft
+
 # taps
 tapcell -distance 14 -tapcell_master $::env(TAP_CELL_NAME)
