@@ -6,8 +6,11 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/track_core/pre_cts.tcl
 
 # Bounding the skew also makes the builder count the partitions' own tree,
 # which their timing views give, so their clock pins are reached that much
-# earlier than the top's registers.
-export CTS_ARGS = -max_skew 0.4
+# earlier than the top's registers. At 0.2 ns the builder's own reserve for
+# routing took up the whole bound and it built trees of 5.7 to 5.9 ns, which
+# put the partition clock pins past their 3.8 ns (run 14); 0.3 and 0.4 ns gave
+# the same tree on the compact outline. The flat design's limit stays 0.7 ns.
+export CTS_ARGS = -max_skew 0.3
 
 # Repair waits until the constraints are read again against the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
