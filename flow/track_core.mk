@@ -50,7 +50,7 @@ TC_GRT_SCRIPTS = flow/track_core/pre_global_route.tcl flow/track_core/post_globa
   flow/scripts/tie_padding.tcl flow/scripts/top_clock_report.tcl flow/scripts/top_congestion_map.py \
   $(ROUTE_FILES) $(TC_GATE_SCRIPTS)
 TC_ROUTE_SCRIPTS = flow/scripts/top_clock_report.tcl flow/scripts/top_antenna_report.tcl flow/scripts/top_antenna_eco.tcl \
-  flow/scripts/top_hold_eco.tcl flow/scripts/tie_padding.tcl \
+  flow/scripts/top_eco.tcl flow/scripts/top_sram_clock_trim.tcl flow/scripts/tie_padding.tcl \
   flow/track_core/pre_global_route.tcl $(TC_GATE_SCRIPTS)
 TC_FINAL_SCRIPTS = flow/scripts/top_clock_report.tcl flow/scripts/check_top_floorplan.py $(TC_GATE_SCRIPTS)
 
@@ -194,7 +194,8 @@ $(TC_BUILD)/route.done: $(TC_BUILD)/route.inputs
 	rm -rf $(TC_BUILD)/timing/route_* $(TC_BUILD)/clock/route_*
 	$(TC_ORFS) do-5_2_route do-5_3_fillcell > $(TC_BUILD)/route.log 2>&1 || { tail -30 $(TC_BUILD)/route.log; exit 1; }
 	echo "route: $$(grep -c 'violation type' $(TC_REPORTS)/5_route_drc.rpt) router violations"
-	$(call top_hold_eco,$(TC_RESULTS)/5_3_fillcell.odb,$(TC_BUILD)/hold_eco/eco)
+	$(call top_eco,$(TC_RESULTS)/5_3_fillcell.odb,sram_clock_trim,slow,$(TC_BUILD)/eco/sram_clock_trim)
+	$(call top_eco,$(TC_RESULTS)/5_3_fillcell.odb,hold,fast,$(TC_BUILD)/eco/hold)
 	# A pin that one diode leaves over its ratio gets another in the next round.
 	$(foreach round,1 2 3,$(call top_antenna_round,$(TC_RESULTS)/5_3_fillcell.odb,$(TC_BUILD)/antenna,$(round)))
 	$(call top_antenna,$(TC_RESULTS)/5_3_fillcell.odb,$(TC_BUILD)/antenna/repaired)
@@ -369,16 +370,18 @@ define top_antenna_eco
 	  || { tail -20 $(3).log; exit 1; }
 endef
 
-# Hold repair at ff with extracted wires, in place on a routed database
-# $(1) database, $(2) log stem
-define top_hold_eco
-	mkdir -p $(dir $(2))
-	ECO_LEFS="$(TECH_LEF) $(CELL_LEF) $(TC_LEFS)" ECO_LIBERTY="$(FAST_LIB) $(TC_FAST_LIBS)" ECO_DB=$(1) \
-	ECO_SDC=$(filter %_func.sdc,$(TC_SDCS)) ECO_RC=$(PLATFORM_DIR)/setRC.tcl ECO_RC_RULES=$(RC_RULES_fast) \
-	ECO_HOLD_MARGIN=$(TC_HOLD_ECO_MARGIN) ECO_PADDING=flow/scripts/tie_padding.tcl ECO_DRC_REPORT=$(2)_drc.rpt \
+# One repair step on a routed database, in place, in a session of one corner
+# $(1) database, $(2) step, $(3) corner, $(4) log stem
+define top_eco
+	mkdir -p $(dir $(4))
+	ECO_LEFS="$(TECH_LEF) $(CELL_LEF) $(TC_LEFS)" ECO_DB=$(1) ECO_STEP=$(2) \
+	ECO_LIBERTY="$(if $(filter slow,$(3)),$(SLOW_LIB) $(TC_SLOW_LIBS),$(FAST_LIB) $(TC_FAST_LIBS))" \
+	ECO_SDC=$(filter %_func.sdc,$(TC_SDCS)) ECO_RC=$(PLATFORM_DIR)/setRC.tcl ECO_RC_RULES=$(RC_RULES_$(3)) \
+	ECO_HOLD_MARGIN=$(TC_HOLD_ECO_MARGIN) ECO_PADDING=flow/scripts/tie_padding.tcl ECO_DRC_REPORT=$(4)_drc.rpt \
+	TOP_FLOORPLAN_TCL=$(TC_BUILD)/floorplan/floorplan.tcl \
 	ECO_FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
-	  $(ROUTER) flow/scripts/top_hold_eco.tcl > $(2).log 2>&1 && grep "top_hold_eco" $(2).log \
-	  || { tail -20 $(2).log; exit 1; }
+	  $(ROUTER) flow/scripts/top_eco.tcl > $(4).log 2>&1 && grep "top_eco\|top_sram_clock_trim" $(4).log \
+	  || { tail -20 $(4).log; exit 1; }
 endef
 
 # One round of antenna check and repair on a routed database
