@@ -101,6 +101,15 @@ def check_keepout(block, plan, scale):
     if special > 3 or signal > 3:
         fail(f"{special} supply shapes and {signal} wires of other nets over the PLL keep-out in all")
 
+    # Only the PLL's own nets have pins on the die edge under the keep-out.
+    for bterm in block.getBTerms():
+        if bterm.getNet() and bterm.getNet().getName() in own_nets:
+            continue
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                if overlaps(box_of(box, scale), keepout):
+                    fail(f"pin {bterm.getName()} of a core net on the die edge under the PLL keep-out")
+
     core = box_of(block.getCoreArea(), scale)
     wanted = (max(keepout[0], core[0]), max(keepout[1], core[1]), keepout[2], keepout[3])
     covered = False
