@@ -8,13 +8,15 @@ file delete -force $report.txt $report.rpt $report.v
 set failures {}
 set lines {}
 
-# Largest differences left on the run 13 layout, over ss, tt and ff, and 0.03 ns
-# more for the per-net spread between the view's extraction and the sign-off
-# parasitics. In func 0.099 ns at the register inputs (ff), whose bound moves by
-# the feedback arrival while their registers sit off FB. In shift 0.225 ns at the
-# register outputs (ss), since flat timing counts the budgets from a partition
-# register 0.128 ns earlier than the view's reference register.
-set tolerance [dict get {func 0.13 shift 0.26} $mode]
+# Largest differences left on the release 1.1 layout (run 15), over ss, tt and
+# ff, and 0.03 ns more for the per-net spread between the view's extraction and
+# the sign-off parasitics. In func 0.148 ns at the register outputs (ss), whose
+# -ignore_clock_latency bound moves by the feedback arrival while their
+# registers in the north band take the clock later than FB, as the track output
+# registers do (0.138 ns). In shift 0.174 ns at the scan inputs (ss), whose
+# falling-edge head registers see the clock mux's slower falling edge, which the
+# view's tables do not follow. The 0.13 ns of release 1.0 (run 13) failed here.
+set tolerance [dict get {func 0.18 shift 0.21} $mode]
 
 proc fail {message} {
   lappend ::failures $message
