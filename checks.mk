@@ -154,7 +154,9 @@ exit-summary:
 	$(PYTHON) flow/scripts/exit_summary.py --build $(BUILD) --output $(EXIT_SUMMARY_OUTPUT) \
 	  --flat-modes "$(FLAT_MODES)" --flat-corners "$(FLAT_CORNERS)" --insertion-corners "$(filter ss_%,$(FLAT_CORNERS))" \
 	  --four-state-levels "$(FOUR_STATE_LEVELS)" --feedback-limit $(TC_FEEDBACK_LIMIT) \
-	  --insertion-limit $(TC_INSERTION_LIMIT) --skew-limit $(TC_SKEW_LIMIT) $(if $(EXIT_SUMMARY_SINCE),--since $(EXIT_SUMMARY_SINCE))
+	  --insertion-limit $(TC_INSERTION_LIMIT) --skew-limit $(TC_SKEW_LIMIT) \
+	  --partition-pin-limit $(TC_PARTITION_PIN_LIMIT) --partition-tree-limit $(TC_PARTITION_TREE_LIMIT) \
+	  $(if $(EXIT_SUMMARY_SINCE),--since $(EXIT_SUMMARY_SINCE))
 
 # Scan capture state (test_mode 1, scan_en 0) beside func, flat on the routed top and its
 # partitions. It is no sign-off mode. func runs first at each corner, and capture compares

@@ -314,6 +314,13 @@ def criteria(args, inputs):
         add(f"Clock insertion from the PLL output, {corner}", f"<= {args.insertion_limit} ns",
             lambda corner=corner: flat_figure(inputs, flat, CLOCK_MODE, corner, "insertion_ns",
                                               lambda value: f"{value:.3f} ns"))
+    for corner in args.insertion_corners.split():
+        add(f"PLL output to a partition clock pin, latest, {corner}", f"<= {args.partition_pin_limit} ns",
+            lambda corner=corner: flat_figure(inputs, flat, CLOCK_MODE, corner, "partition_pin_ns",
+                                              lambda value: f"{value:.3f} ns"))
+        add(f"Partition's own tree, latest, {corner}", f"<= {args.partition_tree_limit} ns",
+            lambda corner=corner: flat_figure(inputs, flat, CLOCK_MODE, corner, "partition_tree_ns",
+                                              lambda value: f"{value:.3f} ns"))
     for corner in args.flat_corners.split():
         add(f"Skew over the flat design, {corner}", f"<= {args.skew_limit} ns",
             lambda corner=corner: flat_figure(inputs, flat, CLOCK_MODE, corner, "skew_ns",
@@ -371,6 +378,8 @@ def main():
     parser.add_argument("--four-state-levels", required=True)
     parser.add_argument("--feedback-limit", required=True, help="ns")
     parser.add_argument("--insertion-limit", required=True, help="ns")
+    parser.add_argument("--partition-pin-limit", required=True, help="ns")
+    parser.add_argument("--partition-tree-limit", required=True, help="ns")
     parser.add_argument("--skew-limit", required=True, help="ns")
     args = parser.parse_args()
     output = args.output or args.build / "exit_summary.txt"
