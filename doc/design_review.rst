@@ -2,9 +2,9 @@ Design review
 =============
 
 The plan of the track core was reviewed twice against the requirements before design work,
-each time by working concrete cases through it, and a third time after the layout had
-changed its floorplan. Every fault below held for the plan as it
-then stood. The fixes are part of the specification and the interface specification, and
+each time by working concrete cases through it, a third time after the layout had
+changed its floorplan, and a fourth time for the compact outline of release 1.1. Every
+fault below held for the plan as it then stood. The fixes are part of the specification and the interface specification, and
 each row names the test or run that covers it.
 
 First review
@@ -201,3 +201,82 @@ plan's text.
      - minor
      - 2.2 mm to sector 3's clock pin and 4.5 mm to the northeast corner.
      - flat timing script (insertion and skew, run 9)
+
+Fourth review: the compact outline
+----------------------------------
+
+Release 1.1 moved the partition row over the PLL keep-out, narrowed the side columns to
+60 um and the mask band to 233 um, and changed the SRAM column pitch, the keep-out's edges
+and the clock tree (runs 14 and 15). The requirements, the original plan, the new Floorplan
+section, the clock and grid figures and the layout and congestion pictures of run 15 were
+reviewed in the same way. The review recomputed the bands, the die, the halo on each
+side, the pin density on every edge, the track counts of the mask band, the row gap, the
+column channels and the clock channel, the clock budgets, the IR shares and the latency,
+and these held. It saw the Floorplan section while its text was still being brought to
+the new layout, so three of its faults were in text that still gave release 1.0's
+figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 10 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The pin table still put ``scan_in[2s]`` and ``scan_in[2s + 1]`` just west of
+       partition s. With partition 0 at x 60.72 um that is under the keep-out, where only
+       the PLL's own nets may enter, and no check looked at pins there.
+     - serious
+     - The layout already placed them at x 292 and 296 um, west of sector 0's hits and
+       east of the keep-out; the table now says so, and the floorplan check fails on any
+       core pin under the keep-out (seen to fail with the keep-out widened over them).
+     - floorplan check on every layout (run 15)
+   * - 2
+     - The clock channel's net count left out partition 0's window pins, a third of whose
+       south edge lies over the channel: 131 nets would cross it if their registers stood
+       east of the keep-out.
+     - minor
+     - The specification counts what global routing found: 128 window register bits stand
+       in the channel under their pins, and 54 to 65 nets cross it on met1 and met3
+       against about 60 met3 and 90 met1 tracks.
+     - global route with no overflow (run 15)
+   * - 3
+     - The keep-out contents and the IR drops were cited from run 13, the old outline.
+     - minor
+     - Both are cited from run 15.
+     - floorplan check and sign-off IR check (run 15)
+   * - 4
+     - The SRAM column figures (120.06 um channels, 599.84 um pitch, 2,279.30 um array,
+       1,174 tracks, 559.78 um minimum side) were release 1.0's.
+     - minor
+     - 127.42 um, 607.2 um, 2,301.38 um, 1,246 tracks and 567.2 um, as built.
+     - floorplan check (run 15)
+   * - 5
+     - The keep-out was given as 260.02 x 240.12 um in one place and 262.2 x 241.5 um in
+       another.
+     - minor
+     - One box, 262.2 x 241.5 um, with the reason for the routing cell edges.
+     - floorplan check (run 15)
+   * - 6
+     - The PLL supply's west feed straps run on met3, while the requirements put power on
+       met4 and met5.
+     - minor
+     - None. Each strap keeps the layer of the PLL abstract's own west supply pin, and the
+       analysis feeds the met4 pins on the south edge, which alone leave 0.4 of the
+       14.4 ohm.
+     - sign-off IR check of the PLL supply (run 15)
+   * - 7
+     - The feedback tap offset was given for one corner only.
+     - minor
+     - The specification gives it at ss and ff from the flow's report and from flat timing.
+     - flat timing script (run 15)
+   * - 8
+     - The original plan's port table has no ``win_first``, which the floorplan puts on the
+       partition's south edge.
+     - minor
+     - None needed: the interface specification lists ``win_first`` with its timing.
+     - bench runs test=resync (run 15)
+

@@ -1,8 +1,8 @@
 Track core integration notes
 ============================
 
-``track_core`` is a hard block of 2,851.08 x 2,146.08 um in sky130 (sky130hd cells),
-signed off in run 13. It holds four copies of the sector partition, eight mask
+``track_core`` is a hard block of 2,590.72 x 2,118.88 um in sky130 (sky130hd cells),
+released as 1.1 and signed off in run 15. It holds four copies of the sector partition, eight mask
 SRAMs and the analog team's PLL, and runs at 84.8 MHz from the PLL, which multiplies the
 21.2 MHz reference ``clk_ref`` by four. The floorplan and the clock tree are described in
 the Track core specification, sections Floorplan and Clock tree, and the files handed over
@@ -19,7 +19,7 @@ straps stop at its edges and join it at the feed pins given under Supplies.
 
 Signal pins are on met2 on the south and north edges and on met3 on the west and east
 edges. Positions are pin centers along the edge, from the abstract of the signed-off layout
-(run 13), rounded to 1 um.
+(run 15), rounded to 1 um.
 
 .. list-table::
    :header-rows: 1
@@ -36,43 +36,44 @@ edges. Positions are pin centers along the edge, from the abstract of the signed
    * -
      -
      - ``pll_cfg[5:0]``, ``pll_lock``, just east of the PLL keep-out
-     - x 262 to 279
+     - x 264 to 281
    * -
      -
-     - ``scan_in``, chains 2s and 2s + 1 just west of partition s
-     - x 291 to 2,177
+     - ``scan_in``, chains 2s and 2s + 1 just west of sector s's hits
+     - x 292 to 1,937
    * -
      -
-     - ``hit_data``, bits 64s to 64s + 63 under partition s
-     - x 315 to 2,756
+     - ``hit_data``, bits 64s to 64s + 63 under partition s (sector 0 from x 315, east of
+       the keep-out, to 635; sector 3 to 2,516)
+     - x 315 to 2,516
    * -
      -
      - ``hit_start``, ``hit_valid``, between partitions 1 and 2
-     - x 1,526 and 1,546
+     - x 1,285 and 1,306
    * - West
      - met3
      - ``test_clk``, ``test_mode``, ``scan_en``, ``rst_n``
-     - y 255 to 329
+     - y 295 to 370
    * -
      -
      - ``west_rx_data``, then ``west_tx_data``
-     - y 348 to 530, 542 to 724
+     - y 389 to 571, 582 to 765
    * - East
      - met3
      - ``east_rx_data``, then ``east_tx_data``
-     - y 348 to 530, 542 to 724
+     - y 389 to 571, 582 to 765
    * - North
      - met2
      - ``scan_out``
-     - x 226 to 296
+     - x 13 to 58
    * -
      -
      - ``trk_start``, ``trk_valid``, ``trk_data``
-     - x 310 to 1,507
+     - x 70 to 1,267
    * -
      -
      - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
-     - x 1,563 to 2,763
+     - x 1,323 to 2,523
 
 Supplies
 --------
@@ -88,22 +89,22 @@ Supplies
      - Static drop in the block
    * - ``VDD``, ``VSS``
      - 1.8 V (1.60 to 1.95 V over the corners)
-     - 147.2 mW for the whole block at tt (run 13)
+     - 147.3 mW for the whole block at tt (run 15)
      - met5 at the end of every strap on the west and east edges, met4 at the end of every
        strap on the south and north edges, each 5 um long and 1.6 um wide
-     - 0.435% and 0.433% at the top (limit 2%), 0.008% in a partition (limit 1%) (run 13)
+     - 0.370% and 0.363% at the top (limit 2%), 0.008% in a partition (limit 1%) (run 15)
    * - ``vdda_pll``, ``vssa_pll``
      - 1.8 V
      - 2.5 mA
      - met4 on the south edge (x 50.02 to 55.02 um and 60.02 to 65.02 um), met3 on the west
        edge (y 50.12 to 55.12 um and 60.12 to 65.12 um)
-     - 0.057%, 1.03 mV (run 13), against 2% (36 mV) from the pad
+     - 0.057%, 1.03 mV (run 15), against 2% (36 mV) from the pad
 
 The core grid is met4 and met5 straps, 1.6 um wide at pitches of 27.14 and 27.2 um, with
 no strap and no feed pin over the PLL keep-out. The sign-off IR analysis held ``VDD`` and
 ``VSS`` ideal at the met5 pins on the west and east edges, so the chip must join those
 pins. The met4 pins on the south and north edges are further feed points, which the
-figure above does not count. The block's 147.2 mW is taken on the workload test, with
+figure above does not count. The block's 147.3 mW is taken on the workload test, with
 every SRAM at an assumed 7.2 mW and the PLL at 4.5 mW.
 
 The PLL's pair has no connection to ``VDD`` or ``VSS`` inside the block. Its analysis fed
@@ -115,7 +116,8 @@ The PLL
 -------
 
 The PLL ``clock_pll`` (instance ``u_pll``) is a black box of 180 x 160 um at
-(40.02, 40.12) um in the block, with a 40 um halo that reaches the die edges. The block's
+(40.02, 40.12) um in the block, with a halo of at least 40 um that reaches the die edges
+and runs to (262.2, 241.5) um. Partition 0 stands above it, beyond a 41.38 um channel. The block's
 layout has no shapes for it. The chip merges the analog team's layout at the place of the
 abstract, and the block's DRC and LVS did not look inside it.
 
@@ -166,14 +168,14 @@ so the PLL aligns the hit port registers with ``clk_ref``. The leaf is sized so 
 arrival at ``FB`` meets the mean clock arrival at the 258 hit port registers. The offset
 between the two, each taken midway between early and late arrival, is measured at ss and
 ff by the flow's clock report on every layout and by flat timing on the sign-off
-parasitics. Its limit is 250 ps, and flat timing gave -53 ps at ss and -30 ps at ff
-(run 13). The chip has nothing to add for it.
+parasitics. Its limit is 250 ps, and flat timing gave +15 ps at ss and -13 ps at ff
+(run 15). The chip has nothing to add for it.
 
 Two of the PLL's pins face the chip directly. ``clk_ref`` reaches ``REF`` through about
 40 um of met2 with no buffer, so the chip's driver must meet ``REF``'s 0.5 ns maximum
 transition. ``LOCK`` drives the ``pll_lock`` pin directly and the lock buffer, which is
-fixed just east of the keep-out. At ss its load comes to 36.91 fF of its 50 fF limit with
-the 20 fF that the constraints put on the port (run 13), so about 13 fF are left beyond
+fixed just east of the keep-out. At ss its load comes to 37.1 fF of its 50 fF limit with
+the 20 fF that the constraints put on the port (run 15), so about 13 fF are left beyond
 those 20 fF. The chip must keep the load on ``pll_lock`` within 20 fF or buffer it at the
 pin.
 
@@ -232,15 +234,16 @@ Top ports.
      - 0 to 20 ns after a ``test_clk`` edge
      - 0 / 20 ns
 
-In the block's sign-off the worst port paths keep +1.354 ns of output setup (``scan_out[6]``
-in func at ss) and +0.097 ns of input hold (func at ff) (run 13).
+In the block's sign-off the worst register path keeps +1.128 ns of setup (an SRAM read
+into the register port's read data, func at ss, an estimate) and the worst port path
++0.087 ns of input hold (``hit_data[227]``, func at ff) (run 15).
 
 The ``func`` timing view counts every arc from the core clock's edge at the PLL output and
 names ``clk_ref`` as its clock pin, because the PLL has no arc that the view could follow.
 On silicon the PLL puts that edge ahead of the reference edge by the arrival at ``FB``. To
 time the view, give ``clk_ref`` the core period, 11.792 ns, and a source latency of minus
 that arrival at the same corner, as the Track core interface, section Hand-off views,
-describes. For the run 13 layout:
+describes. For the release 1.1 layout (run 15):
 
 .. list-table::
    :header-rows: 1
@@ -250,29 +253,29 @@ describes. For the run 13 layout:
      - Arrival at ``FB``
      - ``clk_ref`` source latency
    * - ss_100C_1v60
-     - 4.164 ns
-     - -4.164 ns
+     - 4.410 ns
+     - -4.410 ns
    * - tt_025C_1v80
-     - 2.249 ns
-     - -2.249 ns
+     - 2.406 ns
+     - -2.406 ns
    * - ff_n40C_1v95
-     - 1.480 ns
-     - -1.480 ns
+     - 1.589 ns
+     - -1.589 ns
 
 The port budgets already count from the registers' mean clock arrival, which the PLL
 aligns with ``clk_ref``, so each port delay on ``clk_ref`` must include that latency
 (``-source_latency_included``) rather than add 4 ns to it. Take the arrival from the same
-hand-off as the view, because both come from one extraction. Flat timing on the sign-off
-parasitics puts ``FB`` 0.105 ns later at ss and 0.070 ns later at ff (run 13), and the hit
-port registers later by nearly as much, so the offset between them agrees to within 3 ps.
-The ``shift`` view counts from ``test_clk`` and needs nothing more.
+hand-off as the view, because both come from one extraction. Each port delay that names a
+reference register also moves by half the early-to-late spread that the hand-off gives, as
+the Track core interface, section Hand-off views, describes. The ``shift`` view is applied
+the same way with the ``test_clk`` arrival at its reference register from the same file.
 
 The timing views hold no timing exceptions. In the ``func`` view the register port inputs
 and ``rst_n`` carry ordinary setup arcs against ``clk_ref``, so the chip applies these
 exceptions again from the block's functional constraints. Because the view folds the clock
 insertion into its arcs, a maximum delay with clock latency ignored moves by the feedback
-arrival of the corner: from an input the bound is 11.792 ns minus the arrival, and to an
-output 11.792 ns plus the arrival.
+arrival of the corner: from an input the bound is 11.792 ns minus the early arrival, and to
+an output 11.792 ns plus the late arrival.
 
 .. list-table::
    :header-rows: 1
@@ -332,13 +335,13 @@ because in test mode it clears the flip-flops directly, and holds ``clk_ref`` lo
    * - Chain
      - Enters
      - Runs through
-     - Length (run 13)
+     - Length (run 15)
    * - 0
-     - ``scan_in[0]``, west of partition 0
+     - ``scan_in[0]``, east of the PLL keep-out
      - top segment 0, partition 0 chain 0
      - 1,698
    * - 1
-     - ``scan_in[1]``, west of partition 0
+     - ``scan_in[1]``, east of the PLL keep-out
      - top segment 1, partition 0 chain 1
      - 1,696
    * - 2
@@ -372,8 +375,8 @@ a register clocked on the falling edge of ``test_clk``, ``scan_head_j``, placed 
 insertion delay, so a rising-edge register at the head would sample ``scan_in`` while the
 tester may still be changing it. The falling-edge register samples half a period later,
 inside the stable window for any insertion up to about 20 ns, and hands the bit to the
-chain half a period after that. The block's worst hold in shift mode is +0.070 ns at ff
-(run 13).
+chain half a period after that. The block's worst hold in shift mode is +0.029 ns at ff
+(run 15), from ``reg_wdata`` into the register port's write data.
 
 Capture, with ``test_mode`` at 1 and ``scan_en`` at 0, is not a mode of the block's
 constraints. It is timed flat beside func by the project's capture check, as the Track
@@ -383,25 +386,25 @@ flip-flops directly, so the tester must change it only while ``test_clk`` is sto
 Estimates and open items
 ------------------------
 
-No sign-off item is open (run 13). The following rest on estimates or were not checked.
+No sign-off item is open (run 15). The following rest on estimates or were not checked.
 
 * The SRAM has a typical-only timing view, used at every corner with a 10% derate, so
-  every SRAM path is an estimate. The port 1 read keeps +3.572 ns and the port 0 read,
-  the block's worst register path, +1.389 ns at ss (run 13). The SRAM's 7.2 mW is an
+  every SRAM path is an estimate. The port 0 read, the block's worst register path, keeps
+  +1.128 ns at ss (run 15). The SRAM clock pins see up to 0.246 ns of slew at ss, beyond
+  the tables' 0.04 ns, where eight of them have buf_1 trim stages. The SRAM's 7.2 mW is an
   assumed figure, so the IR drop near the SRAMs is an estimate too.
 * The PLL's views have no arcs, no power and no layout. Its lock time, jitter and phase
   error are in no view, and the only allowance for them in the block's timing is the clock
   uncertainty of the constraints, 0.35 ns for setup and 50 ps for hold.
 * The feedback leaf is sized on estimated wires and not trimmed after routing. Its
   offsets after extraction are those under The PLL.
-* The block's timing views are checked by one chip-level session per mode and corner
-  (``make view-check``), which applies them as described under Port timing and compares
-  each port group's worst slack with flat timing within 0.5 ns. The largest differences
-  were 0.246 ns in func and 0.390 ns in shift at ss, and 0.102 and 0.166 ns at ff
-  (run 13). The tolerance is wide against the ff differences, and the ``tt`` views are not
-  compared. The ``shift`` views carry no figure for the insertion that the shift budgets
-  count from, so the check takes it from flat timing.
+* The block's timing views are checked by one chip-level session per mode and corner at
+  ss, tt and ff (``make view-check``), which applies them as described under Port timing
+  and compares each port group's worst slack with flat timing within 0.18 ns in func and
+  0.21 ns in shift. The largest differences are 0.148 ns in func (register outputs at ss)
+  and 0.174 ns in shift (scan inputs at ss) (run 15). Within a group only the worst port
+  is compared, so a single port can differ by more.
 * The block's DRC did not check density, and it took the partitions, which passed in their
   own run, and the kit's SRAMs as black boxes. The PLL was checked by neither DRC nor LVS.
 * ``pll_lock`` leaves about 13 fF of the ``LOCK`` pin's load limit beyond the constraints'
-  20 fF (run 13).
+  20 fF (run 15).

@@ -836,26 +836,39 @@ corners loaded the fast view gets the slow corner's clock-to-output and hides ho
      - Each mode's constraints as the layout resolves them, with every port delay's
        reference register written out.
    * - ``track_core_feedback.txt``
-     - Arrival at ``u_pll/FB`` from the PLL output at each corner.
+     - Per corner, the mean, early and late clock arrival at ``u_pll/FB`` from the PLL
+       output (``func``) and at the shift budgets' reference register (``shift``).
    * - ``clock_pll/``
      - The PLL's abstract, timing views and model.
 
-The ``func`` timing view needs one more step at the chip level. A timing view can only
-count from a clock pin, and the PLL has no arc from ``REF`` to ``CLK``, so every arc of the
-``func`` view counts from the core clock's edge at the PLL output and names ``clk_ref`` as
-its clock pin. On silicon the PLL puts that edge ahead of the reference edge by the arrival
-at ``u_pll/FB``. When you time the view, give ``clk_ref`` the core period (11.792 ns) and a
-source latency of minus the feedback arrival of the same corner (for example, -4.164 ns at
-ss for the run 13 layout). The port budgets already count from the registers' mean clock
-arrival, which the PLL aligns to the reference, so every port delay on ``clk_ref`` must
-include that latency (``-source_latency_included``) rather than add it. The ``shift`` view
-counts from ``test_clk`` and needs no latency step, but its budgets count from the mean
-clock arrival at the port registers, which the views do not state.
+Every timing view is applied with the clock arrival that ``track_core_feedback.txt``
+gives for its corner and mode: in ``func`` the arrival at ``u_pll/FB`` from the PLL output,
+and in ``shift`` the arrival at the shift budgets' reference register, each as a mean with
+its early and late values. A timing view can only count from a clock pin, and the PLL has
+no arc from ``REF`` to ``CLK``, so every arc of the ``func`` view counts from the core
+clock's edge at the PLL output and names ``clk_ref`` as its clock pin. On silicon the PLL
+puts that edge ahead of the reference edge by the arrival at ``u_pll/FB``.
+
+* Give the view's clock pin an ideal edge, the clock's period (11.792 ns for ``clk_ref``
+  in ``func``, 50 ns for ``test_clk`` in ``shift``) and a source latency of minus the mean
+  arrival of the same corner (for example, -4.410 ns at ss in ``func`` for the release 1.1
+  layout, run 15), and mark every port delay as including that latency
+  (``-source_latency_included``), because the port budgets already count from the
+  registers' mean clock arrival, which the PLL aligns to the reference.
+* The block's sign-off counts each budget from the reference register's late arrival on
+  setup paths and its early arrival on hold paths. Every port delay that names a reference
+  register therefore moves by half the early-to-late spread (0.221 ns at ss in ``func``
+  for the release 1.1 layout): input maximum delays and output minimum delays move later,
+  and input minimum delays and output maximum delays move earlier.
+* The view's setup and hold arcs carry the block's derates, but its clock-to-output arcs
+  are nominal, so the chip applies the derates (0.95 early, 1.05 late) to delays and not to
+  timing checks.
 
 The timing views hold no timing exceptions. The register port's maximum delays and the
 false hold paths of the asynchronous ports must be taken from the constraints at the chip
-level. A maximum delay with ``-ignore_clock_latency`` on the ``func`` view must move by the
-feedback arrival, because the view folds the clock insertion into its arcs: from an input
-the bound becomes 11.792 ns minus the arrival, and to an output 11.792 ns plus the arrival.
-The project's view check (``make view-check``) applies the views this way and compares every
-port group with the flat timing run.
+level. A maximum delay with ``-ignore_clock_latency`` moves by the early arrival from an
+input and by the late arrival to an output, because the view folds the clock insertion into
+its arcs: at ss in ``func`` for the release 1.1 layout the bound becomes 11.792 ns minus
+4.190 ns from an input and 11.792 ns plus 4.631 ns to an output. The project's view check
+(``make view-check``) applies the views this way at ss, tt and ff and compares every port
+group with flat timing of the same corner.

@@ -338,10 +338,12 @@ and the sign-off configuration lists the kit-limited pins as macro pins with tha
 At ss the pins still see about twice the tables' last point, so the setup and hold figures
 at the SRAM inputs rest on extrapolated tables and stay estimates. At ff they reach the
 tables' last point at most. The clock pins belong to the tree and its slew target, and at
-ss they lie past the tables too, by up to 0.155 ns. The worst slew per pin group on the
+ss they lie past the tables too, by up to 0.206 ns: the buf_1 stages that balance eight of
+them to the registers (see Clock tree) give slower edges than the tree's leaves did in
+release 1.0 (0.195 ns at most, run 13). The worst slew per pin group on the
 signed-off layout (``make sram-slew``):
 
-.. list-table:: Worst slew at the SRAM pins in ns, either mode (run 13; before the buffers, run 10)
+.. list-table:: Worst slew at the SRAM pins in ns, either mode (run 15; before the buffers, run 10)
    :header-rows: 1
    :widths: 34 12 18 18 18
 
@@ -352,12 +354,12 @@ signed-off layout (``make sram-slew``):
      - ss, run 10
    * - ``addr0`` (port 0 address)
      - 64
-     - 0.083
-     - 0.038
+     - 0.087
+     - 0.040
      - 1.047
    * - ``din0`` (port 0 data)
      - 256
-     - 0.086
+     - 0.089
      - 0.040
      - 1.109
    * - ``wmask0`` (tied)
@@ -367,33 +369,33 @@ signed-off layout (``make sram-slew``):
      - 0.001
    * - ``web0``
      - 8
-     - 0.082
+     - 0.081
      - 0.038
      - 1.081
    * - ``csb0``
      - 8
-     - 0.085
-     - 0.039
+     - 0.082
+     - 0.038
      - 0.871
    * - ``addr1`` (port 1 address)
      - 64
-     - 0.088
-     - 0.040
+     - 0.086
+     - 0.039
      - 0.897
    * - ``csb1``
      - 8
-     - 0.083
-     - 0.039
+     - 0.074
+     - 0.035
      - 0.783
    * - ``clk0`` (clock tree)
      - 8
-     - 0.177
-     - 0.073
+     - 0.246
+     - 0.110
      - 0.204
    * - ``clk1`` (clock tree)
      - 8
-     - 0.195
-     - 0.084
+     - 0.232
+     - 0.104
      - 0.172
 
 Clocks
@@ -551,9 +553,9 @@ Capture is not a sign-off mode. A separate check (``make capture-timing``) times
 the routed top and its partitions at ss and ff, with ``test_clk`` at 50 ns, ``test_mode``
 1, ``scan_en`` 0, ``rst_n`` held inactive and every data and scan port in the tester's
 window of 0 to 20 ns. It times func on the same layout in the same way. The table gives
-the worst slack of each kind of path (run 13).
+the worst slack of each kind of path (run 15).
 
-.. list-table:: Worst slack in ns, ss / ff (run 13)
+.. list-table:: Worst slack in ns, ss / ff (run 15)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -563,38 +565,38 @@ the worst slack of each kind of path (run 13).
      - Hold, func
      - Hold, capture
    * - between registers and SRAMs
-     - 0.451 / 4.023
-     - 20.553 / 23.145
-     - 0.399 / 0.093
-     - 0.399 / 0.093
+     - 0.443 / 4.018
+     - 20.350 / 23.159
+     - 0.413 / 0.106
+     - 0.413 / 0.106
    * - from inputs
-     - 2.048 / 3.913
-     - 3.373 / 4.180
-     - 0.772 / 0.057
-     - 0.303 / 0.030
+     - 1.306 / 3.653
+     - 3.249 / 4.109
+     - 0.890 / 0.092
+     - 0.252 / 0.034
    * - to outputs
-     - 1.300 / 3.785
-     - 25.058 / 28.103
-     - 1.498 / 0.279
-     - 1.527 / 0.459
+     - 1.991 / 3.851
+     - 25.749 / 28.265
+     - 1.263 / 0.183
+     - 1.438 / 0.433
    * - reset pins (recovery, removal)
-     - 3.745 / 8.699
+     - 4.095 / 8.797
      - held inactive
-     - 0.408 / 0.108
+     - 0.733 / 0.240
      - held inactive
 
 Paths between registers are the paths of func on the same tree after the mux. The check
 measures the clock arrival after the mux at all 13,601 clock pins (registers of both
 levels, the SRAMs' clock pins and ``FB``) under both sets of constraints and finds them
-equal to within 0.1 ps at both corners (run 13). Only the part before the mux differs (at
-ss 0.292 ns from the PLL pin, 0.514 ns from the ``test_clk`` pin, run 13), and that part
+equal to within 0.1 ps at both corners (run 15). Only the part before the mux differs (at
+ss 0.275 ns from the PLL pin, 0.624 ns from the ``test_clk`` pin, run 15), and that part
 is common to launch and capture. Hold is therefore func's, and setup gains
 50 - 11.792 = 38.208 ns, or half of it on the SRAM read paths that launch on the falling
 edge. Shift times the same data paths at 50 ns as well, because the cells' Liberty checks
 the data and gate-enable pins whatever the test enable holds. Capture's worst setup and
-hold outside the reset pins equal shift's flat timing (3.373 and 0.303 ns at ss, 4.180 and
-0.030 ns at ff, run 13). The register port, which func treats as asynchronous, is
-synchronous to the tester here and meets hold by the 0.303 ns and 0.030 ns above.
+hold outside the reset pins equal shift's flat timing (3.249 and 0.252 ns at ss, 4.109 and
+0.034 ns at ff, run 15). The register port, which func treats as asynchronous, is
+synchronous to the tester here and meets hold by the 0.252 ns and 0.034 ns above.
 
 In test mode ``rst_n`` reaches the reset pins directly, through the synchronizer's bypass,
 and neither sign-off mode times it: func does not select the bypass and shift holds
@@ -726,19 +728,19 @@ Top
 
 .. image:: images/track_core_routed.png
    :width: 100%
-   :alt: track_core after routing, PLL in the southwest corner, four partitions in a row,
-         two rows of four SRAMs above them
+   :alt: track_core after routing, PLL in the southwest corner under partition 0, four
+         partitions in a row, two rows of four SRAMs above them
 
-The routed top as released (run 13). The PLL stands in the southwest corner, the four
-partitions in one row above the south band, and the two SRAM rows above the mask band,
-with the row gap between them.
+The routed top of release 1.1 (run 15). The PLL stands in the southwest corner, under the
+west end of the partition row, the four partitions in one row above the south band, and
+the two SRAM rows above the mask band, with the row gap between them.
 
 The four partitions stand in one row in sector order, 39.92 um apart (40 um snapped down
 to the 0.92 um track pitch), which makes the row 4 x 587.52 + 3 x 39.92 = 2,469.84 um wide
 at a pitch of 627.44 um. The top is built in bands, south to north. Each band has a
-minimum, and the floorplan script moves every edge up to the next site, row or SRAM edge
-position, so that the bands come out slightly larger. The table gives the contents as
-placed in the signed-off layout (run 13).
+minimum, and the floorplan script moves every edge up to the next site, row, routing cell
+or SRAM edge position, so that the bands come out slightly larger. The table gives the
+contents as placed in the signed-off layout (run 15).
 
 .. list-table::
    :header-rows: 1
@@ -749,19 +751,19 @@ placed in the signed-off layout (run 13).
      - As placed
      - Contents
    * - South
-     - 240 um
-     - 242.08 um
-     - hit pins in sector order, hit port, delay and window registers under each
-       partition, the eight scan head registers, PLL with its halo in the southwest
-       corner
+     - 241.5 + 40 um
+     - 282.88 um
+     - PLL with its halo in the southwest corner, the clock channel over it, hit pins in
+       sector order, hit port, delay and window registers under each partition, the
+       eight scan head registers
    * - Partitions
      - 587.52 um
      - 587.52 um
-     - the four partitions. West column: west link registers, reset synchronizer, clock
-       mux and root buffer just north of the keep-out. East column: east link registers
+     - the four partitions. West column: west link registers, reset synchronizer and
+       test ports. East column: east link registers
    * - Mask band
-     - 300 um
-     - 305.50 um
+     - 233 um
+     - 237.10 um
      - the lower row's mask registers, the phase counter and the registers that drive the
        partitions' ``win_load``, ``win_first``, ``mask_first`` and ``min_layers``
    * - SRAMs
@@ -770,68 +772,91 @@ placed in the signed-off layout (run 13).
      - two rows of four SRAMs, 397.5 um each, with a gap of at least 90 um (95 um placed)
    * - North
      - 120 um
-     - 120.98 um
+     - 121.38 um
      - the upper row's mask registers, register port, SRAM address and select registers of
        both ports, most of the token delay line, merger and track output registers
+
+The sizes follow from the contents and from global routing, which judged each step
+(run 14).
+
+* PLL keep-out: the PLL (180 x 160 um) with its 40 um halo needs 260.02 x 240.12 um once
+  its origin is moved up to the next met2 and met3 track, (40.02, 40.12) um. Its north and
+  east edges go out to the next routing cell edge (multiples of 6.9 um), so the keep-out
+  is 262.2 x 241.5 um. With the edge 5.5 um into a routing cell, global routing counted
+  only 3 tracks over the sliver above it and sent 5 nets west through it (run 14).
+* South band: the partition row stands over the keep-out, so the band is as high as the
+  keep-out and a clock channel of at least 40 um, the space in which the PLL's clock
+  output turns east to the clock mux and root and the west column's link, test and reset
+  nets reach the band. About a third of partition 0's south edge lies over the channel,
+  and the placer put 128 window register bits in the channel under those pins (run 15),
+  so that their nets need not cross it. Global routing counted 54 nets across the channel
+  west of the root and 65 beside it, on met1 and met3, against about 60 met3 and 90 met1
+  tracks in its 41.38 um (run 15). A 27.6 um channel left 27 tracks over on 24 routing
+  cell edges above the keep-out (run 14). The partitions then start on the first row whose height is
+  within 0.1 um of a routing cell edge, 282.88 um, because a partition edge 4.2 um into a
+  routing cell left that cell 60% of its tracks under the window pins (run 14). The
+  band's registers need far less than its area.
+* West column: the partition row no longer has to clear the keep-out, so the column holds
+  only the west link registers, the reset synchronizer and the test ports' buffers, 60 um
+  (60.72 um on the track grid). The congestion map of release 1.0 showed both side columns
+  nearly empty above the south band.
+* East column: 60 um for the east link registers.
+* Width: 60.72 + 2,469.84 + 60.16 = 2,590.72 um, where the east column takes what is
+  needed to reach a whole site.
+* Mask band: the 256-bit broadcast and about 120 other nets run east and west here.
+  Global routing counted at most 340 of them across any vertical cut, against about 550
+  free tracks at 185 um and 700 at 237 um (runs 4 and 14). At 182 um and 223 um single
+  routing cells inside the band ran a track over, above partitions 1 and 2 where the
+  broadcast drops into the mask pins, and at 237 um none did, so the band keeps 233 um,
+  with 46% of its tracks in use at the busiest cut (run 15).
+* Height: 282.88 + 587.52 + 237.10 + 890 + 121.38 = 2,118.88 um. The mask band and the
+  row gap grow by 4.1 um and 5 um because each SRAM row's port 0 edge must stand 0.8 um
+  off a multiple of 6.9 um (see SRAM placement), and the north band by 1.38 um to end on a
+  whole row.
+* The die is therefore 2,590.72 x 2,118.88 um, 5.489 mm2, against 2,851.08 x 2,146.08 um
+  (6.119 mm2) in release 1.0.
+
+Soft placement blockages keep the placer's cells out of the channels between partitions,
+with a 20 um mouth into each band, and out of one routing cell along the partitions'
+south and north edges. Those strips carry the wires into the window and mask pins, and
+with cells in them single routing cells next to a channel mouth ran a track over (run
+14). The hardest spot left is 103% of what detailed routing can fill, just above
+partition 2, and no edge is over (run 15).
 
 The plan put the mask reader's port 0 logic and the merger in the mask band. The placer
 works without regions and put them in the north band instead, beside the register port
 and track pins that they serve, and some of the register port's read logic went into the
-SRAM row gap (see SRAM placement). Two registers also stand away from their band: the
-``hit_start`` port register sits in the mask band beside the framing logic that it feeds,
-about 970 um north of its pin, and 21 of the 1,152 window register bits stand in the
-partition band, all in the channels between partitions (run 13). Timing passes with them.
-
-The sizes follow from the contents.
-
-* South band: the PLL keep-out is 180 + 2 x 40 = 260 um wide and 160 + 2 x 40 = 240 um
-  high, which sets the band's height. It comes out 260.02 x 240.12 um, because the PLL's
-  origin is moved up to the next met2 and met3 track, to (40.02, 40.12) um. The band's
-  registers need far less. The partitions start on the first row above it, at 242.08 um.
-* West column: the keep-out's 260.02 um and a 40 um channel put partition 0 at 300.84 um
-  from the west edge (the next track).
-* East column: at least 80 um for the east link registers.
-* Width: 300.84 + 2,469.84 + 80.40 = 2,851.08 um, where the east column takes the last
-  0.40 um to reach a whole site.
-* Height: 242.08 + 587.52 + 305.50 + 890 + 120.98 = 2,146.08 um. The mask band and the
-  row gap grow by 5.5 um and 5 um because each SRAM row's port 0 edge must stand 0.8 um
-  off a multiple of 6.9 um (see SRAM placement), and the north band by 0.98 um to end on a
-  whole row.
-* The die is therefore 2,851.08 x 2,146.08 um.
-* Mask band: the 256-bit broadcast and about 120 other nets run east and west here, about
-  370 nets. Partitions and SRAMs block met1 to met4, so these nets use met3 (0.68 um
-  pitch) and met5 (3.4 um pitch) in the band. A height of 300 um gives 441 + 88 = 529
-  tracks, of which the long nets take 70%, and leaves the rest to the band's own cells and
-  the met5 straps. A 200 um band gave only 294 + 58 = 352 tracks. Global routing counted
-  at most 329 east-west nets across the band against 899 free horizontal tracks (run 4).
-  The band was not the limit.
+SRAM row gap (see SRAM placement). Timing passes with them.
 
 The top's own 13,000 cells take about 0.14 mm2 at the same mean area, a few percent of the
 free area between macros and partitions, so the bands are sized by macros and wiring and
-not by cell area. The top's own logic placed 6,796 cells in run 1, 9,112 after the
-clock tree and hold repair in run 4, and 10,092 with scan and the SRAM pin buffers in the
-signed-off layout (run 13), taps, fill and antenna diodes not counted.
+not by cell area. The top's own logic placed 6,796 cells in run 1 and 10,092 with scan,
+clock tree, hold repair and the SRAM pin buffers in release 1.0 (run 13), taps, fill and
+antenna diodes not counted. Release 1.1's count is in run 15's record.
 
 The first plan had 550 um partitions, 80 um SRAM column channels and a 60 um row gap, for
 a die of about 2.7 x 2.1 mm. Global routing of that floorplan overflowed by 1,745 tracks in
-the row gap and at the column mouths, where the register-port read logic and the port 0
-nets meet the column channels (run 4). The wider channels and gap below fixed it, and the
-floorplan as it stands was reviewed again (Design review, section Third review: the
-floorplan as built).
+the row gap and at the column mouths (run 4), which set the channels and the gap below.
+Release 1.0 kept a 300 um west column and a 300 um mask band (Design review, section Third
+review: the floorplan as built), and release 1.1 recovered that area (Design review,
+section Fourth review: the compact outline).
 
 SRAM placement
 ~~~~~~~~~~~~~~
 
 The SRAMs stand in two rows of four columns, one column over each partition. The columns
-are 120 um apart (120.06 um at a column pitch of 599.84 um, a whole number of tracks), and
-the array of 4 x 479.78 + 3 x 120.06 = 2,279.30 um is centered over the partition row.
-The column pitch is therefore 27.6 um less than the partition pitch, and the outer columns'
-centers stand about 41 um off their partitions' centers, toward the middle. Which SRAM
-stands in which slot is free, because every row bit goes to all four partitions, so the
-offset costs nothing. The partition side must stay at 559.78 um or more (479.78 + 120 -
-40), or the array no longer fits over the row.
+are 127.42 um apart, at a column pitch of 607.2 um, which is a whole number of met2
+tracks and of routing cells, so that every column's west edge, which holds port 0 pins
+too, sits 0.92 um into its routing cell, like the rows' port 0 edges (see below). The
+array of 4 x 479.78 + 3 x 127.42 = 2,301.38 um stands over the partition row, 78.2 um
+from its west end and 90.3 um from its east end, the middle position on that grid.
+Release 1.0 had 120.06 um channels at a pitch of 599.84 um, which put the west edges 2.3
+to 3.7 um into their cells in the compact outline, and one of them left a track over at
+the middle channel's crossing with the row gap (run 14). Which SRAM stands in which slot is
+free, because every row bit goes to all four partitions. The partition side must stay at
+567.2 um or more (479.78 + 127.42 - 40), or the array no longer fits over the row.
 
-The three column channels give 3 x (120 / 0.46 + 120 / 0.92) = 1,174 vertical tracks on
+The three column channels give 3 x (127.42 / 0.46 + 127.42 / 0.92) = 1,246 vertical tracks on
 met2 and met4, less the grid's met4 straps. Each channel carries about 154 nets: the upper
 row's 32 registered read bits of the column, about 112 port 0 nets and about 10 port 1
 address and control nets.
@@ -848,13 +873,11 @@ plan's 60 um gave 106, 98% taken, which is where it overflowed.
 
 Soft placement blockages cover the row gap and each column channel with a 20 um mouth at
 either end, because logic placed there left global routing short of tracks (run 4). They
-do not keep the gap empty. The signed-off layout has 296 of the SRAM pin buffers in it,
-about 150 cells of the register port's read logic, 467 buffers from the repair passes,
-25 clock buffers and the SRAMs' 32 tie cells (run 13). The column channels hold mostly
-buffers, among them 78 SRAM pin buffers and the clock branches to the SRAM rows (run 13).
-Global routing keeps no reserve on met2 and met4, so that every channel track counts.
-With a 5% reserve on met2, two channel edges came out 2 tracks over (run 7), and without
-it the layout routes with no overflow (run 7).
+do not keep the gap empty: the SRAM pin buffers, some of the register port's read logic,
+repair buffers, clock buffers and the SRAMs' tie cells stand in it. Global routing keeps
+no reserve on met2 and met4, so that every channel track counts. With a 5% reserve on
+met2, two channel edges came out 2 tracks over (run 7), and without it the layout routes
+with no overflow (runs 7 and 15).
 
 Pins
 ~~~~
@@ -866,19 +889,19 @@ Pins
    * - Edge
      - Pins
    * - South (met2)
-     - ``hit_data`` in sector order (bits 64s to 64s + 63 under partition s),
-       ``hit_valid`` and ``hit_start`` in the channel between partitions 1 and 2,
-       ``scan_in[2s]`` and ``scan_in[2s + 1]`` just west of partition s, ``clk_ref``
-       straight under the PLL's ``REF`` pin, and ``pll_cfg`` and ``pll_lock`` just east of
-       the keep-out
+     - ``hit_data`` in sector order (bits 64s to 64s + 63 under partition s, sector 0's
+       from 50 um east of the keep-out), ``hit_valid`` and ``hit_start`` in the channel
+       between partitions 1 and 2, ``scan_in[2s]`` and ``scan_in[2s + 1]`` just west of
+       sector s's hits, ``clk_ref`` straight under the PLL's ``REF`` pin, and ``pll_cfg``
+       and ``pll_lock`` in the first 20 um east of the keep-out
    * - West (met3)
      - west link, and south of it ``test_clk``, ``test_mode``, ``scan_en`` and ``rst_n``,
        all beside the partition row
    * - East (met3)
      - east link, at the same heights as the west link
    * - North (met2)
-     - ``scan_out`` at the west end, then the track outputs, then the register port from
-       the middle of the edge to the east
+     - ``scan_out`` over the west column, then the track outputs, then the register port
+       from the middle of the edge to the east
 
 The positions follow from the partitions, so a pin stands beside the logic that it
 serves. ``clk_ref`` is the one pin inside the keep-out. It is placed on the die edge under
@@ -891,10 +914,12 @@ The PLL (180 x 160 um) sits in the southwest corner by the reference and analog-
 pads, with a 40 um halo. No cell, no core signal and no core grid lies over the PLL or its
 halo, and only the PLL's own nets enter the halo.
 
-As built, the keep-out runs from the die corner to (260.02, 240.12) um, so the halo's
-south and west parts are the 40 um between the PLL and the die edges. A hard placement
-blockage covers it, and the rows are cut back to its edge, so no followpin rail crosses
-it. Routing obstructions close met4 and met5 over the whole keep-out, and met1 to met3
+As built, the keep-out runs from the die corner to (262.2, 241.5) um, so the halo's
+south and west parts are the 40 um between the PLL and the die edges, and its north and
+east parts 41.38 and 42.18 um, out to the next routing cell edge. Partition 0 stands above
+it, beyond the 41.38 um clock channel. A hard placement blockage covers the keep-out, and
+the rows are cut back to a site beyond its edge, so no followpin rail crosses it and no
+cell abuts its met1 obstruction. Routing obstructions close met4 and met5 over the whole keep-out, and met1 to met3
 over the halo except for a corridor from each signal pin to the halo's edge, 3 um wider
 than the pin on either side. The corridors lead south from ``REF``, north from ``CLK``, and
 east from ``FB``, ``LOCK`` and ``CFG``. The supply pins ``VDDA`` and ``VSSA`` are strapped
@@ -902,7 +927,7 @@ out at their own 5 um width to feed points on the die edge, on met4 to the south
 on met3 to the west edge (see Power). The flow checks the keep-out on every layout. The
 signed-off layout has no cell, row, core wire or core supply shape in it, and the only
 nets that enter are ``clk_ref``, ``pll_cfg``, ``pll_lock``, the PLL's clock output and the
-feedback tap (run 13).
+feedback tap (run 15).
 
 Layers
 ~~~~~~
@@ -911,8 +936,8 @@ The partitions use met1 to met4 with supply straps on met4. The top uses met1 to
 with its grid on met4 and met5. The top's met5 straps cross the partitions and join their
 met4 straps, and top signals cross the partitions and SRAMs on met5 only.
 
-In the signed-off layout two ``scan_out`` nets cross partition 0 on met5, 1.2 mm of wire
-together, and 30 nets cross the SRAMs on met5, about 14.4 mm of wire (run 13). The top's
+In the signed-off layout four nets cross the partitions on met5, 2.4 mm of wire together,
+and 24 nets cross the SRAMs on met5, about 12.0 mm of wire (run 15). The top's
 own abstract closes met1 to met5 over its whole outline, so the chip routes nothing over
 it.
 
@@ -930,8 +955,10 @@ SRAMs' met3 and met4 rings. Each strap ends on the die edge in a feed pin 5 um l
 met5 straps on the west and east edges and the met4 straps on the south and north edges.
 No strap crosses the PLL keep-out, so the edges beside it have no feed pins. The sign-off
 IR analysis holds VDD and VSS at their met5 pins and counts the SRAMs at the figure
-below. It found a drop of 0.435% on VDD and 0.433% on VSS at the top, 7.8 mV of 1.8 V,
-worst at the SRAM of the upper row's second column, and 0.008% in a partition (run 13).
+below. It found a drop of 0.370% on VDD and 0.363% on VSS at the top, 6.7 mV of 1.8 V,
+worst at the SRAM of the upper row's third column, and 0.008% in a partition (run 15).
+Release 1.0's larger die dropped 0.435% (run 13); the compact outline puts the SRAMs
+nearer the west and east feed pins.
 
 The PLL's pair ``vdda_pll`` and ``vssa_pll`` (1.8 V, 2.5 mA) has its own feed points by
 the analog-supply pads. Its drop limit of 2% is 36 mV, so the feed may have at most
@@ -941,14 +968,15 @@ As built, each PLL supply pin is strapped out at its own 5 um width to two feed 
 its own, on met4 to the south edge (x 50.02 to 55.02 um for ``vdda_pll``, 60.02 to
 65.02 um for ``vssa_pll``) and on met3 to the west edge (y 50.12 to 55.12 um and 60.12 to
 65.12 um). The PLL is analyzed at 4.5 mW, 2.5 mA at 1.8 V, fed at its south pin. The drop
-inside the block is 0.057%, 1.03 mV (run 13), about 0.4 ohm, so nearly all of the
-14.4 ohm is left for the chip's route from the pads.
+inside the block is 0.057%, 1.03 mV (run 15), about 0.4 ohm, so nearly all of the
+14.4 ohm is left for the chip's route from the pads. The straps keep the layers of the
+PLL abstract's own supply pins, met4 on its south edge and met3 on its west edge.
 
 Each SRAM is analyzed at 7.2 mW, which is 4 mA at 1.8 V and 4.5 mA at 1.60 V, so the
 analysis covers the required 4 mA per SRAM. The eight SRAMs take 57.6 mW. This current is
 an assumed figure and the macro's model is typical-only, so the IR drop near the SRAMs is
-an estimate. The whole block takes 147.2 mW at tt on the workload test, with every macro at
-its analysis figure and each partition at that of its own run (run 13).
+an estimate. The whole block takes 147.3 mW at tt on the workload test, with every macro at
+its analysis figure and each partition at that of its own run (run 15).
 
 Clock tree
 ----------
@@ -958,44 +986,64 @@ most 3.8 ns and the partition's own tree reaches its registers in at most 1.8 ns
 5.6 ns. The limit on the insertion from the PLL output is 6.0 ns, so 0.4 ns stays in
 reserve. The top's own registers and the SRAM clock pins are balanced to the partitions'
 registers, so the top reaches the partition pins earlier than its own registers by the
-partitions' insertion. Skew is at most 0.7 ns over the flat design. The rest of this
-section gives the tree as built, and every measured figure names its run.
+partitions' insertion. Skew is at most 0.7 ns over the flat design. Flat timing and the
+flow's clock report judge both partition budgets for every partition instance, each
+against the late arrival at ss. The rest of this section gives the tree of release 1.1 as
+built, and every measured figure names its run.
 
-The PLL's output ``CLK`` leaves the keep-out on met2 through its corridor and drives only
-the clock mux (``u_clock_mux``, one mux2 cell), which selects ``test_clk`` in test mode.
-The root buffer ``clock_root`` (clkbuf_16) stands beside the mux, and the tree is built
-from its output, so both modes use the same tree. The plan put the root at the keep-out's
-northeast corner, (260, 240) um. The mux and the root stand one routing cell clear of it,
-at (261.28, 247.52) and (265.42, 247.52) um, because beside the keep-out's edge the PLL's
-clock output found too few tracks to turn east out of its corridor. Both are fixed before
-placement.
+Root and trunk. The PLL's output ``CLK`` leaves the keep-out on met2 through its corridor
+and drives only the clock mux (``u_clock_mux``, one mux2 cell), which selects ``test_clk``
+in test mode. The root buffer ``clock_root`` (clkbuf_16) stands beside the mux, and the
+tree is built from its output, so both modes use the same tree. Both are fixed one routing
+cell clear of the keep-out's northeast corner, at (263.58, 247.52) and (267.72,
+247.52) um, in the clock channel under partition 0. The tree builder, bounded at 0.3 ns of
+skew, lays its trunk east through the south band to (864, 158) um and then north through
+the channel between partitions 1 and 2 to the middle of the mask band at (1318, 1025) um,
+where its upper levels split toward the four quarters of the die (run 15). From there the
+branches come back down the partition channels to the south band and the partition clock
+pins, run east and west along the mask band, and climb the SRAM column channels to the
+SRAM rows and the north band. A trunk of our own along the same path, fixed buffers to a
+root in the middle of the mask band, made the builder's tree below it no shorter (5.33
+against 4.85 ns, run 14) and was not kept.
 
-From the root the trunk runs east along the south band to the middle of the die. Its
-branches serve the south band's registers and the four partition clock pins, and climb
-north through the channels between the partitions and the SRAM column channels to the
-mask band, the SRAM rows and the north band. The longest branches run about 2.2 mm east
-to sector 3's clock pin and about 4.5 mm (Manhattan) to the northeast corner of the north
-band. The tree has about 390 buffers and inverters (run 13).
+Data flow. The hits enter in the south band and the partitions take their windows there,
+so the tree is shaped around the hit port, delay and window registers:
 
-The tree builder counts each partition's own tree from its timing view. It reaches the
-partition clock pins 6 levels below the root, and the top's registers and the SRAM clock
-pins 11 to 14 levels below it (run 13). At ss the partition pins see the clock at 2.37 to
-2.66 ns, inside their 3.8 ns budget, the partitions' own trees add 1.58 to 1.70 ns, and
-the top's registers see it at 4.12 to 4.40 ns (run 13). Both clock pins of every SRAM are
-leaves of the tree. ``clk0``, on the port 0 edge, faces the row gap in both rows, and
-``clk1``, on the read edge, faces the mask band in the lower row and the north band in the
-upper row. The 16 pins see the clock at 4.02 to 4.25 ns at ss (run 13), among the registers.
+* ``FB`` is taken off the clock net before the tree is built and gets a leaf of its own
+  afterwards. The leaf (``feedback_leaf``) stands beside the westernmost hit port
+  register, is fed by the same net as that register's leaf and drives only ``FB``, which
+  it reaches through the halo's corridor on the PLL's east edge. Its size is chosen from
+  buf_1 to buf_16 to bring ``FB`` nearest the mean arrival at the 258 hit port registers
+  at the worse of ss and ff, on placement estimates of the wires.
+* Each of the window's four layer-pair banks sits behind one clock gate, and each bank
+  spans all four sectors. With one gate a bank, the gated branches left the common path
+  with the delay registers that feed them near the root, and on-chip variation on the
+  separate branches took 445 hold buffers on these copies (run 13). The flow copies each
+  window gate once per sector before the tree is built, among that sector's registers,
+  so that the delay registers and the bank they load share most of their path. 115 hold
+  buffers are left on these copies (run 15).
+* The partition clock pins are reached that much earlier than the top's registers as the
+  partitions' timing views give for their own tree.
+* After routing, each SRAM clock pin that arrives more than 0.1 ns before the top
+  registers' mean at ss gets buf_1 stages beside it until it is within 0.1 ns. The
+  builder reached eight of the 16 pins up to 0.45 ns early, which alone put the routed
+  tree at 0.713 ns of skew; 15 buffers brought it to 0.429 ns (runs 14 and 15).
 
-``FB`` is taken off the clock net before the tree is built and gets a leaf of its own
-afterwards. The leaf (``feedback_leaf``) stands beside the westernmost hit port register,
-at (328.90, 193.12) um, is fed by the same net as that register's leaf and drives only
-``FB``, which it reaches through the halo's corridor on the PLL's east edge. Its size is
-chosen from buf_1 to buf_16 to bring ``FB`` nearest the mean arrival at the 258 hit port
-registers at the worse of ss and ff, on placement estimates of the wires, and buf_4 was
-kept (run 13). The offset is the arrival at ``FB`` less that mean, each taken midway
-between early and late arrival. ``FB`` must lie within 250 ps of the mean at ss and at ff.
-The port windows are widened by that amount, as given under Timing constraints and port
-budgets, Top ports.
+Partition's own tree. In release 1.0 the partition's tree grew from 1.35 ns (runs 10 and
+11) to 1.79 to 1.80 ns (run 13) in flat timing, and u_sector1's exceeded its 1.8 ns share
+by 4 ps. The partition clock pin drives the root of 1,229 ungated registers and the
+history clock gate of the 1,536 history registers, and the builder balances the first to
+the second. Since the partition's placement repair got its 10% slew and capacitance margin,
+the builder kept to non-inverting buffers, giving the gated branch three buffer stages and
+the other branch five, against four inverters and three buffers before. The hold repair
+and the input delays did not change it. The partition now copies its history gate once
+per quarter of its registers by x before the tree is built, and the builder then uses
+inverters as well. The own tree reads 1.529 to 1.559 ns in flat timing (run 15). Why the copies
+bring the inverters back was not found, and the 1.8 ns check would catch a tool version
+that drops them again.
+
+The tree has 484 buffers, inverters and gate copies at the top, with the root, the
+feedback leaf and the SRAM clock trims (run 15).
 
 .. list-table::
    :header-rows: 1
@@ -1003,29 +1051,36 @@ budgets, Top ports.
 
    * - Figure
      - Limit
-     - Flow report, routed (run 13), ss / ff
-     - Flat timing (run 13), ss / ff
+     - Flow report, routed (run 15), ss / ff
+     - Flat timing (run 15), ss / ff
    * - ``FB`` offset
      - 250 ps
-     - -56 / -32 ps
-     - -53 / -30 ps
+     - -5 / -21 ps
+     - +15 / -13 ps
    * - Insertion from the PLL output
      - 6.0 ns at ss
-     - 4.617 / 1.649 ns
-     - 4.751 / 1.732 ns
+     - 4.944 / 1.766 ns
+     - 5.055 / 1.867 ns
    * - Skew
      - 0.7 ns
-     - 0.382 / 0.122 ns
-     - 0.363 / 0.154 ns
+     - 0.429 / 0.143 ns
+     - 0.391 / 0.161 ns
+   * - Partition clock pin, latest
+     - 3.8 ns at ss
+     - 3.164 ns
+     - 3.256 ns
+   * - Partition's own tree, latest
+     - 1.8 ns at ss
+     - 1.463 ns
+     - 1.559 ns
 
 The flow's report takes a partition's registers as its pin arrival plus the tree delay of
-its timing view and counts the SRAM clock pins in the skew. Flat timing joins both levels'
-sign-off netlists and parasitics and measures every register of both levels. The leaf was
-sized at an offset of +10 ps at ss (run 13), and extraction moved it to the figures above.
-They stay inside the limit, and the leaf is not trimmed again after routing. The
-sign-off's own clock checks give a port skew of 0.113 ns at ss against 0.5 ns and a clock
-slew of 111.0 ps at tt against 150 ps (run 13).
+its timing view, whose tables leave out the late derate, and counts the SRAM clock pins in
+the skew. Flat timing joins both levels' sign-off netlists and parasitics and measures
+every register of both levels with the derates. The sign-off's own clock checks give a
+port skew of 0.273 ns at ss against 0.5 ns and a clock slew of 105.9 ps at tt
+against 150 ps (run 15).
 
 The arrival at ``FB`` from the PLL output, which timing at the chip level needs, is
-4.164 ns at ss, 2.249 ns at tt and 1.480 ns at ff with the flow's extraction (run 13).
+4.410 ns at ss, 2.406 ns at tt and 1.589 ns at ff with the flow's extraction (run 15).
 The interface specification, Hand-off views, gives its use.

@@ -148,3 +148,23 @@ reports where no sign-off run is named. Cells exclude taps, fill and antenna dio
      - 0
      - same DEF and netlists as run 12, 147.2 mW
      - 013_release_1_0.rst
+   * - 14
+     - track_core, compact outlines A to J and two trunk trials
+     - global route
+     - 
+     - 
+     - 
+     - 0 to 27 tracks; 0 on trials I and J
+     - 
+     - die 5.430 to 5.489 mm2
+     - 014_compact_outline_trials.rst
+   * - 15
+     - both levels: compact outline, partition tree split, routed repair steps
+     - SIGNOFF PASS at both levels, all own checks, record written
+     - +1.128 (top), +0.443 (partition), +0.443 (flat)
+     - 0
+     - +0.029 (top), +0.125 (partition), +0.034 (flat)
+     - 0
+     - 0
+     - die 2,590.72 x 2,118.88 um (5.489 mm2), 147.3 mW
+     - 015_compact_outline_signoff.rst

@@ -11,52 +11,76 @@ team's PLL is a black box described by our own views.
 
 ![track_core after routing](doc/images/track_core_routed.png)
 
-`track_core` as released (run 13): 2,851 x 2,146 um, the PLL in the southwest corner, the
-four partitions in sector order, two rows of four mask SRAMs above them.
+`track_core` as released in 1.1 (run 15): 2,591 x 2,119 um, the PLL in the southwest corner
+under partition 0, the four partitions in sector order, two rows of four mask SRAMs above
+them.
 
 ## Targets and results
 
-The design is **signed off** and released as 1.0. In run 13, `make signoff` on a clean
-checkout of commit 9a766fd rebuilt both levels from RTL to GDS and gave **SIGNOFF
-PASS** for `sector_finder` (29 checks) and for `track_core` with its scan chains (31
-checks, over the partition's run), and every check of the project's own passed with it.
-`signoff run --release` then passed at both levels. `signoff/pending` is empty. The RTL is
-frozen at e1bfd36 (run 8).
+The design is **signed off** at both levels on the compact outline of release 1.1. In run
+15 the layout gave **SIGNOFF PASS** for `sector_finder` (29 checks) and for `track_core`
+with its scan chains (30 checks and the record written), and every check of the project's
+own passed with it. `signoff/pending` is empty. The RTL is
+frozen at e1bfd36 (run 8); release 1.1 changed no RTL and no testbench.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at ss (1.60 V, 100 C), 5% OCV, both modes | 11.792 ns | flat timing: setup +0.451 ns (ss), hold +0.030 ns (ff); top sign-off: +1.354 / +0.070 ns; partition: +0.441 / +0.125 ns | 13 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 13 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | 13 |
-| Partition outline | at most 345,200 um2 | 345,180 um2 (587.52 um square) | 13 |
-| Crossings processed | one per 4 cycles, none lost | 4 cycles, 0 lost | 13 |
-| Latency, last quarter to last track word | 18 cycles | 15 cycles | 13 |
-| Clock insertion from the PLL output, ss | 6.0 ns | 4.751 ns (flat) | 13 |
-| Skew over the flat design | 0.7 ns | 0.363 ns (ss), 0.154 ns (ff) | 13 |
-| Feedback tap against the hit port registers | 250 ps | -53 ps (ss), -30 ps (ff) | 13 |
-| Partition insertion at ss | 1.8 ns | 1.703 ns (the flow's clock report on the final top) | 13 |
-| Static IR drop, top and partition | 2% + 1% | 0.435% + 0.008% | 13 |
-| PLL supply IR drop | 2% | 0.057% | 13 |
-| PLL keep-out | no cell, core signal or core grid | none (floorplan check on the final DEF) | 13 |
+| Core clock at ss (1.60 V, 100 C), 5% OCV, both modes | 11.792 ns | flat timing: setup +0.443 ns (ss), hold +0.034 ns (ff); top sign-off: +1.128 / +0.029 ns; partition: +0.443 / +0.125 ns | 15 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 15 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks and the record written | 15 |
+| Partition outline | at most 345,200 um2 | 345,180 um2 (587.52 um square) | 15 |
+| Crossings processed | one per 4 cycles, none lost | 4 cycles, 0 lost | 15 |
+| Latency, last quarter to last track word | 18 cycles | 15 cycles | 15 |
+| Clock insertion from the PLL output, ss | 6.0 ns | 5.055 ns (flat) | 15 |
+| Skew over the flat design | 0.7 ns | 0.391 ns (ss), 0.161 ns (ff) | 15 |
+| Feedback tap against the hit port registers | 250 ps | +15 ps (ss), -13 ps (ff) | 15 |
+| PLL output to a partition clock pin, ss | 3.8 ns | 3.256 ns (flat) | 15 |
+| Partition's own tree, ss | 1.8 ns | 1.559 ns (flat) | 15 |
+| Static IR drop, top and partition | 2% + 1% | 0.370% + 0.008% | 15 |
+| PLL supply IR drop | 2% | 0.057% | 15 |
+| PLL keep-out | no cell, core signal or core grid | none (floorplan check on the final DEF) | 15 |
 | Partition shape | square, 50% utilization | 587.52 um square, 50.9% at placement | 2 |
-| Channels between partitions | at most 40 um | 39.92 um | 7 |
-| Scan shift through every chain | passes | 8 chains of 1,696 to 1,698 registers, 0 bits wrong | 13 |
-| Four-state reset check | no unknown control output | 0 cycles on RTL, synthesized and final netlists | 13 |
-| Placed cells | about 69,000 | 69,908 at placement (run 1, 40 seeds); 75,704 after scan, SRAM pin buffers, trees and hold repair | 1, 13 |
+| Channels between partitions | at most 40 um | 39.92 um | 15 |
+| Scan shift through every chain | passes | 8 chains of 1,696 to 1,698 registers, 0 bits wrong | 15 |
+| Four-state reset check | no unknown control output | 0 cycles on RTL, synthesized and final netlists | 15 |
+| Placed cells | about 69,000 | 69,908 at placement (run 1, 40 seeds); 75,270 after scan, SRAM pin buffers, trees and hold repair | 1, 15 |
 
 `make signoff` ends with the exit-criteria summary, which names each criterion with its
-figure, target and verdict; run 13's is in its record. The top's own logic is 10,092
-placed cells against the plan's 13,000; run 1 explains the difference. The layout widened
-the SRAM column channels to 120 um and the gap between the SRAM rows to 95 um to route
-without overflow (run 4), which makes the die 2,851 x 2,146 um. The floorplan as built
-had a review of its own (Design review, section "Third review: the floorplan as built").
+figure, target and verdict. The floorplan as built had a
+review of its own (Design review, section Fourth review: the compact outline).
 
-## Release 1.0
+## Release 1.1 and release 1.0
 
-Release 1.0 is commit 9a766fd; every figure above comes from run 13 on a clean
-checkout of it. The chip team's notes are the document Track core integration notes
-(`doc/integration.rst`), and the floorplan and clock as built are in the Track core
-specification, sections Floorplan and Clock tree.
+Release 1.1 keeps the partition's outline, pins and RTL
+and rebuilds the top in a compact outline: the partition row stands over the PLL
+keep-out, the side columns are 60 um and the mask band 233 um, derived in the
+specification, section Floorplan. The clock tree was rebuilt with it (specification,
+section Clock tree): the window's clock gates are copied per sector, the SRAM clock pins
+balanced to the registers after routing, and the partition's history gate copied in four,
+which brought the partition's own tree under its 1.8 ns budget, 4 ps over which it stood
+in release 1.0. Release 1.0 is commit 9a766fd and stays buildable from it with `make
+signoff`.
+
+| Figure | 1.0 (run 13) | 1.1 (run 15) |
+|---|---|---|
+| Die, top | 2,851.08 x 2,146.08 um, 6.119 mm2 | 2,590.72 x 2,118.88 um, 5.489 mm2 |
+| Wire length, top / partition | 2.038 / 0.966 m | 2.031 / 0.967 m |
+| Placed cells, top's own / partition | 10,092 / 16,403 | 9,730 / 16,385 |
+| Cell area, top's own / partition | 125,017 / 170,858 um2 | 123,177 / 170,601 um2 |
+| Hold buffers, top: inputs / scan data / internal | 546 / 421 / 586 | 721 / 124 / 234 |
+| Hold buffers, partition: inputs / scan data / internal | 35 / 32 / 3 | 46 / 1 / 3 |
+| Power at tt, top / partition | 147.2 / 10.69 mW | 147.3 / 10.67 mW |
+| Flat setup, func ss / ff, shift ss / ff | +0.451 / +3.785 / +3.373 / +4.180 ns | +0.443 / +3.653 / +3.249 / +4.109 ns |
+| Flat hold, func ss / ff, shift ss / ff | +0.399 / +0.057 / +0.303 / +0.030 ns | +0.413 / +0.092 / +0.252 / +0.034 ns |
+| Insertion, ss / ff | 4.751 / 1.732 ns | 5.055 / 1.867 ns |
+| Skew, ss / ff | 0.363 / 0.154 ns | 0.391 / 0.161 ns |
+| Feedback offset, ss / ff | -53 / -30 ps | +15 / -13 ps |
+| Partition's own tree, latest, ss | 1.804 ns (over 1.8) | 1.559 ns |
+| IR drop, top / PLL supply | 0.435% / 0.057% | 0.370% / 0.057% |
+
+Run 14 records the floorplans tried at global route and run 15 the first sign-off of the
+compact outline. The chip team's notes are the document Track core integration notes
+(`doc/integration.rst`).
 
 | View | Make target | Path |
 |---|---|---|
@@ -66,7 +90,7 @@ specification, sections Floorplan and Clock tree.
 | Top netlist | `make track_core` | `build/track_core/views/track_core.v` |
 | Top parasitics at ss, tt and ff | `make track_core` | `build/track_core/views/track_core_CORNER.spef` |
 | Top constraints as the layout resolves them | `make track_core` | `build/track_core/views/track_core_func.sdc`, `track_core_shift.sdc` |
-| Feedback arrival per corner (for the `clk_ref` latency step) | `make track_core` | `build/track_core/views/track_core_feedback.txt` |
+| Clock arrivals per corner (for the `clk_ref` latency step and the shift frame) | `make track_core` | `build/track_core/views/track_core_feedback.txt` |
 | PLL abstract, timing views and model | `make track_core` | `build/track_core/views/clock_pll/` |
 | Partition layout | `make sector_finder` | `build/sector_finder/final/sector_finder.gds` |
 | Partition abstract | `make sector_finder` | `build/sector_finder/views/sector_finder.lef` |
@@ -75,24 +99,28 @@ specification, sections Floorplan and Clock tree.
 | Partition parasitics at ss, tt and ff | `make sector_finder` | `build/sector_finder/views/sector_finder_CORNER.spef` |
 | Partition constraints | `make sector_finder` | `build/sector_finder/views/sector_finder_func.sdc`, `sector_finder_shift.sdc` |
 
-`make view-check` times the top's func and shift views in a chip-level session at ss and ff
-and compares each port group's worst slack with flat timing (all 54 group checks within
-0.5 ns, widest 0.390 ns, run 13).
+`make view-check` times the top's func and shift views in a chip-level session at ss, tt
+and ff and compares each port group's worst slack with flat timing (81 group checks,
+within 0.18 ns in func and 0.21 ns in shift, widest 0.148 and 0.174 ns, run 15).
 
 Nothing is open. These rest on estimates or were not checked:
 
 * The SRAM has a typical-only Liberty, used at every corner with a 10% derate, so every
-  figure on the SRAM paths is an estimate. Its input pins see up to 0.088 ns at ss, about
-  twice its tables' last point (specification, section Memories).
+  figure on the SRAM paths is an estimate. Its input pins see up to 0.089 ns at ss, about
+  twice its tables' last point, and its clock pins up to 0.246 ns, where eight have buf_1
+  trim stages (specification, section Memories).
 * The PLL is known by its figures only: its views have no arcs, no power and no layout,
   and its lock time and jitter are allowed for only by the clock uncertainty.
-* Hold margins are thin: +0.030 ns in flat timing (shift, ff), +0.070 ns in the top's
-  sign-off.
+* Hold margins are thin: +0.034 ns in flat timing and +0.029 ns in the top's sign-off
+  (shift, ff, from `reg_wdata` into the register port's write data).
+* The partition's tree is shorter because the tree builder uses inverters once its history
+  gate is copied; why it does was not found, and the 1.8 ns check would catch a tool
+  version that stops.
 * The scan capture state is no sign-off mode. It is timed flat beside func by `make
   capture-timing`, with `rst_n` held inactive, since in test mode it may change only while
   `test_clk` is stopped.
-* The view check's 0.5 ns tolerance is wide against the ff differences, and the tt views
-  are not compared.
+* The view check compares each port group's worst port only; within a group a port can
+  differ by more than the tolerance.
 * The feedback-tap leaf is sized on estimated wires, with no trim after routing.
 * One mutant survives at the top: `u_mask_reader.held` without reset, whose value after
   reset is never observable (run 6).
