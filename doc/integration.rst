@@ -2,7 +2,8 @@ Track core integration notes
 ============================
 
 ``track_core`` is a hard block of 2,590.72 x 2,118.88 um in sky130 (sky130hd cells),
-released as 1.1 and signed off in run 15. It holds four copies of the sector partition, eight mask
+released as 1.1 (commit be87c89, run 16, whose layout is byte-identical to run 15's, from
+which the figures below are taken). It holds four copies of the sector partition, eight mask
 SRAMs and the analog team's PLL, and runs at 84.8 MHz from the PLL, which multiplies the
 21.2 MHz reference ``clk_ref`` by four. The floorplan and the clock tree are described in
 the Track core specification, sections Floorplan and Clock tree, and the files handed over

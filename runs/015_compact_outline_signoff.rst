@@ -42,8 +42,10 @@ within 0.18 ns (func) and 0.21 ns (shift), after its tolerances were set from th
 (the 0.13 ns from run 13 failed at the register outputs, 0.148 ns, and track outputs,
 0.138 ns, at func ss); SRAM slew, four-state check, scan shift through all eight chains
 (1,696 to 1,698 registers, 0 bits wrong), SRAM register check and handshake proof pass;
-the floorplan check passes, with its new pin check seen to fail on a widened keep-out.
-The capture timing and the exit summary ran in run 16 on the clean checkout.
+the floorplan check passes, with its new pin check seen to fail on a widened keep-out;
+capture timing 4 of 4 sessions pass; the exit-criteria summary, with the two partition
+clock budgets added, passes 33 of 33 (and fails 24 of 33 on release 1.0's layout, where
+the partition's own tree reads 1.804 ns).
 
 .. list-table:: Release 1.0 (run 13) against release 1.1 (run 15)
    :header-rows: 1

@@ -168,3 +168,13 @@ reports where no sign-off run is named. Cells exclude taps, fill and antenna dio
      - 0
      - die 2,590.72 x 2,118.88 um (5.489 mm2), 147.3 mW
      - 015_compact_outline_signoff.rst
+   * - 16
+     - both levels, release 1.1: make signoff and signoff run --release from a clean checkout
+     - SIGNOFF PASS at both levels, release bars passed, all own checks
+     - +1.128 (top), +0.443 (partition), +0.443 (flat)
+     - 0
+     - +0.029 (top), +0.125 (partition), +0.034 (flat)
+     - 0
+     - 0
+     - same DEF and netlists as run 15, 147.3 mW
+     - 016_release_1_1.rst

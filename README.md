@@ -11,47 +11,48 @@ team's PLL is a black box described by our own views.
 
 ![track_core after routing](doc/images/track_core_routed.png)
 
-`track_core` as released in 1.1 (run 15): 2,591 x 2,119 um, the PLL in the southwest corner
+`track_core` as released in 1.1 (run 16): 2,591 x 2,119 um, the PLL in the southwest corner
 under partition 0, the four partitions in sector order, two rows of four mask SRAMs above
 them.
 
 ## Targets and results
 
-The design is **signed off** at both levels on the compact outline of release 1.1. In run
-15 the layout gave **SIGNOFF PASS** for `sector_finder` (29 checks) and for `track_core`
-with its scan chains (30 checks and the record written), and every check of the project's
-own passed with it. `signoff/pending` is empty. The RTL is
+The design is **signed off** and released as 1.1. In run 16, `make signoff` on a clean
+checkout of commit be87c89 rebuilt both levels from RTL to GDS and gave **SIGNOFF PASS**
+for `sector_finder` (29 checks) and for `track_core` with its scan chains (31 checks, over
+the partition's run), and every check of the project's own passed with it. `signoff run
+--release` then passed at both levels. `signoff/pending` is empty. The RTL is
 frozen at e1bfd36 (run 8); release 1.1 changed no RTL and no testbench.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at ss (1.60 V, 100 C), 5% OCV, both modes | 11.792 ns | flat timing: setup +0.443 ns (ss), hold +0.034 ns (ff); top sign-off: +1.128 / +0.029 ns; partition: +0.443 / +0.125 ns | 15 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 15 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks and the record written | 15 |
-| Partition outline | at most 345,200 um2 | 345,180 um2 (587.52 um square) | 15 |
-| Crossings processed | one per 4 cycles, none lost | 4 cycles, 0 lost | 15 |
-| Latency, last quarter to last track word | 18 cycles | 15 cycles | 15 |
-| Clock insertion from the PLL output, ss | 6.0 ns | 5.055 ns (flat) | 15 |
-| Skew over the flat design | 0.7 ns | 0.391 ns (ss), 0.161 ns (ff) | 15 |
-| Feedback tap against the hit port registers | 250 ps | +15 ps (ss), -13 ps (ff) | 15 |
-| PLL output to a partition clock pin, ss | 3.8 ns | 3.256 ns (flat) | 15 |
-| Partition's own tree, ss | 1.8 ns | 1.559 ns (flat) | 15 |
-| Static IR drop, top and partition | 2% + 1% | 0.370% + 0.008% | 15 |
-| PLL supply IR drop | 2% | 0.057% | 15 |
-| PLL keep-out | no cell, core signal or core grid | none (floorplan check on the final DEF) | 15 |
+| Core clock at ss (1.60 V, 100 C), 5% OCV, both modes | 11.792 ns | flat timing: setup +0.443 ns (ss), hold +0.034 ns (ff); top sign-off: +1.128 / +0.029 ns; partition: +0.443 / +0.125 ns | 16 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 16 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | 16 |
+| Partition outline | at most 345,200 um2 | 345,180 um2 (587.52 um square) | 16 |
+| Crossings processed | one per 4 cycles, none lost | 4 cycles, 0 lost | 16 |
+| Latency, last quarter to last track word | 18 cycles | 15 cycles | 16 |
+| Clock insertion from the PLL output, ss | 6.0 ns | 5.055 ns (flat) | 16 |
+| Skew over the flat design | 0.7 ns | 0.391 ns (ss), 0.161 ns (ff) | 16 |
+| Feedback tap against the hit port registers | 250 ps | +15 ps (ss), -13 ps (ff) | 16 |
+| PLL output to a partition clock pin, ss | 3.8 ns | 3.256 ns (flat) | 16 |
+| Partition's own tree, ss | 1.8 ns | 1.559 ns (flat) | 16 |
+| Static IR drop, top and partition | 2% + 1% | 0.370% + 0.008% | 16 |
+| PLL supply IR drop | 2% | 0.057% | 16 |
+| PLL keep-out | no cell, core signal or core grid | none (floorplan check on the final DEF) | 16 |
 | Partition shape | square, 50% utilization | 587.52 um square, 50.9% at placement | 2 |
-| Channels between partitions | at most 40 um | 39.92 um | 15 |
-| Scan shift through every chain | passes | 8 chains of 1,696 to 1,698 registers, 0 bits wrong | 15 |
-| Four-state reset check | no unknown control output | 0 cycles on RTL, synthesized and final netlists | 15 |
-| Placed cells | about 69,000 | 69,908 at placement (run 1, 40 seeds); 75,270 after scan, SRAM pin buffers, trees and hold repair | 1, 15 |
+| Channels between partitions | at most 40 um | 39.92 um | 16 |
+| Scan shift through every chain | passes | 8 chains of 1,696 to 1,698 registers, 0 bits wrong | 16 |
+| Four-state reset check | no unknown control output | 0 cycles on RTL, synthesized and final netlists | 16 |
+| Placed cells | about 69,000 | 69,908 at placement (run 1, 40 seeds); 75,270 after scan, SRAM pin buffers, trees and hold repair | 1, 16 |
 
 `make signoff` ends with the exit-criteria summary, which names each criterion with its
-figure, target and verdict. The floorplan as built had a
-review of its own (Design review, section Fourth review: the compact outline).
+figure, target and verdict; run 16's passes 33 of 33 and is in its record. The floorplan
+as built had a review of its own (Design review, section Fourth review: the compact outline).
 
 ## Release 1.1 and release 1.0
 
-Release 1.1 keeps the partition's outline, pins and RTL
+Release 1.1 is commit be87c89 (run 16). It keeps the partition's outline, pins and RTL
 and rebuilds the top in a compact outline: the partition row stands over the PLL
 keep-out, the side columns are 60 um and the mask band 233 um, derived in the
 specification, section Floorplan. The clock tree was rebuilt with it (specification,
@@ -61,7 +62,7 @@ which brought the partition's own tree under its 1.8 ns budget, 4 ps over which 
 in release 1.0. Release 1.0 is commit 9a766fd and stays buildable from it with `make
 signoff`.
 
-| Figure | 1.0 (run 13) | 1.1 (run 15) |
+| Figure | 1.0 (run 13) | 1.1 (run 16) |
 |---|---|---|
 | Die, top | 2,851.08 x 2,146.08 um, 6.119 mm2 | 2,590.72 x 2,118.88 um, 5.489 mm2 |
 | Wire length, top / partition | 2.038 / 0.966 m | 2.031 / 0.967 m |
@@ -78,9 +79,9 @@ signoff`.
 | Partition's own tree, latest, ss | 1.804 ns (over 1.8) | 1.559 ns |
 | IR drop, top / PLL supply | 0.435% / 0.057% | 0.370% / 0.057% |
 
-Run 14 records the floorplans tried at global route and run 15 the first sign-off of the
-compact outline. The chip team's notes are the document Track core integration notes
-(`doc/integration.rst`).
+Run 14 records the floorplans tried at global route, run 15 the first sign-off of the
+compact outline and run 16 the release, whose layout is byte-identical to run 15's. The
+chip team's notes are the document Track core integration notes (`doc/integration.rst`).
 
 | View | Make target | Path |
 |---|---|---|
@@ -101,7 +102,7 @@ compact outline. The chip team's notes are the document Track core integration n
 
 `make view-check` times the top's func and shift views in a chip-level session at ss, tt
 and ff and compares each port group's worst slack with flat timing (81 group checks,
-within 0.18 ns in func and 0.21 ns in shift, widest 0.148 and 0.174 ns, run 15).
+within 0.18 ns in func and 0.21 ns in shift, widest 0.148 and 0.174 ns, run 16).
 
 Nothing is open. These rest on estimates or were not checked:
 
