@@ -29,6 +29,7 @@ frozen at e1bfd36 (run 8); release 1.1 changed no RTL and no testbench.
 | Core clock at ss (1.60 V, 100 C), 5% OCV, both modes | 11.792 ns | flat timing: setup +0.443 ns (ss), hold +0.034 ns (ff); top sign-off: +1.128 / +0.029 ns; partition: +0.443 / +0.125 ns | 16 |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 16 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | 16 |
+| Top die, release 1.1 | at most 5.5 mm2, 10% below release 1.0 | 5.489 mm2 (2,590.72 x 2,118.88 um) | 16 |
 | Partition outline | at most 345,200 um2 | 345,180 um2 (587.52 um square) | 16 |
 | Crossings processed | one per 4 cycles, none lost | 4 cycles, 0 lost | 16 |
 | Latency, last quarter to last track word | 18 cycles | 15 cycles | 16 |
