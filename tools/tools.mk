@@ -14,10 +14,22 @@ ROUTER = $(ROUTER_EXE) -no_init -threads $(NUM_CORES) -exit
 
 # Options of the router's own, given to the partition's flow
 # The tree builder spends skew on timing unless -max_skew bounds it. Its leaves
-# aim at a slew of about 200 ps at ss (-load_ratio 0.75, a third over the
-# libraries' pace), which keeps the insertion inside its 1.8 ns budget and the
-# typical slew under 150 ps.
-SF_ROUTER_VARS = CTS_ARGS="-max_skew 0.1 -load_ratio 0.75"
+# aim at a slew of 0.22 ns at ss. The length of the tree follows the aim in
+# steps: on the release 1.2 placement aims of 0.19 and 0.2 ns gave trees of
+# 2.0 to 2.1 ns, over the 1.8 ns budget, and 0.21 to 0.26 ns gave 1.56 to
+# 1.62 ns.
+SF_ROUTER_VARS = CTS_ARGS="-max_skew 0.1 -max_slew 0.22"
+
+# Options of the router's own, given to the top's flow
+# Bounding the skew also makes the builder count the partitions' own tree,
+# which their timing views give, so their clock pins are reached that much
+# earlier than the top's registers. At 0.2 ns the builder's own reserve for
+# routing took up the whole bound and it built trees of 5.7 to 5.9 ns, which
+# put the partition clock pins past their 3.8 ns (run 14); 0.3 and 0.4 ns gave
+# the same tree on the compact outline. The flat design's limit stays 0.7 ns.
+# The leaves aim at 0.16 ns at ss, the libraries' pace, which the builder took
+# before the constraints gave a clock-path slew limit.
+TC_ROUTER_VARS = CTS_ARGS="-max_skew 0.3 -max_slew 0.16"
 SIMULATE = $(SIMULATOR_EXE) sim
 TOOL_VERSIONS = $(shell $(SYNTH_EXE) --version; $(ROUTER_EXE) --version; $(EQUIV_EXE) --version)
 
