@@ -17,6 +17,11 @@ set_timing_derate -late 1.05
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# slew
+# Clock edges are held to 0.5 ns at ss, the figure that the clock tree
+# section of the specification derives.
+set_max_transition -clock_path 0.5 [all_clocks]
+
 # Port budgets are the top's share plus a reserve of 0.4 ns, against the mean
 # clock arrival at this partition's port registers.
 source /opt/signoff/sdc.tcl

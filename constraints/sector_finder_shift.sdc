@@ -20,6 +20,11 @@ set_timing_derate -late 1.05
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# slew
+# Clock edges are held to 0.5 ns at ss, the figure that the clock tree
+# section of the specification derives.
+set_max_transition -clock_path 0.5 [all_clocks]
+
 # Every port may change up to 40% of the period after the test clock.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival test_clk]

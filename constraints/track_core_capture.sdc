@@ -32,6 +32,9 @@ set_load 0.020 [all_outputs]
 # slew
 # The SRAMs' inputs carry their own 0.09 ns limit in the run-time copy of their Liberty.
 set_max_transition 1.5 [current_design]
+# Clock edges are held to 0.5 ns at ss, the figure that the clock tree
+# section of the specification derives.
+set_max_transition -clock_path 0.5 [all_clocks]
 
 # The tester drives and strobes every port within 40% of the period after the
 # test clock, counted from the mean clock arrival at the port registers.

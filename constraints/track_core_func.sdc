@@ -34,6 +34,9 @@ set_load 0.020 [all_outputs]
 # their Liberty, since the timer takes no pin in set_max_transition. Buffers
 # beside the pins meet it. Every other pin is held to this limit.
 set_max_transition 1.5 [current_design]
+# Clock edges are held to 0.5 ns at ss, the figure that the clock tree
+# section of the specification derives.
+set_max_transition -clock_path 0.5 [all_clocks]
 
 # Synchronous ports count from the mean clock arrival at the port registers.
 # The PLL aligns FB, which may sit up to 250 ps from that mean, so every window
