@@ -46,7 +46,8 @@ SF_ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_H
   $(SF_ROUTER_VARS)
 FLOORPLAN_SCRIPTS = flow/scripts/floorplan.py flow/scripts/pins.tcl flow/scripts/pdn.tcl \
   flow/scripts/scan_swap.tcl flow/scripts/check_design.tcl $(CHECK_FILES)
-PLACE_SCRIPTS = flow/scripts/scan_stitch.tcl flow/scripts/tie_padding.tcl flow/scripts/check_design.tcl \
+PLACE_SCRIPTS = flow/scripts/scan_stitch.tcl flow/scripts/spare_cells.tcl flow/sector_finder/post_global_place.tcl \
+  flow/sector_finder/spares.json flow/scripts/tie_padding.tcl flow/scripts/check_design.tcl \
   $(CHECK_FILES) flow/scripts/check_floorplan.py flow/scripts/report_timing.tcl
 SF_STAGE_CONFIG = $(PROJECT_ROOT)/flow/sector_finder
 SF_REPORTS = $(SF_BUILD)/orfs/reports/sky130hd/sector_finder/base
@@ -64,7 +65,7 @@ VIEW_RC_RULES_ff_n40C_1v95 = $(RC_RULES_fast)
 ROUTE_SCRIPTS = flow/scripts/check_design.tcl $(CHECK_FILES) flow/scripts/report_timing.tcl
 GRT_SCRIPTS = flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl flow/scripts/tie_padding.tcl \
   $(ROUTE_FILES) flow/scripts/check_design.tcl $(CHECK_FILES) flow/scripts/report_timing.tcl
-CTS_SCRIPTS = flow/scripts/partition_pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/tie_padding.tcl \
+CTS_SCRIPTS = flow/scripts/partition_pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/spare_cells.tcl flow/scripts/tie_padding.tcl \
   flow/scripts/check_design.tcl $(CHECK_FILES) flow/scripts/report_timing.tcl
 
 .PHONY: synth-sector_finder floorplan-sector_finder place-sector_finder equivalence-sector_finder image-sector_finder
@@ -131,7 +132,7 @@ $(SF_BUILD)/place.done: $(SF_BUILD)/place.inputs
 # Clock tree, then repair against the ports as the tree has moved them
 $(SF_BUILD)/cts.inputs: $(SF_BUILD)/place.done FORCE
 	@$(PYTHON) flow/scripts/stamp.py $@ $(SF_BUILD)/place.inputs $(SF_STAGE_CONFIG)/cts.mk $(CTS_SCRIPTS) \
-	  --text "$(TOOL_VERSIONS)" --done $(SF_BUILD)/cts.done --outputs $(SF_RESULTS)/4_cts.odb
+	  --text "$(TOOL_VERSIONS)" --text '$(SF_ROUTER_VARS)' --done $(SF_BUILD)/cts.done --outputs $(SF_RESULTS)/4_cts.odb
 
 $(SF_BUILD)/cts.done: $(SF_BUILD)/cts.inputs
 	rm -f $@

@@ -33,24 +33,25 @@ TC_ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_H
   CONSTRAINTS_DIR=$(abspath $(CONSTRAINTS_DIR)) \
   PARTITION_VIEWS=$(abspath $(TC_PARTITION_VIEWS)) SRAM_VIEWS=$(abspath $(TC_SRAM_VIEWS)) \
   PARTITION_GDS=$(abspath $(TC_PARTITION_GDS)) \
-  OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(NUM_CORES)
+  OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(NUM_CORES) $(TC_ROUTER_VARS)
 TC_FLOORPLAN_SCRIPTS = flow/scripts/top_floorplan.py flow/scripts/top_pins.tcl flow/scripts/top_tapcell.tcl \
   flow/scripts/top_pdn.tcl flow/scripts/top_feeds.tcl flow/scripts/top_clock_root.tcl flow/scripts/top_port_buffers.tcl flow/scripts/top_sram_buffers.tcl \
   flow/track_core/post_pdn.tcl flow/scripts/top_check_design.tcl flow/scripts/check_design.tcl \
   flow/scripts/check_top_floorplan.py flow/scripts/scan_swap.tcl
 TC_PLACE_SCRIPTS = flow/scripts/top_image.tcl flow/scripts/top_timing.tcl flow/scripts/tie_padding.tcl \
-  flow/scripts/top_scan_stitch.tcl
+  flow/scripts/top_scan_stitch.tcl flow/scripts/spare_cells.tcl flow/track_core/post_global_place.tcl flow/track_core/spares.json
 TC_STAGE_CONFIG = $(PROJECT_ROOT)/flow/track_core
 TC_GATE_SCRIPTS = flow/scripts/top_check_design.tcl flow/scripts/check_design.tcl $(CHECK_FILES) \
   flow/scripts/top_timing.tcl
 TC_CTS_SCRIPTS = flow/track_core/pre_cts.tcl flow/track_core/post_cts.tcl flow/scripts/top_feedback_tap.tcl \
+  flow/scripts/top_sram_clock.tcl flow/scripts/spare_cells.tcl \
   flow/scripts/top_shift_hold.tcl \
   flow/scripts/tie_padding.tcl flow/scripts/top_clock_report.tcl $(TC_GATE_SCRIPTS)
 TC_GRT_SCRIPTS = flow/track_core/pre_global_route.tcl flow/track_core/post_global_route.tcl \
   flow/scripts/tie_padding.tcl flow/scripts/top_clock_report.tcl flow/scripts/top_congestion_map.py \
   $(ROUTE_FILES) $(TC_GATE_SCRIPTS)
 TC_ROUTE_SCRIPTS = flow/scripts/top_clock_report.tcl flow/scripts/top_antenna_report.tcl flow/scripts/top_antenna_eco.tcl \
-  flow/scripts/top_eco.tcl flow/scripts/top_sram_clock_trim.tcl flow/scripts/tie_padding.tcl \
+  flow/scripts/top_eco.tcl flow/scripts/tie_padding.tcl \
   flow/track_core/pre_global_route.tcl $(TC_GATE_SCRIPTS)
 TC_FINAL_SCRIPTS = flow/scripts/top_clock_report.tcl flow/scripts/check_top_floorplan.py $(TC_GATE_SCRIPTS)
 
@@ -149,7 +150,7 @@ $(TC_BUILD)/place.done: $(TC_BUILD)/place.inputs
 # Clock tree, then repair against the ports as the tree has moved them
 $(TC_BUILD)/cts.inputs: $(TC_BUILD)/place.done FORCE
 	@$(PYTHON) flow/scripts/stamp.py $@ $(TC_BUILD)/place.inputs $(TC_STAGE_CONFIG)/cts.mk $(TC_CTS_SCRIPTS) \
-	  --text "$(TOOL_VERSIONS)" --done $(TC_BUILD)/cts.done --outputs $(TC_RESULTS)/4_cts.odb
+	  --text "$(TOOL_VERSIONS)" --text '$(TC_ROUTER_VARS)' --done $(TC_BUILD)/cts.done --outputs $(TC_RESULTS)/4_cts.odb
 
 $(TC_BUILD)/cts.done: $(TC_BUILD)/cts.inputs
 	rm -f $@
@@ -194,7 +195,6 @@ $(TC_BUILD)/route.done: $(TC_BUILD)/route.inputs
 	rm -rf $(TC_BUILD)/timing/route_* $(TC_BUILD)/clock/route_*
 	$(TC_ORFS) do-5_2_route do-5_3_fillcell > $(TC_BUILD)/route.log 2>&1 || { tail -30 $(TC_BUILD)/route.log; exit 1; }
 	echo "route: $$(grep -c 'violation type' $(TC_REPORTS)/5_route_drc.rpt) router violations"
-	$(call top_eco,$(TC_RESULTS)/5_3_fillcell.odb,sram_clock_trim,slow,$(TC_BUILD)/eco/sram_clock_trim)
 	$(call top_eco,$(TC_RESULTS)/5_3_fillcell.odb,hold,fast,$(TC_BUILD)/eco/hold)
 	# A pin that one diode leaves over its ratio gets another in the next round.
 	$(foreach round,1 2 3,$(call top_antenna_round,$(TC_RESULTS)/5_3_fillcell.odb,$(TC_BUILD)/antenna,$(round)))
@@ -370,7 +370,7 @@ define top_antenna_eco
 	  || { tail -20 $(3).log; exit 1; }
 endef
 
-# One repair step on a routed database, in place, in a session of one corner
+# Hold repair on the routed database, in place, in a session of one corner
 # $(1) database, $(2) step, $(3) corner, $(4) log stem
 define top_eco
 	mkdir -p $(dir $(4))
@@ -378,9 +378,8 @@ define top_eco
 	ECO_LIBERTY="$(if $(filter slow,$(3)),$(SLOW_LIB) $(TC_SLOW_LIBS),$(FAST_LIB) $(TC_FAST_LIBS))" \
 	ECO_SDC=$(filter %_func.sdc,$(TC_SDCS)) ECO_RC=$(PLATFORM_DIR)/setRC.tcl ECO_RC_RULES=$(RC_RULES_$(3)) \
 	ECO_HOLD_MARGIN=$(TC_HOLD_ECO_MARGIN) ECO_PADDING=flow/scripts/tie_padding.tcl ECO_DRC_REPORT=$(4)_drc.rpt \
-	TOP_FLOORPLAN_TCL=$(TC_BUILD)/floorplan/floorplan.tcl \
 	ECO_FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
-	  $(ROUTER) flow/scripts/top_eco.tcl > $(4).log 2>&1 && grep "top_eco\|top_sram_clock_trim" $(4).log \
+	  $(ROUTER) flow/scripts/top_eco.tcl > $(4).log 2>&1 && grep "top_eco" $(4).log \
 	  || { tail -20 $(4).log; exit 1; }
 endef
 

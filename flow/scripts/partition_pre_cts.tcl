@@ -1,6 +1,11 @@
-# Before the tree: tie cells padded, history clock gate split
+# Before the tree: tie cells padded, spare clocks released, history clock gate split
 
 source [file join [file dirname [file normalize [info script]]] tie_padding.tcl]
+source [file join [file dirname [file normalize [info script]]] spare_cells.tcl]
+
+# Spare flip-flops within the tree's span made the builder's tree 0.4 ns
+# longer (1.57 to 1.97 ns): they join the leaves once it is built.
+spare_release_clocks [ord::get_db_block] spare
 
 # History clock gate, one copy per quarter of its registers by x
 # With a single gate the tree builder kept to buffers, and the partition's own

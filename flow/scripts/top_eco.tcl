@@ -1,10 +1,8 @@
-# Repairs on the routed database, in a session of one corner, then routed again
-# Steps: sram_clock_trim (slow corner), the SRAM clock pins balanced to the
-# registers, on estimated wires as the tree was built; hold (fast corner),
-# hold repair with extracted wires. The flow repairs hold with both corners
-# loaded in one session, where the reference register of the port budgets
-# takes a latency that mixes them, and a few output ports stayed up to
-# 0.05 ns short at ff once the wires were extracted.
+# Hold repair on the routed database, in a session of the fast corner, then routed again
+# The flow repairs hold with both corners loaded in one session, where the
+# reference register of the port budgets takes a latency that mixes them, and
+# a few output ports stayed up to 0.05 ns short at ff once the wires were
+# extracted.
 foreach lef $::env(ECO_LEFS) {
   read_lef $lef
 }
@@ -17,18 +15,16 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 source $::env(ECO_RC)
-set step $::env(ECO_STEP)
-if {$step eq "hold"} {
-  extract_parasitics -for_timing -ext_model_file $::env(ECO_RC_RULES)
-  set margin $::env(ECO_HOLD_MARGIN)
-  set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  puts "top_eco: worst hold slack [format %.3f $worst] ns before, margin $margin ns"
-  if {$worst >= $margin} {
-    puts "top_eco: 0 endpoints below the margin"
-    exit
-  }
-} elseif {$step ne "sram_clock_trim"} {
-  error "top_eco: no step $step"
+if {$::env(ECO_STEP) ne "hold"} {
+  error "top_eco: no step $::env(ECO_STEP)"
+}
+extract_parasitics -for_timing -ext_model_file $::env(ECO_RC_RULES)
+set margin $::env(ECO_HOLD_MARGIN)
+set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts "top_eco: worst hold slack [format %.3f $worst] ns before, margin $margin ns"
+if {$worst >= $margin} {
+  puts "top_eco: 0 endpoints below the margin"
+  exit
 }
 
 # Only new cells move in legalization.
@@ -38,12 +34,7 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-if {$step eq "hold"} {
-  repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
-} else {
-  estimate_parasitics -placement
-  source [file join [file dirname [file normalize [info script]]] top_sram_clock_trim.tcl]
-}
+repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
 set added {}
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {
@@ -89,8 +80,6 @@ if {$violations > 0} {
 filler_placement $::env(ECO_FILL_CELLS)
 global_connect
 
-if {$step eq "hold"} {
-  extract_parasitics -for_timing -ext_model_file $::env(ECO_RC_RULES)
-  puts "top_eco: worst hold slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns after"
-}
+extract_parasitics -for_timing -ext_model_file $::env(ECO_RC_RULES)
+puts "top_eco: worst hold slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns after"
 write_db $::env(ECO_DB)

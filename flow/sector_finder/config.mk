@@ -26,9 +26,12 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/pdn.tcl
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 
-# Scan: flops swapped before placement, chains stitched after global placement
+# Scan: flops swapped before placement, chains stitched after global placement,
+# and the spare groups placed behind them, off the chains
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/sector_finder/post_global_place.tcl
+export SPARE_PLAN = $(PROJECT_ROOT)/flow/sector_finder/spares.json
+export CLOCK_ROOT = clk
 
 # Placement
 # Every seed reads all 256 mask bits and 128 history cells, so the fabric is

@@ -43,9 +43,12 @@ export MACRO_PLACE_HALO = 2 2
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 
-# Scan: the top's flops swapped before placement, its eight chains stitched after global placement
+# Scan: the top's flops swapped before placement, its eight chains stitched after
+# global placement, and the spare groups placed behind them, off the chains
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/top_scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/track_core/post_global_place.tcl
+export SPARE_PLAN = $(PROJECT_ROOT)/flow/track_core/spares.json
+export CLOCK_ROOT = u_clock_mux.u_cell/X
 
 # Placement
 # The south band's window and hit port registers and the SRAM channels' buffers

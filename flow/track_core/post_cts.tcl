@@ -10,6 +10,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 source [file join $scripts top_feedback_tap.tcl]
+source [file join $scripts top_sram_clock.tcl]
+source [file join $scripts spare_cells.tcl]
+spare_attach_clocks [ord::get_db_block] spare [spare_clock_root [ord::get_db_block] $::env(CLOCK_ROOT)]
+estimate_parasitics -placement
 
 repair_timing_helper
 source [file join $scripts tie_padding.tcl]

@@ -10,14 +10,18 @@ if {$feedback eq "NULL" || [$feedback getNet] eq "NULL"} {
 puts "pre_cts: $::env(FEEDBACK_PIN) taken off [[$feedback getNet] getName] until the tree is built"
 $feedback disconnect
 
+# Spare flip-flops, off the net until the tree is built
+source $::env(TOP_FLOORPLAN_TCL)
+set block [ord::get_db_block]
+source [file join $scripts spare_cells.tcl]
+spare_release_clocks $block spare
+
 # Window clock gates, one per layer pair and sector
 # Each window gate clocks its pair's bank across all four sectors, so its
 # tree left the common path with the delay registers that feed the bank near
 # the root, and on-chip variation on the separate branches took about 450
 # hold buffers on these copies (run 13). A clone per sector, fed by the tree
 # where that sector's delay registers are, keeps the two on one branch.
-source $::env(TOP_FLOORPLAN_TCL)
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set side $::floorplan(partition_side)
 set sector_bounds {}
