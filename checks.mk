@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 CI_LOGS = $(BUILD)/ci
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci signoff formal model-test check-sram-registers
+.PHONY: ci signoff formal model-test check-sram-registers check-spares
 ci:
 	$(PYTHON) flow/scripts/run_checks.py --logs $(CI_LOGS) \
 	  "model=$(MAKE) --no-print-directory model-test" \
@@ -31,6 +31,7 @@ signoff:
 	  "view_check=$(MAKE) --no-print-directory view-check" \
 	  "capture_timing=$(MAKE) --no-print-directory capture-timing" \
 	  "sram_slew=$(MAKE) --no-print-directory sram-slew" \
+	  "spares=$(MAKE) --no-print-directory check-spares" \
 	  "four_state=$(MAKE) --no-print-directory four-state" \
 	  "scan_shift=$(MAKE) --no-print-directory scan-shift" \
 	  "sram_registers=$(MAKE) --no-print-directory check-sram-registers" \
@@ -280,5 +281,34 @@ define sram_slew
 	SRAM_SLEW_GROUPS="$(SRAM_SLEW_GROUPS)" \
 	  timeout 900 $(STA_EXE) -no_init -no_splash -threads 2 -exit flow/scripts/sram_slew.tcl \
 	  > $(SRAM_SLEW_BUILD)/$(1)_$(2).log 2>&1
+
+endef
+
+# Spare cells of both levels' final layouts against each level's plan
+SPARES_BUILD = $(BUILD)/spares
+SPARES_LEVELS = sector_finder track_core
+SPARES_FINAL_sector_finder ?= $(SF_FINAL)
+SPARES_FINAL_track_core ?= $(TC_FINAL)
+SPARES_PLAN_sector_finder ?= flow/sector_finder/spares.json
+SPARES_PLAN_track_core ?= flow/track_core/spares.json
+SPARES_LEF_sector_finder = $(CELL_LEF)
+SPARES_LEF_track_core = $(CELL_LEF) $(TC_LEFS)
+
+check-spares:
+	mkdir -p $(SPARES_BUILD)
+	rm -f $(foreach level,$(SPARES_LEVELS),$(SPARES_BUILD)/$(level).txt $(SPARES_BUILD)/$(level).log)
+	$(foreach level,$(SPARES_LEVELS),$(call check_spares,$(level)))
+	@for level in $(SPARES_LEVELS); do \
+	  if test -f $(SPARES_BUILD)/$$level.txt; then \
+	    grep -h "^spare summary\|^  [a-z]*: \|^spare check" $(SPARES_BUILD)/$$level.txt | sed "s/^/$$level: /"; \
+	  else echo "$$level: no report, last lines of $(SPARES_BUILD)/$$level.log:"; tail -5 $(SPARES_BUILD)/$$level.log; fi; done
+	test $$(cat $(foreach level,$(SPARES_LEVELS),$(SPARES_BUILD)/$(level).txt) | grep -c "^spare check: PASS$$") \
+	  -eq $(words $(SPARES_LEVELS))
+
+# A failed level leaves its report, so the other level still runs.
+# $(1) level
+define check_spares
+	-$(PYTHON) flow/scripts/check_spares.py --def $(SPARES_FINAL_$(1))/$(1).def --netlist $(SPARES_FINAL_$(1))/$(1).v \
+	  --plan $(SPARES_PLAN_$(1)) --lef $(SPARES_LEF_$(1)) --output $(SPARES_BUILD)/$(1).txt > $(SPARES_BUILD)/$(1).log 2>&1
 
 endef

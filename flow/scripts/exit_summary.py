@@ -264,6 +264,18 @@ def view_check(inputs, log, summary):
     return f"{len(differences)} group checks, widest difference {max(differences):.3f} ns", passed, failed
 
 
+# The plan is a source file, so its age is not held against the run.
+def spare_target(inputs, plan):
+    try:
+        data = json.loads(inputs.text(plan, output=False))
+    except json.JSONDecodeError as error:
+        raise Unread(f"{plan} is not JSON: {error}")
+    distances = table_of(data, "max_distance_um", plan)
+    gates = number(table_of(distances, "gates", plan), f"max_distance_um gates of {plan}")
+    registers = number(table_of(distances, "registers", plan), f"max_distance_um registers of {plan}")
+    return f"as planned, inputs tied, every register within {gates:g} um of each gate type, {registers:g} um of each flip-flop type"
+
+
 def handshake(inputs, prefix, tasks):
     figures = []
     for task in tasks:
@@ -357,6 +369,11 @@ def criteria(args, inputs):
     add("SRAM register check", "chip selects alone reset",
         lambda: logged_verdict(inputs, logs / "sram_registers.log",
                                r"^(?P<verdict>PASS|FAIL): (?P<figure>[^;]*)"))
+    for level in ("sector_finder", "track_core"):
+        add(f"Spare cells, {level}", lambda level=level: spare_target(inputs, PROJECT / "flow" / level / "spares.json"),
+            lambda level=level: logged_verdict(inputs, build / "spares" / f"{level}.txt",
+                                               r"^spare check: (?P<verdict>\w+).*$",
+                                               r"^spare summary: (?P<figure>.*)$"))
     add("Scan capture timing", "setup and hold met, tree after the mux as in func",
         lambda: capture_timing(inputs, build / "capture_timing" / "summary.txt", args.flat_corners.split()))
     add("Chip-level timing of the hand-off views", "every port group within the flat run's tolerance",
