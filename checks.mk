@@ -31,6 +31,7 @@ signoff:
 	  "view_check=$(MAKE) --no-print-directory view-check" \
 	  "capture_timing=$(MAKE) --no-print-directory capture-timing" \
 	  "sram_slew=$(MAKE) --no-print-directory sram-slew" \
+	  "clock_slew=$(MAKE) --no-print-directory clock-slew" \
 	  "spares=$(MAKE) --no-print-directory check-spares" \
 	  "four_state=$(MAKE) --no-print-directory four-state" \
 	  "scan_shift=$(MAKE) --no-print-directory scan-shift" \
@@ -310,5 +311,49 @@ check-spares:
 define check_spares
 	-$(PYTHON) flow/scripts/check_spares.py --def $(SPARES_FINAL_$(1))/$(1).def --netlist $(SPARES_FINAL_$(1))/$(1).v \
 	  --plan $(SPARES_PLAN_$(1)) --lef $(SPARES_LEF_$(1)) --output $(SPARES_BUILD)/$(1).txt > $(SPARES_BUILD)/$(1).log 2>&1
+
+endef
+
+# Slew at every pin of the clock trees against the SDC's clock-path limit, one session
+# per mode and corner: flat as make flat-timing loads it, and the partition alone
+# under its own constraints.
+CLOCK_SLEW_BUILD = $(BUILD)/clock_slew
+CLOCK_SLEW_TOP_SDCS ?= $(TC_SDCS)
+CLOCK_SLEW_PARTITION_SDCS ?= $(SF_SDCS)
+CLOCK_SLEW_LEVELS = flat partition
+CLOCK_SLEW_THREADS = 2
+CLOCK_SLEW_LIBERTY_flat = $(FLAT_LIBERTY_$(3))
+CLOCK_SLEW_LIBERTY_partition = $(LIB_DIR)/sky130_fd_sc_hd__$(3).lib
+CLOCK_SLEW_NETLISTS_flat = $(FLAT_TOP_RUN)/layout/final.v $(FLAT_PARTITION_RUN)/layout/final.v
+CLOCK_SLEW_NETLISTS_partition = $(FLAT_PARTITION_RUN)/layout/final.v
+CLOCK_SLEW_TOP_flat = track_core
+CLOCK_SLEW_TOP_partition = sector_finder
+CLOCK_SLEW_SDC_flat = $(filter %_$(2).sdc,$(CLOCK_SLEW_TOP_SDCS))
+CLOCK_SLEW_SDC_partition = $(filter %_$(2).sdc,$(CLOCK_SLEW_PARTITION_SDCS))
+CLOCK_SLEW_TOP_SPEF_flat = $(FLAT_TOP_RUN)/parasitics/$(3).spef
+CLOCK_SLEW_TOP_SPEF_partition = $(FLAT_PARTITION_RUN)/parasitics/$(3).spef
+CLOCK_SLEW_PARTITION_SPEF_flat = $(FLAT_PARTITION_RUN)/parasitics/$(3).spef
+CLOCK_SLEW_PARTITIONS_flat = $(FLAT_PARTITIONS)
+CLOCK_SLEW_SESSIONS = $(foreach level,$(CLOCK_SLEW_LEVELS),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(level)_$(mode)_$(corner))))
+
+.PHONY: clock-slew
+clock-slew:
+	rm -rf $(CLOCK_SLEW_BUILD)
+	mkdir -p $(CLOCK_SLEW_BUILD)
+	$(foreach level,$(CLOCK_SLEW_LEVELS),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call clock_slew,$(level),$(mode),$(corner)))))
+	cat $(foreach session,$(CLOCK_SLEW_SESSIONS),$(CLOCK_SLEW_BUILD)/$(session).txt) > $(CLOCK_SLEW_BUILD)/summary.txt; \
+	  status=$$?; cat $(CLOCK_SLEW_BUILD)/summary.txt; test $$status -eq 0
+	test $$(grep -c " pass$$" $(CLOCK_SLEW_BUILD)/summary.txt) -eq $(words $(CLOCK_SLEW_SESSIONS))
+
+# A failed session leaves its line in the summary, so the others still run.
+# $(1) level, $(2) mode, $(3) corner
+define clock_slew
+	-CLOCK_SLEW_LEVEL=$(1) CLOCK_SLEW_MODE=$(2) CLOCK_SLEW_CORNER=$(3) CLOCK_SLEW_REPORT=$(CLOCK_SLEW_BUILD)/$(1)_$(2)_$(3) \
+	CLOCK_SLEW_LIBERTY="$(CLOCK_SLEW_LIBERTY_$(1))" CLOCK_SLEW_NETLISTS="$(CLOCK_SLEW_NETLISTS_$(1))" \
+	CLOCK_SLEW_TOP=$(CLOCK_SLEW_TOP_$(1)) CLOCK_SLEW_SDC=$(CLOCK_SLEW_SDC_$(1)) CLOCK_SLEW_TOP_SPEF=$(CLOCK_SLEW_TOP_SPEF_$(1)) \
+	CLOCK_SLEW_PARTITION_SPEF=$(CLOCK_SLEW_PARTITION_SPEF_$(1)) CLOCK_SLEW_PARTITION_INSTANCES="$(CLOCK_SLEW_PARTITIONS_$(1))" \
+	  timeout 900 $(STA_EXE) -no_init -no_splash -threads $(CLOCK_SLEW_THREADS) -exit flow/scripts/clock_slew.tcl \
+	  > $(CLOCK_SLEW_BUILD)/$(1)_$(2)_$(3).log 2>&1
+	@grep "clock_slew FAIL" $(CLOCK_SLEW_BUILD)/$(1)_$(2)_$(3).log || true
 
 endef

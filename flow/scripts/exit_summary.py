@@ -147,14 +147,15 @@ def goal_target(goal_entry, unit):
     return " and ".join(bounds) + (f" {unit}" if unit else "")
 
 
-# Flat timing: "MODE CORNER name value ... pass", or "... FAIL findings"
-def flat_sessions(inputs, path):
+# Flat timing: "MODE CORNER name value ... pass", or "... FAIL findings"; the clock
+# slew check puts the level first.
+def flat_sessions(inputs, path, keys=2):
     sessions = {}
     for count, line in enumerate(inputs.text(path).splitlines(), 1):
         tokens = line.split()
-        if len(tokens) < 3:
+        if len(tokens) < keys + 1:
             raise Unread(f"{path}:{count}: line not understood")
-        key, rest, figures = tuple(tokens[:2]), tokens[2:], {}
+        key, rest, figures = tuple(tokens[:keys]), tokens[keys:], {}
         while rest and rest[0] not in ("pass", "FAIL"):
             if len(rest) < 2:
                 raise Unread(f"{path}:{count}: no verdict at the end")
@@ -176,6 +177,39 @@ def flat_figure(inputs, path, mode, corner, name, text):
     if name not in figures:
         raise Unread(f"no {name} in the {mode} {corner} line of {path}")
     return text(figures[name]), passed, None if passed else f"the {mode} {corner} session failed: {findings}"
+
+
+# Clock tree slew: "LEVEL MODE CORNER name value ... pass", or "... FAIL findings". A failed
+# session may have stopped before its figures.
+def clock_slew_sessions(inputs, path, level, modes, corners):
+    sessions = flat_sessions(inputs, path, keys=3)
+    measured = []
+    failed = []
+    for mode in modes:
+        for corner in corners:
+            if (level, mode, corner) not in sessions:
+                raise Unread(f"no {level} {mode} {corner} line in {path}")
+            figures, passed, findings = sessions[(level, mode, corner)]
+            if not passed:
+                failed.append(f"{level} {mode} {corner}: {findings}")
+            if "worst_ns" in figures and "limit_ns" in figures:
+                measured.append((mode, corner, figures))
+            elif passed:
+                raise Unread(f"no worst_ns or limit_ns in the {level} {mode} {corner} line of {path}")
+    if not measured:
+        raise Unread("; ".join(failed) or f"no {level} session asked of {path}")
+    return measured, failed
+
+
+def clock_slew_limit(sessions):
+    limits = sorted({figures["limit_ns"] for _, _, figures in sessions[0]})
+    return f"<= {' to '.join(f'{value:.3f}' for value in limits)} ns (SDC clock-path limit)"
+
+
+def clock_slew(sessions):
+    measured, failed = sessions
+    mode, corner, figures = max(measured, key=lambda session: session[2]["worst_ns"])
+    return f"{figures['worst_ns']:.3f} ns ({mode} {corner})", not failed, "; ".join(failed) or None
 
 
 # Logs of the project's own checks
@@ -337,6 +371,14 @@ def criteria(args, inputs):
         add(f"Skew over the flat design, {corner}", f"<= {args.skew_limit} ns",
             lambda corner=corner: flat_figure(inputs, flat, CLOCK_MODE, corner, "skew_ns",
                                               lambda value: f"{value:.3f} ns"))
+
+    # clock tree slew at every mode and corner
+    clock_slew_summary = build / "clock_slew" / "summary.txt"
+    for level, label in (("flat", "top with its partitions, flat"), ("partition", "partition alone")):
+        sessions = lambda level=level: clock_slew_sessions(inputs, clock_slew_summary, level,
+                                                           args.flat_modes.split(), args.flat_corners.split())
+        add(f"Clock tree slew, {label}", lambda sessions=sessions: clock_slew_limit(sessions()),
+            lambda sessions=sessions: clock_slew(sessions()))
 
     # layout
     add("PLL keep-out", "no cell, core signal or core grid",

@@ -164,7 +164,8 @@ top's flow through placement, the SRAM register check, the four-state reset chec
 Other targets: `make sector_finder` and `make track_core` (each level to GDS and its
 hand-off views), `make flat-timing` (flat timing, clock insertion, skew and feedback tap
 from both levels' sign-off runs), `make view-check`, `make capture-timing`, `make
-sram-slew`, `make check-spares`, `make four-state`, `make scan-shift`, `make formal` and
+sram-slew`, `make clock-slew` (slew at every clock tree pin, flat and on the partition
+alone), `make check-spares`, `make four-state`, `make scan-shift`, `make formal` and
 `make exit-summary`.
 `make signoff` runs them all after both levels' layouts and sign-off runs, which are
 `signoff run signoff/sector_finder.toml` and then `signoff run signoff/track_core.toml`,
