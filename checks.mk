@@ -209,7 +209,7 @@ define capture_timing
 endef
 
 # The top's hand-off timing views timed at the chip level, one session per mode
-# and corner, against the flat run's worst slack at each group of ports
+# and corner, against the flat run's slack at every port
 VIEW_CHECK_VIEWS ?= $(BUILD)/track_core/views
 VIEW_CHECK_FLAT ?= $(FLAT_BUILD)
 VIEW_CHECK_BUILD ?= $(BUILD)/view_check
@@ -223,6 +223,14 @@ VIEW_CHECK_CLOCK_func = clk_ref
 VIEW_CHECK_CLOCK_shift = test_clk
 VIEW_CHECK_SDC_CLOCK_func = clk_core
 VIEW_CHECK_SDC_CLOCK_shift = test_clk
+# Widest difference at any port on the release 1.1 layout (run 15) over ss, tt
+# and ff, and 0.03 ns more: 0.230 ns in func and 0.300 ns in shift, both at ss
+# on the hold side of hit_data[125], where the view has the larger slack. The
+# port registers of hit_data[112] to [138], hit_valid and hit_start sit on one
+# branch of the tree, where the clock arrives 0.29 ns later with the sign-off
+# parasitics than with the view's own extraction (0.13 ns at FB).
+VIEW_CHECK_TOLERANCE_func ?= 0.26
+VIEW_CHECK_TOLERANCE_shift ?= 0.33
 VIEW_CHECK_SESSIONS = $(foreach mode,$(VIEW_CHECK_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS),$(mode)_$(corner)))
 # Corners that make flat-timing leaves out get flat sessions of their own here.
 # The view check reads only their port figures, and their verdicts count
@@ -239,6 +247,10 @@ view-check:
 	$(foreach mode,$(VIEW_CHECK_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS),$(call view_check,$(mode),$(corner))))
 	@cat $(foreach session,$(VIEW_CHECK_SESSIONS),$(VIEW_CHECK_BUILD)/$(session).txt) > $(VIEW_CHECK_BUILD)/summary.txt; \
 	status=$$?; grep -v " constraints " $(VIEW_CHECK_BUILD)/summary.txt; \
+	for mode in $(VIEW_CHECK_MODES); do awk -v mode=$$mode '$$1 == mode && $$3 == "widest" && $$4 > widest \
+	  {widest = $$4; corner = $$2; where = $$0; sub(/^.* widest [^ ]* at /, "", where)} \
+	  END {if (corner) print mode " widest over every corner " widest " at " corner ", " where}' \
+	  $(VIEW_CHECK_BUILD)/summary.txt; done; \
 	if test $$status -eq 0 && ! grep -q " FAIL" $(VIEW_CHECK_BUILD)/summary.txt \
 	  && test $$(grep -c "^[a-z]* [A-Za-z0-9_]* pass$$" $(VIEW_CHECK_BUILD)/summary.txt) -eq $(words $(VIEW_CHECK_SESSIONS)); then \
 	  echo "view check: PASS"; else echo "view check: FAIL"; exit 1; fi
@@ -250,7 +262,7 @@ define view_check
 	VIEW_CHECK_LIBERTY=$(VIEW_CHECK_LIBERTY_$(2)) VIEW_CHECK_VIEW=$(VIEW_CHECK_VIEWS)/track_core_$(1)_$(2).lib \
 	VIEW_CHECK_SDC=$(VIEW_CHECK_VIEWS)/track_core_$(1).sdc VIEW_CHECK_FLAT=$(call view_check_flat,$(2))/$(1)_$(2)_ports.txt \
 	VIEW_CHECK_CLOCK=$(VIEW_CHECK_CLOCK_$(1)) VIEW_CHECK_SDC_CLOCK=$(VIEW_CHECK_SDC_CLOCK_$(1)) \
-	VIEW_CHECK_FEEDBACK=$(VIEW_CHECK_VIEWS)/track_core_feedback.txt \
+	VIEW_CHECK_FEEDBACK=$(VIEW_CHECK_VIEWS)/track_core_feedback.txt VIEW_CHECK_TOLERANCE=$(VIEW_CHECK_TOLERANCE_$(1)) \
 	  timeout 1800 $(STA_EXE) -no_init -no_splash -threads $(VIEW_CHECK_THREADS) -exit flow/scripts/view_check.tcl \
 	  > $(VIEW_CHECK_BUILD)/$(1)_$(2).log 2>&1
 	@grep "view_check FAIL" $(VIEW_CHECK_BUILD)/$(1)_$(2).log || true

@@ -401,10 +401,14 @@ No sign-off item is open (run 15). The following rest on estimates or were not c
   offsets after extraction are those under The PLL.
 * The block's timing views are checked by one chip-level session per mode and corner at
   ss, tt and ff (``make view-check``), which applies them as described under Port timing
-  and compares each port group's worst slack with flat timing within 0.18 ns in func and
-  0.21 ns in shift. The largest differences are 0.148 ns in func (register outputs at ss)
-  and 0.174 ns in shift (scan inputs at ss) (run 15). Within a group only the worst port
-  is compared, so a single port can differ by more.
+  and compares the setup and hold slack of every port, rising and falling, with flat
+  timing within 0.26 ns in func and 0.33 ns in shift. The largest differences on the
+  release 1.1 layout are 0.230 ns in func and 0.300 ns in shift, both on the hold side of
+  ``hit_data[125]`` at ss, where the view has the larger slack. The views take the clock
+  tree from the flow's extraction, and on the branch that clocks the port registers of
+  ``hit_data[112]`` to ``[138]``, ``hit_valid`` and ``hit_start`` the clock arrives up to
+  0.29 ns later with the sign-off parasitics. The views therefore overstate the hold slack
+  of these ports by up to 0.30 ns.
 * The block's DRC did not check density, and it took the partitions, which passed in their
   own run, and the kit's SRAMs as black boxes. The PLL was checked by neither DRC nor LVS.
 * ``pll_lock`` leaves about 13 fF of the ``LOCK`` pin's load limit beyond the constraints'

@@ -870,5 +870,5 @@ level. A maximum delay with ``-ignore_clock_latency`` moves by the early arrival
 input and by the late arrival to an output, because the view folds the clock insertion into
 its arcs: at ss in ``func`` for the release 1.1 layout the bound becomes 11.792 ns minus
 4.190 ns from an input and 11.792 ns plus 4.631 ns to an output. The project's view check
-(``make view-check``) applies the views this way at ss, tt and ff and compares every port
-group with flat timing of the same corner.
+(``make view-check``) applies the views this way at ss, tt and ff and compares the setup
+and hold slack of every port with flat timing of the same corner.

@@ -288,14 +288,18 @@ def capture_timing(inputs, path, corners):
     return ", ".join(figures), not failed, ", ".join(failed) or None
 
 
-# The verdict from the step's log, the widest group difference from the check's summary
+# The verdict from the step's log, the widest port difference from the check's summary:
+# "... hit setup view 2.812 flat 2.790 difference 0.190 at hit_data[125] rise, 516 transitions at 258 of 258 ports"
 def view_check(inputs, log, summary):
     _, passed, failed = logged_verdict(inputs, log, r"^view check: (?P<verdict>\w+)")
-    differences = [float(value) for value in
-                   re.findall(r" (?:setup|hold) .* difference\s+(-?[0-9.]+) ", inputs.text(summary))]
-    if not differences:
+    groups = re.findall(r" (?:setup|hold) .* difference\s+(-?[0-9.]+) at .*, (\d+) transitions at ",
+                        inputs.text(summary))
+    if not groups:
         raise Unread(f"no group differences in {summary}")
-    return f"{len(differences)} group checks, widest difference {max(differences):.3f} ns", passed, failed
+    widest = max(float(difference) for difference, _ in groups)
+    transitions = sum(int(count) for _, count in groups)
+    return (f"{transitions} port transitions in {len(groups)} group checks, widest difference {widest:.3f} ns",
+            passed, failed)
 
 
 # The plan is a source file, so its age is not held against the run.
@@ -418,7 +422,7 @@ def criteria(args, inputs):
                                                r"^spare summary: (?P<figure>.*)$"))
     add("Scan capture timing", "setup and hold met, tree after the mux as in func",
         lambda: capture_timing(inputs, build / "capture_timing" / "summary.txt", args.flat_corners.split()))
-    add("Chip-level timing of the hand-off views", "every port group within the flat run's tolerance",
+    add("Chip-level timing of the hand-off views", "every port within the flat run's tolerance",
         lambda: view_check(inputs, logs / "view_check.log", build / "view_check" / "summary.txt"))
     add("Handshake proof", "prove and cover PASS",
         lambda: handshake(inputs, build / "formal" / "reg_port", ("prove", "cover")))

@@ -202,17 +202,73 @@ if {$hold_worst < 0} {
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $report.rpt
 
-# worst slack at each port and the port delays' reference registers, for the
-# comparison with the hand-off views
+# Worst slack at each port by its own transition, the port's logic value (X
+# unless held by the case analysis), and the port delays' reference registers,
+# for the comparison with the hand-off views
 set handle [open ${report}_ports.txt w]
 foreach key [lsort [array names ::clock_arrival::chosen]] {
   set pin $::clock_arrival::chosen($key)
   puts $handle [list reference [lindex [split $key ,] 0] [get_full_name $pin] \
     [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
 }
+
+# A maximum delay also ends at pins without a timing check and so without a
+# capturing clock (dead ends): antenna diodes, and in func the reset mux input
+# that the case analysis cuts off from rst_n. No view arc stands for a dead
+# end, so an input that reaches one takes its figure from its worst path to the
+# checked ends. One query over every endpoint finds them, since a query from
+# every port would more than double the session.
+set input_names [lmap port [all_inputs] {get_full_name $port}]
+set dead_ends [dict create max {} min {}]
+set reaching [dict create max {} min {}]
+foreach side {max min} {
+  foreach end [find_timing_paths -path_delay $side -group_path_count [sta::endpoint_count] -endpoint_path_count 1] {
+    set pin [get_property $end endpoint]
+    if {[get_property $end endpoint_clock] ne "NULL" || [get_property $pin is_port]} {
+      continue
+    }
+    set slack [get_property $end slack]
+    dict lappend dead_ends $side [get_full_name $pin]
+    foreach start [get_fanin -to $pin -startpoints_only -flat] {
+      set name [get_full_name $start]
+      if {$name in $input_names
+          && (![dict exists $reaching $side $name] || $slack < [dict get $reaching $side $name])} {
+        dict set reaching $side $name $slack
+      }
+    }
+  }
+}
+puts "flat_timing ends without a timing check: max {[dict get $dead_ends max]} min {[dict get $dead_ends min]}"
+
+# An input whose slack lies below that of every dead end it reaches keeps it.
+# Otherwise its paths come one per endpoint in slack order, and the worst
+# checked end comes at most one place after all the dead ends.
+proc port_slack {port side transition} {
+  set name [get_full_name $port]
+  set slack [get_property $port slack_${side}_$transition]
+  if {$slack eq "INF" || ![dict exists $::reaching $side $name]
+      || $slack < [dict get $::reaching $side $name] - 1e-5} {
+    return $slack
+  }
+  set count [expr {[llength [dict get $::dead_ends $side]] + 1}]
+  foreach end [find_timing_paths -${transition}_from $port -path_delay $side -group_path_count $count \
+      -endpoint_path_count 1 -sort_by_slack] {
+    if {[get_property $end endpoint_clock] ne "NULL" || [get_property [get_property $end endpoint] is_port]} {
+      return [get_property $end slack]
+    }
+  }
+  return INF
+}
+
 foreach port [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} [get_ports *]] {
-  puts $handle [list port [get_full_name $port] [get_property $port direction] \
-    [get_property $port slack_max] [get_property $port slack_min]]
+  set line [list port [get_full_name $port] [get_property $port direction] \
+    [sta::pin_sim_logic_value [sta::get_port_pin $port]]]
+  foreach side {max min} {
+    foreach transition {rise fall} {
+      lappend line [port_slack $port $side $transition]
+    }
+  }
+  puts $handle $line
 }
 close $handle
 

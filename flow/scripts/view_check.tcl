@@ -8,16 +8,6 @@ file delete -force $report.txt $report.rpt $report.v
 set failures {}
 set lines {}
 
-# Largest differences left on the release 1.1 layout (run 15), over ss, tt and
-# ff, and 0.03 ns more for the per-net spread between the view's extraction and
-# the sign-off parasitics. In func 0.148 ns at the register outputs (ss), whose
-# -ignore_clock_latency bound moves by the feedback arrival while their
-# registers in the north band take the clock later than FB, as the track output
-# registers do (0.138 ns). In shift 0.174 ns at the scan inputs (ss), whose
-# falling-edge head registers see the clock mux's slower falling edge, which the
-# view's tables do not follow. The 0.13 ns of release 1.0 (run 13) failed here.
-set tolerance [dict get {func 0.18 shift 0.21} $mode]
-
 proc fail {message} {
   lappend ::failures $message
   puts "view_check FAIL: $message"
@@ -43,10 +33,14 @@ proc stop {message} {
 
 # inputs
 foreach name {VIEW_CHECK_LIBERTY VIEW_CHECK_VIEW VIEW_CHECK_SDC VIEW_CHECK_FLAT VIEW_CHECK_CLOCK
-  VIEW_CHECK_SDC_CLOCK} {
+  VIEW_CHECK_SDC_CLOCK VIEW_CHECK_TOLERANCE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     stop "no $name given"
   }
+}
+set tolerance $::env(VIEW_CHECK_TOLERANCE)
+if {![string is double -strict $tolerance] || $tolerance <= 0} {
+  stop "tolerance $tolerance not understood"
 }
 foreach file [concat $::env(VIEW_CHECK_LIBERTY) $::env(VIEW_CHECK_VIEW) $::env(VIEW_CHECK_SDC) $::env(VIEW_CHECK_FLAT)] {
   if {![file isfile $file] || [file size $file] == 0} {
@@ -64,8 +58,13 @@ while {[gets $handle line] >= 0} {
   }
   switch -- $kind {
     port {
-      lassign $line -> name direction setup hold
-      dict set flat $name [list $setup $hold]
+      lassign $line -> name direction value
+      set slacks [lrange $line 4 end]
+      if {[llength $line] != 8 || $value ni {0 1 X}
+          || [llength [lsearch -all -regexp $slacks {^(INF|-?[0-9.]+)$}]] != 4} {
+        stop "unparsed line in $::env(VIEW_CHECK_FLAT): $line"
+      }
+      dict set flat $name [list $value {*}$slacks]
     }
     reference {
       lassign $line -> clock pin early late
@@ -270,10 +269,9 @@ foreach name {set_input_delay set_output_delay set_clock_uncertainty set_load se
 lappend lines "$mode $corner constraints $applied"
 
 # port groups, as the constraints arrange them; a check left out has a false path
-# Flat timing's worst rst_n path in func ends at the test-mode input of the
-# reset mux, which the case analysis stops and no view arc stands for. Its
-# figure only bounds the view's from below, so the third list takes the checks
-# that may not fall short of flat timing by more than the tolerance.
+# Ports that the case analysis holds must be held at the same value on both
+# sides. The clock port is not compared, because its slack is that of every
+# path that the clock launches, and the frame above stands for it.
 if {$mode eq "func"} {
   set groups {
     hit {{hit_data[*] hit_valid hit_start} {setup hold}}
@@ -282,8 +280,10 @@ if {$mode eq "func"} {
     track_outputs {{trk_data[*] trk_valid[*] trk_start scan_out[*]} {setup hold}}
     register_inputs {{reg_req reg_write reg_addr[*] reg_wdata[*]} {setup}}
     register_outputs {{reg_ack reg_rdata[*]} {setup}}
-    reset {{rst_n} {setup} {setup}}
+    reset {{rst_n} {setup}}
+    untimed {{pll_cfg[*] pll_lock} {}}
   }
+  set held {test_mode test_clk scan_en scan_in[*]}
 } else {
   set groups {
     hit {{hit_data[*] hit_valid hit_start} {setup hold}}
@@ -294,84 +294,149 @@ if {$mode eq "func"} {
     register_outputs {{reg_ack reg_rdata[*]} {setup hold}}
     scan_inputs {{scan_in[*]} {setup hold}}
     scan_outputs {{scan_out[*]} {setup hold}}
+    untimed {{pll_cfg[*] pll_lock} {}}
   }
+  set held {test_mode scan_en rst_n clk_ref}
 }
 
-# Worst slack over a group's ports and the count of ports with a timed path
-proc worst {values} {
-  set worst ""
-  set count 0
-  foreach value $values {
-    if {$value eq "INF"} {
-      continue
-    }
-    if {![string is double -strict $value]} {
-      fail "slack $value not understood"
-      return [list none 0]
-    }
-    incr count
-    if {$worst eq "" || $value < $worst} {
-      set worst $value
-    }
-  }
-  if {$worst eq ""} {
-    return [list none 0]
-  }
-  return [list [format %.3f $worst] $count]
-}
-
-# comparison
+# every port in exactly one place
+set places [dict create]
 dict for {group entry} $groups {
-  lassign $entry patterns checks bounds
+  foreach port [get_ports -quiet [lindex $entry 0]] {
+    dict lappend places [get_full_name $port] $group
+  }
+}
+foreach port [get_ports -quiet $held] {
+  dict lappend places [get_full_name $port] held
+}
+dict lappend places $clock clock
+foreach name $chip_ports {
+  if {![dict exists $places $name]} {
+    fail "port $name is in no group"
+  } elseif {[llength [dict get $places $name]] > 1} {
+    fail "port $name is in [join [dict get $places $name] { and }]"
+  }
+}
+
+# held ports
+set held_names [lmap port [get_ports -quiet $held] {get_full_name $port}]
+set different {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  set view_value [sta::pin_sim_logic_value [sta::get_port_pin $port]]
+  set flat_value [lindex [dict get $flat $name] 0]
+  if {$view_value ne $flat_value || ($flat_value ne "X") != ($name in $held_names)} {
+    lappend different "$name (view $view_value, flat $flat_value)"
+  }
+}
+set line "$mode $corner held [llength $held_names] ports"
+if {[llength $different] > 0} {
+  append line ", [llength $different] ports held otherwise"
+  fail "[llength $different] ports held otherwise than expected, such as [join [lrange $different 0 2] {, }]"
+} else {
+  append line " at the same value on both"
+}
+lappend lines $line "$mode $corner clock $clock not compared, the frame stands for it"
+puts $line
+
+# Every port and transition of each check, view against flat; a slack of INF
+# means no timed path.
+proc worst_of {values} {
+  set values [lsearch -all -inline -not -exact $values INF]
+  if {[llength $values] == 0} {
+    return none
+  }
+  return [format %.3f [tcl::mathfunc::min {*}$values]]
+}
+set widest {-1 {} {}}
+dict for {group entry} $groups {
+  lassign $entry patterns checks
   set ports [get_ports -quiet $patterns]
   if {[llength $ports] == 0} {
     fail "$group: no ports $patterns at the chip"
     continue
   }
-  foreach check {setup hold} index {0 1} property {slack_max slack_min} {
+  foreach check {setup hold} side {max min} offset {1 3} {
     set view_values {}
     set flat_values {}
+    set one_sided {}
+    set compared 0
+    set timed_ports 0
+    set group_widest {-1 {}}
     foreach port $ports {
-      lappend view_values [get_property $port $property]
-      lappend flat_values [lindex [dict get $flat [get_full_name $port]] $index]
+      set name [get_full_name $port]
+      set timed 0
+      foreach transition {rise fall} index [list $offset [expr {$offset + 1}]] {
+        set view [get_property $port slack_${side}_$transition]
+        set flat_slack [lindex [dict get $flat $name] $index]
+        foreach value [list $view $flat_slack] {
+          if {$value ne "INF" && ![string is double -strict $value]} {
+            stop "slack $value at $name not understood"
+          }
+        }
+        lappend view_values $view
+        lappend flat_values $flat_slack
+        if {$view eq "INF" && $flat_slack eq "INF"} {
+          continue
+        }
+        set timed 1
+        if {$view eq "INF" || $flat_slack eq "INF"} {
+          lappend one_sided "$name $transition (view [worst_of $view], flat [worst_of $flat_slack])"
+          continue
+        }
+        incr compared
+        set difference [expr {abs($view - $flat_slack)}]
+        if {$difference > [lindex $group_widest 0]} {
+          set group_widest [list $difference "$name $transition"]
+        }
+      }
+      incr timed_ports $timed
     }
-    lassign [worst $view_values] view view_count
-    lassign [worst $flat_values] flat_slack flat_count
-    set line [format "%s %s %-16s %-5s view %8s flat %8s" $mode $corner $group $check $view $flat_slack]
+    set line [format "%s %s %-16s %-5s view %8s flat %8s" $mode $corner $group $check \
+      [worst_of $view_values] [worst_of $flat_values]]
     if {$check ni $checks} {
-      if {$view ne "none" || $flat_slack ne "none"} {
+      if {$timed_ports > 0} {
         append line " timed where a false path was expected"
-        fail "$group $check timed where a false path was expected (view $view, flat $flat_slack)"
+        fail "$group $check timed at $timed_ports ports where a false path was expected"
       } else {
         append line " false path on both"
       }
-      lappend lines $line
-      puts $line
-      continue
-    }
-    if {$view eq "none" || $flat_slack eq "none"} {
+    } elseif {$compared == 0} {
       append line " missing"
-      fail "$group $check missing (view $view, flat $flat_slack)"
+      fail "$group $check timed on neither side"
     } else {
-      set difference [format %.3f [expr {abs($view - $flat_slack)}]]
-      set note ""
-      if {$check in $bounds} {
-        set difference [format %.3f [expr {max(0.0, $flat_slack - $view)}]]
-        set note ", flat a lower bound"
+      lassign $group_widest difference where
+      set difference [format %.3f $difference]
+      append line [format " difference %6s at %s, %d transitions at %d of %d ports" \
+        $difference $where $compared $timed_ports [llength $ports]]
+      if {$difference > [lindex $widest 0]} {
+        set widest [list $difference $where "$group $check"]
       }
-      append line [format " difference %6s ports %d/%d%s" $difference $view_count $flat_count $note]
       if {$difference > $tolerance} {
         append line " beyond $tolerance"
-        fail "$group $check [expr {$check in $bounds ? "falls short of flat timing" : "differs"}] by $difference ns, tolerance $tolerance"
+        fail "$group $check differs by $difference ns at $where, tolerance $tolerance"
       }
-      if {$view_count != $flat_count} {
-        append line " port count"
-        fail "$group $check timed at $view_count ports in the view, $flat_count in the flat run"
+      if {$timed_ports != [llength $ports]} {
+        append line " untimed ports"
+        fail "$group $check timed at $timed_ports of [llength $ports] ports"
       }
+    }
+    if {[llength $one_sided] > 0} {
+      append line " timed on one side only"
+      fail "$group $check timed on one side only at [llength $one_sided] transitions,\
+        such as [join [lrange $one_sided 0 2] {, }]"
     }
     lappend lines $line
     puts $line
   }
+}
+lassign $widest difference where group
+if {$difference < 0} {
+  fail "no port compared"
+} else {
+  set line "$mode $corner widest $difference at $where ($group), tolerance $tolerance"
+  lappend lines $line
+  puts $line
 }
 
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $report.rpt

@@ -102,8 +102,10 @@ chip team's notes are the document Track core integration notes (`doc/integratio
 | Partition constraints | `make sector_finder` | `build/sector_finder/views/sector_finder_func.sdc`, `sector_finder_shift.sdc` |
 
 `make view-check` times the top's func and shift views in a chip-level session at ss, tt
-and ff and compares each port group's worst slack with flat timing (81 group checks,
-within 0.18 ns in func and 0.21 ns in shift, widest 0.148 and 0.174 ns, run 16).
+and ff and compares the setup and hold slack of every port, rising and falling, with flat
+timing. On the release 1.1 layout the widest difference is 0.230 ns in func and 0.300 ns
+in shift, both on the hold side of `hit_data[125]` at ss, against tolerances of 0.26 and
+0.33 ns.
 
 Nothing is open. These rest on estimates or were not checked:
 
@@ -121,8 +123,10 @@ Nothing is open. These rest on estimates or were not checked:
 * The scan capture state is no sign-off mode. It is timed flat beside func by `make
   capture-timing`, with `rst_n` held inactive, since in test mode it may change only while
   `test_clk` is stopped.
-* The view check compares each port group's worst port only; within a group a port can
-  differ by more than the tolerance.
+* The top's timing views take their clock tree from the flow's extraction. On the
+  branch that clocks the port registers of `hit_data[112]` to `[138]`, `hit_valid` and
+  `hit_start`, the clock arrives up to 0.29 ns later with the sign-off parasitics at ss,
+  so the views show up to 0.30 ns more hold slack there than flat timing does.
 * The feedback-tap leaf is sized on estimated wires, with no trim after routing.
 * One mutant survives at the top: `u_mask_reader.held` without reset, whose value after
   reset is never observable (run 6).
