@@ -29,7 +29,7 @@ SF_ROUTER_VARS = CTS_ARGS="-max_skew 0.1 -max_slew 0.22"
 # the same tree on the compact outline. The flat design's limit stays 0.7 ns.
 # The leaves aim at 0.16 ns at ss, the libraries' pace, which the builder took
 # before the constraints gave a clock-path slew limit.
-TC_ROUTER_VARS = CTS_ARGS="-max_skew 0.3 -max_slew 0.16"
+TC_ROUTER_VARS = CTS_ARGS="-max_skew 0.3 -max_slew 0.14"
 SIMULATE = $(SIMULATOR_EXE) sim
 TOOL_VERSIONS = $(shell $(SYNTH_EXE) --version; $(ROUTER_EXE) --version; $(EQUIV_EXE) --version)
 
