@@ -13,12 +13,20 @@ set core_um [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / dou
   [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
 lassign [spare_group_size $plan] half_width half_height
 
-# The keep-out, and the corner of the south band where the clock root and
-# the first levels of the tree leave the PLL
+# The keep-out, the corner of the south band where the clock root and the
+# first levels of the tree leave the PLL, and the strips of the south and mask
+# bands along the partition row, where the window and mask wires enter the
+# partitions. A mask group at the mask registers' middle, 30 um above the
+# partitions, left global routing a track over there (run 17).
 set side $::floorplan(partition_side)
 set south_top [lindex $::floorplan(band_south) 1]
+set mask_bottom [lindex $::floorplan(band_mask) 0]
+set die_right [lindex $::floorplan(die) 2]
+set entry_strip 60.0
 set root_corner [list 0 0 [expr {[lindex $::floorplan(keepout) 2] + 60.0}] $south_top]
-set forbidden [spare_forbidden $block 2.0 [list $::floorplan(keepout) $root_corner]]
+set south_strip [list 0 [expr {$south_top - $entry_strip}] $die_right $south_top]
+set mask_strip [list 0 $mask_bottom $die_right [expr {$mask_bottom + $entry_strip}]]
+set forbidden [spare_forbidden $block 2.0 [list $::floorplan(keepout) $root_corner $south_strip $mask_strip]]
 
 # Sector of an x position: the middle of each channel between partitions divides them
 set sector_bounds {}
@@ -39,7 +47,7 @@ proc sector_of {x bounds} {
 set members [dict create]
 set west_edge [lindex $::floorplan(partition_x) 0]
 set east_edge [expr {[lindex $::floorplan(partition_x) end] + $side}]
-lassign $::floorplan(band_mask) mask_bottom mask_top
+set mask_top [lindex $::floorplan(band_mask) 1]
 set north_bottom [lindex $::floorplan(band_north) 0]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm CLK] eq "NULL" || [[$inst getMaster] isBlock]} {
@@ -60,8 +68,6 @@ foreach inst [$block getInsts] {
     dict lappend members mask_$sector [list $x $y]
   } elseif {$y >= $north_bottom} {
     dict lappend members north_$sector [list $x $y]
-  } elseif {$y >= $mask_top} {
-    dict lappend members row_gap [list $x $y]
   }
 }
 
