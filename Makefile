@@ -46,7 +46,7 @@ SF_ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_H
   $(SF_ROUTER_VARS)
 FLOORPLAN_SCRIPTS = flow/scripts/floorplan.py flow/scripts/pins.tcl flow/scripts/pdn.tcl \
   flow/scripts/scan_swap.tcl flow/scripts/check_design.tcl $(CHECK_FILES)
-PLACE_SCRIPTS = flow/scripts/scan_stitch.tcl flow/scripts/spare_cells.tcl flow/sector_finder/post_global_place.tcl \
+PLACE_SCRIPTS = flow/scripts/cut_resistance.tcl flow/scripts/scan_stitch.tcl flow/scripts/spare_cells.tcl flow/sector_finder/post_global_place.tcl \
   flow/sector_finder/spares.json flow/scripts/tie_padding.tcl flow/scripts/check_design.tcl \
   $(CHECK_FILES) flow/scripts/check_floorplan.py flow/scripts/report_timing.tcl
 SF_STAGE_CONFIG = $(PROJECT_ROOT)/flow/sector_finder
@@ -56,16 +56,16 @@ RC_RULES_fast = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min
 RC_RULES_typical = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 SF_FINAL = $(SF_BUILD)/final
 SF_VIEWS = $(SF_BUILD)/views
-FINAL_SCRIPTS = flow/scripts/gds_pins.py flow/scripts/check_design.tcl $(CHECK_FILES) flow/scripts/report_timing.tcl
-VIEW_SCRIPTS = flow/scripts/write_views.tcl flow/scripts/write_sdc.tcl
+FINAL_SCRIPTS = flow/scripts/cut_resistance.tcl flow/scripts/gds_pins.py flow/scripts/check_design.tcl $(CHECK_FILES) flow/scripts/report_timing.tcl
+VIEW_SCRIPTS = flow/scripts/cut_resistance.tcl flow/scripts/write_views.tcl flow/scripts/write_sdc.tcl
 VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_RC_RULES_ss_100C_1v60 = $(RC_RULES_slow)
 VIEW_RC_RULES_tt_025C_1v80 = $(RC_RULES_typical)
 VIEW_RC_RULES_ff_n40C_1v95 = $(RC_RULES_fast)
-ROUTE_SCRIPTS = flow/scripts/check_design.tcl $(CHECK_FILES) flow/scripts/report_timing.tcl
-GRT_SCRIPTS = flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl flow/scripts/tie_padding.tcl \
+ROUTE_SCRIPTS = flow/scripts/cut_resistance.tcl flow/scripts/check_design.tcl $(CHECK_FILES) flow/scripts/report_timing.tcl
+GRT_SCRIPTS = flow/scripts/cut_resistance.tcl flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl flow/scripts/tie_padding.tcl \
   $(ROUTE_FILES) flow/scripts/check_design.tcl $(CHECK_FILES) flow/scripts/report_timing.tcl
-CTS_SCRIPTS = flow/scripts/partition_pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/spare_cells.tcl flow/scripts/tie_padding.tcl \
+CTS_SCRIPTS = flow/scripts/cut_resistance.tcl flow/scripts/partition_pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/spare_cells.tcl flow/scripts/tie_padding.tcl \
   flow/scripts/check_design.tcl $(CHECK_FILES) flow/scripts/report_timing.tcl
 
 .PHONY: synth-sector_finder floorplan-sector_finder place-sector_finder equivalence-sector_finder image-sector_finder

@@ -41,7 +41,7 @@ TC_FLOORPLAN_SCRIPTS = flow/scripts/top_floorplan.py flow/scripts/top_pins.tcl f
 TC_PLACE_SCRIPTS = flow/scripts/top_image.tcl flow/scripts/top_timing.tcl flow/scripts/tie_padding.tcl \
   flow/scripts/top_scan_stitch.tcl flow/scripts/spare_cells.tcl flow/track_core/post_global_place.tcl flow/track_core/spares.json
 TC_STAGE_CONFIG = $(PROJECT_ROOT)/flow/track_core
-TC_GATE_SCRIPTS = flow/scripts/top_check_design.tcl flow/scripts/check_design.tcl $(CHECK_FILES) \
+TC_GATE_SCRIPTS = flow/scripts/cut_resistance.tcl flow/scripts/top_check_design.tcl flow/scripts/check_design.tcl $(CHECK_FILES) \
   flow/scripts/top_timing.tcl
 TC_CTS_SCRIPTS = flow/track_core/pre_cts.tcl flow/track_core/post_cts.tcl flow/scripts/top_feedback_tap.tcl \
   flow/scripts/top_sram_clock.tcl flow/scripts/spare_cells.tcl \
@@ -250,7 +250,7 @@ TC_VIEW_LIBERTY_tt_025C_1v80 = $(LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib \
   $(TC_SRAM_VIEWS)/$(SRAM_MACRO)_TT_1p8V_25C.lib views/pll/clock_pll_tt_025C_1v80.lib \
   $(TC_PARTITION_VIEWS)/sector_finder_tt_025C_1v80.lib
 TC_VIEW_LIBERTY_ff_n40C_1v95 = $(FAST_LIB) $(TC_FAST_LIBS)
-TC_VIEW_INPUTS = flow/scripts/top_write_views.tcl $(TC_SDCS) $(foreach corner,$(VIEW_CORNERS),$(TC_VIEW_LIBERTY_$(corner)))
+TC_VIEW_INPUTS = flow/scripts/cut_resistance.tcl flow/scripts/top_write_views.tcl $(TC_SDCS) $(foreach corner,$(VIEW_CORNERS),$(TC_VIEW_LIBERTY_$(corner)))
 
 $(TC_BUILD)/views.inputs: $(TC_BUILD)/final.done FORCE
 	@$(PYTHON) flow/scripts/stamp.py $@ $(TC_BUILD)/final.inputs $(TC_VIEW_INPUTS) \

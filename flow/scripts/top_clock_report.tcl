@@ -7,6 +7,7 @@ foreach liberty $::env(CLOCK_LIBERTY) {
   read_liberty $liberty
 }
 read_db $::env(CLOCK_DB)
+source [file join [file dirname [file normalize [info script]]] cut_resistance.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]

@@ -10,6 +10,7 @@ foreach liberty $::env(ECO_LIBERTY) {
   read_liberty $liberty
 }
 read_db $::env(ECO_DB)
+source [file join [file dirname [file normalize [info script]]] cut_resistance.tcl]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)

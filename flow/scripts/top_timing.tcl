@@ -7,6 +7,7 @@ foreach liberty $::env(TIMING_LIBERTY) {
   read_liberty $liberty
 }
 read_db $::env(TIMING_DB)
+source [file join [file dirname [file normalize [info script]]] cut_resistance.tcl]
 
 # Behind the tree, port delays count from the mean arrival at the registers.
 set tree_built [expr {[info exists ::env(TIMING_CLOCK_TREE)] && $::env(TIMING_CLOCK_TREE)}]

@@ -8,6 +8,7 @@ foreach liberty $::env(VIEW_LIBERTY) {
   read_liberty $liberty
 }
 read_db $::env(VIEW_DB)
+source [file join [file dirname [file normalize [info script]]] cut_resistance.tcl]
 set ::clock_tree_built 1
 
 # Constraints

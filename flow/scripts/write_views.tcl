@@ -5,6 +5,7 @@ foreach lef $::env(VIEW_LEFS) {
 }
 read_liberty $::env(VIEW_LIBERTY)
 read_db $::env(VIEW_DB)
+source [file join [file dirname [file normalize [info script]]] cut_resistance.tcl]
 
 # The view's constraints have no driving cells on the inputs, which the
 # timing model would otherwise count into every arc.
