@@ -71,6 +71,10 @@ TC_SHIFT_HOLD_MARGIN = 0.1
 # and the flow's routed report read it 0.022 ns apart (run 13: +0.093 against
 # +0.071 ns), and the margin covers twice that.
 TC_HOLD_ECO_MARGIN = 0.05
+# Slew and capacitance are repaired once more on the routed layout at ss, 10%
+# inside the limits, with the kit's via resistance in the extraction as
+# sign-off has it.
+TC_REPAIR_ECO_MARGIN = 10
 
 .PHONY: synth-track_core floorplan-track_core place-track_core cts-track_core grt-track_core route-track_core final-track_core \
   views-track_core track_core clean-track_core
@@ -195,6 +199,7 @@ $(TC_BUILD)/route.done: $(TC_BUILD)/route.inputs
 	rm -rf $(TC_BUILD)/timing/route_* $(TC_BUILD)/clock/route_*
 	$(TC_ORFS) do-5_2_route do-5_3_fillcell > $(TC_BUILD)/route.log 2>&1 || { tail -30 $(TC_BUILD)/route.log; exit 1; }
 	echo "route: $$(grep -c 'violation type' $(TC_REPORTS)/5_route_drc.rpt) router violations"
+	$(call top_eco,$(TC_RESULTS)/5_3_fillcell.odb,electrical,slow,$(TC_BUILD)/eco/electrical)
 	$(call top_eco,$(TC_RESULTS)/5_3_fillcell.odb,hold,fast,$(TC_BUILD)/eco/hold)
 	# A pin that one diode leaves over its ratio gets another in the next round.
 	$(foreach round,1 2 3,$(call top_antenna_round,$(TC_RESULTS)/5_3_fillcell.odb,$(TC_BUILD)/antenna,$(round)))
@@ -370,14 +375,14 @@ define top_antenna_eco
 	  || { tail -20 $(3).log; exit 1; }
 endef
 
-# Hold repair on the routed database, in place, in a session of one corner
+# One repair step on the routed database, in place, in a session of one corner
 # $(1) database, $(2) step, $(3) corner, $(4) log stem
 define top_eco
 	mkdir -p $(dir $(4))
 	ECO_LEFS="$(TECH_LEF) $(CELL_LEF) $(TC_LEFS)" ECO_DB=$(1) ECO_STEP=$(2) \
 	ECO_LIBERTY="$(if $(filter slow,$(3)),$(SLOW_LIB) $(TC_SLOW_LIBS),$(FAST_LIB) $(TC_FAST_LIBS))" \
 	ECO_SDC=$(filter %_func.sdc,$(TC_SDCS)) ECO_RC=$(PLATFORM_DIR)/setRC.tcl ECO_RC_RULES=$(RC_RULES_$(3)) \
-	ECO_HOLD_MARGIN=$(TC_HOLD_ECO_MARGIN) ECO_PADDING=flow/scripts/tie_padding.tcl ECO_DRC_REPORT=$(4)_drc.rpt \
+	ECO_HOLD_MARGIN=$(TC_HOLD_ECO_MARGIN) ECO_REPAIR_MARGIN=$(TC_REPAIR_ECO_MARGIN) ECO_PADDING=flow/scripts/tie_padding.tcl ECO_DRC_REPORT=$(4)_drc.rpt \
 	ECO_FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
 	  $(ROUTER) flow/scripts/top_eco.tcl > $(4).log 2>&1 && grep "top_eco" $(4).log \
 	  || { tail -20 $(4).log; exit 1; }

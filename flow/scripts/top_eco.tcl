@@ -1,8 +1,11 @@
-# Hold repair on the routed database, in a session of the fast corner, then routed again
-# The flow repairs hold with both corners loaded in one session, where the
-# reference register of the port budgets takes a latency that mixes them, and
-# a few output ports stayed up to 0.05 ns short at ff once the wires were
-# extracted.
+# Repairs on the routed database, in a session of one corner, then routed again
+# Steps: electrical (slow corner), slew and capacitance repair with extracted
+# wires, since the flow repairs them on estimates and ten data pins came out
+# up to 0.075 ns over the slew limit at sign-off's extraction (run 17); hold
+# (fast corner), hold repair with extracted wires. The flow repairs hold with
+# both corners loaded in one session, where the reference register of the
+# port budgets takes a latency that mixes them, and a few output ports stayed
+# up to 0.05 ns short at ff once the wires were extracted.
 foreach lef $::env(ECO_LEFS) {
   read_lef $lef
 }
@@ -16,34 +19,53 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 source $::env(ECO_RC)
-if {$::env(ECO_STEP) ne "hold"} {
-  error "top_eco: no step $::env(ECO_STEP)"
+set step $::env(ECO_STEP)
+if {$step ni {electrical hold}} {
+  error "top_eco: no step $step"
 }
 extract_parasitics -for_timing -ext_model_file $::env(ECO_RC_RULES)
-set margin $::env(ECO_HOLD_MARGIN)
-set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts "top_eco: worst hold slack [format %.3f $worst] ns before, margin $margin ns"
-if {$worst >= $margin} {
-  puts "top_eco: 0 endpoints below the margin"
-  exit
+
+proc electrical_misses {} {
+  set report [with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}]
+  set report $text
+  return [regexp -all -line {\(VIOLATED\)\s*$} $report]
 }
 
-# Only new cells move in legalization.
+if {$step eq "hold"} {
+  set margin $::env(ECO_HOLD_MARGIN)
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts "top_eco: worst hold slack [format %.3f $worst] ns before, margin $margin ns"
+  if {$worst >= $margin} {
+    puts "top_eco: 0 endpoints below the margin"
+    exit
+  }
+} else {
+  set margin $::env(ECO_REPAIR_MARGIN)
+  puts "top_eco: [electrical_misses] slew and capacitance misses before, margin $margin%"
+}
+
+# Only new and resized cells move in legalization.
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
+  dict set before [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
+if {$step eq "hold"} {
+  repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
+} else {
+  repair_design -slew_margin $margin -cap_margin $margin -verbose
+}
 set added {}
 foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
     lappend added $inst
   }
 }
-puts "top_eco: [llength $added] cells added"
+puts "top_eco: [llength $added] cells added or resized"
 if {[llength $added] == 0} {
+  global_route -end_incremental
   exit
 }
 
@@ -82,5 +104,9 @@ filler_placement $::env(ECO_FILL_CELLS)
 global_connect
 
 extract_parasitics -for_timing -ext_model_file $::env(ECO_RC_RULES)
-puts "top_eco: worst hold slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns after"
+if {$step eq "hold"} {
+  puts "top_eco: worst hold slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns after"
+} else {
+  puts "top_eco: [electrical_misses] slew and capacitance misses after"
+}
 write_db $::env(ECO_DB)
