@@ -382,7 +382,7 @@ define top_eco
 	ECO_LEFS="$(TECH_LEF) $(CELL_LEF) $(TC_LEFS)" ECO_DB=$(1) ECO_STEP=$(2) \
 	ECO_LIBERTY="$(if $(filter slow,$(3)),$(SLOW_LIB) $(TC_SLOW_LIBS),$(FAST_LIB) $(TC_FAST_LIBS))" \
 	ECO_SDC=$(filter %_func.sdc,$(TC_SDCS)) ECO_RC=$(PLATFORM_DIR)/setRC.tcl ECO_RC_RULES=$(RC_RULES_$(3)) \
-	ECO_HOLD_MARGIN=$(TC_HOLD_ECO_MARGIN) ECO_REPAIR_MARGIN=$(TC_REPAIR_ECO_MARGIN) ECO_PADDING=flow/scripts/tie_padding.tcl ECO_DRC_REPORT=$(4)_drc.rpt \
+	ECO_HOLD_MARGIN=$(TC_HOLD_ECO_MARGIN) ECO_REPAIR_MARGIN=$(TC_REPAIR_ECO_MARGIN) ECO_PIN_FEED_CELL=sky130_fd_sc_hd__buf_4 ECO_PADDING=flow/scripts/tie_padding.tcl ECO_DRC_REPORT=$(4)_drc.rpt \
 	ECO_FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
 	  $(ROUTER) flow/scripts/top_eco.tcl > $(4).log 2>&1 && grep "top_eco" $(4).log \
 	  || { tail -20 $(4).log; exit 1; }

@@ -42,6 +42,23 @@ if {$step eq "hold"} {
 } else {
   set margin $::env(ECO_REPAIR_MARGIN)
   puts "top_eco: [electrical_misses] slew and capacitance misses before, margin $margin%"
+
+  # macro pins over their slew limit and the pin buffers that drive them
+  set report [with_output_to_variable text {report_check_types -max_slew -violators}]
+  set report $text
+  set slow_pin_buffers {}
+  foreach {line pin_name} [regexp -all -inline -line {^(\S+/\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $report] {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal] && [string match sram_pin_buffer* [[$other getInst] getName]]
+          && [lsearch -exact $slow_pin_buffers [$other getInst]] < 0} {
+        lappend slow_pin_buffers [$other getInst]
+      }
+    }
+  }
 }
 
 # Only new and resized cells move in legalization.
@@ -55,6 +72,21 @@ if {$step eq "hold"} {
   repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
 } else {
   repair_design -slew_margin $margin -cap_margin $margin -verbose
+
+  # An SRAM pin buffer and its net to the pin are dont_touch. Where the pin
+  # is over its limit, the buffer's input comes through a long net with a slow
+  # edge (1.2 ns at ss on run 17's din0[14]), and a buffer of its own beside
+  # it sharpens that edge.
+  set dbu [$block getDbUnitsPerMicron]
+  foreach buffer $slow_pin_buffers {
+    lassign [$buffer getLocation] x y
+    $buffer setDoNotTouch 0
+    insert_buffer -load_pins [list "[$buffer getName]/A"] -buffer_cell $::env(ECO_PIN_FEED_CELL) \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name sram_pin_feed -net_name sram_pin_feed
+    $buffer setDoNotTouch 1
+  }
+  puts "top_eco: [llength $slow_pin_buffers] SRAM pin buffers fed by a buffer of their own"
 }
 set added {}
 foreach inst [$block getInsts] {
