@@ -223,14 +223,14 @@ VIEW_CHECK_CLOCK_func = clk_ref
 VIEW_CHECK_CLOCK_shift = test_clk
 VIEW_CHECK_SDC_CLOCK_func = clk_core
 VIEW_CHECK_SDC_CLOCK_shift = test_clk
-# Widest difference at any port on the release 1.1 layout (run 15) over ss, tt
-# and ff, and 0.03 ns more: 0.230 ns in func and 0.300 ns in shift, both at ss
-# on the hold side of hit_data[125], where the view has the larger slack. The
-# port registers of hit_data[112] to [138], hit_valid and hit_start sit on one
-# branch of the tree, where the clock arrives 0.29 ns later with the sign-off
-# parasitics than with the view's own extraction (0.13 ns at FB).
-VIEW_CHECK_TOLERANCE_func ?= 0.26
-VIEW_CHECK_TOLERANCE_shift ?= 0.33
+# Widest difference at any port over ss, tt and ff, and 0.03 ns more. On the
+# release 1.2 layout (runs 17 and 18) it is 0.251 ns in func (east_tx_data[9]
+# setup) and 0.351 ns in shift (reg_rdata[10] setup), both at ss; release 1.1
+# had 0.230 and 0.300 ns at the hold side of the hit ports. In shift the
+# views count the budgets from the top's own reference register (3.699 ns at
+# ss) and flat timing from both levels' (4.007 ns).
+VIEW_CHECK_TOLERANCE_func ?= 0.28
+VIEW_CHECK_TOLERANCE_shift ?= 0.38
 VIEW_CHECK_SESSIONS = $(foreach mode,$(VIEW_CHECK_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS),$(mode)_$(corner)))
 # Corners that make flat-timing leaves out get flat sessions of their own here.
 # The view check reads only their port figures, and their verdicts count
