@@ -240,12 +240,13 @@ endef
 
 # Routed picture
 $(SF_BUILD)/final_image.inputs: $(SF_BUILD)/final.done FORCE
-	@$(PYTHON) flow/scripts/stamp.py $@ $(SF_BUILD)/final.inputs flow/scripts/image.tcl
+	@$(PYTHON) flow/scripts/stamp.py $@ $(SF_BUILD)/final.inputs flow/scripts/top_image.tcl
 
+# The routed partition's cells, with the spare groups marked
 $(SF_BUILD)/final.png: $(SF_BUILD)/final_image.inputs
-	IMAGE_TECH_LEF=$(TECH_LEF) IMAGE_CELL_LEF=$(CELL_LEF) IMAGE_DEF=$(SF_FINAL)/sector_finder.def \
-	IMAGE_PNG=$@ IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit flow/scripts/image.tcl > $(SF_BUILD)/final_image.log 2>&1 \
+	IMAGE_LEFS="$(TECH_LEF) $(CELL_LEF)" IMAGE_DEF=$(SF_FINAL)/sector_finder.def IMAGE_PNG=$@ \
+	IMAGE_WIDTH=1600 IMAGE_MARK="spare_*" QT_QPA_PLATFORM=offscreen timeout 600 openroad -gui -no_init -no_splash \
+	  flow/scripts/top_image.tcl > $(SF_BUILD)/final_image.log 2>&1 && test -s $@ \
 	  || { tail -20 $(SF_BUILD)/final_image.log; exit 1; }
 
 $(SF_BUILD)/equivalence.inputs: $(SF_NETLIST) FORCE

@@ -84,9 +84,9 @@ place-track_core: $(TC_BUILD)/place.done
 cts-track_core: $(TC_BUILD)/cts.done
 grt-track_core: $(TC_BUILD)/grt.done
 route-track_core: $(TC_BUILD)/route.done
-final-track_core: $(TC_BUILD)/final.done $(TC_BUILD)/final.png
+final-track_core: $(TC_BUILD)/final.done $(TC_BUILD)/final.png $(TC_BUILD)/spares.png
 views-track_core: $(TC_BUILD)/views.done
-track_core: views-track_core $(TC_BUILD)/final.png
+track_core: views-track_core $(TC_BUILD)/final.png $(TC_BUILD)/spares.png
 
 # Macro views
 $(TC_BUILD)/standin/sector_finder.lef $(TC_BUILD)/standin/sector_finder_ss_100C_1v60.lib \
@@ -244,6 +244,13 @@ $(TC_BUILD)/final.png: $(TC_BUILD)/final_image.inputs
 	IMAGE_WIDTH=2400 IMAGE_ROUTED=1 QT_QPA_PLATFORM=offscreen timeout 900 openroad -gui -no_init -no_splash \
 	  flow/scripts/top_image.tcl > $(TC_BUILD)/final_image.log 2>&1 && test -s $@ \
 	  || { tail -20 $(TC_BUILD)/final_image.log; exit 1; }
+
+# Routed top's cells with the spare groups marked
+$(TC_BUILD)/spares.png: $(TC_BUILD)/final_image.inputs
+	IMAGE_LEFS="$(TECH_LEF) $(CELL_LEF) $(TC_LEFS)" IMAGE_DEF=$(TC_FINAL)/track_core.def IMAGE_PNG=$@ \
+	IMAGE_WIDTH=2400 IMAGE_MARK="spare_*" QT_QPA_PLATFORM=offscreen timeout 900 openroad -gui -no_init -no_splash \
+	  flow/scripts/top_image.tcl > $(TC_BUILD)/spares_image.log 2>&1 && test -s $@ \
+	  || { tail -20 $(TC_BUILD)/spares_image.log; exit 1; }
 
 # Hand-off views: abstract, timing views and parasitics at each corner, netlist,
 # GDS, constraints and the PLL's views. Each timing view is written in a session
