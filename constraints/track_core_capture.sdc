@@ -12,7 +12,7 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 # In test mode rst_n reaches the reset pins through the synchronizer's bypass,
 # and it changes only while test_clk is stopped. Released against a running
-# test_clk at the window's edge it failed removal by 0.522 ns (run 11), so the tester
+# test_clk in the window it failed removal by 0.419 ns at ss (run 18), so the tester
 # holds it inactive while clocking.
 set_case_analysis 1 [get_ports rst_n]
 # The PLL output is not selected in test mode, so the reference reaches no register.

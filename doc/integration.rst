@@ -1,13 +1,13 @@
 Track core integration notes
 ============================
 
-``track_core`` is a hard block of 2,590.72 x 2,118.88 um in sky130 (sky130hd cells),
-released as 1.1 (commit be87c89, run 16, whose layout is byte-identical to run 15's, from
-which the figures below are taken). It holds four copies of the sector partition, eight mask
-SRAMs and the analog team's PLL, and runs at 84.8 MHz from the PLL, which multiplies the
-21.2 MHz reference ``clk_ref`` by four. The floorplan and the clock tree are described in
-the Track core specification, sections Floorplan and Clock tree, and the files handed over
-are listed in the Track core interface, section Hand-off views.
+``track_core`` is a hard block of 2,590.72 x 2,118.88 um in sky130 (sky130hd cells). This
+note describes release 1.2 (run 18), and the figures below are taken from that layout. The
+block holds four copies of the sector partition, eight mask SRAMs and the analog team's
+PLL, and runs at 84.8 MHz from the PLL, which multiplies the 21.2 MHz reference ``clk_ref``
+by four. The floorplan and the clock tree are described in the Track core specification,
+sections Floorplan and Clock tree, and the files handed over are listed in the Track core
+interface, section Hand-off views.
 
 Placing the block
 -----------------
@@ -20,7 +20,7 @@ straps stop at its edges and join it at the feed pins given under Supplies.
 
 Signal pins are on met2 on the south and north edges and on met3 on the west and east
 edges. Positions are pin centers along the edge, from the abstract of the signed-off layout
-(run 15), rounded to 1 um.
+(run 18), rounded to 1 um.
 
 .. list-table::
    :header-rows: 1
@@ -90,22 +90,22 @@ Supplies
      - Static drop in the block
    * - ``VDD``, ``VSS``
      - 1.8 V (1.60 to 1.95 V over the corners)
-     - 147.3 mW for the whole block at tt (run 15)
+     - 147.2 mW for the whole block at tt (run 18)
      - met5 at the end of every strap on the west and east edges, met4 at the end of every
        strap on the south and north edges, each 5 um long and 1.6 um wide
-     - 0.370% and 0.363% at the top (limit 2%), 0.008% in a partition (limit 1%) (run 15)
+     - 0.369% and 0.362% at the top (limit 2%), 0.005% in a partition (limit 1%) (run 18)
    * - ``vdda_pll``, ``vssa_pll``
      - 1.8 V
      - 2.5 mA
      - met4 on the south edge (x 50.02 to 55.02 um and 60.02 to 65.02 um), met3 on the west
        edge (y 50.12 to 55.12 um and 60.12 to 65.12 um)
-     - 0.057%, 1.03 mV (run 15), against 2% (36 mV) from the pad
+     - 0.057%, 1.03 mV (run 18), against 2% (36 mV) from the pad
 
 The core grid is met4 and met5 straps, 1.6 um wide at pitches of 27.14 and 27.2 um, with
 no strap and no feed pin over the PLL keep-out. The sign-off IR analysis held ``VDD`` and
 ``VSS`` ideal at the met5 pins on the west and east edges, so the chip must join those
 pins. The met4 pins on the south and north edges are further feed points, which the
-figure above does not count. The block's 147.3 mW is taken on the workload test, with
+figure above does not count. The block's 147.2 mW is taken on the workload test, with
 every SRAM at an assumed 7.2 mW and the PLL at 4.5 mW.
 
 The PLL's pair has no connection to ``VDD`` or ``VSS`` inside the block. Its analysis fed
@@ -169,14 +169,14 @@ so the PLL aligns the hit port registers with ``clk_ref``. The leaf is sized so 
 arrival at ``FB`` meets the mean clock arrival at the 258 hit port registers. The offset
 between the two, each taken midway between early and late arrival, is measured at ss and
 ff by the flow's clock report on every layout and by flat timing on the sign-off
-parasitics. Its limit is 250 ps, and flat timing gave +15 ps at ss and -13 ps at ff
-(run 15). The chip has nothing to add for it.
+parasitics. Its limit is 250 ps, and flat timing gave +13 ps at ss and -11 ps at ff
+(run 18). The chip has nothing to add for it.
 
 Two of the PLL's pins face the chip directly. ``clk_ref`` reaches ``REF`` through about
 40 um of met2 with no buffer, so the chip's driver must meet ``REF``'s 0.5 ns maximum
 transition. ``LOCK`` drives the ``pll_lock`` pin directly and the lock buffer, which is
-fixed just east of the keep-out. At ss its load comes to 37.1 fF of its 50 fF limit with
-the 20 fF that the constraints put on the port (run 15), so about 13 fF are left beyond
+fixed just east of the keep-out. At ss its load comes to 37.2 fF of its 50 fF limit with
+the 20 fF that the constraints put on the port (run 18), so about 13 fF are left beyond
 those 20 fF. The chip must keep the load on ``pll_lock`` within 20 fF or buffer it at the
 pin.
 
@@ -235,16 +235,16 @@ Top ports.
      - 0 to 20 ns after a ``test_clk`` edge
      - 0 / 20 ns
 
-In the block's sign-off the worst register path keeps +1.128 ns of setup (an SRAM read
+In the block's sign-off the worst register path keeps +1.492 ns of setup (an SRAM read
 into the register port's read data, func at ss, an estimate) and the worst port path
-+0.087 ns of input hold (``hit_data[227]``, func at ff) (run 15).
++0.089 ns of input hold (``hit_data[150]``, func at ff) (run 18).
 
 The ``func`` timing view counts every arc from the core clock's edge at the PLL output and
 names ``clk_ref`` as its clock pin, because the PLL has no arc that the view could follow.
 On silicon the PLL puts that edge ahead of the reference edge by the arrival at ``FB``. To
 time the view, give ``clk_ref`` the core period, 11.792 ns, and a source latency of minus
 that arrival at the same corner, as the Track core interface, section Hand-off views,
-describes. For the release 1.1 layout (run 15):
+describes. For the release 1.2 layout (run 18):
 
 .. list-table::
    :header-rows: 1
@@ -254,22 +254,23 @@ describes. For the release 1.1 layout (run 15):
      - Arrival at ``FB``
      - ``clk_ref`` source latency
    * - ss_100C_1v60
-     - 4.410 ns
-     - -4.410 ns
+     - 3.655 ns
+     - -3.655 ns
    * - tt_025C_1v80
-     - 2.406 ns
-     - -2.406 ns
+     - 1.998 ns
+     - -1.998 ns
    * - ff_n40C_1v95
-     - 1.589 ns
-     - -1.589 ns
+     - 1.327 ns
+     - -1.327 ns
 
-The port budgets already count from the registers' mean clock arrival, which the PLL
-aligns with ``clk_ref``, so each port delay on ``clk_ref`` must include that latency
-(``-source_latency_included``) rather than add 4 ns to it. Take the arrival from the same
-hand-off as the view, because both come from one extraction. Each port delay that names a
-reference register also moves by half the early-to-late spread that the hand-off gives, as
-the Track core interface, section Hand-off views, describes. The ``shift`` view is applied
-the same way with the ``test_clk`` arrival at its reference register from the same file.
+The port budgets already count from the registers' mean clock arrival, which the PLL aligns
+with ``clk_ref``, so each port delay on ``clk_ref`` must include that latency
+(``-source_latency_included``) rather than add it a second time. Take the arrival from the
+same hand-off as the view, because both come from one extraction. Each port delay that
+names a reference register also moves by half the early-to-late spread that the hand-off
+gives, as the Track core interface, section Hand-off views, describes. The ``shift`` view
+is applied the same way with the ``test_clk`` arrival at its reference register from the
+same file.
 
 The timing views hold no timing exceptions. In the ``func`` view the register port inputs
 and ``rst_n`` carry ordinary setup arcs against ``clk_ref``, so the chip applies these
@@ -336,7 +337,7 @@ because in test mode it clears the flip-flops directly, and holds ``clk_ref`` lo
    * - Chain
      - Enters
      - Runs through
-     - Length (run 15)
+     - Length (run 18)
    * - 0
      - ``scan_in[0]``, east of the PLL keep-out
      - top segment 0, partition 0 chain 0
@@ -376,40 +377,147 @@ a register clocked on the falling edge of ``test_clk``, ``scan_head_j``, placed 
 insertion delay, so a rising-edge register at the head would sample ``scan_in`` while the
 tester may still be changing it. The falling-edge register samples half a period later,
 inside the stable window for any insertion up to about 20 ns, and hands the bit to the
-chain half a period after that. The block's worst hold in shift mode is +0.029 ns at ff
-(run 15), from ``reg_wdata`` into the register port's write data.
+chain half a period after that. The block's worst hold in shift mode is +0.057 ns at ff
+(run 18), from ``reg_wdata[27]`` into the mask SRAMs' write data register.
 
 Capture, with ``test_mode`` at 1 and ``scan_en`` at 0, is not a mode of the block's
 constraints. It is timed flat beside func by the project's capture check, as the Track
 core specification, section Scan capture, describes. In test mode ``rst_n`` reaches the
 flip-flops directly, so the tester must change it only while ``test_clk`` is stopped.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for a later fix in metal alone. The Track core
+specification, section Spare cells, gives the plan. Instances are named
+``spare_<group>_<type>_<n>`` and each group's tie cell ``spare_<group>_tie``, with nets
+``spare_<group>_lo`` (every gate input and flip-flop ``D``) and ``spare_<group>_hi``
+(flip-flop ``RESET_B``). Outputs are open. The flip-flops' ``CLK`` pins are on leaves of
+the ungated clock tree, so a fix rewires only ``D``, ``Q`` and ``RESET_B``. Inside a
+partition the names carry the instance's prefix (``u_sector2/spare_grid_1_3_xor2_1_0``).
+
+.. list-table:: Spare cells by type
+   :header-rows: 1
+   :widths: 34 22 22
+
+   * - Type
+     - Each partition
+     - Top
+   * - ``inv_2``
+     - 40
+     - 28
+   * - ``nand2_1``
+     - 40
+     - 28
+   * - ``nor2_1``
+     - 40
+     - 14
+   * - ``a21oi_1``, ``o21ai_1``
+     - 20 each
+     - 14 each
+   * - ``a22oi_1``, ``o22ai_1``
+     - 20 each
+     - none
+   * - ``a22o_1``
+     - none
+     - 14
+   * - ``xor2_1``, ``mux2_1``
+     - 20 each
+     - 14 each
+   * - ``buf_2``
+     - 20
+     - none
+   * - ``buf_4``
+     - none
+     - 14
+   * - ``dfxtp_1``, ``dfrtp_1``
+     - 10 each
+     - 14 each
+   * - ``conb_1`` (tie)
+     - 20
+     - 14
+
+Group positions are the mean of the group's cell centers after legalization, in um from
+the level's origin (run 18). A partition's groups lie at the same place in each copy,
+offset by the copy's origin.
+
+.. list-table:: Partition groups (flip-flops in those marked)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Group
+     - x
+     - y
+   * - ``grid_0_0`` to ``grid_0_3``
+     - 75.7, 221.8, 366.4, 509.4
+     - 77.9, 76.9, 78.1, 77.9
+   * - ``grid_1_0`` to ``grid_1_3``
+     - 75.5, 221.0, 365.8, 510.3
+     - 222.3, 220.7, 222.1, 220.7
+   * - ``grid_2_0`` to ``grid_2_3`` (flip-flops)
+     - 76.7, 221.0, 363.7, 508.6
+     - 366.7, 367.2, 367.0, 366.2
+   * - ``grid_3_0`` to ``grid_3_3`` (flip-flops)
+     - 73.5, 219.7, 366.6, 507.2
+     - 511.2, 512.4, 513.1, 511.2
+   * - ``south_0``, ``south_1``
+     - 146.5, 437.8
+     - 17.1, 15.0
+   * - ``north_0``, ``north_1`` (flip-flops)
+     - 147.7, 435.1
+     - 575.1, 574.4
+
+.. list-table:: Top groups, each with flip-flops
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Group
+     - x
+     - y
+   * - ``south_0`` to ``south_3``
+     - 341.9, 976.4, 1606.0, 2252.7
+     - 221.7, 219.0, 219.2, 220.7
+   * - ``west``, ``east``
+     - 40.9, 2545.5
+     - 362.3, 350.7
+   * - ``mask_0`` to ``mask_3``
+     - 391.5, 994.7, 1552.3, 2186.0
+     - 934.7, 938.0, 936.7, 937.0
+   * - ``north_0`` to ``north_3``
+     - 436.5, 906.1, 1519.9, 2141.7
+     - 2013.0, 2045.1, 2042.3, 2014.4
+
 Estimates and open items
 ------------------------
 
-No sign-off item is open (run 15). The following rest on estimates or were not checked.
+No sign-off item is open (run 18). The following rest on estimates or were not checked.
 
-* The SRAM has a typical-only timing view, used at every corner with a 10% derate, so
-  every SRAM path is an estimate. The port 0 read, the block's worst register path, keeps
-  +1.128 ns at ss (run 15). The SRAM clock pins see up to 0.246 ns of slew at ss, beyond
-  the tables' 0.04 ns, where eight of them have buf_1 trim stages. The SRAM's 7.2 mW is an
-  assumed figure, so the IR drop near the SRAMs is an estimate too.
+* The SRAM has a typical-only timing view, used at every corner with a 10% derate, so every
+  SRAM path is an estimate. The port 0 read, the block's worst register path, keeps
+  +1.492 ns at ss (run 18). Each SRAM clock pin is driven by a ``clkbuf_8`` beside it and
+  sees at most 0.081 ns of slew at ss, and the other input pins at most 0.089 ns (run 18).
+  Both are beyond the tables' 0.04 ns. The SRAM's 7.2 mW is an assumed figure, so the IR
+  drop near the SRAMs is an estimate too.
 * The PLL's views have no arcs, no power and no layout. Its lock time, jitter and phase
   error are in no view, and the only allowance for them in the block's timing is the clock
   uncertainty of the constraints, 0.35 ns for setup and 50 ps for hold.
-* The feedback leaf is sized on estimated wires and not trimmed after routing. Its
-  offsets after extraction are those under The PLL.
-* The block's timing views are checked by one chip-level session per mode and corner at
-  ss, tt and ff (``make view-check``), which applies them as described under Port timing
-  and compares the setup and hold slack of every port, rising and falling, with flat
-  timing within 0.26 ns in func and 0.33 ns in shift. The largest differences on the
-  release 1.1 layout are 0.230 ns in func and 0.300 ns in shift, both on the hold side of
-  ``hit_data[125]`` at ss, where the view has the larger slack. The views take the clock
-  tree from the flow's extraction, and on the branch that clocks the port registers of
-  ``hit_data[112]`` to ``[138]``, ``hit_valid`` and ``hit_start`` the clock arrives up to
-  0.29 ns later with the sign-off parasitics. The views therefore overstate the hold slack
-  of these ports by up to 0.30 ns.
+* The feedback leaf is sized on estimated wires and not trimmed after routing. Its offsets
+  after extraction are those under The PLL.
+* The block's timing views are checked by one chip-level session per mode and corner at ss,
+  tt and ff (``make view-check``), which applies them as described under Port timing and
+  compares the setup and hold slack of every port, rising and falling, with flat timing
+  within 0.28 ns in func and 0.38 ns in shift. The largest differences on the release 1.2
+  layout (run 18) are 0.251 ns in func, on the setup side of ``east_tx_data[9]``, and
+  0.351 ns in shift, on the setup side of ``reg_rdata[10]``, both at ss and both with the
+  larger slack in the view. In shift the views count the budgets from a reference register
+  chosen among the top's own registers (``test_clk`` arrival 3.699 ns at ss), while flat
+  timing chooses it among the registers of both levels (4.007 ns). That 0.31 ns is the
+  cause found for the shift differences. In func both count from almost the same point
+  (3.655 ns at ``FB`` in the view, 3.685 ns at the budgets' reference register in flat
+  timing), and the cause of the func differences has not been found. The via resistance is
+  not it, because giving the flow's extractions the kit's figures left the differences as
+  they were.
 * The block's DRC did not check density, and it took the partitions, which passed in their
   own run, and the kit's SRAMs as black boxes. The PLL was checked by neither DRC nor LVS.
 * ``pll_lock`` leaves about 13 fF of the ``LOCK`` pin's load limit beyond the constraints'
-  20 fF (run 15).
+  20 fF (run 18).

@@ -849,17 +849,17 @@ no arc from ``REF`` to ``CLK``, so every arc of the ``func`` view counts from th
 clock's edge at the PLL output and names ``clk_ref`` as its clock pin. On silicon the PLL
 puts that edge ahead of the reference edge by the arrival at ``u_pll/FB``.
 
-* Give the view's clock pin an ideal edge, the clock's period (11.792 ns for ``clk_ref``
-  in ``func``, 50 ns for ``test_clk`` in ``shift``) and a source latency of minus the mean
-  arrival of the same corner (for example, -4.410 ns at ss in ``func`` for the release 1.1
-  layout, run 15), and mark every port delay as including that latency
+* Give the view's clock pin an ideal edge, the clock's period (11.792 ns for ``clk_ref`` in
+  ``func``, 50 ns for ``test_clk`` in ``shift``) and a source latency of minus the mean
+  arrival of the same corner (for example, -3.655 ns at ss in ``func`` for the release 1.2
+  layout, run 18), and mark every port delay as including that latency
   (``-source_latency_included``), because the port budgets already count from the
   registers' mean clock arrival, which the PLL aligns to the reference.
 * The block's sign-off counts each budget from the reference register's late arrival on
   setup paths and its early arrival on hold paths. Every port delay that names a reference
-  register therefore moves by half the early-to-late spread (0.221 ns at ss in ``func``
-  for the release 1.1 layout): input maximum delays and output minimum delays move later,
-  and input minimum delays and output maximum delays move earlier.
+  register therefore moves by half the early-to-late spread (0.183 ns at ss in ``func`` for
+  the release 1.2 layout, run 18): input maximum delays and output minimum delays move
+  later, and input minimum delays and output maximum delays move earlier.
 * The view's setup and hold arcs carry the block's derates, but its clock-to-output arcs
   are nominal, so the chip applies the derates (0.95 early, 1.05 late) to delays and not to
   timing checks.
@@ -868,7 +868,7 @@ The timing views hold no timing exceptions. The register port's maximum delays a
 false hold paths of the asynchronous ports must be taken from the constraints at the chip
 level. A maximum delay with ``-ignore_clock_latency`` moves by the early arrival from an
 input and by the late arrival to an output, because the view folds the clock insertion into
-its arcs: at ss in ``func`` for the release 1.1 layout the bound becomes 11.792 ns minus
-4.190 ns from an input and 11.792 ns plus 4.631 ns to an output. The project's view check
-(``make view-check``) applies the views this way at ss, tt and ff and compares the setup
-and hold slack of every port with flat timing of the same corner.
+its arcs: at ss in ``func`` for the release 1.2 layout (run 18) the bound becomes 11.792 ns
+minus 3.472 ns from an input and 11.792 ns plus 3.838 ns to an output. The project's view
+check (``make view-check``) applies the views this way at ss, tt and ff and compares the
+setup and hold slack of every port with flat timing of the same corner.

@@ -328,8 +328,12 @@ ss, from the kit's tables at 12 fF (the pin and up to 20 um of wire), is:
      - 0.085 ns
      - 0.077 ns
 
-The pins are held to 0.09 ns, which the buffer meets for any input within the design-wide
-limit. A tighter limit would need the buffers' inputs held near 0.3 ns as well. The
+The pins are held to 0.09 ns. The buffer alone meets that for any input within the
+design-wide limit, but the 13 um of wire to the pin adds up to 0.024 ns in sign-off's
+extraction. With 1.2 ns at the buffer's input, where one net carries the write data across
+both SRAM columns, eight ``din0`` pins read up to 0.094 ns at ss (run 17). The routed-database
+repair therefore gives every pin buffer whose pin is over its limit a ``buf_4`` of its own
+beside it, which takes the long net and hands the pin buffer a sharp edge. The
 write-mask pins are tied and never switch. The timer takes no pin in
 ``set_max_transition``, so the 0.09 ns limit stands in the run-time copy of the macro's
 Liberty that the flow and the sign-off read in both modes, in place of the kit's 0.04 ns,
@@ -337,13 +341,13 @@ and the sign-off configuration lists the kit-limited pins as macro pins with tha
 
 At ss the pins still see about twice the tables' last point, so the setup and hold figures
 at the SRAM inputs rest on extrapolated tables and stay estimates. At ff they reach the
-tables' last point at most. The clock pins belong to the tree and its slew target, and at
-ss they lie past the tables too, by up to 0.206 ns: the buf_1 stages that balance eight of
-them to the registers (see Clock tree) give slower edges than the tree's leaves did in
-release 1.0 (0.195 ns at most, run 13). The worst slew per pin group on the
-signed-off layout (``make sram-slew``):
+tables' last point at most. Each clock pin ends in a ``clkbuf_8`` of its own beside it (see
+Clock tree), whose edge into the pin's 6.9 fF is under 0.07 ns for any input within the
+clock-path limit of 0.5 ns. The clock pins thereby meet the data pins' 0.09 ns as well,
+where release 1.1's buf_1 trim stages gave up to 0.246 ns. The worst slew per pin group on
+the signed-off layout (``make sram-slew``):
 
-.. list-table:: Worst slew at the SRAM pins in ns, either mode (run 15; before the buffers, run 10)
+.. list-table:: Worst slew at the SRAM pins in ns, either mode (run 18; release 1.1, run 15)
    :header-rows: 1
    :widths: 34 12 18 18 18
 
@@ -351,17 +355,17 @@ signed-off layout (``make sram-slew``):
      - Count
      - ss
      - ff
-     - ss, run 10
+     - ss, release 1.1
    * - ``addr0`` (port 0 address)
      - 64
+     - 0.085
+     - 0.039
      - 0.087
-     - 0.040
-     - 1.047
    * - ``din0`` (port 0 data)
      - 256
-     - 0.089
+     - 0.088
      - 0.040
-     - 1.109
+     - 0.089
    * - ``wmask0`` (tied)
      - 32
      - 0.001
@@ -369,34 +373,34 @@ signed-off layout (``make sram-slew``):
      - 0.001
    * - ``web0``
      - 8
-     - 0.081
-     - 0.038
-     - 1.081
-   * - ``csb0``
-     - 8
      - 0.082
      - 0.038
-     - 0.871
+     - 0.081
+   * - ``csb0``
+     - 8
+     - 0.080
+     - 0.037
+     - 0.082
    * - ``addr1`` (port 1 address)
      - 64
+     - 0.089
+     - 0.040
      - 0.086
-     - 0.039
-     - 0.897
    * - ``csb1``
      - 8
+     - 0.078
+     - 0.036
      - 0.074
-     - 0.035
-     - 0.783
    * - ``clk0`` (clock tree)
      - 8
+     - 0.081
+     - 0.036
      - 0.246
-     - 0.110
-     - 0.204
    * - ``clk1`` (clock tree)
      - 8
+     - 0.079
+     - 0.035
      - 0.232
-     - 0.104
-     - 0.172
 
 Clocks
 ------
@@ -529,6 +533,16 @@ register samples at 25 ns plus the insertion, which lies in the stable window fo
 insertion from 0 to about 20 ns and leaves about 5 ns of setup even at zero insertion. It
 passes the bit to the first rising-edge register half a period later.
 
+Hold in shift at ff is the block's thinnest margin, +0.044 ns in flat timing and +0.057 ns
+in the top's sign-off (run 18), on ``reg_wdata[27]`` into the mask reader's write data
+register. In shift the register port's inputs are timed to ``test_clk`` with a minimum
+delay of 0 ns from the reference register's early arrival (1.424 ns at ff), and the write
+data registers stand in the mask band, where the tree reaches them 0.163 ns later. The
+path is an input buffer and one hold buffer, 0.14 ns, so the slack is what that leaves after
+the register's 0.113 ns hold time and the 50 ps uncertainty, which the figure already
+counts. Shift hold is repaired once after the tree, 0.1 ns above zero on placement
+estimates, and routing takes part of that. Release 1.1 had +0.034 ns flat (run 16).
+
 Scan capture
 ~~~~~~~~~~~~
 
@@ -553,9 +567,9 @@ Capture is not a sign-off mode. A separate check (``make capture-timing``) times
 the routed top and its partitions at ss and ff, with ``test_clk`` at 50 ns, ``test_mode``
 1, ``scan_en`` 0, ``rst_n`` held inactive and every data and scan port in the tester's
 window of 0 to 20 ns. It times func on the same layout in the same way. The table gives
-the worst slack of each kind of path (run 15).
+the worst slack of each kind of path (run 18).
 
-.. list-table:: Worst slack in ns, ss / ff (run 15)
+.. list-table:: Worst slack in ns, ss / ff (run 18)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -565,47 +579,49 @@ the worst slack of each kind of path (run 15).
      - Hold, func
      - Hold, capture
    * - between registers and SRAMs
-     - 0.443 / 4.018
-     - 20.350 / 23.159
-     - 0.413 / 0.106
-     - 0.413 / 0.106
+     - 0.535 / 4.154
+     - 20.709 / 23.291
+     - 0.472 / 0.120
+     - 0.472 / 0.120
    * - from inputs
-     - 1.306 / 3.653
-     - 3.249 / 4.109
-     - 0.890 / 0.092
-     - 0.252 / 0.034
+     - 2.069 / 3.922
+     - 3.366 / 4.116
+     - 0.823 / 0.075
+     - 0.339 / 0.044
    * - to outputs
-     - 1.991 / 3.851
-     - 25.749 / 28.265
-     - 1.263 / 0.183
-     - 1.438 / 0.433
+     - 1.687 / 3.809
+     - 25.445 / 28.219
+     - 1.484 / 0.297
+     - 1.502 / 0.462
    * - reset pins (recovery, removal)
-     - 4.095 / 8.797
+     - 3.981 / 8.795
      - held inactive
-     - 0.733 / 0.240
+     - 0.654 / 0.226
      - held inactive
 
 Paths between registers are the paths of func on the same tree after the mux. The check
-measures the clock arrival after the mux at all 13,601 clock pins (registers of both
+measures the clock arrival after the mux at all 13,711 clock pins (registers of both
 levels, the SRAMs' clock pins and ``FB``) under both sets of constraints and finds them
-equal to within 0.1 ps at both corners (run 15). Only the part before the mux differs (at
-ss 0.275 ns from the PLL pin, 0.624 ns from the ``test_clk`` pin, run 15), and that part
+equal to within 0.1 ps at both corners (run 18). Only the part before the mux differs (at
+ss 0.279 ns from the PLL pin, 0.618 ns from the ``test_clk`` pin, run 18), and that part
 is common to launch and capture. Hold is therefore func's, and setup gains
 50 - 11.792 = 38.208 ns, or half of it on the SRAM read paths that launch on the falling
 edge. Shift times the same data paths at 50 ns as well, because the cells' Liberty checks
 the data and gate-enable pins whatever the test enable holds. Capture's worst setup and
-hold outside the reset pins equal shift's flat timing (3.249 and 0.252 ns at ss, 4.109 and
-0.034 ns at ff, run 15). The register port, which func treats as asynchronous, is
-synchronous to the tester here and meets hold by the 0.252 ns and 0.034 ns above.
+hold outside the reset pins equal shift's flat timing (3.366 and 0.339 ns at ss, 4.116 and
+0.044 ns at ff, run 18). The register port, which func treats as asynchronous, is
+synchronous to the tester here and meets hold by the 0.339 ns and 0.044 ns above.
 
 In test mode ``rst_n`` reaches the reset pins directly, through the synchronizer's bypass,
 and neither sign-off mode times it: func does not select the bypass and shift holds
-``rst_n`` at 1. Timed against a running ``test_clk`` with the tester's 0 ns edge, its
-release failed removal by 0.431 ns at ss and 0.167 ns at ff at the synchronizer's own two
-flip-flops, and the next worst reset pins, on the west link transmit registers, kept only
-0.116 ns at ss and 0.013 ns at ff (run 13). In test mode ``rst_n`` must therefore change
-only while ``test_clk`` is stopped, as it does in the testbench's stopped-clock case, and
-the capture constraints hold it inactive like the shift constraints.
+``rst_n`` at 1. Timed against a running ``test_clk`` in the tester's window of 0 to 20 ns
+(the capture constraints with ``rst_n`` left free and given that window, run 18), its
+release fails removal by 0.419 ns at ss and 0.144 ns at ff at the synchronizer's own two
+flip-flops, and the next worst reset pins, on the west link transmit registers, keep
+0.392 ns at ss and 0.158 ns at ff. Release 1.0's layout gave 0.431 and 0.167 ns of
+failure and kept 0.116 and 0.013 ns (run 13). In test mode ``rst_n`` must therefore
+change only while ``test_clk`` is stopped, as it does in the testbench's stopped-clock
+case, and the capture constraints hold it inactive like the shift constraints.
 
 Timing constraints and port budgets
 -----------------------------------
@@ -731,7 +747,7 @@ Top
    :alt: track_core after routing, PLL in the southwest corner under partition 0, four
          partitions in a row, two rows of four SRAMs above them
 
-The routed top of release 1.1 (run 15). The PLL stands in the southwest corner, under the
+The routed top of release 1.2 (run 18). The PLL stands in the southwest corner, under the
 west end of the partition row, the four partitions in one row above the south band, and
 the two SRAM rows above the mask band, with the row gap between them.
 
@@ -955,8 +971,8 @@ SRAMs' met3 and met4 rings. Each strap ends on the die edge in a feed pin 5 um l
 met5 straps on the west and east edges and the met4 straps on the south and north edges.
 No strap crosses the PLL keep-out, so the edges beside it have no feed pins. The sign-off
 IR analysis holds VDD and VSS at their met5 pins and counts the SRAMs at the figure
-below. It found a drop of 0.370% on VDD and 0.363% on VSS at the top, 6.7 mV of 1.8 V,
-worst at the SRAM of the upper row's third column, and 0.008% in a partition (run 15).
+below. It found a drop of 0.369% on VDD and 0.362% on VSS at the top, 6.6 mV of 1.8 V,
+worst at the SRAM of the upper row's third column, and 0.005% in a partition (run 18).
 Release 1.0's larger die dropped 0.435% (run 13); the compact outline puts the SRAMs
 nearer the west and east feed pins.
 
@@ -968,15 +984,15 @@ As built, each PLL supply pin is strapped out at its own 5 um width to two feed 
 its own, on met4 to the south edge (x 50.02 to 55.02 um for ``vdda_pll``, 60.02 to
 65.02 um for ``vssa_pll``) and on met3 to the west edge (y 50.12 to 55.12 um and 60.12 to
 65.12 um). The PLL is analyzed at 4.5 mW, 2.5 mA at 1.8 V, fed at its south pin. The drop
-inside the block is 0.057%, 1.03 mV (run 15), about 0.4 ohm, so nearly all of the
+inside the block is 0.057%, 1.03 mV (run 18), about 0.4 ohm, so nearly all of the
 14.4 ohm is left for the chip's route from the pads. The straps keep the layers of the
 PLL abstract's own supply pins, met4 on its south edge and met3 on its west edge.
 
 Each SRAM is analyzed at 7.2 mW, which is 4 mA at 1.8 V and 4.5 mA at 1.60 V, so the
 analysis covers the required 4 mA per SRAM. The eight SRAMs take 57.6 mW. This current is
 an assumed figure and the macro's model is typical-only, so the IR drop near the SRAMs is
-an estimate. The whole block takes 147.3 mW at tt on the workload test, with every macro at
-its analysis figure and each partition at that of its own run (run 15).
+an estimate. The whole block takes 147.2 mW at tt on the workload test, with every macro at
+its analysis figure and each partition at that of its own run (run 18).
 
 Clock tree
 ----------
@@ -988,23 +1004,35 @@ reserve. The top's own registers and the SRAM clock pins are balanced to the par
 registers, so the top reaches the partition pins earlier than its own registers by the
 partitions' insertion. Skew is at most 0.7 ns over the flat design. Flat timing and the
 flow's clock report judge both partition budgets for every partition instance, each
-against the late arrival at ss. The rest of this section gives the tree of release 1.1 as
+against the late arrival at ss. The rest of this section gives the tree of release 1.2 as
 built, and every measured figure names its run.
+
+Clock edges. The constraints of both levels hold every clock path to 0.5 ns of slew in
+every mode (``set_max_transition -clock_path``). A register's clock-to-output at ss grows
+by about 0.04 ns for each 0.1 ns of slew at its clock pin (``sdfxtp_1`` at 4 fF, from its
+Liberty), and unequal edges at two registers become skew that the tree builder does not
+see on estimated wires. The limit bounds that to about 0.12 ns above the leaves' aim of
+about 0.2 ns, and it binds the trunk nets, which only Liberty's 1.5 ns held before. Release
+1.1 read 0.384 ns at the top and 0.317 ns in the partition at worst at ss. The tree builder
+aims the leaves of the partition at 0.22 ns and those of the top at 0.14 ns. Both trees'
+lengths jump between neighboring aims, and the aims are those that gave the shortest trees
+on the final placements (run 17). ``make clock-slew`` reads the slew at every pin of the
+clock network (tree cells' inputs and outputs, clock gates, the clock mux, register and
+macro clock pins) flat and on the partition alone, in both modes at ss and ff, and fails
+where one is over the limit. The worst at ss is 0.344 ns, at the input of a tree buffer in
+the partition, and 0.304 ns at the top (run 18). The timer's own ``report_check_types
+-max_slew`` leaves ``-clock_path`` out, so the check reads the pins itself.
 
 Root and trunk. The PLL's output ``CLK`` leaves the keep-out on met2 through its corridor
 and drives only the clock mux (``u_clock_mux``, one mux2 cell), which selects ``test_clk``
 in test mode. The root buffer ``clock_root`` (clkbuf_16) stands beside the mux, and the
 tree is built from its output, so both modes use the same tree. Both are fixed one routing
 cell clear of the keep-out's northeast corner, at (263.58, 247.52) and (267.72,
-247.52) um, in the clock channel under partition 0. The tree builder, bounded at 0.3 ns of
-skew, lays its trunk east through the south band to (864, 158) um and then north through
-the channel between partitions 1 and 2 to the middle of the mask band at (1318, 1025) um,
-where its upper levels split toward the four quarters of the die (run 15). From there the
-branches come back down the partition channels to the south band and the partition clock
-pins, run east and west along the mask band, and climb the SRAM column channels to the
-SRAM rows and the north band. A trunk of our own along the same path, fixed buffers to a
-root in the middle of the mask band, made the builder's tree below it no shorter (5.33
-against 4.85 ns, run 14) and was not kept.
+247.52) um, in the clock channel under partition 0. The builder, bounded at 0.3 ns of
+skew, lays its own trunk. In release 1.1 it ran east through the south band and north
+through the channel between partitions 1 and 2 to the mask band (run 15). A trunk of our
+own along that path, fixed buffers to a root in the middle of the mask band, made the
+builder's tree below it no shorter (5.33 against 4.85 ns, run 14) and was not kept.
 
 Data flow. The hits enter in the south band and the partitions take their windows there,
 so the tree is shaped around the hit port, delay and window registers:
@@ -1016,34 +1044,36 @@ so the tree is shaped around the hit port, delay and window registers:
   buf_1 to buf_16 to bring ``FB`` nearest the mean arrival at the 258 hit port registers
   at the worse of ss and ff, on placement estimates of the wires.
 * Each of the window's four layer-pair banks sits behind one clock gate, and each bank
-  spans all four sectors. With one gate a bank, the gated branches left the common path
-  with the delay registers that feed them near the root, and on-chip variation on the
-  separate branches took 445 hold buffers on these copies (run 13). The flow copies each
-  window gate once per sector before the tree is built, among that sector's registers,
-  so that the delay registers and the bank they load share most of their path. 115 hold
-  buffers are left on these copies (run 15).
+  spans all four sectors. The flow copies each window gate once per sector before the tree
+  is built, among that sector's registers, so that the delay registers and the bank they
+  load share most of their path. With one gate a bank, on-chip variation on the separate
+  branches took 445 hold buffers on these copies (run 13). 116 are left (run 18).
 * The partition clock pins are reached that much earlier than the top's registers as the
   partitions' timing views give for their own tree.
-* After routing, each SRAM clock pin that arrives more than 0.1 ns before the top
-  registers' mean at ss gets buf_1 stages beside it until it is within 0.1 ns. The
-  builder reached eight of the 16 pins up to 0.45 ns early, which alone put the routed
-  tree at 0.713 ns of skew; 15 buffers brought it to 0.429 ns (runs 14 and 15).
+* Each SRAM clock pin ends in a ``clkbuf_8`` of its own, placed 4 um outside the macro's
+  edge at the pin, which drives that pin alone. The builder gives each SRAM clock pin a
+  leaf of its own, and in release 1.1 it reached eight of the 16 up to 0.45 ns before the
+  registers' mean at ss, as it does any sink that the timing views give no insertion
+  delay; buf_1 stages after routing then balanced them at the cost of 0.246 ns edges (run
+  15). Now, once the tree is built, each pin leaves its leaf, and the script tries the
+  buffer on the pin's own leaf, on earlier nets of the ungated tree within 400 um where
+  the pin comes late, and behind a clock delay cell (``clkbuf_1``, ``clkbuf_2`` or
+  ``clkdlybuf4s15_1`` to ``s25_1``) where it is still early, and keeps the trial nearest
+  the registers' mean at ss on placement estimates. Leaves left without a load are
+  removed. The pins then stand 0.063 ns before to 0.044 ns after that mean (run 18), and
+  their edges are at most 0.081 ns at ss (see Memories).
+* The spare flip-flops join the nearest leaf of the ungated tree once it is built (see
+  Spare cells), at most 73 um from it at the top and 93 um in the partition (run 18).
 
-Partition's own tree. In release 1.0 the partition's tree grew from 1.35 ns (runs 10 and
-11) to 1.79 to 1.80 ns (run 13) in flat timing, and u_sector1's exceeded its 1.8 ns share
-by 4 ps. The partition clock pin drives the root of 1,229 ungated registers and the
-history clock gate of the 1,536 history registers, and the builder balances the first to
-the second. Since the partition's placement repair got its 10% slew and capacitance margin,
-the builder kept to non-inverting buffers, giving the gated branch three buffer stages and
-the other branch five, against four inverters and three buffers before. The hold repair
-and the input delays did not change it. The partition now copies its history gate once
-per quarter of its registers by x before the tree is built, and the builder then uses
-inverters as well. The own tree reads 1.529 to 1.559 ns in flat timing (run 15). Why the copies
-bring the inverters back was not found, and the 1.8 ns check would catch a tool version
-that drops them again.
+Partition's own tree. The partition clock pin drives the root of 1,229 ungated registers
+and the history clock gate, copied once per quarter of the 1,536 history registers by x
+before the tree is built. In release 1.0 the single history gate and the builder's choice
+of non-inverting buffers put u_sector1's tree 4 ps over its 1.8 ns (run 13). With the
+copies and a leaf aim of 0.22 ns the builder reaches the registers in 1.52 to 1.54 ns
+before repair (run 17), and flat timing reads the own tree in the table below.
 
-The tree has 484 buffers, inverters and gate copies at the top, with the root, the
-feedback leaf and the SRAM clock trims (run 15).
+The tree has 391 buffers, inverters and gate copies at the top, with the root, the
+feedback leaf and the 16 SRAM clock buffers, none of which took a delay cell (run 18).
 
 .. list-table::
    :header-rows: 1
@@ -1051,36 +1081,144 @@ feedback leaf and the SRAM clock trims (run 15).
 
    * - Figure
      - Limit
-     - Flow report, routed (run 15), ss / ff
-     - Flat timing (run 15), ss / ff
+     - Flow report, routed (run 18), ss / ff
+     - Flat timing (run 18), ss / ff
    * - ``FB`` offset
      - 250 ps
-     - -5 / -21 ps
-     - +15 / -13 ps
+     - +26 / -6 ps
+     - +13 / -11 ps
    * - Insertion from the PLL output
      - 6.0 ns at ss
-     - 4.944 / 1.766 ns
-     - 5.055 / 1.867 ns
+     - 4.075 / 1.453 ns
+     - 4.218 / 1.544 ns
    * - Skew
      - 0.7 ns
-     - 0.429 / 0.143 ns
-     - 0.391 / 0.161 ns
+     - 0.417 / 0.100 ns
+     - 0.485 / 0.142 ns
    * - Partition clock pin, latest
      - 3.8 ns at ss
-     - 3.164 ns
-     - 3.256 ns
+     - 2.425 ns
+     - 2.496 ns
    * - Partition's own tree, latest
      - 1.8 ns at ss
-     - 1.463 ns
-     - 1.559 ns
+     - 1.498 ns
+     - 1.591 ns
+   * - Worst clock-path slew
+     - 0.5 ns at ss
+     - 
+     - 0.344 / 0.153 ns
 
 The flow's report takes a partition's registers as its pin arrival plus the tree delay of
-its timing view, whose tables leave out the late derate, and counts the SRAM clock pins in
-the skew. Flat timing joins both levels' sign-off netlists and parasitics and measures
-every register of both levels with the derates. The sign-off's own clock checks give a
-port skew of 0.273 ns at ss against 0.5 ns and a clock slew of 105.9 ps at tt
-against 150 ps (run 15).
+its timing view, whose tables leave out the late derate, and counts the SRAM clock pins and
+the spare flip-flops in the skew. Flat timing joins both levels' sign-off netlists and
+parasitics and measures every register of both levels with the derates. The sign-off's own
+clock checks give a port skew of 0.243 ns at ss against 0.5 ns and a clock
+slew of 118.4 ps at tt against 150 ps (run 18).
 
 The arrival at ``FB`` from the PLL output, which timing at the chip level needs, is
-4.410 ns at ss, 2.406 ns at tt and 1.589 ns at ff with the flow's extraction (run 15).
+3.655 ns at ss, 1.998 ns at tt and 1.327 ns at ff with the flow's extraction (run 18).
 The interface specification, Hand-off views, gives its use.
+
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a later functional fix can be
+made in metal alone. A fix on this design is most likely small and local, and the groups
+are sized for that:
+
+* In the register port (``core_registers``), a register bit with its address decode, its
+  write enable and its read-back: a flip-flop with reset, two or three NAND, NOR or
+  inverter cells for the decode, an AND-OR cell or a 2:1 mux for the enable and an AND-OR
+  cell for the read-back mux.
+* In the merger or the window copy, one more term: an AND-OR or OR-AND cell and an inverter,
+  or a 2:1 mux for a changed select.
+* In the hit port, a gate on ``hit_valid`` or ``hit_start`` and perhaps a flip-flop to
+  retime it.
+* In the partition's fabric, a gate in a layer's count or in the compare with the minimum
+  (XOR, NAND, NOR and the fabric's own AND-OR-invert forms), and in the seed logic a mux or
+  an AND-OR cell and a flip-flop for a stage.
+
+A group therefore holds inverters, NAND and NOR gates, AND-OR and OR-AND cells, an XOR, a
+2:1 mux, a buffer and flip-flops of both kinds the level uses (with and without reset),
+in the drive strengths that the level's netlist uses most, and one tie cell. No group
+holds more than a fix of a few gates needs, and a larger fix draws on two neighboring
+groups.
+
+.. list-table:: Cells of one group
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Kind
+     - Partition
+     - Top
+   * - Inverter
+     - 2 ``inv_2``
+     - 2 ``inv_2``
+   * - NAND, NOR
+     - 2 ``nand2_1``, 2 ``nor2_1``
+     - 2 ``nand2_1``, 1 ``nor2_1``
+   * - AND-OR, OR-AND
+     - ``a21oi_1``, ``o21ai_1``, ``a22oi_1``, ``o22ai_1``
+     - ``a21oi_1``, ``o21ai_1``, ``a22o_1``
+   * - XOR, mux, buffer
+     - ``xor2_1``, ``mux2_1``, ``buf_2``
+     - ``xor2_1``, ``mux2_1``, ``buf_4``
+   * - Flip-flops
+     - ``dfxtp_1``, ``dfrtp_1`` (10 of the 20 groups)
+     - ``dfxtp_1``, ``dfrtp_1``
+   * - Tie cell
+     - ``conb_1``
+     - ``conb_1``
+
+The partition has 20 groups: a 4 x 4 grid over the core, which the fabric fills, and two
+groups along each of the south (window hits) and north (mask rows) pin edges, at the middle
+of each half of that edge's pins. That is 280 spares and 20 tie cells, 1.8% of the
+partition's 16,711 placed cells (run 18). The top has 14 groups of 13 spares and a tie
+cell, 196 cells or 2.1% of its own 9,514: one in the south band at the middle of each sector's hit port
+and window registers, one by the link registers in each of the west and east columns, one
+in the mask band over each sector's mask registers, and one in the north band at the
+middle of each sector's registers there (the merger, the register port and the SRAM port
+0 registers). About 2% follows from the fixes above: one group serves one small fix in
+every unit, and a unit's own group lies within the reach given below.
+
+Each group stands at its anchor, moved to the nearest spot clear of the PLL keep-out and
+its halo, every soft or hard blockage (the partition channels' mouths and the strip along
+the partition row), the macros with a 2 um halo, the corner of the south band where the
+clock root and the tree's first levels leave the PLL, and at the top the 60 um strips of
+the south and mask bands along the partition row, where the window and mask wires enter
+the partitions. A mask group 30 um above the partitions left global routing one track over
+there (run 17). The groups are created after global placement and before the clock tree
+and timing repair. The placer's legalization then puts their cells onto sites around the
+anchor. Gate inputs are tied to their group's tie cell, flip-flop data to its low output
+and ``RESET_B`` to its high output. Outputs drive nothing. Gates and tie cells are
+``dont_touch``, so repair neither sizes nor removes them.
+
+The spare flip-flops' clock pins join the tree in the base. A later change then only
+rewires D, Q and reset, and the flip-flop is clocked with its neighbors. A tied clock pin
+would make the flip-flop an unclocked register, which the flow's constraint check and the
+sign-off reject, and the change would have to add a pin to a leaf that was balanced
+without it. The flip-flops stay off the clock net while the tree builder runs and each
+then joins the nearest leaf of the ungated tree, a net reached from the clock root through
+buffers and inverters alone that clocks flip-flops. With 40 spare flip-flops among its
+sinks the builder made the partition's tree 0.4 ns longer (1.57 to 1.97 ns, run 17).
+In the partition only the ten groups of the upper half carry flip-flops, because the
+lower half holds the gated history registers and no leaf of the ungated tree runs there.
+A spare flip-flop is at most 93 um from its leaf in the partition and 73 um at the top
+(run 18). The spare flip-flops stay out of the scan chains. A chain through a spare would
+hold a bit of no function and change the chain lengths that the test patterns assume. A
+fix that uses a spare as a register leaves it unscanned unless the same metal change
+stitches it in through a spare mux.
+
+Spare instances are named ``spare_<group>_<type>_<n>``, for example
+``spare_grid_2_1_dfrtp_1_0``, with ``n`` counting from 0 in the group. Each group's tie
+cell is ``spare_<group>_tie`` with nets ``spare_<group>_lo`` and ``spare_<group>_hi``. The
+integration notes list the groups and their positions.
+
+``make check-spares`` reads each level's final DEF and netlist and fails unless every
+planned spare is there, placed and of its planned type, every input is on its group's tie
+nets (flip-flop clocks on a net of the tree), no output drives a net, and every register
+of the level lies within the plan's reach of a spare of each type. The reach is 160 um to
+every gate type and 450 um to the flip-flops in the partition, and 650 um to every type at
+the top (run 18: 156 and 432 um in the partition, 605 um at the top, where the farthest
+registers are the register port's crossing registers in the SRAM row gap). The plan
+stands in ``flow/sector_finder/spares.json`` and ``flow/track_core/spares.json``.

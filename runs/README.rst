@@ -178,3 +178,23 @@ reports where no sign-off run is named. Cells exclude taps, fill and antenna dio
      - 0
      - same DEF and netlists as run 15, 147.3 mW
      - 016_release_1_1.rst
+   * - 17
+     - both levels: spare cells, SRAM clock leaves, clock-path slew limit, tree and global-route trials
+     - GDS at both levels; first sign-off failed electrical at both levels
+     - +1.492 (top), +0.535 (partition), +0.535 (flat)
+     - 0
+     - +0.055 (top), +0.131 (partition), +0.041 (flat)
+     - 0 to 1 track at global route; 0 on the final layout
+     - 0
+     - 300 spares per partition, 196 at the top
+     - 017_spare_cells_and_sram_clock.rst
+   * - 18
+     - both levels: sign-off of the spare-cell layout, record renewed
+     - SIGNOFF PASS at both levels with the record, all own checks
+     - +1.492 (top), +0.535 (partition), +0.535 (flat)
+     - 0
+     - +0.057 (top), +0.131 (partition), +0.044 (flat)
+     - 0
+     - 0
+     - 123,993 um2 of cells at the top, 147.2 mW; 172,120 um2 in the partition
+     - 018_spare_cells_signoff.rst
