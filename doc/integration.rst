@@ -2,7 +2,8 @@ Track core integration notes
 ============================
 
 ``track_core`` is a hard block of 2,590.72 x 2,118.88 um in sky130 (sky130hd cells). This
-note describes release 1.2 (run 18), and the figures below are taken from that layout. The
+note describes release 1.2 (commit 7fe1b54, run 19, whose layout equals run 18's, from
+which the figures below are taken). The
 block holds four copies of the sector partition, eight mask SRAMs and the analog team's
 PLL, and runs at 84.8 MHz from the PLL, which multiplies the 21.2 MHz reference ``clk_ref``
 by four. The floorplan and the clock tree are described in the Track core specification,

@@ -127,6 +127,23 @@ Global route
      - 0
      - 103% at (1324.8, 1587.0) um
 
+.. list-table:: Timing at global route on the flow's estimates, release 1.1 (run 15) against the final build
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 1.1
+     - 1.2
+   * - Top setup, func ss / shift ss
+     - +1.316 / +3.215 ns
+     - +1.393 / +3.203 ns
+   * - Top hold, func ff / shift ff
+     - +0.080 / +0.053 ns
+     - +0.119 / +0.117 ns
+   * - Partition setup ss / hold ff
+     - +0.216 / +0.151 ns
+     - +0.480 / +0.129 ns
+
 The one-track overflows stood on edges of the mask band's lowest 30 um, where the mask rows
 enter the partitions, with free tracks beside them. The final layout has the tightest spot
 of release 1.1.

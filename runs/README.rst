@@ -198,3 +198,13 @@ reports where no sign-off run is named. Cells exclude taps, fill and antenna dio
      - 0
      - 123,993 um2 of cells at the top, 147.2 mW; 172,120 um2 in the partition
      - 018_spare_cells_signoff.rst
+   * - 19
+     - both levels, release 1.2: make signoff and signoff run --release from a clean checkout
+     - SIGNOFF PASS at both levels, release bars passed, all own checks
+     - +1.492 (top), +0.535 (partition), +0.535 (flat)
+     - 0
+     - +0.057 (top), +0.131 (partition), +0.044 (flat)
+     - 0
+     - 0
+     - same DEF as run 18, 147.2 mW
+     - 019_release_1_2.rst

@@ -18,18 +18,21 @@ layout is `doc/images/track_core_routed.png`.
 
 ## Targets and results
 
-Release 1.2 puts spare cells into the base layers of both levels, so that a later fix can
-be made in metal alone, and ends each SRAM clock pin in a clock buffer of its own. In run
-18 both levels were rebuilt from RTL to GDS and the sign-off command gave **SIGNOFF PASS**
-for `sector_finder` and, apart from its record of figures, which was then renewed, for
-`track_core`; every check of the project's own passed. `signoff/pending` is empty. The
-RTL is frozen at e1bfd36 (run 8); release 1.2 changed no RTL and no testbench.
+The design is **signed off** and released as 1.2. Release 1.2 puts spare cells into the
+base layers of both levels, so that a later fix can be made in metal alone, and ends each
+SRAM clock pin in a clock buffer of its own. In run 19, `make signoff` on a clean checkout
+of commit 7fe1b54 rebuilt both levels from RTL to GDS and gave **SIGNOFF PASS** for
+`sector_finder` (29 checks) and for `track_core` with its scan chains (31 checks, over the
+partition's run), and every check of the project's own passed with it. `signoff run
+--release` then passed at both levels. The layout equals run 18's, from which the
+documents take their figures. `signoff/pending` is empty. The RTL is frozen at e1bfd36
+(run 8); release 1.2 changed no RTL and no testbench.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at ss (1.60 V, 100 C), 5% OCV, both modes | 11.792 ns | flat timing: setup +0.535 ns (ss), hold +0.044 ns (ff); top sign-off: +1.492 / +0.057 ns; partition: +0.535 / +0.131 ns | 18 |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS | 18 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS but for the record, renewed after | 18 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 19 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks | 19 |
 | Top die | at most 5.5 mm2 | 5.489 mm2 (2,590.72 x 2,118.88 um) | 18 |
 | Partition outline | at most 345,200 um2 | 345,180 um2 (587.52 um square) | 18 |
 | Crossings processed | one per 4 cycles, none lost | 4 cycles, 0 lost | 18 |
@@ -52,10 +55,9 @@ RTL is frozen at e1bfd36 (run 8); release 1.2 changed no RTL and no testbench.
 | Placed cells | about 69,000 | 69,908 at placement (run 1, 40 seeds); 76,358 after scan, SRAM pin buffers, spares, trees and hold repair | 1, 18 |
 
 `make signoff` ends with the exit-criteria summary, which names each criterion with its
-figure, target and verdict; in run 18 it passed 36 of 37, all but the top's sign-off
-verdict, whose record of figures was then renewed. The spare plan, its placement and its check are in the
-specification, section Spare cells, and the groups' names and positions in the integration
-notes.
+figure, target and verdict; run 19's passes 37 of 37 and is in its record. The spare plan,
+its placement and its check are in the specification, section Spare cells, and the groups'
+names and positions in the integration notes.
 
 ## Releases 1.2, 1.1 and 1.0
 
@@ -66,8 +68,9 @@ trees. The SRAM clock pins, which release 1.1 balanced after routing with buf_1 
 (0.246 ns edges), now each end in a ``clkbuf_8`` beside them, placed and fed when the tree
 is built. The flow's own extractions now count the kit's via resistance, and the routed
 top gets one more slew and capacitance repair (specification, sections Clock tree,
-Memories and Spare cells). Release 1.1 is commit be87c89 and release 1.0 commit 9a766fd;
-both stay buildable from their commits with `make signoff`.
+Memories and Spare cells). Release 1.2 is commit 7fe1b54 (run 19). Release 1.1 is commit
+be87c89 and release 1.0 commit 9a766fd; both stay buildable from their commits with
+`make signoff`.
 
 | Figure | 1.0 (run 13) | 1.1 (run 16) | 1.2 (run 18) |
 |---|---|---|---|
@@ -89,7 +92,8 @@ both stay buildable from their commits with `make signoff`.
 | Clock-path slew, worst, ss / ff | not measured | 0.384 / 0.171 ns | 0.344 / 0.153 ns |
 
 Run 17 records the spare plan at the tree and at global route and the changes that
-followed, and run 18 the first whole sign-off of the result. The chip team's notes are the
+followed, run 18 the first whole sign-off of the result and run 19 the release, whose
+layout equals run 18's. The chip team's notes are the
 document Track core integration notes (`doc/integration.rst`).
 
 | View | Make target | Path |
