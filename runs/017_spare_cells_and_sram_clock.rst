@@ -59,25 +59,25 @@ the band strips kept clear (below):
    :header-rows: 1
    :widths: 34 33 33
 
-   * - Options
+   * - Skew bound and leaf aim
      - Latency (ns)
      - Partition pins (ns)
-   * - ``-max_skew 0.3 -max_slew 0.16``
+   * - 0.3 ns, 0.16 ns
      - 3.12 to 4.79
      - 3.27 to 3.37
-   * - ``-max_skew 0.3 -max_slew 0.18``
+   * - 0.3 ns, 0.18 ns
      - 3.31 to 4.96
      - 3.48 to 3.61
-   * - ``-max_skew 0.3 -max_slew 0.20``
+   * - 0.3 ns, 0.20 ns
      - 2.71 to 4.31
      - 2.85 to 2.91
-   * - ``-max_skew 0.4 -max_slew 0.16``
+   * - 0.4 ns, 0.16 ns
      - 2.32 to 4.07
      - 2.44 to 2.65
-   * - ``-max_skew 0.3 -max_slew 0.14``
+   * - 0.3 ns, 0.14 ns
      - 2.18 to 3.79
      - 2.29 to 2.37
-   * - ``-max_skew 0.3``, aim from the limit
+   * - 0.3 ns, aim from the clock-path limit
      - 2.26 to 3.94
      - 2.38 to 2.41
 
