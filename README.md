@@ -172,11 +172,13 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model tests, the handshake proof, `signoff run --only lock,design,bench,coverage,mutants`
-at both levels, the partition's flow through placement with its equivalence proof, the
-top's flow through placement, the SRAM register check, the four-state reset check and
-`signoff run --early` on both placed levels, and ends with a pass/fail count. It took about
-5.5 minutes on this machine from a clean clone, with coverage (run 10).
+It runs the model tests, the handshake proof, `signoff run --only
+lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement
+with its equivalence proof, the top's flow through placement, the SRAM register check, the
+four-state reset check and `signoff run --early` on both placed levels, and ends with a
+pass/fail count. It took 5.4 minutes on this machine from a clean clone of the release 1.2
+record's commit (e37da45), with an empty home and the kit's variables unset, and passed 11
+of 11.
 
 Other targets: `make sector_finder` and `make track_core` (each level to GDS and its
 hand-off views), `make flat-timing` (flat timing, clock insertion, skew and feedback tap
