@@ -1053,9 +1053,12 @@ so the tree is shaped around the hit port, delay and window registers:
 * Each SRAM clock pin ends in a ``clkbuf_8`` of its own, placed 4 um outside the macro's
   edge at the pin, which drives that pin alone. The builder gives each SRAM clock pin a
   leaf of its own, and in release 1.1 it reached eight of the 16 up to 0.45 ns before the
-  registers' mean at ss, as it does any sink that the timing views give no insertion
-  delay; buf_1 stages after routing then balanced them at the cost of 0.246 ns edges (run
-  15). Now, once the tree is built, each pin leaves its leaf, and the script tries the
+  registers' mean at ss; buf_1 stages after routing then balanced them at the cost of
+  0.246 ns edges (run 15). In release 1.2's tree the builder's own leaves reach the pins
+  near the mean: a ``clkbuf_8`` on a pin's own leaf brings it 0.10 to 0.24 ns late (run
+  18), about the buffer's own delay. The early pins thus came with release 1.1's tree,
+  not with the SRAM as a sink or its 6.9 fF pin, and why that tree put them early was not
+  found. Now, once the tree is built, each pin leaves its leaf, and the script tries the
   buffer on the pin's own leaf, on earlier nets of the ungated tree within 400 um where
   the pin comes late, and behind a clock delay cell (``clkbuf_1``, ``clkbuf_2`` or
   ``clkdlybuf4s15_1`` to ``s25_1``) where it is still early, and keeps the trial nearest
