@@ -84,6 +84,8 @@ SCAN_SHIFT_TOP ?= $(TC_FINAL)/track_core.v
 SCAN_SHIFT_PARTITION ?= $(BUILD)/sector_finder/final/sector_finder.v
 # netlist whose chains give the expected lengths; another than the simulated one only to test the bench
 SCAN_SHIFT_TRACED ?= $(SCAN_SHIFT_TOP)
+# simulator defines after the traced ones, which they override; only to test the bench
+SCAN_SHIFT_DEFINES ?=
 SCAN_SHIFT_THREADS = 8
 SCAN_SHIFT_BENCH = tests/scan_shift/scan_shift_tb.sv
 
@@ -92,6 +94,7 @@ scan-shift: $(SCAN_SHIFT_TOP) $(SCAN_SHIFT_PARTITION)
 	mkdir -p $(SCAN_SHIFT_BUILD)
 	$(PYTHON) tests/scan_shift/chain_lengths.py --top $(SCAN_SHIFT_TRACED) --block $(SCAN_SHIFT_PARTITION) \
 	  > $(SCAN_SHIFT_BUILD)/chains.defines
+	$(if $(SCAN_SHIFT_DEFINES),echo "$(SCAN_SHIFT_DEFINES)" >> $(SCAN_SHIFT_BUILD)/chains.defines)
 	$(call simulate_netlist,scan_shift_tb,$(FOUR_STATE_MODELS) $(SCAN_SHIFT_PARTITION) $(SCAN_SHIFT_TOP) $(SCAN_SHIFT_BENCH),$(KIT_CELL_MODELS),$(SCAN_SHIFT_BUILD)/scan_shift.log,$(SCAN_SHIFT_THREADS),$(SCAN_SHIFT_BUILD)/chains.defines)
 	@grep -h "^scan chain\|^scan shift check" $(SCAN_SHIFT_BUILD)/scan_shift.log
 	grep -q "^scan shift check: PASS" $(SCAN_SHIFT_BUILD)/scan_shift.log

@@ -229,15 +229,38 @@ def logged_verdict(inputs, path, verdict_pattern, figure_pattern=None):
 
 
 # "scan chain 0: 1698 cycles traced, marker back after 1698, 0 of 144 bits wrong"
+# A chain's length counts only where its marker and bits came back after exactly the traced length.
 def scan_shift(inputs, path):
     _, passed, failed = logged_verdict(inputs, path, r"^scan shift check: (?P<verdict>\w+)")
-    chains = re.findall(r"^scan chain \d+: \d+ cycles traced, marker back after (\d+), (\d+) of \d+ bits wrong",
-                        inputs.text(path), re.M)
-    if not chains:
+    text = inputs.text(path)
+    lines = re.findall(r"^scan chain .*$", text, re.M)
+    if not lines:
         raise Unread(f"no scan chain lines in {path}")
-    lengths = [int(length) for length, _ in chains]
-    wrong = sum(int(bits) for _, bits in chains)
-    figure = f"{len(chains)} chains of {min(lengths)} to {max(lengths)} registers, {wrong} bits wrong"
+    chains = {}
+    for line in lines:
+        found = re.fullmatch(r"scan chain (\d+): (\d+) cycles traced, marker (?:back after (\d+)|not back), "
+                             r"(\d+) of \d+ bits wrong", line)
+        if not found or found.group(1) in chains:
+            raise Unread(f"scan chain line not understood in {path}: {line}")
+        chains[found.group(1)] = found.groups()[1:]
+    expected = re.search(r"^scan shift check: PASS \((\d+) chains", text, re.M)
+    if expected and int(expected.group(1)) != len(chains):
+        raise Unread(f"{path} gives {len(chains)} scan chain lines for {expected.group(1)} chains")
+
+    proven = [int(traced) for traced, marker, wrong in chains.values() if marker == traced and wrong == "0"]
+    unproven = [f"chain {chain}" for chain, (traced, marker, wrong) in chains.items()
+                if marker != traced or wrong != "0"]
+    wrong = sum(int(bits) for _, _, bits in chains.values())
+    if len(proven) == len(chains):
+        figure = f"{len(chains)} chains of {min(proven)} to {max(proven)} registers, {wrong} bits wrong"
+    elif proven:
+        figure = (f"{len(proven)} of {len(chains)} chains proven, of {min(proven)} to {max(proven)} registers, "
+                  f"{wrong} bits wrong")
+    else:
+        figure = f"0 of {len(chains)} chains proven, {wrong} bits wrong"
+    if unproven:
+        passed = False
+        failed = "; ".join(filter(None, [failed, f"{', '.join(unproven)} not proven at the traced length"]))
     return figure, passed, failed
 
 

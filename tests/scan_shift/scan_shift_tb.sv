@@ -88,6 +88,7 @@ module scan_shift_tb;
   int longest;
   int total;
   int errors = 0;
+  int misplaced = 0;
   int reports = 0;
   logic [7:0] seen [];
 
@@ -126,7 +127,8 @@ module scan_shift_tb;
     // every output bit from the chain's length on is the input delayed by exactly that length
     for (int chain = 0; chain < CHAINS; chain++) begin
       automatic int chain_errors = 0;
-      automatic int marker_cycle = -1;
+      automatic int marker_cycle = 0;
+      automatic bit marker_found = 1'b0;
       for (int cycle = CYCLES[chain]; cycle < total; cycle++) begin
         automatic logic expected = stream_bit(chain, cycle - CYCLES[chain]) ^ INVERTED[chain];
         if (seen[cycle][chain] !== expected) begin
@@ -137,22 +139,34 @@ module scan_shift_tb;
           end
         end
       end
-      for (int cycle = 0; cycle + 8 <= total && marker_cycle < 0; cycle++) begin
+
+      // Search only from the traced length on. Before it the output still holds
+      // the chain's reset contents, which can contain the marker.
+      for (int cycle = CYCLES[chain]; cycle + 8 <= total && !marker_found; cycle++) begin
         logic [7:0] window;
         for (int bit_index = 0; bit_index < 8; bit_index++)
           window[7 - bit_index] = seen[cycle + bit_index][chain] ^ INVERTED[chain];
-        if (window === MARKER)
+        if (window === MARKER) begin
+          marker_found = 1'b1;
           marker_cycle = cycle - MARKER_AT - 8 * chain;
+        end
       end
-      $display("scan chain %0d: %0d cycles traced, marker back after %0d, %0d of %0d bits wrong", chain,
-               CYCLES[chain], marker_cycle, chain_errors, total - CYCLES[chain]);
+      if (!marker_found)
+        $display("scan chain %0d: %0d cycles traced, marker not back, %0d of %0d bits wrong", chain,
+                 CYCLES[chain], chain_errors, total - CYCLES[chain]);
+      else
+        $display("scan chain %0d: %0d cycles traced, marker back after %0d, %0d of %0d bits wrong", chain,
+                 CYCLES[chain], marker_cycle, chain_errors, total - CYCLES[chain]);
+      if (!marker_found || marker_cycle != CYCLES[chain])
+        misplaced++;
       errors += chain_errors;
     end
 
-    if (errors == 0) begin
+    if (errors == 0 && misplaced == 0) begin
       $display("scan shift check: PASS (%0d chains, %0d shift cycles)", CHAINS, total);
     end else begin
-      $display("scan shift check: FAIL (%0d bits wrong)", errors);
+      $display("scan shift check: FAIL (%0d bits wrong, marker misplaced on %0d of %0d chains)",
+               errors, misplaced, CHAINS);
       $error("scan shift check failed");
     end
     $finish;
