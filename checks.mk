@@ -372,3 +372,49 @@ define clock_slew
 	@grep "clock_slew FAIL" $(CLOCK_SLEW_BUILD)/$(1)_$(2)_$(3).log || true
 
 endef
+
+# Cells on the clock networks by master, and the rise against fall arrival at the
+# SRAM clock pins and at the registers that take the SRAMs' half-cycle read, flat
+# as make flat-timing loads it, in func, one session per corner. test_clk joins
+# the tree at the clock mux with no cell ahead of it, so func holds every tree
+# cell. This is a measurement without a limit, and it fails only where it cannot
+# measure.
+CLOCK_CELLS_BUILD ?= $(BUILD)/clock_cells
+CLOCK_CELLS_CORNERS ?= $(FLAT_CORNERS)
+CLOCK_CELLS_TOP_RUN ?= $(FLAT_TOP_RUN)
+CLOCK_CELLS_PARTITION_RUN ?= $(FLAT_PARTITION_RUN)
+CLOCK_CELLS_THREADS = 2
+CLOCK_CELLS_SRAM_PINS ?= u_mask_reader.u_mask_sram*.u_macro/clk*
+CLOCK_CELLS_CLOCK_MASTERS = *__clk* *__sdlclkp_* *__dlclkp_*
+CLOCK_CELLS_DATA_MASTERS = *__buf_* *__bufbuf_* *__inv_* *__bufinv_*
+# rows that every session must leave in the summary
+CLOCK_CELLS_ROWS = "cells top" "cells partition" "rise-fall sram" "rise-fall capture" "shares"
+
+.PHONY: clock-cells
+clock-cells:
+	mkdir -p $(CLOCK_CELLS_BUILD)
+	rm -f $(CLOCK_CELLS_BUILD)/summary.txt $(foreach corner,$(CLOCK_CELLS_CORNERS),$(CLOCK_CELLS_BUILD)/$(corner).*)
+	$(foreach corner,$(CLOCK_CELLS_CORNERS),$(call clock_cells,$(corner)))
+	cat $(foreach corner,$(CLOCK_CELLS_CORNERS),$(CLOCK_CELLS_BUILD)/$(corner).txt) > $(CLOCK_CELLS_BUILD)/summary.txt; \
+	  status=$$?; cat $(CLOCK_CELLS_BUILD)/summary.txt; test $$status -eq 0
+	for row in $(CLOCK_CELLS_ROWS); do \
+	  test $$(grep -c "^[^ ]* $$row " $(CLOCK_CELLS_BUILD)/summary.txt) -eq $(words $(CLOCK_CELLS_CORNERS)) \
+	    || { echo "clock-cells: a '$$row' row is missing"; exit 1; }; done
+	test $$(grep -c " pass$$" $(CLOCK_CELLS_BUILD)/summary.txt) -eq $(words $(CLOCK_CELLS_CORNERS))
+
+# A failed session leaves its line in the summary, so the others still run.
+# $(1) corner
+define clock_cells
+	-CLOCK_CELLS_CORNER=$(1) CLOCK_CELLS_REPORT=$(CLOCK_CELLS_BUILD)/$(1) CLOCK_CELLS_LIBERTY="$(FLAT_LIBERTY_$(1))" \
+	CLOCK_CELLS_NETLISTS="$(CLOCK_CELLS_TOP_RUN)/layout/final.v $(CLOCK_CELLS_PARTITION_RUN)/layout/final.v" \
+	CLOCK_CELLS_TOP=track_core CLOCK_CELLS_SDC=$(filter %_func.sdc,$(TC_SDCS)) \
+	CLOCK_CELLS_TOP_SPEF=$(CLOCK_CELLS_TOP_RUN)/parasitics/$(1).spef \
+	CLOCK_CELLS_PARTITION_SPEF=$(CLOCK_CELLS_PARTITION_RUN)/parasitics/$(1).spef \
+	CLOCK_CELLS_PARTITION_INSTANCES="$(FLAT_PARTITIONS)" CLOCK_CELLS_CLOCK=clk_core \
+	CLOCK_CELLS_SRAM_CELL=$(SRAM_MACRO) CLOCK_CELLS_SRAM_PINS="$(CLOCK_CELLS_SRAM_PINS)" \
+	CLOCK_CELLS_CLOCK_MASTERS="$(CLOCK_CELLS_CLOCK_MASTERS)" CLOCK_CELLS_DATA_MASTERS="$(CLOCK_CELLS_DATA_MASTERS)" \
+	  timeout 900 $(STA_EXE) -no_init -no_splash -threads $(CLOCK_CELLS_THREADS) -exit flow/scripts/clock_cells.tcl \
+	  > $(CLOCK_CELLS_BUILD)/$(1).log 2>&1
+	@grep "clock_cells FAIL" $(CLOCK_CELLS_BUILD)/$(1).log || true
+
+endef
