@@ -227,13 +227,14 @@ VIEW_CHECK_CLOCK_shift = test_clk
 VIEW_CHECK_SDC_CLOCK_func = clk_core
 VIEW_CHECK_SDC_CLOCK_shift = test_clk
 # Widest difference at any port over ss, tt and ff, and 0.03 ns more. On the
-# release 1.2 layout (runs 17 and 18) it is 0.251 ns in func (east_tx_data[9]
-# setup) and 0.351 ns in shift (reg_rdata[10] setup), both at ss; release 1.1
-# had 0.230 and 0.300 ns at the hold side of the hit ports. In shift the
-# views count the budgets from the top's own reference register (3.699 ns at
-# ss) and flat timing from both levels' (4.007 ns).
-VIEW_CHECK_TOLERANCE_func ?= 0.28
-VIEW_CHECK_TOLERANCE_shift ?= 0.38
+# release 1.2 layout, with views timed from both levels' layouts on sign-off's
+# extraction, it is 0.074 ns in func and 0.149 ns in shift, both at ss (run 20). In func
+# the setup arc of reg_addr[2] folds in the clock arrival of another register
+# than flat timing's worst path ends at. In shift the scan heads take the
+# falling edge of test_clk, which the check gives the view ideal and flat
+# timing drives through the inputs' buffer, so the frame does not cancel it.
+VIEW_CHECK_TOLERANCE_func ?= 0.11
+VIEW_CHECK_TOLERANCE_shift ?= 0.18
 VIEW_CHECK_SESSIONS = $(foreach mode,$(VIEW_CHECK_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS),$(mode)_$(corner)))
 # Corners that make flat-timing leaves out get flat sessions of their own here.
 # The view check reads only their port figures, and their verdicts count
@@ -265,7 +266,8 @@ define view_check
 	VIEW_CHECK_LIBERTY=$(VIEW_CHECK_LIBERTY_$(2)) VIEW_CHECK_VIEW=$(VIEW_CHECK_VIEWS)/track_core_$(1)_$(2).lib \
 	VIEW_CHECK_SDC=$(VIEW_CHECK_VIEWS)/track_core_$(1).sdc VIEW_CHECK_FLAT=$(call view_check_flat,$(2))/$(1)_$(2)_ports.txt \
 	VIEW_CHECK_CLOCK=$(VIEW_CHECK_CLOCK_$(1)) VIEW_CHECK_SDC_CLOCK=$(VIEW_CHECK_SDC_CLOCK_$(1)) \
-	VIEW_CHECK_FEEDBACK=$(VIEW_CHECK_VIEWS)/track_core_feedback.txt VIEW_CHECK_TOLERANCE=$(VIEW_CHECK_TOLERANCE_$(1)) \
+	VIEW_CHECK_FEEDBACK=$(VIEW_CHECK_VIEWS)/track_core_feedback.txt VIEW_CHECK_PORT_CLOCKS=$(VIEW_CHECK_VIEWS)/track_core_port_clocks.txt \
+	VIEW_CHECK_TOLERANCE=$(VIEW_CHECK_TOLERANCE_$(1)) \
 	  timeout 1800 $(STA_EXE) -no_init -no_splash -threads $(VIEW_CHECK_THREADS) -exit flow/scripts/view_check.tcl \
 	  > $(VIEW_CHECK_BUILD)/$(1)_$(2).log 2>&1
 	@grep "view_check FAIL" $(VIEW_CHECK_BUILD)/$(1)_$(2).log || true

@@ -262,7 +262,11 @@ TC_VIEW_LIBERTY_tt_025C_1v80 = $(LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib \
   $(TC_SRAM_VIEWS)/$(SRAM_MACRO)_TT_1p8V_25C.lib views/pll/clock_pll_tt_025C_1v80.lib \
   $(TC_PARTITION_VIEWS)/sector_finder_tt_025C_1v80.lib
 TC_VIEW_LIBERTY_ff_n40C_1v95 = $(FAST_LIB) $(TC_FAST_LIBS)
-TC_VIEW_INPUTS = flow/scripts/cut_resistance.tcl flow/scripts/top_write_views.tcl $(TC_SDCS) $(foreach corner,$(VIEW_CORNERS),$(TC_VIEW_LIBERTY_$(corner)))
+# Both levels' netlists and parasitics, from their DEF, for the timing views
+TC_VIEW_LEVELS = $(TC_BUILD)/view_levels
+TC_PARTITION_DEF = $(BUILD)/sector_finder/final/sector_finder.def
+TC_VIEW_INPUTS = flow/scripts/cut_resistance.tcl flow/scripts/top_write_views.tcl $(TC_SDCS) $(TC_PARTITION_DEF) \
+  $(foreach corner,$(VIEW_CORNERS),$(TC_VIEW_LIBERTY_$(corner)))
 
 $(TC_BUILD)/views.inputs: $(TC_BUILD)/final.done FORCE
 	@$(PYTHON) flow/scripts/stamp.py $@ $(TC_BUILD)/final.inputs $(TC_VIEW_INPUTS) \
@@ -270,45 +274,77 @@ $(TC_BUILD)/views.inputs: $(TC_BUILD)/final.done FORCE
 
 $(TC_BUILD)/views.done: $(TC_BUILD)/views.inputs
 	rm -f $@
-	rm -rf $(TC_HANDOFF)
-	mkdir -p $(TC_HANDOFF)/constraints $(TC_HANDOFF)/logs $(TC_HANDOFF)/clock_pll
+	$(call top_views,$(TC_HANDOFF),$(TC_VIEW_LEVELS),$(TC_FINAL),$(TC_RESULTS))
+	cp $< $@
+
+# Hand-off views of a routed top
+# $(1) views folder, $(2) folder of both levels' netlists and parasitics, $(3) final layout folder,
+# $(4) the flow's results folder
+define top_views
+	rm -rf $(1) $(2)
+	mkdir -p $(1)/constraints $(1)/logs $(1)/clock_pll $(2)
 	# The timing views' constraints drop the driving cells, which the model
 	# would count into every arc. In func the core clock becomes a clock
 	# generated from clk_ref, so that the model has a clock pin to name.
 	sed -e '/^set_driving_cell/d' -e '/^create_clock -name clk_core /d' \
 	  -e '/^create_clock -name clk_ref /a create_generated_clock -name clk_core -source [get_ports clk_ref] -multiply_by 4 [get_pins u_pll/CLK]' \
-	  $(CONSTRAINTS_DIR)/track_core_func.sdc > $(TC_HANDOFF)/constraints/track_core_func.sdc
-	grep -q "^create_generated_clock -name clk_core " $(TC_HANDOFF)/constraints/track_core_func.sdc
-	sed '/^set_driving_cell/d' $(CONSTRAINTS_DIR)/track_core_shift.sdc > $(TC_HANDOFF)/constraints/track_core_shift.sdc
-	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(TC_HANDOFF_MODES),$(call top_write_view,$(corner),$(mode))))
-	$(foreach mode,$(TC_HANDOFF_MODES),$(call top_write_view_sdc,$(mode)))
-	cat $(foreach corner,$(VIEW_CORNERS),$(TC_HANDOFF)/track_core_feedback_$(corner).txt) > $(TC_HANDOFF)/track_core_feedback.txt
-	rm $(foreach corner,$(VIEW_CORNERS),$(TC_HANDOFF)/track_core_feedback_$(corner).txt)
-	cat $(TC_HANDOFF)/track_core_feedback.txt
-	cp $(TC_FINAL)/track_core.v $(TC_FINAL)/track_core.gds $(TC_HANDOFF)/
-	cp views/pll/clock_pll.lef views/pll/clock_pll.v views/pll/clock_pll_*.lib $(TC_HANDOFF)/clock_pll/
-	ls $(TC_HANDOFF)
-	cp $< $@
+	  $(CONSTRAINTS_DIR)/track_core_func.sdc > $(1)/constraints/track_core_func.sdc
+	grep -q "^create_generated_clock -name clk_core " $(1)/constraints/track_core_func.sdc
+	sed '/^set_driving_cell/d' $(CONSTRAINTS_DIR)/track_core_shift.sdc > $(1)/constraints/track_core_shift.sdc
+	$(foreach corner,$(VIEW_CORNERS),$(call top_view_parasitics,$(corner),$(1),$(2),$(3)))
+	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(TC_HANDOFF_MODES),$(call top_write_view,$(corner),$(mode),$(1),$(2))))
+	$(foreach mode,$(TC_HANDOFF_MODES),$(call top_write_view_sdc,$(mode),$(1),$(4)))
+	VIEW_LEFS="$(TECH_LEF) $(CELL_LEF) $(TC_LEFS)" VIEW_LIBERTY="$(TC_VIEW_LIBERTY_ss_100C_1v60)" \
+	VIEW_DB=$(4)/6_final.odb VIEW_ABSTRACT=$(1)/track_core.lef \
+	  $(ROUTER) flow/scripts/top_write_views.tcl > $(1)/logs/abstract.log 2>&1 \
+	  || { tail -20 $(1)/logs/abstract.log; exit 1; }
+	cat $(foreach corner,$(VIEW_CORNERS),$(1)/track_core_feedback_$(corner).txt) > $(1)/track_core_feedback.txt
+	rm $(foreach corner,$(VIEW_CORNERS),$(1)/track_core_feedback_$(corner).txt)
+	cat $(1)/track_core_feedback.txt
+	cat $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(TC_HANDOFF_MODES),$(1)/track_core_port_clocks_$(mode)_$(corner).txt)) \
+	  > $(1)/track_core_port_clocks.txt
+	rm $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(TC_HANDOFF_MODES),$(1)/track_core_port_clocks_$(mode)_$(corner).txt))
+	cp $(3)/track_core.v $(3)/track_core.gds $(1)/
+	cp views/pll/clock_pll.lef views/pll/clock_pll.v views/pll/clock_pll_*.lib $(1)/clock_pll/
+	ls $(1)
+endef
 
-# $(1) corner, $(2) mode
-define top_write_view
-	VIEW_LEFS="$(TECH_LEF) $(CELL_LEF) $(TC_LEFS)" VIEW_LIBERTY="$(TC_VIEW_LIBERTY_$(1))" \
-	VIEW_DB=$(TC_RESULTS)/6_final.odb VIEW_SDC=$(TC_HANDOFF)/constraints/track_core_$(2).sdc \
-	VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_RC_RULES=$(VIEW_RC_RULES_$(1)) VIEW_DIR=$(TC_HANDOFF) \
-	$(if $(filter func,$(2)),VIEW_FEEDBACK_PIN=u_pll/FB) \
-	VIEW_ABSTRACT=$(if $(filter $(firstword $(VIEW_CORNERS))_func,$(1)_$(2)),1,0) \
-	  $(ROUTER) flow/scripts/top_write_views.tcl > $(TC_HANDOFF)/logs/$(2)_$(1).log 2>&1 \
-	  || { tail -20 $(TC_HANDOFF)/logs/$(2)_$(1).log; exit 1; }
+# Parasitics of both levels at one corner, with the netlists that name them.
+# OpenROAD extracts them from the DEF as sign-off does, because the router's
+# own extraction is up to a fifth off on single nets.
+# $(1) corner, $(2) views folder, $(3) levels folder, $(4) final layout folder
+define top_view_parasitics
+	VIEW_LEFS="$(TECH_LEF) $(CELL_LEF) $(TC_LEFS)" VIEW_DEF=$(4)/track_core.def VIEW_RC_RULES=$(VIEW_RC_RULES_$(1)) \
+	VIEW_SPEF=$(2)/track_core_$(1).spef VIEW_NETLIST=$(3)/track_core.v \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/scripts/top_write_views.tcl \
+	  > $(2)/logs/parasitics_$(1).log 2>&1 || { tail -20 $(2)/logs/parasitics_$(1).log; exit 1; }
+	VIEW_LEFS="$(TECH_LEF) $(CELL_LEF)" VIEW_DEF=$(TC_PARTITION_DEF) VIEW_RC_RULES=$(VIEW_RC_RULES_$(1)) \
+	VIEW_SPEF=$(3)/sector_finder_$(1).spef VIEW_NETLIST=$(3)/sector_finder.v \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/scripts/top_write_views.tcl \
+	  > $(2)/logs/partition_parasitics_$(1).log 2>&1 \
+	  || { tail -20 $(2)/logs/partition_parasitics_$(1).log; exit 1; }
 
 endef
 
-# $(1) mode
+# $(1) corner, $(2) mode, $(3) views folder, $(4) levels folder
+define top_write_view
+	VIEW_LIBERTY="$(filter-out %/sector_finder_$(1).lib,$(TC_VIEW_LIBERTY_$(1)))" \
+	VIEW_NETLISTS="$(4)/track_core.v $(4)/sector_finder.v" \
+	VIEW_SPEF=$(3)/track_core_$(1).spef VIEW_PARTITION=sector_finder \
+	VIEW_PARTITION_SPEF=$(4)/sector_finder_$(1).spef VIEW_SDC=$(3)/constraints/track_core_$(2).sdc \
+	VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_DIR=$(3) $(if $(filter func,$(2)),VIEW_FEEDBACK_PIN=u_pll/FB) \
+	  $(ROUTER) flow/scripts/top_write_views.tcl > $(3)/logs/$(2)_$(1).log 2>&1 \
+	  || { tail -20 $(3)/logs/$(2)_$(1).log; exit 1; }
+
+endef
+
+# $(1) mode, $(2) views folder, $(3) the flow's results folder
 define top_write_view_sdc
 	VIEW_LEFS="$(TECH_LEF) $(CELL_LEF) $(TC_LEFS)" VIEW_LIBERTY="$(TC_VIEW_LIBERTY_ss_100C_1v60)" \
-	VIEW_DB=$(TC_RESULTS)/6_final.odb VIEW_SDC=$(filter %_$(1).sdc,$(TC_SDCS)) \
-	VIEW_SDC_OUTPUT=$(TC_HANDOFF)/track_core_$(1).sdc \
-	  $(ROUTER) flow/scripts/top_write_views.tcl > $(TC_HANDOFF)/logs/sdc_$(1).log 2>&1 \
-	  || { tail -20 $(TC_HANDOFF)/logs/sdc_$(1).log; exit 1; }
+	VIEW_DB=$(3)/6_final.odb VIEW_SDC=$(filter %_$(1).sdc,$(TC_SDCS)) \
+	VIEW_SDC_OUTPUT=$(2)/track_core_$(1).sdc \
+	  $(ROUTER) flow/scripts/top_write_views.tcl > $(2)/logs/sdc_$(1).log 2>&1 \
+	  || { tail -20 $(2)/logs/sdc_$(1).log; exit 1; }
 
 endef
 

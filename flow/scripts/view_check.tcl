@@ -147,10 +147,11 @@ set_propagated_clock [get_clocks $clock]
 
 # The view counts from the clock edge at its input pin in shift, and from the
 # PLL output in func. Its port budgets count from the mean arrival at the
-# port registers. In func the PLL aligns FB to clk_ref, so the edge inside is
-# early by the feedback arrival of the view's corner. In shift nothing aligns
-# it, and the budgets count from the reference register's arrival. The
-# hand-off gives both, early and late, from the view's own extraction.
+# registers of both levels. In func the PLL aligns FB to clk_ref, so the edge
+# inside is early by the feedback arrival of the view's corner. In shift
+# nothing aligns it, and the budgets count from the reference register's
+# arrival. The hand-off gives both, early and late, from the view's own
+# extraction.
 if {![info exists ::env(VIEW_CHECK_FEEDBACK)] || ![file isfile $::env(VIEW_CHECK_FEEDBACK)]} {
   stop "missing clock arrivals of the hand-off"
 }
@@ -177,6 +178,64 @@ if {[dict exists $references $sdc_clock]} {
 }
 set_clock_latency -source [expr {-$arrival}] [get_clocks $clock]
 lappend lines "$mode $corner frame $frame"
+
+# Clock arrival inside each port's arcs, from the hand-off
+if {![info exists ::env(VIEW_CHECK_PORT_CLOCKS)] || ![file isfile $::env(VIEW_CHECK_PORT_CLOCKS)]} {
+  stop "missing port clock arrivals of the hand-off"
+}
+set port_clocks [dict create]
+set handle [open $::env(VIEW_CHECK_PORT_CLOCKS)]
+while {[gets $handle line] >= 0} {
+  set fields [regexp -inline -all {\S+} $line]
+  lassign $fields line_mode line_corner name transition side time
+  if {[llength $fields] != 8 || $transition ni {rise fall} || $side ni {early late}
+      || ![string is double -strict $time]} {
+    stop "unparsed line in $::env(VIEW_CHECK_PORT_CLOCKS): $line"
+  }
+  if {$line_mode eq $mode && $line_corner eq $corner} {
+    dict set port_clocks $name $transition [list $side $time]
+  }
+}
+close $handle
+if {[dict size $port_clocks] == 0} {
+  stop "no port clock arrivals for $mode $corner in $::env(VIEW_CHECK_PORT_CLOCKS)"
+}
+
+# A maximum delay that ignores clock latency, one port and transition at a
+# time. The view folds the port's own clock arrival into its arcs, early at
+# the register that an input reaches and late at the one that drives an
+# output, so the bound is shorter from an input by the one and longer to an
+# output by the other. A transition without an arrival has no timed path (the
+# reset's assertion), and one that the view still times shows in the
+# comparison.
+proc max_delay_by_port {args} {
+  set bound [lindex $args end]
+  set options [lrange $args 0 end-1]
+  set at [lsearch -regexp $options {^-(from|to)$}]
+  set key [lindex $options $at]
+  set others [lreplace $options $at [expr {$at + 1}]]
+  set side [expr {$key eq "-from" ? "early" : "late"}]
+  foreach port [concat {*}[lindex $options [expr {$at + 1}]]] {
+    set name [get_full_name $port]
+    if {![dict exists $::port_clocks $name]} {
+      stop "no clock arrival for $name in $::env(VIEW_CHECK_PORT_CLOCKS)"
+    }
+    foreach transition {rise fall} {
+      if {![dict exists $::port_clocks $name $transition]} {
+        continue
+      }
+      lassign [dict get $::port_clocks $name $transition] port_side time
+      if {$port_side ne $side} {
+        stop "$name has a $port_side clock arrival, its maximum delay needs the $side one"
+      }
+      # The timer lists the calling command's words, which {*} would upset.
+      set moved [expr {$side eq "early" ? $bound - $time : $bound + $time}]
+      eval [linsert $others 0 set_max_delay] [list -${transition}_[string range $key 1 end] $port $moved]
+    }
+    incr ::moved_ports
+  }
+}
+set moved_ports 0
 
 # port budgets, from the hand-off constraints
 # Port delays take the clock's source latency by default. Here it stands for
@@ -220,16 +279,14 @@ foreach line [split $sdc "\n"] {
     set_max_delay {
       # The view's arcs start at its clock's edge inside, and the source
       # latency that puts that edge in the frame is dropped with the clock
-      # latency. The bound moves by the arrival instead: shorter from an
-      # input by the early one, which the view's setup arcs take off, and
-      # longer to an output by the late one, which its delays add.
+      # latency. Each port's bound moves by its own arrival instead.
       if {[string match "* -ignore_clock_latency*" $command]} {
         set from [string match "* -from *" $command]
         set to [string match "* -to *" $command]
-        if {$from == $to || ![regexp {^(.*\S)\s+(-?[0-9.]+)$} $command -> head bound]} {
+        if {$from == $to || ![regexp {^set_max_delay(\s.*\S)\s+-?[0-9.]+$} $command]} {
           stop "maximum delay not understood: $command"
         }
-        set command "$head [expr {$from ? $bound - $early : $bound + $late}]"
+        set command "max_delay_by_port[string range $command [string length set_max_delay] end]"
       }
     }
     set_timing_derate {
@@ -267,6 +324,7 @@ foreach name {set_input_delay set_output_delay set_clock_uncertainty set_load se
   }
 }
 lappend lines "$mode $corner constraints $applied"
+lappend lines "$mode $corner max_delay_ports $moved_ports moved by their own clock arrival"
 
 # port groups, as the constraints arrange them; a check left out has a false path
 # Ports that the case analysis holds must be held at the same value on both
