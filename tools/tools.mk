@@ -30,6 +30,10 @@ SF_ROUTER_VARS = CTS_ARGS="-max_skew 0.1 -max_slew 0.22"
 # The leaves aim at 0.16 ns at ss, the libraries' pace, which the builder took
 # before the constraints gave a clock-path slew limit.
 TC_ROUTER_VARS = CTS_ARGS="-max_skew 0.3 -max_slew 0.14"
+
+# The router's own option for a metal-only change: antenna violations of the
+# changed nets are cured with metal bridges alone, never with added cells.
+ECO_ROUTE_OPTIONS = -bridge_antennas
 SIMULATE = $(SIMULATOR_EXE) sim
 TOOL_VERSIONS = $(shell $(SYNTH_EXE) --version; $(ROUTER_EXE) --version; $(EQUIV_EXE) --version)
 
