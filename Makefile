@@ -25,6 +25,7 @@ SIGNOFF_SDC_DIR ?= /opt/signoff
 
 include tools/tools.mk
 include flow/track_core.mk
+include flow/sector_off.mk
 include checks.mk
 
 .PHONY: all FORCE

@@ -11,6 +11,7 @@ ci:
 	  "handshake_proof=$(MAKE) --no-print-directory formal" \
 	  "sector_finder_function=$(SIGNOFF) run signoff/sector_finder.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_sector_finder_function -j $(SIGNOFF_CORES)" \
 	  "track_core_function=$(SIGNOFF) run signoff/track_core.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_track_core_function -j $(SIGNOFF_CORES)" \
+	  "sector_off_function=$(SO_FUNCTION)" \
 	  "sector_finder_place=$(MAKE) --no-print-directory place-sector_finder" \
 	  "sector_finder_equivalence=$(MAKE) --no-print-directory equivalence-sector_finder" \
 	  "sector_finder_early=$(SIGNOFF) run signoff/sector_finder.toml --early $(BUILD)/sector_finder/placed.def --out $(BUILD)/signoff/ci_sector_finder_early -j $(SIGNOFF_CORES)" \
@@ -36,8 +37,23 @@ signoff:
 	  "four_state=$(MAKE) --no-print-directory four-state" \
 	  "scan_shift=$(MAKE) --no-print-directory scan-shift" \
 	  "sram_registers=$(MAKE) --no-print-directory check-sram-registers" \
+	  "clock_cells=$(MAKE) --no-print-directory clock-cells" \
 	  "handshake_proof=$(MAKE) --no-print-directory formal" \
-	  "exit_summary=$(MAKE) --no-print-directory exit-summary EXIT_SUMMARY_SINCE=$(BUILD)/signoff_logs/sector_finder_layout.log"
+	  "exit_summary=$(MAKE) --no-print-directory exit-summary EXIT_SUMMARY_SINCE=$(BUILD)/signoff_logs/sector_finder_layout.log" \
+	  "sector_off_layout=$(MAKE) --no-print-directory sector_off" \
+	  "sector_off_signoff=$(SIGNOFF) run signoff/track_core_sector_off.toml --out $(SO_SIGNOFF_RUN) -j $(SIGNOFF_CORES)" \
+	  "sector_off_flat_timing=$(MAKE) --no-print-directory flat-timing $(SO_CHECK_VARS)" \
+	  "sector_off_view_check=$(MAKE) --no-print-directory view-check $(SO_CHECK_VARS)" \
+	  "sector_off_capture_timing=$(MAKE) --no-print-directory capture-timing $(SO_CHECK_VARS)" \
+	  "sector_off_sram_slew=$(MAKE) --no-print-directory sram-slew $(SO_CHECK_VARS)" \
+	  "sector_off_clock_slew=$(MAKE) --no-print-directory clock-slew $(SO_CHECK_VARS)" \
+	  "sector_off_spares=$(MAKE) --no-print-directory check-spares $(SO_CHECK_VARS)" \
+	  "sector_off_four_state=$(MAKE) --no-print-directory four-state $(SO_CHECK_VARS)" \
+	  "sector_off_scan_shift=$(MAKE) --no-print-directory scan-shift $(SO_CHECK_VARS)" \
+	  "sector_off_sram_registers=$(MAKE) --no-print-directory check-sram-registers $(SO_CHECK_VARS)" \
+	  "sector_off_clock_cells=$(MAKE) --no-print-directory clock-cells $(SO_CHECK_VARS)" \
+	  "sector_off_exit_summary=$(MAKE) --no-print-directory exit-summary $(SO_CHECK_VARS) $(SO_EXIT_SUMMARY_VARS) \
+	  EXIT_SUMMARY_SINCE=$(BUILD)/signoff_logs/sector_finder_layout.log"
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -48,8 +64,9 @@ formal:
 	cd formal && sby -f reg_port.sby --prefix $(BUILD)/formal/reg_port
 
 # Registers in front of the SRAM pins: only the chip selects are reset
-check-sram-registers: $(TC_NETLIST)
-	$(PYTHON) flow/scripts/check_sram_registers.py $(TC_NETLIST)
+SRAM_REGISTERS_NETLIST ?= $(TC_NETLIST)
+check-sram-registers: $(SRAM_REGISTERS_NETLIST)
+	$(PYTHON) flow/scripts/check_sram_registers.py $(SRAM_REGISTERS_NETLIST)
 
 # Control outputs known after reset, on RTL and netlists
 FOUR_STATE_LEVELS ?= rtl synth final
@@ -153,6 +170,8 @@ endef
 # step log, so that an output left from an earlier run fails.
 EXIT_SUMMARY_OUTPUT ?= $(BUILD)/exit_summary.txt
 EXIT_SUMMARY_SINCE ?=
+# a changed top's checks, sign-off run and logs
+EXIT_SUMMARY_ARGS ?=
 
 .PHONY: exit-summary
 exit-summary:
@@ -161,7 +180,7 @@ exit-summary:
 	  --four-state-levels "$(FOUR_STATE_LEVELS)" --feedback-limit $(TC_FEEDBACK_LIMIT) \
 	  --insertion-limit $(TC_INSERTION_LIMIT) --skew-limit $(TC_SKEW_LIMIT) \
 	  --partition-pin-limit $(TC_PARTITION_PIN_LIMIT) --partition-tree-limit $(TC_PARTITION_TREE_LIMIT) \
-	  $(if $(EXIT_SUMMARY_SINCE),--since $(EXIT_SUMMARY_SINCE))
+	  $(if $(EXIT_SUMMARY_SINCE),--since $(EXIT_SUMMARY_SINCE)) $(EXIT_SUMMARY_ARGS)
 
 # Scan capture state (test_mode 1, scan_en 0) beside func, flat on the routed top and its
 # partitions. It is no sign-off mode. func runs first at each corner, and capture compares
@@ -311,6 +330,8 @@ SPARES_PLAN_sector_finder ?= flow/sector_finder/spares.json
 SPARES_PLAN_track_core ?= flow/track_core/spares.json
 SPARES_LEF_sector_finder = $(CELL_LEF)
 SPARES_LEF_track_core = $(CELL_LEF) $(TC_LEFS)
+# a changed layout's list of the spares it uses, with their nets
+SPARES_USED_track_core ?=
 
 check-spares:
 	mkdir -p $(SPARES_BUILD)
@@ -327,7 +348,8 @@ check-spares:
 # $(1) level
 define check_spares
 	-$(PYTHON) flow/scripts/check_spares.py --def $(SPARES_FINAL_$(1))/$(1).def --netlist $(SPARES_FINAL_$(1))/$(1).v \
-	  --plan $(SPARES_PLAN_$(1)) --lef $(SPARES_LEF_$(1)) --output $(SPARES_BUILD)/$(1).txt > $(SPARES_BUILD)/$(1).log 2>&1
+	  --plan $(SPARES_PLAN_$(1)) --lef $(SPARES_LEF_$(1)) $(if $(SPARES_USED_$(1)),--used $(SPARES_USED_$(1))) \
+	  --output $(SPARES_BUILD)/$(1).txt > $(SPARES_BUILD)/$(1).log 2>&1
 
 endef
 

@@ -541,7 +541,7 @@ def center(layout, macros, name):
     return (origin[0] / layout.units + size[0] / 2, origin[1] / layout.units + size[1] / 2)
 
 
-def check_connections(check, view, names):
+def check_connections(check, view, names, used):
     plan = check.plan
     tie = plan["tie_cell"]
     for group in plan["groups"]:
@@ -562,6 +562,9 @@ def check_connections(check, view, names):
 
     for name, (group, master) in names.items():
         if master == tie or name not in view.masters:
+            continue
+        if name in used:
+            check_used(check, view, name, master, used[name])
             continue
         macro = check.macros[master]
         low, high = f"{plan['prefix']}_{group}_lo", f"{plan['prefix']}_{group}_hi"
@@ -593,6 +596,39 @@ def check_connections(check, view, names):
                 check.fail("input", f"{view.name}: {name} has a pin {pin} that {master} does not have")
 
 
+# A used spare has exactly the change's nets on its pins, and its output drives a load.
+def check_used(check, view, name, master, change):
+    if change["master"] != master:
+        check.fail("master", f"{view.name}: the change puts a {change['master']} on {name}, a {master}")
+    connected = {pin: net for pin, net in view.pin_nets.get(name, {}).items()
+                 if check.macros[master].pin(pin) and check.macros[master].pin(pin)[1] not in SUPPLY_USES}
+    wanted = {pin: plain(net) for pin, net in change["pins"].items()}
+    for pin in sorted(set(connected) | set(wanted)):
+        if connected.get(pin) != wanted.get(pin):
+            check.fail("input", f"{view.name}: used spare {name} {pin} is on {connected.get(pin)}, "
+                                f"the change puts it on {wanted.get(pin)}")
+    for pin, (direction, use) in check.macros[master].pins.items():
+        if direction == "OUTPUT":
+            net = connected.get(pin)
+            if not net or not (check.other_pins(view, net, name, pin) or net in view.port_nets):
+                check.fail("output", f"{view.name}: used spare {name} {pin} drives nothing")
+
+
+def read_used(path):
+    """The change's used spares: name to master and pin nets."""
+    try:
+        data = json.loads(read_text(path, "list of used spares"))
+        spares = data["spares"]
+        if not isinstance(spares, dict) or not spares:
+            raise Unread(f"{path} lists no used spares")
+        for name, change in spares.items():
+            if not isinstance(change.get("master"), str) or not isinstance(change.get("pins"), dict):
+                raise Unread(f"{path}: {name} has no master or pins")
+        return {plain(name): change for name, change in spares.items()}
+    except (ValueError, KeyError, AttributeError) as error:
+        raise Unread(f"{path} not understood: {error}")
+
+
 def check_instances(check, layout, netlist, names):
     """Counts, masters and placement, and the placed spares by master."""
     plan = check.plan
@@ -621,7 +657,7 @@ def check_instances(check, layout, netlist, names):
     return placed
 
 
-def check_distances(check, layout, names, placed):
+def check_distances(check, layout, names, placed, judged=True):
     """Farthest register from the nearest spare of each master."""
     registers = []
     for name, (master, status, _, _) in layout.components.items():
@@ -649,7 +685,7 @@ def check_distances(check, layout, names, placed):
             if worst is None or distance > worst[0]:
                 worst = (distance, register, group)
         farthest[master] = worst
-        if worst[0] > check.plan["limit_of"][master]:
+        if judged and worst[0] > check.plan["limit_of"][master]:
             check.fail("distance", f"register {worst[1]} is {worst[0]:.1f} um from the nearest {master}, "
                                    f"in group {worst[2]}, above {check.plan['limit_of'][master]} um")
     return registers, farthest
@@ -679,10 +715,16 @@ def run(args, lines):
                  f"{len(layout.nets)} nets")
     lines.append(f"Netlist {args.netlist}: {len(netlist.instances)} instances")
     names = spare_names(plan)
+    used = read_used(args.used) if args.used else {}
+    unknown = sorted(name for name in used if name not in names)
+    if unknown:
+        raise Unread(f"the change uses spares that the plan does not have: {', '.join(unknown[:3])}")
     placed = check_instances(check, layout, netlist, names)
     for view in (def_view(layout), netlist_view(netlist)):
-        check_connections(check, view, names)
-    registers, farthest = check_distances(check, layout, names, placed)
+        check_connections(check, view, names, used)
+    # After a change only the spares it left count toward the reach, which is then a figure.
+    remaining = {master: [spare for spare in spares if spare[0] not in used] for master, spares in placed.items()}
+    registers, farthest = check_distances(check, layout, names, remaining, judged=not used)
 
     # counts by master
     in_def = Counter(master for name, (group, master) in names.items()
@@ -716,6 +758,8 @@ def run(args, lines):
     # distances
     lines += ["", f"Distance from each of the {len(registers)} registers (masters {REGISTER.pattern}, latches not "
                   f"counted) to the nearest spare of each type, Manhattan between cell centers"]
+    if used:
+        lines[-1] += f"; the {len(used)} spares that the change uses left out, and the plan's limits not judged"
     rows = []
     for master in plan["spare_cells"]:
         worst = farthest.get(master)
@@ -725,6 +769,12 @@ def run(args, lines):
             rows.append((master[len(KIT):], "-", plan["limit_of"][master], "-", "-"))
     lines += table(("Type", "Farthest (um)", "Limit (um)", "Register", "Nearest group"), rows)
 
+    if used:
+        by_master = Counter(change["master"] for change in used.values())
+        rows = [(master[len(KIT):], by_master[master], len(placed[master]) - by_master[master])
+                for master in plan["spare_cells"]]
+        lines += ["", f"Spares that the change uses ({len(used)}) and those left, by type"]
+        lines += table(("Type", "Used", "Left"), rows)
     spares = sum(len(placed[master]) for master in plan["spare_cells"])
     if farthest:
         master, worst = max(farthest.items(), key=lambda item: item[1][0])
@@ -732,7 +782,7 @@ def run(args, lines):
     else:
         reach = "no distance"
     lines += ["", f"spare summary: {spares} of {len(names) - len(plan['groups'])} spares placed in "
-                  f"{len(plan['groups'])} groups, {reach}"]
+                  f"{len(plan['groups'])} groups, {f'{len(used)} used by the change, ' if used else ''}{reach}"]
     return check.findings
 
 
@@ -743,6 +793,7 @@ def main():
     parser.add_argument("--plan", required=True, help="the level's spares.json")
     parser.add_argument("--lef", nargs="+", required=True, help="cell LEF, and the macros' LEF for a top level")
     parser.add_argument("--output", required=True, help="report")
+    parser.add_argument("--used", help="the change's used spares (JSON of each spare's master and pin nets)")
     args = parser.parse_args()
 
     lines = [f"Spare cells of {args.def_file}", ""]

@@ -348,11 +348,18 @@ def handshake(inputs, prefix, tasks):
     return ", ".join(figures), passed, None if passed else "a proof task did not pass"
 
 
+def label(args):
+    return f" ({args.label})" if args.label else ""
+
+
 def criteria(args, inputs):
-    build = args.build
-    logs = args.logs or build / "signoff_logs"
-    partition_run = build / "signoff" / "sector_finder_full"
-    top_run = build / "signoff" / "track_core_full"
+    # A changed top's checks lie in a folder of their own, beside the base's build.
+    build = args.checks or args.build
+    logs = args.logs or args.build / "signoff_logs"
+    prefix = args.log_prefix
+    partition_run = args.build / "signoff" / "sector_finder_full"
+    top_run = args.top_run or args.build / "signoff" / "track_core_full"
+    top_name = args.top_name
     partition_limits = PROJECT / "signoff" / "sector_finder.limits.toml"
     top_limits = PROJECT / "signoff" / "track_core.limits.toml"
     flat = build / "flat_timing" / "summary.txt"
@@ -368,7 +375,7 @@ def criteria(args, inputs):
 
     # sign-off verdicts
     add("Partition sign-off", "SIGNOFF PASS", lambda: signoff_verdict(inputs, partition_run, "sector_finder"))
-    add("Top sign-off", "SIGNOFF PASS", lambda: signoff_verdict(inputs, top_run, "track_core"))
+    add(f"Top sign-off{label(args)}", "SIGNOFF PASS", lambda: signoff_verdict(inputs, top_run, top_name))
 
     # flat timing, every mode and corner
     for mode in args.flat_modes.split():
@@ -409,16 +416,16 @@ def criteria(args, inputs):
 
     # layout
     add("PLL keep-out", "no cell, core signal or core grid",
-        lambda: keepout(inputs, build / "track_core" / "final" / "track_core.floorplan_check.txt"))
+        lambda: keepout(inputs, (args.top_final or args.build / "track_core" / "final") / "track_core.floorplan_check.txt"))
     add("PLL supply IR drop", lambda: limit(inputs, top_limits, "ir_drop_pct"),
-        lambda: ir_drop(inputs, top_run, "track_core", PLL_SUPPLIES))
+        lambda: ir_drop(inputs, top_run, top_name, PLL_SUPPLIES))
     add("Static IR drop, top", lambda: limit(inputs, top_limits, "ir_drop_pct"),
-        lambda: ir_drop(inputs, top_run, "track_core", CORE_SUPPLIES))
+        lambda: ir_drop(inputs, top_run, top_name, CORE_SUPPLIES))
     add("Static IR drop, partition", lambda: limit(inputs, partition_limits, "ir_drop_pct"),
         lambda: ir_drop(inputs, partition_run, "sector_finder", CORE_SUPPLIES))
 
     # goals of the specification's limits
-    for limits, run, name in ((top_limits, top_run, "track_core"), (partition_limits, partition_run, "sector_finder")):
+    for limits, run, name in ((top_limits, top_run, top_name), (partition_limits, partition_run, "sector_finder")):
         try:
             goals = inputs.toml(limits).get("goal", [])
         except Unread as error:
@@ -436,9 +443,9 @@ def criteria(args, inputs):
         add(f"Four-state reset check, {level}", "0 cycles with an unknown output",
             lambda level=level: four_state(inputs, build / "four_state" / f"{level}.log"))
     add("SRAM register check", "chip selects alone reset",
-        lambda: logged_verdict(inputs, logs / "sram_registers.log",
+        lambda: logged_verdict(inputs, logs / f"{prefix}sram_registers.log",
                                r"^(?P<verdict>PASS|FAIL): (?P<figure>[^;]*)"))
-    for level in ("sector_finder", "track_core"):
+    for level in args.spare_levels.split():
         add(f"Spare cells, {level}", lambda level=level: spare_target(inputs, PROJECT / "flow" / level / "spares.json"),
             lambda level=level: logged_verdict(inputs, build / "spares" / f"{level}.txt",
                                                r"^spare check: (?P<verdict>\w+).*$",
@@ -446,9 +453,9 @@ def criteria(args, inputs):
     add("Scan capture timing", "setup and hold met, tree after the mux as in func",
         lambda: capture_timing(inputs, build / "capture_timing" / "summary.txt", args.flat_corners.split()))
     add("Chip-level timing of the hand-off views", "every port within the flat run's tolerance",
-        lambda: view_check(inputs, logs / "view_check.log", build / "view_check" / "summary.txt"))
+        lambda: view_check(inputs, logs / f"{prefix}view_check.log", build / "view_check" / "summary.txt"))
     add("Handshake proof", "prove and cover PASS",
-        lambda: handshake(inputs, build / "formal" / "reg_port", ("prove", "cover")))
+        lambda: handshake(inputs, args.build / "formal" / "reg_port", ("prove", "cover")))
     return rows
 
 
@@ -467,6 +474,13 @@ def main():
     parser.add_argument("--partition-pin-limit", required=True, help="ns")
     parser.add_argument("--partition-tree-limit", required=True, help="ns")
     parser.add_argument("--skew-limit", required=True, help="ns")
+    parser.add_argument("--checks", type=pathlib.Path, help="folder of the top's own checks (default BUILD)")
+    parser.add_argument("--top-run", type=pathlib.Path, help="the top's sign-off run (default BUILD/signoff/track_core_full)")
+    parser.add_argument("--top-name", default="track_core", help="the top's sign-off configuration name")
+    parser.add_argument("--top-final", type=pathlib.Path, help="the top's final layout folder")
+    parser.add_argument("--log-prefix", default="", help="prefix of the top's step logs in make signoff's logs")
+    parser.add_argument("--spare-levels", default="sector_finder track_core", help="spare reports under CHECKS/spares")
+    parser.add_argument("--label", default="", help="name of a changed top, given with its sign-off verdict")
     args = parser.parse_args()
     output = args.output or args.build / "exit_summary.txt"
     inputs = Inputs(args.since)
@@ -496,7 +510,7 @@ def main():
 
     header = ("Criterion", "Figure", "Target", "Verdict")
     widths = [max(len(row[column]) for row in [header] + table) for column in range(4)]
-    lines = [f"Exit criteria of track_core from {args.build}", ""]
+    lines = [f"Exit criteria of track_core{label(args)} from {args.checks or args.build}", ""]
     for row in [header] + table:
         lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
     failed = len(reasons)

@@ -1,0 +1,6 @@
+# The spliced layout as the database of the fill stage
+foreach lef $env(ECO_LEFS) {
+  read_lef $lef
+}
+read_def $env(ECO_DEF)
+write_db $env(ECO_OUTPUT)
