@@ -42,6 +42,7 @@ signoff:
 	  "exit_summary=$(MAKE) --no-print-directory exit-summary EXIT_SUMMARY_SINCE=$(BUILD)/signoff_logs/sector_finder_layout.log" \
 	  "sector_off_layout=$(MAKE) --no-print-directory sector_off" \
 	  "sector_off_signoff=$(SIGNOFF) run signoff/track_core_sector_off.toml --out $(SO_SIGNOFF_RUN) -j $(SIGNOFF_CORES)" \
+	  "sector_off_mask_diff=$(MAKE) --no-print-directory mask-diff" \
 	  "sector_off_flat_timing=$(MAKE) --no-print-directory flat-timing $(SO_CHECK_VARS)" \
 	  "sector_off_view_check=$(MAKE) --no-print-directory view-check $(SO_CHECK_VARS)" \
 	  "sector_off_capture_timing=$(MAKE) --no-print-directory capture-timing $(SO_CHECK_VARS)" \

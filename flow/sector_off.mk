@@ -47,13 +47,17 @@ SO_ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_H
   PARTITION_GDS=$(abspath $(TC_PARTITION_GDS)) \
   OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(NUM_CORES) $(TC_ROUTER_VARS)
 SO_ROUTE_THREADS = 8
+# The changed nets keep to met1 to met3, so that met4, met5 and their vias keep the
+# base's masks.
+SO_ROUTE_MIN_LAYER = met1
+SO_ROUTE_MAX_LAYER = met3
 
 .PHONY: eco-sector_off sector_off
 eco-sector_off: $(SO_BUILD)/eco.done
 $(SO_BUILD)/eco.inputs: $(TC_BUILD)/final.done FORCE
 	@mkdir -p $(SO_BUILD)
 	@$(PYTHON) flow/scripts/stamp.py $@ $(TC_BUILD)/final.inputs $(SO_ECO_SCRIPTS) $(TC_FINAL_SCRIPTS) \
-	  --text "$(TOOL_VERSIONS)" --done $(SO_BUILD)/eco.done --outputs $(SO_FINAL)/track_core.gds
+	  --text "$(TOOL_VERSIONS)" --text "$(SO_ROUTE_MIN_LAYER) $(SO_ROUTE_MAX_LAYER)" --done $(SO_BUILD)/eco.done --outputs $(SO_FINAL)/track_core.gds
 $(SO_BUILD)/eco.done: $(SO_BUILD)/eco.inputs
 	rm -f $@
 	rm -rf $(SO_ECO) $(SO_FINAL) $(SO_BUILD)/orfs $(SO_BUILD)/timing $(SO_BUILD)/clock
@@ -64,7 +68,7 @@ $(SO_BUILD)/eco.done: $(SO_BUILD)/eco.inputs
 	grep "eco_spares:" $(SO_ECO)/apply.log
 	cat $(SO_ECO)/gates.txt
 	ECO_LEFS="$(TECH_LEF) $(CELL_LEF) $(TC_LEFS)" ECO_DEF=$(SO_ECO)/changed.def ECO_CHANGED=$(SO_ECO)/changed_nets.txt \
-	ECO_MIN_LAYER=met1 ECO_MAX_LAYER=met5 ECO_THREADS=$(SO_ROUTE_THREADS) ECO_DRC_REPORT=$(SO_ECO)/route_drc.rpt \
+	ECO_MIN_LAYER=$(SO_ROUTE_MIN_LAYER) ECO_MAX_LAYER=$(SO_ROUTE_MAX_LAYER) ECO_THREADS=$(SO_ROUTE_THREADS) ECO_DRC_REPORT=$(SO_ECO)/route_drc.rpt \
 	ECO_ROUTED_DEF=$(SO_ECO)/routed.def ECO_ROUTE_OPTIONS="$(ECO_ROUTE_OPTIONS)" \
 	  $(ROUTER_EXE) -no_init -threads $(SO_ROUTE_THREADS) -exit flow/scripts/eco_route.tcl > $(SO_ECO)/route.log 2>&1 \
 	  || { tail -20 $(SO_ECO)/route.log; exit 1; }
@@ -134,3 +138,11 @@ $(SO_BUILD)/sector_off.png: $(SO_BUILD)/eco.done flow/scripts/eco_image.tcl
 	QT_QPA_PLATFORM=offscreen timeout 900 openroad -gui -no_init -no_splash flow/scripts/eco_image.tcl \
 	  > $(SO_BUILD)/image.log 2>&1 && test -s $@ || { tail -20 $(SO_BUILD)/image.log; exit 1; }
 sector_off: $(SO_BUILD)/sector_off.png
+
+# GDS layers that differ from release 1.2: the change's mask list
+SO_MASK_DIFF = $(SO_BUILD)/checks/mask_diff.txt
+.PHONY: mask-diff
+mask-diff:
+	mkdir -p $(dir $(SO_MASK_DIFF))
+	$(PYTHON) flow/scripts/gds_layer_diff.py --base $(TC_FINAL)/track_core.gds --changed $(SO_FINAL)/track_core.gds \
+	  --top track_core --output $(SO_MASK_DIFF)

@@ -395,11 +395,40 @@ proc eco_tie {level near} {
 # nets' wires removed
 proc eco_finish {report used_list changed_list} {
   global eco_gates eco_changed eco_block
+  # each gate's distance to the nearest cell of the base whose logic it joins, clock and
+  # reset aside
+  global eco_dbu
   set file [open $report w]
-  puts $file [format "%-28s %-8s %-30s %-9s %9s  %s" gate master spare group "distance" "joins at (um)"]
+  puts $file [format "%-28s %-8s %-30s %-9s %s" gate master spare group "nearest joined base cell (um)"]
   foreach gate $eco_gates {
-    lassign $gate name master spare group distance x y
-    puts $file [format "%-28s %-8s %-30s %-9s %9.1f  (%.1f, %.1f)" $name $master $spare $group $distance $x $y]
+    lassign $gate name master spare group
+    set inst [$eco_block findInst $spare]
+    lassign [eco_center $inst] x y
+    set nearest {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [string match "spare_*" [$net getName]]
+          || [[$iterm getMTerm] getName] in {CLK RESET_B}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if {[string match "spare_*" [$cell getName]]} {
+          continue
+        }
+        lassign [eco_center $cell] cell_x cell_y
+        set distance [expr {(abs($cell_x - $x) + abs($cell_y - $y)) / double($eco_dbu)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+          set nearest [list $distance [string map {\\ {}} [$cell getName]]]
+        }
+      }
+    }
+    if {$nearest eq ""} {
+      set joined "none, spares only"
+    } else {
+      set joined [format "%.1f %s" {*}$nearest]
+    }
+    puts $file [format "%-28s %-8s %-30s %-9s %s" $name $master $spare $group $joined]
   }
   close $file
 
