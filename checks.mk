@@ -130,6 +130,8 @@ FLAT_THREADS = 2
 STA_EXE ?= sta
 # Every loaded net must carry parasitics. Open outputs are not counted.
 FLAT_UNANNOTATED_LIMIT = 0
+# a change's list of used spares, whose worst paths the sessions report
+FLAT_THROUGH_SPARES ?=
 # The partition's functional constraints take their inputs' earliest change at the clock edge.
 FLAT_PARTITION_INPUT_MIN = 0.0
 FLAT_LIBERTY_ss_100C_1v60 = $(SLOW_LIB) $(filter-out %/sector_finder_ss_100C_1v60.lib,$(TC_SLOW_LIBS))
@@ -140,6 +142,8 @@ FLAT_LIBERTY_tt_025C_1v80 = $(filter-out %/sector_finder_tt_025C_1v80.lib,$(TC_V
 flat-timing:
 	rm -rf $(FLAT_BUILD)
 	mkdir -p $(FLAT_BUILD)
+	$(if $(FLAT_THROUGH_SPARES),$(PYTHON) -c 'import json; import sys; print("\n".join(json.load(open(sys.argv[1]))["spares"]))' \
+	  $(FLAT_THROUGH_SPARES) > $(FLAT_BUILD)/through_cells.txt)
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_timing,$(mode),$(corner))))
 	cat $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_BUILD)/$(mode)_$(corner).txt)) \
 	  > $(FLAT_BUILD)/summary.txt; status=$$?; cat $(FLAT_BUILD)/summary.txt; test $$status -eq 0
@@ -156,6 +160,7 @@ define flat_timing
 	FLAT_CLOCK=$(if $(filter func,$(1)),clk_core) FLAT_CLOCK_SOURCE=u_pll/CLK FLAT_FEEDBACK_PIN=u_pll/FB \
 	FLAT_HIT_PORTS="hit_data[*] hit_valid hit_start" FLAT_MACRO_CELLS=$(SRAM_MACRO) FLAT_FALLING_REGISTERS="scan_head_*" \
 	FLAT_SKEW_LIMIT=$(TC_SKEW_LIMIT) FLAT_FEEDBACK_LIMIT=$(TC_FEEDBACK_LIMIT) \
+	FLAT_THROUGH_CELLS=$(if $(3),,$(if $(FLAT_THROUGH_SPARES),$(FLAT_BUILD)/through_cells.txt)) \
 	FLAT_PARTITION_INPUT_MIN=$(if $(filter func,$(1)),$(FLAT_PARTITION_INPUT_MIN)) \
 	FLAT_INSERTION_LIMIT=$(if $(filter ss_%,$(2)),$(TC_INSERTION_LIMIT)) \
 	FLAT_PARTITION_PIN_LIMIT=$(if $(filter ss_%,$(2)),$(TC_PARTITION_PIN_LIMIT)) \

@@ -111,7 +111,7 @@ sector_off: $(SO_NETLIST)
 SO_SIGNOFF_RUN = $(BUILD)/signoff/track_core_sector_off_full
 SO_CHECKS = $(SO_BUILD)/checks
 SO_FOUR_STATE_RTL = $(SO_SOURCES)/rtl/track_pkg.sv $(sort $(filter-out %/track_pkg.sv,$(patsubst $(RTL_DIR)/%,$(SO_SOURCES)/rtl/%,$(wildcard $(RTL_DIR)/*.sv))))
-SO_CHECK_VARS = FLAT_TOP_RUN=$(SO_SIGNOFF_RUN) FLAT_BUILD=$(SO_CHECKS)/flat_timing \
+SO_CHECK_VARS = FLAT_TOP_RUN=$(SO_SIGNOFF_RUN) FLAT_BUILD=$(SO_CHECKS)/flat_timing FLAT_THROUGH_SPARES=$(SO_ECO)/used_spares.json \
   VIEW_CHECK_VIEWS=$(SO_HANDOFF) VIEW_CHECK_FLAT=$(SO_CHECKS)/flat_timing VIEW_CHECK_BUILD=$(SO_CHECKS)/view_check \
   CAPTURE_BUILD=$(SO_CHECKS)/capture_timing SRAM_SLEW_BUILD=$(SO_CHECKS)/sram_slew \
   CLOCK_SLEW_BUILD=$(SO_CHECKS)/clock_slew CLOCK_CELLS_BUILD=$(SO_CHECKS)/clock_cells \
@@ -131,12 +131,15 @@ SO_EXIT_SUMMARY_VARS = EXIT_SUMMARY_OUTPUT=$(SO_CHECKS)/exit_summary.txt \
 SO_FUNCTION = $(MAKE) --no-print-directory eco-sources && $(SIGNOFF) run signoff/track_core_sector_off.toml \
   --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_sector_off_function -j $(SIGNOFF_CORES)
 
-# Picture of the changed top: the spares that the change uses and the nets it routed again
+# Picture of the changed top: the spares that the change uses and the nets it routed again,
+# and closer, the register port with the group north_2 (x0 y0 x1 y1 in um)
+SO_IMAGE_NORTH = 1380 1960 1880 2119
 $(SO_BUILD)/sector_off.png: $(SO_BUILD)/eco.done flow/scripts/eco_image.tcl
 	IMAGE_LEFS="$(TECH_LEF) $(CELL_LEF) $(TC_LEFS)" IMAGE_DEF=$(SO_FINAL)/track_core.def IMAGE_PNG=$@ \
 	IMAGE_WIDTH=2400 IMAGE_USED=$(SO_ECO)/used_spares.json IMAGE_NETS=$(SO_ECO)/changed_nets.txt \
+	IMAGE_ZOOM_PNG=$(SO_BUILD)/sector_off_north.png IMAGE_ZOOM_AREA="$(SO_IMAGE_NORTH)" \
 	QT_QPA_PLATFORM=offscreen timeout 900 openroad -gui -no_init -no_splash flow/scripts/eco_image.tcl \
-	  > $(SO_BUILD)/image.log 2>&1 && test -s $@ || { tail -20 $(SO_BUILD)/image.log; exit 1; }
+	  > $(SO_BUILD)/image.log 2>&1 && test -s $@ && test -s $(SO_BUILD)/sector_off_north.png || { tail -20 $(SO_BUILD)/image.log; exit 1; }
 sector_off: $(SO_BUILD)/sector_off.png
 
 # GDS layers that differ from release 1.2: the change's mask list

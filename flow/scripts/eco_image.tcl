@@ -26,6 +26,10 @@ if {[catch {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
   save_image -area $area -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)
+  # a closer view (area in um), where the spares show at their size
+  if {[info exists ::env(IMAGE_ZOOM_PNG)] && $::env(IMAGE_ZOOM_PNG) ne ""} {
+    save_image -area $::env(IMAGE_ZOOM_AREA) -width $::env(IMAGE_WIDTH) $::env(IMAGE_ZOOM_PNG)
+  }
 } message]} {
   puts stderr "eco_image: $message"
   exit 1

@@ -202,6 +202,33 @@ if {$hold_worst < 0} {
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $report.rpt
 
+# Worst setup and hold through the outputs of a list of cells (a change's spares, one
+# name a line), for the change's record. Every flip-flop of such a change is fed by a
+# gate of the list, so the outputs cover the paths that end in the change too.
+if {[info exists ::env(FLAT_THROUGH_CELLS)] && $::env(FLAT_THROUGH_CELLS) ne ""} {
+  set handle [open $::env(FLAT_THROUGH_CELLS)]
+  set names [lsearch -all -inline -not [split [read $handle] "\n"] ""]
+  close $handle
+  set cells [get_cells -quiet $names]
+  if {[llength $names] == 0 || [llength $cells] != [llength $names]} {
+    fail "[llength $cells] of the [llength $names] cells in $::env(FLAT_THROUGH_CELLS) found"
+  } else {
+    set outputs [get_pins -of_objects $cells -filter "direction == output"]
+    file delete -force ${report}_through.rpt
+    foreach {side label} {max setup min hold} {
+      set paths [find_timing_paths -through $outputs -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+      if {[llength $paths] == 0} {
+        fail "no $label path through the outputs of the cells in $::env(FLAT_THROUGH_CELLS)"
+        continue
+      }
+      set worst [lindex [lsort -real -index 1 [lmap path $paths {list $path [get_property $path slack]}]] 0]
+      figure through_${label}_wns [format %.3f [lindex $worst 1]]
+      report_checks -through $outputs -path_delay $side -group_path_count 3 -endpoint_path_count 1 \
+        -fields {slew cap fanout} -digits 3 >> ${report}_through.rpt
+    }
+  }
+}
+
 # Worst slack at each port by its own transition, the port's logic value (X
 # unless held by the case analysis), and the port delays' reference registers,
 # for the comparison with the hand-off views
