@@ -11,6 +11,7 @@ ci:
 	  "handshake_proof=$(MAKE) --no-print-directory formal" \
 	  "sector_finder_function=$(SIGNOFF) run signoff/sector_finder.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_sector_finder_function -j $(SIGNOFF_CORES)" \
 	  "track_core_function=$(SIGNOFF) run signoff/track_core.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_track_core_function -j $(SIGNOFF_CORES)" \
+	  "sector_off_model=$(MAKE) --no-print-directory eco-sources && $(PYTHON) -m pytest -q $(SO_SOURCES)/model" \
 	  "sector_off_function=$(SO_FUNCTION)" \
 	  "sector_finder_place=$(MAKE) --no-print-directory place-sector_finder" \
 	  "sector_finder_equivalence=$(MAKE) --no-print-directory equivalence-sector_finder" \
