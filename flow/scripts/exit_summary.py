@@ -348,7 +348,7 @@ def handshake(inputs, prefix, tasks):
     return ", ".join(figures), passed, None if passed else "a proof task did not pass"
 
 
-def label(args):
+def top_label(args):
     return f" ({args.label})" if args.label else ""
 
 
@@ -375,7 +375,7 @@ def criteria(args, inputs):
 
     # sign-off verdicts
     add("Partition sign-off", "SIGNOFF PASS", lambda: signoff_verdict(inputs, partition_run, "sector_finder"))
-    add(f"Top sign-off{label(args)}", "SIGNOFF PASS", lambda: signoff_verdict(inputs, top_run, top_name))
+    add(f"Top sign-off{top_label(args)}", "SIGNOFF PASS", lambda: signoff_verdict(inputs, top_run, top_name))
 
     # flat timing, every mode and corner
     for mode in args.flat_modes.split():
@@ -510,7 +510,7 @@ def main():
 
     header = ("Criterion", "Figure", "Target", "Verdict")
     widths = [max(len(row[column]) for row in [header] + table) for column in range(4)]
-    lines = [f"Exit criteria of track_core{label(args)} from {args.checks or args.build}", ""]
+    lines = [f"Exit criteria of track_core{top_label(args)} from {args.checks or args.build}", ""]
     for row in [header] + table:
         lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
     failed = len(reasons)
