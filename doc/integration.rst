@@ -3,7 +3,9 @@ Track core integration notes
 
 ``track_core`` is a hard block of 2,590.72 x 2,118.88 um in sky130 (sky130hd cells). This
 note describes release 1.2 (commit 7fe1b54, run 19, whose layout equals run 18's, from
-which the figures below are taken). The
+which the figures below are taken) and release 1.3, which is 1.2 with ``SECTOR_OFF`` made
+in metal: its differences, figures and masks are in the section Release 1.3 (runs 20 and
+21). Where 1.3 is not named, the figures hold for both. The
 block holds four copies of the sector partition, eight mask SRAMs and the analog team's
 PLL, and runs at 84.8 MHz from the PLL, which multiplies the 21.2 MHz reference ``clk_ref``
 by four. The floorplan and the clock tree are described in the Track core specification,
@@ -488,14 +490,68 @@ offset by the copy's origin.
      - 436.5, 906.1, 1519.9, 2141.7
      - 2013.0, 2045.1, 2042.3, 2014.4
 
+Release 1.3: sector switch-off
+------------------------------
+
+Release 1.3 is release 1.2 with ``CONTROL.SECTOR_OFF`` (bits 15:12) and ``ID`` revision
+0x02 (``ID`` reads 0x5443_0228), made in metal on the 1.2 layout. Its ports, pins,
+outline, partition, cells and clock tree are those of 1.2, so a chip built for 1.2 takes it
+unchanged, and its timing views differ from 1.2's only on the paths through the change.
+The interface specification gives the register map, the ``CONTROL`` and ``ID`` tables and
+the outcome of a ``SECTOR_OFF`` write in each output cycle; software that writes 0 to
+``CONTROL`` bits 15:12 sees the behavior of 1.2. Its hand-off views are made by ``make
+sector_off`` into ``build/track_core_sector_off/views``, with the same files as 1.2's
+(GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC, the feedback and port
+clock files), and ``make view-check`` times them against flat timing of the changed layout
+in ``make signoff``.
+
+Figures of the changed top (run 20): flat setup +0.194 ns at ss in func, on the SRAMs'
+half-cycle read into ``reg_rdata[13]`` through the change's read-back gates (1.2: +0.535
+ns), flat hold +0.040 ns at ff in shift (1.2: +0.044 ns), insertion 4.216 ns and skew 0.483
+ns at ss, ``FB`` offset +13 / -11 ps, 147.3 mW at tt and 0.369% static IR drop, as in 1.2.
+The change uses 32 of the top's spares, all in the four north groups (specification,
+section Sector switch-off in metal), and leaves the north band without a spare flip-flop
+with reset, ``buf_4``, ``a22o_1`` or ``mux2_1``.
+
+Only routing layers differ from 1.2. ``make mask-diff`` compares the two GDS files layer by
+layer, over the top cell's own shapes and vias, and fails if any base layer or any cell
+below the top differs. Run 21 lists these layers, the masks to be made for release 1.3:
+
+.. list-table:: GDS layers that differ from release 1.2 (run 21)
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Layer
+     - Shapes that differ
+     - Why
+   * - li1 (67/20), mcon (67/44)
+     - 113 each
+     - pads and contacts where the change's nets reach cell pins
+   * - met1 (68/20), via (68/44)
+     - 342, 458
+     - the change's routes
+   * - met2 (69/20), via2 (69/44)
+     - 424, 376
+     - the change's routes
+   * - met3 (70/20), via3 (70/44)
+     - 219, 68
+     - the change's routes; via3 where rerouted nets left met4
+   * - met4 (71/20), via4 (71/44)
+     - 35, 2
+     - wires of nets routed anew that ran on met4 in 1.2
+   * - met5 (72/20)
+     - 1
+     - a wire of a net routed anew
+
 Estimates and open items
 ------------------------
 
-No sign-off item is open (run 18). The following rest on estimates or were not checked.
+No sign-off item is open (run 21). The following rest on estimates or were not checked.
 
 * The SRAM has a typical-only timing view, used at every corner with a 10% derate, so every
-  SRAM path is an estimate. The port 0 read, the block's worst register path, keeps
-  +1.492 ns at ss (run 18). Each SRAM clock pin is driven by a ``clkbuf_8`` beside it and
+  SRAM path is an estimate. The port 0 read, the 1.2 block's worst register path, keeps
+  +1.492 ns at ss (run 20). In release 1.3 the worst path is the SRAMs' half-cycle read
+  into ``reg_rdata[13]`` through the change's read-back gates, +0.194 ns at ss (run 20). Each SRAM clock pin is driven by a ``clkbuf_8`` beside it and
   sees at most 0.081 ns of slew at ss, and the other input pins at most 0.089 ns (run 18).
   Both are beyond the tables' 0.04 ns. The SRAM's 7.2 mW is an assumed figure, so the IR
   drop near the SRAMs is an estimate too.
@@ -507,17 +563,15 @@ No sign-off item is open (run 18). The following rest on estimates or were not c
 * The block's timing views are checked by one chip-level session per mode and corner at ss,
   tt and ff (``make view-check``), which applies them as described under Port timing and
   compares the setup and hold slack of every port, rising and falling, with flat timing
-  within 0.28 ns in func and 0.38 ns in shift. The largest differences on the release 1.2
-  layout (run 18) are 0.251 ns in func, on the setup side of ``east_tx_data[9]``, and
-  0.351 ns in shift, on the setup side of ``reg_rdata[10]``, both at ss and both with the
-  larger slack in the view. In shift the views count the budgets from a reference register
-  chosen among the top's own registers (``test_clk`` arrival 3.699 ns at ss), while flat
-  timing chooses it among the registers of both levels (4.007 ns). That 0.31 ns is the
-  cause found for the shift differences. In func both count from almost the same point
-  (3.655 ns at ``FB`` in the view, 3.685 ns at the budgets' reference register in flat
-  timing), and the cause of the func differences has not been found. The via resistance is
-  not it, because giving the flow's extractions the kit's figures left the differences as
-  they were.
+  within 0.11 ns in func and 0.18 ns in shift. On the release 1.2 layout (run 20) the largest
+  differences are 0.074 ns in func, at the setup side of ``reg_addr[2]``, whose one setup
+  arc per edge folds in the clock of another register than flat timing's worst path ends
+  at, and 0.149 ns in shift, at the setup side of ``scan_in[2]``, whose falling-edge scan
+  head flat timing drives through the input's buffer while the check gives the view an
+  ideal edge. Until release 1.2 the views took the router's own extraction, which reads
+  port nets and clock trunks up to a fifth lower than the sign-off's, and that made the
+  func differences of up to 0.251 ns that no cause had been found for. On the changed top of
+  release 1.3 the largest are 0.063 ns (func) and 0.148 ns (shift), at the same ports.
 * The block's DRC did not check density, and it took the partitions, which passed in their
   own run, and the kit's SRAMs as black boxes. The PLL was checked by neither DRC nor LVS.
 * ``pll_lock`` leaves about 13 fF of the ``LOCK`` pin's load limit beyond the constraints'

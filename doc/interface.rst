@@ -441,13 +441,13 @@ Addresses are word addresses. Every access is acknowledged.
    * - 0x0000
      - ``ID``
      - read only
-     - 0x5443_01xx
+     - 0x5443_02xx
      - identification
    * - 0x0001
      - ``CONTROL``
      - read, write
      - 0x0000_0800
-     - enable, resynchronization, mask set, minimum layers
+     - enable, resynchronization, mask set, minimum layers, sectors switched off
    * - 0x0002
      - ``STATUS``
      - read only
@@ -494,10 +494,10 @@ write data. Unlisted bits read 0 and ignore writes.
      - 0x5443
    * - 15:8
      - revision
-     - 0x01
+     - 0x02 (release 1.3), 0x01 (releases 1.0 to 1.2)
    * - 7:0
      - seeds
-     - SEEDS of this build (0x28 for 40 seeds, so ``ID`` reads 0x5443_0128)
+     - SEEDS of this build (0x28 for 40 seeds, so ``ID`` reads 0x5443_0228)
 
 .. list-table:: ``CONTROL``
    :header-rows: 1
@@ -523,9 +523,13 @@ write data. Unlisted bits read 0 and ignore writes.
      - ``MIN_LAYERS``
      - 8
      - Minimum count of hit layers for a road to pass.
+   * - 15:12
+     - ``SECTOR_OFF``
+     - 0
+     - Bit s set: sector s offers no candidates to the merger (release 1.3).
 
-A write to ``CONTROL`` replaces ``ENABLE``, ``ACTIVE_SET`` and ``MIN_LAYERS`` with the
-write data and, if bit 1 is set, also resynchronizes. A value of ``MIN_LAYERS`` from 9 to
+A write to ``CONTROL`` replaces ``ENABLE``, ``ACTIVE_SET``, ``MIN_LAYERS`` and
+``SECTOR_OFF`` with the write data and, if bit 1 is set, also resynchronizes. A value of ``MIN_LAYERS`` from 9 to
 15 lets no road pass. With 0 every road passes, but a seed whose best count is 0 is never a
 candidate.
 
@@ -564,6 +568,22 @@ candidate.
 
 Up to four sectors can overflow in one crossing, and ``OVERFLOWS`` then rises by that
 number, stopping at 255.
+
+With a bit of ``SECTOR_OFF`` set, none of that sector's track words leaves. The other
+sectors' words pack into lanes 0 upward as if the sector had no candidates, and the
+sector's overflow is not counted in ``OVERFLOWS``, which counts the overflow bits of the
+words that leave in output cycle 0. The sectors go on evaluating their windows, so a sector
+switched on again gives its candidates from the next output cycle. With all four bits 0 the
+core behaves as release 1.2, whose ``CONTROL`` reads 0 in bits 15:12 and ignores them.
+
+``SECTOR_OFF`` acts in each output cycle: output cycle k of a crossing, on the ports after
+edge E12 + k, leaves out the sectors whose bits ``CONTROL`` holds before that edge. A write
+that lands while a crossing's words leave therefore changes the crossing's later output
+cycles. The register port is asynchronous, so software cannot choose the crossing, and the
+setting is meant for a sector that stays noisy or dead for many crossings. The table of
+requests that meet gives the outcome for each landing edge. Release 1.3 makes the change in
+metal on the release 1.2 layout, and the spare cells hold no copy of ``SECTOR_OFF`` for the
+crossing in flight.
 
 Mask memory
 -----------
@@ -627,9 +647,15 @@ it says the order is free, the testbench must accept either outcome and nothing 
      - Both reads return the stored word.
    * - ``CONTROL`` written during a crossing
      - Each crossing uses the ``ACTIVE_SET`` and ``MIN_LAYERS`` held by ``CONTROL`` just
-       before its token edge E0, never a mix. The write lands at one core edge that the
-       port does not fix, so the order against a crossing in flight is free. The table
-       below gives the result for each landing edge.
+       before its token edge E0, never a mix (``SECTOR_OFF`` in the next row). The write
+       lands at one core edge that the port does not fix, so the order against a crossing
+       in flight is free. The first table below gives the result for each landing edge.
+   * - ``SECTOR_OFF`` written while a crossing's words leave
+     - The output cycles after the landing edge use the new value, so the crossing can
+       have its first output cycles with the old value and the rest with the new one.
+       ``OVERFLOWS`` counts with the value of output cycle 0. The order against the
+       crossing is free, and the second table below gives the result for each landing
+       edge.
    * - ``RESYNC`` written during traffic
      - The core becomes unaligned at the edge where the write lands. A crossing whose
        token was issued at or before that edge completes with its four output cycles. A
@@ -667,8 +693,8 @@ it says the order is free, the testbench must accept either outcome and nothing 
      - Counted in ``FRAME_ERRORS``. Framing, tokens and the crossing in progress go on
        unchanged.
 
-``CONTROL`` written during a crossing, with the write landing at edge E0 + d of a crossing
-c whose successor c + 1 has its token at E0 + 4.
+``ACTIVE_SET`` and ``MIN_LAYERS`` written during a crossing, with the write landing at
+edge E0 + d of a crossing c whose successor c + 1 has its token at E0 + 4.
 
 .. list-table::
    :header-rows: 1
@@ -688,6 +714,32 @@ c whose successor c + 1 has its token at E0 + 4.
      - new value
    * - E0 + 4
      - old value
+     - old value
+
+``SECTOR_OFF`` written during a crossing, with the write landing at edge E0 + d of a
+crossing c whose four output cycles are on the ports after edges E12 to E15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Write lands at
+     - Output cycles of crossing c with the new value
+     - ``OVERFLOWS`` for crossing c counts with
+   * - E11 or earlier
+     - 0 to 3
+     - new value
+   * - E12 (output cycle 0 on the ports)
+     - 1 to 3
+     - old value
+   * - E13 (output cycle 1)
+     - 2 and 3
+     - old value
+   * - E14 (output cycle 2)
+     - 3
+     - old value
+   * - E15 (output cycle 3) or later
+     - none; the next crossing's cycles from its E11 on
      - old value
 
 Partition ports
@@ -812,8 +864,11 @@ w from 8 to 39, and cell w - 40 of sector s + 1 from 40 up. Sector 0 takes its c
 Hand-off views
 --------------
 
-``make track_core`` writes the top's views into ``build/track_core/views``, and ``make
-sector_finder`` the partition's into ``build/sector_finder/views``. Every timing view and
+``make track_core`` writes the top's views into ``build/track_core/views``, ``make
+sector_off`` those of release 1.3's changed top into ``build/track_core_sector_off/views``,
+and ``make sector_finder`` the partition's into ``build/sector_finder/views``. The top's
+views of both releases are made the same way, and the changed top's differ only where the
+change's nets run. Every timing view and
 every SPEF is written in a session with only its own corner loaded, because with several
 corners loaded the fast view gets the slow corner's clock-to-output and hides hold misses.
 
@@ -831,13 +886,20 @@ corners loaded the fast view gets the slow corner's clock-to-output and hides ho
      - Timing view of mode ``func`` or ``shift`` at ss, tt and ff, from constraints without
        driving cells.
    * - ``track_core_CORNER.spef``
-     - Parasitics of the top's own nets at ss, tt and ff.
+     - Parasitics of the top's own nets at ss, tt and ff, extracted from the final DEF as
+       the sign-off extracts them. The timing views are timed on them and on the
+       partition's, with the partitions inside.
    * - ``track_core_func.sdc``, ``track_core_shift.sdc``
      - Each mode's constraints as the layout resolves them, with every port delay's
        reference register written out.
    * - ``track_core_feedback.txt``
      - Per corner, the mean, early and late clock arrival at ``u_pll/FB`` from the PLL
-       output (``func``) and at the shift budgets' reference register (``shift``).
+       output (``func``) and at the shift budgets' reference register (``shift``), the
+       mean over the registers of both levels.
+   * - ``track_core_port_clocks.txt``
+     - Per mode, corner, port and edge, the clock arrival that the port's arcs fold in:
+       the early arrival at the capturing register of an input, the late arrival at the
+       launching register of an output.
    * - ``clock_pll/``
      - The PLL's abstract, timing views and model.
 
@@ -851,14 +913,14 @@ puts that edge ahead of the reference edge by the arrival at ``u_pll/FB``.
 
 * Give the view's clock pin an ideal edge, the clock's period (11.792 ns for ``clk_ref`` in
   ``func``, 50 ns for ``test_clk`` in ``shift``) and a source latency of minus the mean
-  arrival of the same corner (for example, -3.655 ns at ss in ``func`` for the release 1.2
-  layout, run 18), and mark every port delay as including that latency
+  arrival of the same corner (for example, -3.718 ns at ss in ``func`` for the release 1.2
+  layout, run 20), and mark every port delay as including that latency
   (``-source_latency_included``), because the port budgets already count from the
   registers' mean clock arrival, which the PLL aligns to the reference.
 * The block's sign-off counts each budget from the reference register's late arrival on
   setup paths and its early arrival on hold paths. Every port delay that names a reference
-  register therefore moves by half the early-to-late spread (0.183 ns at ss in ``func`` for
-  the release 1.2 layout, run 18): input maximum delays and output minimum delays move
+  register therefore moves by half the early-to-late spread (0.186 ns at ss in ``func`` for
+  the release 1.2 layout, run 20): input maximum delays and output minimum delays move
   later, and input minimum delays and output maximum delays move earlier.
 * The view's setup and hold arcs carry the block's derates, but its clock-to-output arcs
   are nominal, so the chip applies the derates (0.95 early, 1.05 late) to delays and not to
@@ -866,9 +928,10 @@ puts that edge ahead of the reference edge by the arrival at ``u_pll/FB``.
 
 The timing views hold no timing exceptions. The register port's maximum delays and the
 false hold paths of the asynchronous ports must be taken from the constraints at the chip
-level. A maximum delay with ``-ignore_clock_latency`` moves by the early arrival from an
-input and by the late arrival to an output, because the view folds the clock insertion into
-its arcs: at ss in ``func`` for the release 1.2 layout (run 18) the bound becomes 11.792 ns
-minus 3.472 ns from an input and 11.792 ns plus 3.838 ns to an output. The project's view
+level. A maximum delay with ``-ignore_clock_latency`` moves, port by port and edge by edge,
+by the clock arrival that ``track_core_port_clocks.txt`` gives, because the view folds the
+clock insertion of the port's own register into its arcs: from an input the bound becomes
+the maximum delay minus that arrival, and to an output the maximum delay plus it (at ss in
+``func`` for the release 1.2 layout, run 20, 11.792 ns minus 3.732 ns for ``reg_wdata[1]``). The project's view
 check (``make view-check``) applies the views this way at ss, tt and ff and compares the
 setup and hold slack of every port with flat timing of the same corner.
