@@ -30,3 +30,19 @@ track_core,setup_slack_ns,1.49159
 track_core,synth_cells,3485
 track_core,timed_endpoints,17288
 track_core,wire_length_um,2.01351e+06
+track_core_sector_off,bench_crossing_cycles,4
+track_core_sector_off,bench_latency_cycles,15
+track_core_sector_off,bench_lost_crossings,0
+track_core_sector_off,cell_area_um2,123993
+track_core_sector_off,core_area_um2,5.39061e+06
+track_core_sector_off,die_area_um2,5.48942e+06
+track_core_sector_off,excepted_endpoints,530
+track_core_sector_off,exceptions,14
+track_core_sector_off,hold_slack_ns,0.054269
+track_core_sector_off,max_delays_ns,11.792
+track_core_sector_off,period_ns,47.168
+track_core_sector_off,power_mw,147.269
+track_core_sector_off,setup_slack_ns,0.193699
+track_core_sector_off,synth_cells,3486
+track_core_sector_off,timed_endpoints,17300
+track_core_sector_off,wire_length_um,2.02731e+06
