@@ -110,3 +110,19 @@ define simulate_netlist
 	$(SIMULATE) --top $(1) --seed 1 --threads $(5) --build-threads $(5) -DFUNCTIONAL -DUNIT_DELAY= -nospecify \
 	  $$(cat $(6)) $(addprefix -v ,$(3)) $(2) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
 endef
+
+# Bench run with plusargs, every register starting unknown. The word in $(5).end
+# tells how the run ended: ran, error ($error, a failed assertion or $fatal),
+# refused (did not build), timeout or crash. Runs that share $(8) share a build.
+# $(1) bench top, $(2) file of sources, $(3) file of include folders, $(4) cell models, $(5) log,
+# $(6) plusargs, $(7) threads, $(8) build folder, $(9) seconds
+define simulate_bench
+	mkdir -p $$(dirname $(5)) && \
+	timeout $(9) $(SIMULATE) --top $(1) --timescale 1ns/1ps --seed 1 --threads $(7) --build-threads $(7) --cache $(8) \
+	  --status $(5).status -DFUNCTIONAL -DUNIT_DELAY= $(addprefix -v ,$(4)) $$(sed "s/^/-I/" $(3)) $$(cat $(2)) $(6) \
+	  > $(5) 2> $(5).messages; \
+	case $$? in 0) run_end=ran ;; 1) run_end=error ;; 124) run_end=timeout ;; *) run_end=crash ;; esac; \
+	if grep -q "^refused" $(5).status 2>/dev/null; then run_end=refused; \
+	elif ! test -s $(5).status; then run_end=crash; fi; \
+	echo $$run_end > $(5).end
+endef
