@@ -13,6 +13,7 @@ ci:
 	  "track_core_function=$(SIGNOFF) run signoff/track_core.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_track_core_function -j $(SIGNOFF_CORES)" \
 	  "sector_off_model=$(MAKE) --no-print-directory eco-sources && $(PYTHON) -m pytest -q $(SO_SOURCES)/model" \
 	  "sector_off_function=$(SO_FUNCTION)" \
+	  "sector_off_mutants=$(MAKE) --no-print-directory sector-off-mutants" \
 	  "sector_finder_place=$(MAKE) --no-print-directory place-sector_finder" \
 	  "sector_finder_equivalence=$(MAKE) --no-print-directory equivalence-sector_finder" \
 	  "sector_finder_early=$(SIGNOFF) run signoff/sector_finder.toml --early $(BUILD)/sector_finder/placed.def --out $(BUILD)/signoff/ci_sector_finder_early -j $(SIGNOFF_CORES)" \
@@ -44,6 +45,7 @@ signoff:
 	  "sector_off_layout=$(MAKE) --no-print-directory sector_off" \
 	  "sector_off_signoff=$(SIGNOFF) run signoff/track_core_sector_off.toml --out $(SO_SIGNOFF_RUN) -j $(SIGNOFF_CORES)" \
 	  "sector_off_mask_diff=$(MAKE) --no-print-directory mask-diff" \
+	  "sector_off_mutants=$(MAKE) --no-print-directory sector-off-mutants" \
 	  "sector_off_flat_timing=$(MAKE) --no-print-directory flat-timing $(SO_CHECK_VARS)" \
 	  "sector_off_view_check=$(MAKE) --no-print-directory view-check $(SO_CHECK_VARS)" \
 	  "sector_off_capture_timing=$(MAKE) --no-print-directory capture-timing $(SO_CHECK_VARS)" \

@@ -149,3 +149,28 @@ mask-diff:
 	mkdir -p $(dir $(SO_MASK_DIFF))
 	$(PYTHON) flow/scripts/gds_layer_diff.py --base $(TC_FINAL)/track_core.gds --changed $(SO_FINAL)/track_core.gds \
 	  --top track_core --output $(SO_MASK_DIFF)
+
+# Mutants of the change's own lines, each run on the patched testbench until a run fails
+SO_MUTANTS = $(SO_SOURCES)/mutants
+SO_MUTANT_SCRIPT = $(PYTHON) eco/sector_off/mutants.py
+SO_MUTANT_THREADS = 4
+SO_MUTANT_SECONDS = 120
+
+.PHONY: sector-off-mutants
+sector-off-mutants: eco-sources
+	rm -rf $(SO_MUTANTS)
+	$(SO_MUTANT_SCRIPT) copies --design designs/track_core_sector_off.json --build $(BUILD) \
+	  --rtl $(SO_SOURCES)/rtl --output $(SO_MUTANTS)
+	@for mutant in unmutated $$(cat $(SO_MUTANTS)/names.txt); do \
+	  run=0; \
+	  while read -r plusargs; do \
+	    run=$$((run + 1)); log=$(SO_MUTANTS)/$$mutant/runs/$$run.log; \
+	    $(call simulate_bench,track_core_tb,$(SO_MUTANTS)/$$mutant/sources.txt,$(SO_MUTANTS)/include.txt,$(KIT_CELL_MODELS),$$log,$$plusargs,$(SO_MUTANT_THREADS),$(SO_MUTANTS)/$$mutant/cache,$(SO_MUTANT_SECONDS)); \
+	    verdict=$$($(SO_MUTANT_SCRIPT) judge $$log) && continue; \
+	    echo "$$mutant: run $$run $$verdict"; \
+	    if [ $$mutant = unmutated ]; then tail -n 5 $$log $$log.messages; exit 1; fi; \
+	    break; \
+	  done < $(SO_MUTANTS)/plusargs.txt; \
+	  rm -rf $(SO_MUTANTS)/$$mutant/cache; \
+	done
+	$(SO_MUTANT_SCRIPT) summary --runs $(SO_MUTANTS) --output $(SO_MUTANTS)/summary.txt
