@@ -407,6 +407,34 @@ are relays (four ``buf_4``, five ``inv_2``) that carry a signal from one group t
 and the slowest path through the change, the SRAM's half-cycle read into ``reg_rdata[13]``,
 ends on a 325 um net from ``north_2``.
 
+Tests of the change
+-------------------
+
+The patched testbench keeps every test of the base and adds ``sector_off`` (each bit alone,
+all four and none, with traffic in every sector and overflow in the silenced one),
+``sector_timing`` (writes landing in each output cycle of a crossing and between crossings,
+against the interface's table), ``sector_registers`` (read-back and ``ID``),
+``sector_resets`` (each reset alone in traffic, with an access in the first cycle after it)
+and ``sector_random``. They share the bench's 12 runs with base tests (``+test=`` lists),
+so that all runs together stay as short as sign-off asks.
+On the patched RTL: bench 12 of 12 runs, coverage 100% of lines (320) and branches (125),
+sign-off's mutants 29 of 30. ``sector_timing`` was run on three wrong copies of the RTL and
+failed on each (``SECTOR_OFF`` held per crossing, taken one edge late, overflow counted in
+output cycle 1).
+
+Sign-off's draw put none of its 50 mutants on the change's lines, so ``make
+sector-off-mutants`` tests them with 18 mutants of its own (``eco/sector_off/mutants.py``):
+the merger's gate stuck, inverted or held per crossing, the register's reset, write and
+read-back, the ``ID`` revision, the wiring between register and merger, and the overflow
+count. Each runs the patched testbench until a run fails. 17 are caught, most by 5 to 12 of
+the 12 runs (the two reset mutants by the 4 runs with resets, the overflow-in-cycle-1 mutant
+by 3). The merger's ``output_active`` guard held at 1 survives and is listed: the encoders
+set their candidate valids only in the output window, so it is taken as equivalent, without
+a proof. The test failed, as it must, on an unlisted mutant that changes nothing, on a listed
+survivor that is caught, on an old text not found once, on a missing result, a time-out and a
+crash. The simulator ignores the bench's random-start plusargs, so its runs 6 and 10 start
+from unknown registers like the others. The test takes about 1.5 minutes.
+
 make signoff
 ------------
 

@@ -111,9 +111,10 @@ sections Clock tree, Memories and Spare cells).
 | SRAM slew at ss, data / clock pins | 0.088 / 0.195 ns | 0.089 / 0.246 ns | 0.089 / 0.081 ns | 0.089 / 0.081 ns |
 | Clock-path slew, worst, ss / ff | not measured | 0.384 / 0.171 ns | 0.344 / 0.153 ns | 0.344 / 0.153 ns |
 
-Run 17 records the spare plan at the tree and at global route and the changes that
-followed, run 18 the first whole sign-off of the result and run 19 the release, whose
-layout equals run 18's. The chip team's notes are the
+Run 20 records release 1.3's change in metal, its trials, the review findings of 1.2 and
+the table of 1.2 against 1.3, and run 21 the release. Run 17 records the spare plan at the
+tree and at global route and the changes that followed, run 18 the first whole sign-off of
+the result and run 19 release 1.2, whose layout equals run 18's. The chip team's notes are the
 document Track core integration notes (`doc/integration.rst`).
 
 | View | Make target | Path |
@@ -125,7 +126,10 @@ document Track core integration notes (`doc/integration.rst`).
 | Top parasitics at ss, tt and ff | `make track_core` | `build/track_core/views/track_core_CORNER.spef` |
 | Top constraints as the layout resolves them | `make track_core` | `build/track_core/views/track_core_func.sdc`, `track_core_shift.sdc` |
 | Clock arrivals per corner (for the `clk_ref` latency step and the shift frame) | `make track_core` | `build/track_core/views/track_core_feedback.txt` |
+| Clock arrival that each port's arcs fold in, per mode, corner and edge (for the register port's maximum delays) | `make track_core` | `build/track_core/views/track_core_port_clocks.txt` |
 | PLL abstract, timing views and model | `make track_core` | `build/track_core/views/clock_pll/` |
+| Release 1.3's changed top: the same files as the top's above (layout, abstract, timing views, netlist, parasitics, constraints, clock arrivals) | `make sector_off` | `build/track_core_sector_off/views/` |
+| Release 1.3's mask list, the GDS layers that differ from 1.2 | `make mask-diff` | `build/track_core_sector_off/checks/mask_diff.txt` |
 | Partition layout | `make sector_finder` | `build/sector_finder/final/sector_finder.gds` |
 | Partition abstract | `make sector_finder` | `build/sector_finder/views/sector_finder.lef` |
 | Partition timing views at ss, tt and ff | `make sector_finder` | `build/sector_finder/views/sector_finder_CORNER.lib` |
@@ -135,9 +139,11 @@ document Track core integration notes (`doc/integration.rst`).
 
 `make view-check` times the top's func and shift views in a chip-level session at ss, tt
 and ff and compares the setup and hold slack of every port, rising and falling, with flat
-timing. On the release 1.2 layout the widest difference is 0.251 ns in func
-(`east_tx_data[9]`) and 0.351 ns in shift (`reg_rdata[10]`), both on the setup side at ss,
-against tolerances of 0.28 and 0.38 ns (run 18).
+timing. The views are timed on both levels' netlists with parasitics extracted from
+the final DEF as sign-off extracts them. On the release 1.2 layout the widest difference is
+0.074 ns in func (`reg_addr[2]`) and 0.149 ns in shift (`scan_in[2]`), both on the setup
+side at ss, against tolerances of 0.11 and 0.18 ns; on release 1.3's changed top 0.063 and
+0.148 ns (run 20).
 
 Nothing is open. These rest on estimates or were not checked:
 
@@ -225,15 +231,17 @@ The test command, which CI runs, is
 It runs the model tests, the handshake proof, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the patched model's tests and the same
 `signoff run --only` on release 1.3's configuration with the patched RTL and testbench, the
+change's own mutant test (`make sector-off-mutants`), the
 partition's flow through placement with its equivalence proof, the top's flow through
 placement, the SRAM register check, the four-state reset check and `signoff run --early` on
-both placed levels, and ends with a pass/fail count (13 steps); run 21 gives its time on a clean
+both placed levels, and ends with a pass/fail count (14 steps); run 21 gives its time on a clean
 clone.
 
 Other targets: `make sector_finder` and `make track_core` (each level to GDS and its
 hand-off views), `make sector_off` (release 1.3's change on the routed 1.2 top, its
 reference netlist, hand-off views and pictures), `make mask-diff` (the GDS layers that differ
-between the two tops), `make flat-timing` (flat timing, clock insertion, skew and feedback
+between the two tops), `make sector-off-mutants` (18 mutants of the change's RTL lines, each
+run on the patched testbench until a run fails; 17 caught, one listed survivor), `make flat-timing` (flat timing, clock insertion, skew and feedback
 tap from both levels' sign-off runs), `make view-check`, `make capture-timing`, `make
 sram-slew`, `make clock-slew` (slew at every clock tree pin, flat and on the partition
 alone), `make clock-cells` (clock-network cells by master and rise against fall at the
