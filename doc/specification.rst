@@ -1319,9 +1319,10 @@ figures.
 Routing
 ~~~~~~~
 
-No tool computes the change's routing on its own terms. The stage reads the routed 1.2
-database, connects the spares by query and removes the wires of every net whose pins
-changed (62 nets). A second session reads that layout, turns every other signal net into a
+The router has no step that routes a few nets of a finished layout while it holds every
+other wire, so the stage works in two sessions. The first reads the routed 1.2 database,
+connects the spares by query and removes the wires of every net whose pins changed (62
+nets). A second session reads that layout, turns every other signal net into a
 special net whose shapes are its own wires, so that the router sees them only as
 obstructions, and routes the 62 nets on met1 to met3. The router's antenna cure is held to
 metal bridges, because a metal-only change adds no cell. Their routes are spliced into the

@@ -218,3 +218,13 @@ reports where no sign-off run is named. Cells exclude taps, fill and antenna dio
      - 0
      - 32 spares used, 62 nets routed again, 13.8 mm of wire added; 147.3 mW
      - 020_sector_off_in_metal.rst
+   * - 21
+     - all three configurations, release 1.3: make signoff and signoff run --release from a clean checkout
+     - SIGNOFF PASS for the partition, the 1.2 top and the changed top, release bars passed, all own checks on both tops
+     - +0.194 (changed top, sign-off and flat), +1.492 (1.2 top), +0.535 (partition)
+     - 0
+     - +0.054 (changed top), +0.057 (1.2 top), +0.131 (partition), +0.040 (flat, changed top)
+     - 0
+     - 0
+     - same DEF as run 20 at every level, 147.3 mW
+     - 021_release_1_3.rst

@@ -26,8 +26,12 @@ revision 0x02 (0x5443_0228). It is made in metal alone on the routed release 1.2
 of the top's spare cells carry the change, 62 nets are routed again on met1 to met3, and
 every cell, place and master of 1.2, the partition and the clock tree stay as they were.
 RTL and testbench stay release 1.2's; the change is a patch in `eco/sector_off`, applied to
-a copy under `build/`. Run 20 built and signed off the partition, the 1.2 top and the changed
-top in one `make signoff`; run 21 is the release from a clean checkout.
+a copy under `build/`. In run 21, `make signoff` on a clean checkout of commit 0ea31a9
+rebuilt the partition and the 1.2 top, made the change on the routed top and gave **SIGNOFF
+PASS** for `sector_finder` (29 checks), `track_core` (31) and `track_core_sector_off` (32,
+its `[frozen]` base unchanged), and every check of the project's own passed on both tops;
+`signoff run --release` then passed for all three. The rebuilt 1.2 layout equals release
+1.2's, and the changed layout equals run 20's, from which the documents take their figures.
 
 The change's sign-off configuration is `signoff/track_core_sector_off.toml`. Its `[frozen]`
 table holds the base layers, ports, pins, outline and clock tree against the rebuilt 1.2
@@ -81,7 +85,7 @@ the partition, the top's cells and clock tree, the outlines, pins and the PLL's 
 1.2's, and the change's 32 spares and 62 routed nets are its whole difference (specification,
 section Sector switch-off in metal; interface specification, register map). `make signoff`
 builds the partition, the 1.2 top and the changed top, and signs off all three. Release 1.3
-is the commit that run 21 names. Release 1.2 is commit 7fe1b54 (run 19), release 1.1
+is commit 0ea31a9 (run 21). Release 1.2 is commit 7fe1b54 (run 19), release 1.1
 commit be87c89 and release 1.0 commit 9a766fd; each earlier release stays buildable from its
 commit with `make signoff`.
 
@@ -234,8 +238,9 @@ lock,design,bench,coverage,mutants` at both levels, the patched model's tests an
 change's own mutant test (`make sector-off-mutants`), the
 partition's flow through placement with its equivalence proof, the top's flow through
 placement, the SRAM register check, the four-state reset check and `signoff run --early` on
-both placed levels, and ends with a pass/fail count (14 steps); run 21 gives its time on a clean
-clone.
+both placed levels, and ends with a pass/fail count. It took 12.0 minutes on this machine
+from a clean clone of the release 1.3 commit (0ea31a9), with an empty home and the kit's
+variables unset, beside the release run, and passed 14 of 14.
 
 Other targets: `make sector_finder` and `make track_core` (each level to GDS and its
 hand-off views), `make sector_off` (release 1.3's change on the routed 1.2 top, its
