@@ -22,6 +22,10 @@ MASK_BASE = 0x1000
 MIN_SEEDS = 16
 MAX_SEEDS = 48
 
+ID_DESIGN = 0x5443
+ID_REVISION = 0x02
+MIN_LAYERS_RESET = 8
+
 ROAD_MASK = (1 << (LAYERS * ROAD_WIDTH)) - 1
 
 
@@ -67,6 +71,29 @@ def decode_track(word):
         count=(word >> 1) & 0xF,
         overflow=bool(word & 1),
     )
+
+
+# registers
+
+def id_value(seeds):
+    return (ID_DESIGN << 16) | (ID_REVISION << 8) | seeds
+
+
+@dataclass
+class Control:
+    """CONTROL as stored. RESYNC (bit 1) acts on the write and reads 0."""
+    enable: bool = False
+    active_set: int = 0
+    min_layers: int = MIN_LAYERS_RESET
+    sector_off: int = 0
+
+    @classmethod
+    def from_write(cls, value):
+        return cls(bool(value & 1), (value >> 2) & 0x3F, (value >> 8) & 0xF, (value >> 12) & 0xF)
+
+    @property
+    def value(self):
+        return int(self.enable) | (self.active_set << 2) | (self.min_layers << 8) | (self.sector_off << 12)
 
 
 # hit and link layout
@@ -274,6 +301,7 @@ class OutputCycle:
 class CrossingResult:
     cycles: list
     sectors: list = field(default_factory=list)
+    sector_off: int = 0
 
     @property
     def tracks(self):
@@ -286,7 +314,9 @@ class CrossingResult:
 
     @property
     def overflow_count(self):
-        return sum(1 for sector in self.sectors if sector.overflow)
+        """Sectors counted in OVERFLOWS, from the words of output cycle 0."""
+        return sum(1 for index, sector in enumerate(self.sectors)
+                   if sector.overflow and not self.sector_off >> index & 1)
 
 
 class TrackModel:
@@ -297,6 +327,10 @@ class TrackModel:
             raise ValueError("SEEDS must lie in 16..48")
         self.seeds = seeds
         self.history = [[[0] * LAYERS for _ in range(DEPTH)] for _ in range(SECTORS)]
+
+    @property
+    def id_value(self):
+        return id_value(self.seeds)
 
     def hit_map(self, sector):
         """OR of the four stored windows, per layer."""
@@ -323,10 +357,16 @@ class TrackModel:
 
     def crossing(self, quarters, valid=(True,) * QUARTERS, west_rx=(0,) * QUARTERS,
                  east_rx=(0,) * QUARTERS, masks=None, active_set=0, min_layers=8,
-                 win_first=False):
+                 win_first=False, sector_off=0):
+        """sector_off is SECTOR_OFF for the whole crossing, or a list of the
+        value that each output cycle takes when a write lands during the
+        output cycles. OVERFLOWS counts from output cycle 0."""
         if len(quarters) != QUARTERS or len(valid) != QUARTERS:
             raise ValueError("a crossing has four quarters")
-        if not 0 <= active_set < SETS or not 0 <= min_layers < 16:
+        cycle_off = [sector_off] * CANDIDATES if isinstance(sector_off, int) else list(sector_off)
+        if len(cycle_off) != CANDIDATES:
+            raise ValueError("SECTOR_OFF is one value or one per output cycle")
+        if not 0 <= active_set < SETS or not 0 <= min_layers < 16 or not all(0 <= off < 16 for off in cycle_off):
             raise ValueError("CONTROL field out of range")
         memory = MaskMemory() if masks is None else MaskMemory.coerce(masks)
         roads = memory.roads(active_set)
@@ -342,14 +382,16 @@ class TrackModel:
 
         sectors = [self.evaluate_sector(sector, roads, min_layers) for sector in range(SECTORS)]
 
-        # merger
+        # merger, without the sectors switched off
         cycles = []
         for index in range(CANDIDATES):
             lane = 0
             data = 0
-            for result in sectors:
+            for sector, result in enumerate(sectors):
+                if cycle_off[index] >> sector & 1:
+                    continue
                 if index < len(result.offered):
                     data |= result.offered[index].word << (16 * lane)
                     lane += 1
             cycles.append(OutputCycle((1 << lane) - 1, data, int(index == 0)))
-        return CrossingResult(cycles, sectors)
+        return CrossingResult(cycles, sectors, cycle_off[0])

@@ -18,7 +18,7 @@ package track_bench_pkg;
   localparam logic [15:0] ADDR_OVERFLOWS = 16'h0004;
   localparam logic [15:0] ADDR_CROSSINGS = 16'h0005;
   localparam logic [15:0] ADDR_MASK = 16'h1000;
-  localparam logic [31:0] ID_VALUE = {16'h5443, 8'h01, 8'(SEEDS)};
+  localparam logic [31:0] ID_VALUE = {16'h5443, 8'h02, 8'(SEEDS)};
   localparam logic [3:0] MIN_LAYERS_RESET = 4'd8;
 
   typedef logic [LAYERS*WINDOW-1:0] window_t;
@@ -39,6 +39,7 @@ package track_bench_pkg;
     bit enable;
     bit [5:0] active_set;
     bit [3:0] min_layers = MIN_LAYERS_RESET;
+    bit [3:0] sector_off;
     bit fresh = 1'b1;
     bit [7:0] frame_errors;
     bit [7:0] overflows;
@@ -57,6 +58,11 @@ package track_bench_pkg;
     bit [3:0] token_lanes [4][4];
     int token_overflows [4];
 
+    // sector candidates, merged in each output cycle with the SECTOR_OFF of that cycle
+    bit [15:0] token_candidates [4][4][4];
+    bit [3:0] token_offered [4][4];
+    bit [3:0] token_overflowed [4];
+
     bit write_done;
 
     // output registers
@@ -71,6 +77,7 @@ package track_bench_pkg;
       enable = 1'b0;
       active_set = '0;
       min_layers = MIN_LAYERS_RESET;
+      sector_off = '0;
       fresh = 1'b1;
       frame_errors = '0;
       overflows = '0;
@@ -85,10 +92,13 @@ package track_bench_pkg;
         token_set[i] = '0;
         token_min[i] = '0;
         token_overflows[i] = 0;
+        token_overflowed[i] = '0;
         for (int k = 0; k < 4; k++) begin
           token_rows[i][k] = '0;
           token_lanes[i][k] = '0;
+          token_offered[i][k] = '0;
           for (int lane = 0; lane < 4; lane++) token_words[i][k][lane] = '0;
+          for (int c = 0; c < 4; c++) token_candidates[i][k][c] = '0;
         end
       end
       write_done = 1'b0;
@@ -105,6 +115,7 @@ package track_bench_pkg;
       copy.enable = enable;
       copy.active_set = active_set;
       copy.min_layers = min_layers;
+      copy.sector_off = sector_off;
       copy.fresh = fresh;
       copy.frame_errors = frame_errors;
       copy.overflows = overflows;
@@ -120,6 +131,9 @@ package track_bench_pkg;
       copy.token_words = token_words;
       copy.token_lanes = token_lanes;
       copy.token_overflows = token_overflows;
+      copy.token_candidates = token_candidates;
+      copy.token_offered = token_offered;
+      copy.token_overflowed = token_overflowed;
       copy.write_done = write_done;
       copy.exp_start = exp_start;
       copy.exp_blind = exp_blind;
@@ -131,6 +145,7 @@ package track_bench_pkg;
     function bit same(model_state other);
       if (aligned != other.aligned || phase != other.phase || enable != other.enable
           || active_set != other.active_set || min_layers != other.min_layers || fresh != other.fresh
+          || sector_off != other.sector_off
           || frame_errors != other.frame_errors || overflows != other.overflows
           || crossings != other.crossings || write_done != other.write_done
           || exp_start != other.exp_start || exp_blind != other.exp_blind
@@ -143,13 +158,17 @@ package track_bench_pkg;
         if (!token_live[i]) continue;
         if (token_first[i] != other.token_first[i] || token_blind[i] != other.token_blind[i]
             || token_e0[i] != other.token_e0[i] || token_set[i] != other.token_set[i]
-            || token_min[i] != other.token_min[i] || token_overflows[i] != other.token_overflows[i])
+            || token_min[i] != other.token_min[i] || token_overflows[i] != other.token_overflows[i]
+            || token_overflowed[i] != other.token_overflowed[i])
           return 1'b0;
         for (int k = 0; k < 4; k++) begin
-          if (token_rows[i][k] != other.token_rows[i][k] || token_lanes[i][k] != other.token_lanes[i][k])
+          if (token_rows[i][k] != other.token_rows[i][k] || token_lanes[i][k] != other.token_lanes[i][k]
+              || token_offered[i][k] != other.token_offered[i][k])
             return 1'b0;
           for (int lane = 0; lane < 4; lane++)
             if (token_words[i][k][lane] != other.token_words[i][k][lane]) return 1'b0;
+          for (int c = 0; c < 4; c++)
+            if (token_candidates[i][k][c] != other.token_candidates[i][k][c]) return 1'b0;
         end
       end
       return 1'b1;
@@ -246,9 +265,11 @@ package track_bench_pkg;
       for (int k = 0; k < 4; k++) words[k][0] = 1'b1;
   endfunction
 
-  // Merger: candidate k of every sector, valid ones packed from lane 0
+  // Merger: candidate k of every sector that is not switched off, valid
+  // ones packed from lane 0
   function automatic void merge_words(input logic [3:0][3:0][15:0] sector_words,
                                       input logic [3:0][3:0] sector_valid,
+                                      input logic [3:0] sector_off,
                                       output logic [3:0][3:0][15:0] lane_words,
                                       output logic [3:0][3:0] lane_valid);
     /*verilator no_inline_task*/
@@ -257,7 +278,7 @@ package track_bench_pkg;
     for (int k = 0; k < 4; k++) begin
       int lane = 0;
       for (int s = 0; s < SECTORS; s++) begin
-        if (sector_valid[s][k]) begin
+        if (sector_valid[s][k] && !sector_off[s]) begin
           lane_words[k][lane] = sector_words[s][k];
           lane_valid[k][lane] = 1'b1;
           lane++;

@@ -314,6 +314,7 @@ module track_core_tb;
   logic [15:0] write_addr;
   logic [31:0] write_data;
   int write_first_edge;
+  int write_ack_edge;
 
   // register values that each edge left, for reads that the port takes at an unknown edge
   logic [31:0] seen_values [64][6][8];
@@ -366,7 +367,7 @@ module track_core_tb;
   function automatic logic [31:0] register_value(model_state state, int index);
     case (index)
       0: return ID_VALUE;
-      1: return {20'b0, state.min_layers, state.active_set, 1'b0, state.enable};
+      1: return {16'b0, state.sector_off, state.min_layers, state.active_set, 1'b0, state.enable};
       2: return {31'b0, state.aligned};
       3: return {24'b0, state.frame_errors};
       4: return {24'b0, state.overflows};
@@ -421,6 +422,7 @@ module track_core_tb;
         state.enable = write_data[0];
         state.active_set = write_data[7:2];
         state.min_layers = write_data[11:8];
+        state.sector_off = write_data[15:12];
         if (write_data[1]) begin
           state.aligned = 1'b0;
           state.phase = 2'd0;
@@ -439,20 +441,37 @@ module track_core_tb;
     logic [3:0][3:0][15:0] sector_words;
     logic [3:0][3:0] sector_valid;
     logic [3:0][255:0] rows;
-    logic [3:0][3:0][15:0] lane_words;
-    logic [3:0][3:0] lane_valid;
     for (int k = 0; k < 4; k++) rows[k] = state.token_rows[i][k];
-    state.token_overflows[i] = 0;
     for (int s = 0; s < SECTORS; s++) begin
       window_t hits = state.history[s][0] | state.history[s][1] | state.history[s][2] | state.history[s][3];
       logic overflow;
       evaluate_sector(hits, rows, state.token_min[i], s, sector_words[s], sector_valid[s], overflow);
-      if (overflow) state.token_overflows[i]++;
+      state.token_overflowed[i][s] = overflow;
+      state.token_offered[i][s] = sector_valid[s];
+      for (int k = 0; k < 4; k++) state.token_candidates[i][s][k] = sector_words[s][k];
     end
-    merge_words(sector_words, sector_valid, lane_words, lane_valid);
-    for (int k = 0; k < 4; k++) begin
-      state.token_lanes[i][k] = lane_valid[k];
-      for (int lane = 0; lane < 4; lane++) state.token_words[i][k][lane] = lane_words[k][lane];
+  endfunction
+
+  // Output cycle k of a crossing takes SECTOR_OFF as it stands before its
+  // edge, so a write that lands in output cycles 0 to 2 splits the crossing.
+  // Overflows count from the words of output cycle 0.
+  function automatic void merge_cycle(model_state state, int i, int k);
+    logic [3:0][3:0][15:0] sector_words;
+    logic [3:0][3:0] sector_valid;
+    logic [3:0][3:0][15:0] lane_words;
+    logic [3:0][3:0] lane_valid;
+    for (int s = 0; s < SECTORS; s++) begin
+      sector_valid[s] = state.token_offered[i][s];
+      for (int c = 0; c < 4; c++) sector_words[s][c] = state.token_candidates[i][s][c];
+    end
+    merge_words(sector_words, sector_valid, state.sector_off, lane_words, lane_valid);
+    state.token_lanes[i][k] = lane_valid[k];
+    for (int lane = 0; lane < 4; lane++) state.token_words[i][k][lane] = lane_words[k][lane];
+    if (k == 0) begin
+      state.token_overflows[i] = 0;
+      for (int s = 0; s < SECTORS; s++)
+        if (state.token_overflowed[i][s] && !state.sector_off[s]) state.token_overflows[i]++;
+      state.overflows = saturate8(state.overflows, state.token_overflows[i]);
     end
   endfunction
 
@@ -482,7 +501,7 @@ module track_core_tb;
         end
       end
       if (age == 5) evaluate_token(state, i);
-      if (age == 12) state.overflows = saturate8(state.overflows, state.token_overflows[i]);
+      if (age >= 12 && age <= 15) merge_cycle(state, i, age - 12);
     end
 
     // output registers
@@ -646,6 +665,7 @@ module track_core_tb;
   int start_edges [$];
   int word_count [int];
   logic [15:0] words_seen [int][$];
+  logic [67:0] outputs_seen [int][$];
 
   always @(negedge bench_clk) begin
     bit in_reset;
@@ -666,7 +686,8 @@ module track_core_tb;
     end
     if (start_edges.size() > 0) begin
       e0 = start_edges[start_edges.size() - 1] - 12;
-      if (edge_no - e0 - 12 < 4)
+      if (edge_no - e0 - 12 < 4) begin
+        outputs_seen[e0].push_back({trk_valid, trk_data});
         for (int lane = 0; lane < 4; lane++)
           if (trk_valid[lane]) begin
             words_observed++;
@@ -674,6 +695,7 @@ module track_core_tb;
             word_count[e0]++;
             words_seen[e0].push_back(trk_data[16*lane +: 16]);
           end
+      end
     end
 
     if (in_reset) begin
@@ -840,6 +862,7 @@ module track_core_tb;
       rdata = reg_rdata;
       master_state = 2;
       last = edge_no;
+      if (request.write) write_ack_edge = last;
 
       if (!access_reset && waited + 1 > slowest_ack) slowest_ack = waited + 1;
 
@@ -919,17 +942,20 @@ module track_core_tb;
   logic control_enable = 1'b0;
   logic [5:0] control_set = '0;
   logic [3:0] control_min = MIN_LAYERS_RESET;
+  logic [3:0] control_off = '0;
   mask_set_t sets [64];
 
-  task automatic write_control(logic enable, logic [5:0] active_set, logic [3:0] min_layers, logic resync = 1'b0);
+  task automatic write_control(logic enable, logic [5:0] active_set, logic [3:0] min_layers, logic resync = 1'b0,
+                               logic [3:0] sector_off = 4'b0);
     control_enable = enable;
     control_set = active_set;
     control_min = min_layers;
-    write_register(ADDR_CONTROL, {20'b0, min_layers, active_set, resync, enable});
+    control_off = sector_off;
+    write_register(ADDR_CONTROL, {16'b0, sector_off, min_layers, active_set, resync, enable});
   endtask
 
   task automatic resync();
-    write_control(control_enable, control_set, control_min, 1'b1);
+    write_control(control_enable, control_set, control_min, 1'b1, control_off);
   endtask
 
   function automatic logic [15:0] mask_addr(int set, int row, int sram);
@@ -972,6 +998,7 @@ module track_core_tb;
     control_enable = 1'b0;
     control_set = '0;
     control_min = MIN_LAYERS_RESET;
+    control_off = '0;
     wait_cycles(cycles);
     @(negedge bench_clk);
     rst_n = 1'b1;
@@ -1018,95 +1045,207 @@ module track_core_tb;
     $finish;
   endtask
 
+  // +test= takes one test or several, separated by commas, run in turn
+  string test_names [$];
+  int test_index = 0;
+
+  function automatic int test_slot(string name);
+    foreach (test_names[i]) if (test_names[i] == name) return i;
+    return -1;
+  endfunction
+
+  task automatic test_done();
+    if (test_index + 1 == test_names.size()) finish_run();
+    // the next test starts half a cycle clear of an edge
+    at_offset(0.45);
+    test_index++;
+  endtask
+
   initial begin
+    string part = "";
     if ($value$plusargs("test=%s", test_name)) ;
     if ($value$plusargs("seed=%d", seed)) ;
     rng = new(64'(seed));
     $display("track_core_tb: test %s seed %0d reference period %0.3f ns", test_name, seed, period_ns);
-    if (!(test_name inside {"workload", "control", "resync", "boundary", "resets", "registers", "masks", "random", "sparse"})) begin
-      fail($sformatf("unknown test %s", test_name));
-      $finish;
+    for (int i = 0; i < test_name.len(); i++) begin
+      if (test_name[i] == ",") begin
+        test_names.push_back(part);
+        part = "";
+      end else begin
+        part = {part, test_name.substr(i, i)};
+      end
     end
+    test_names.push_back(part);
+    foreach (test_names[i])
+      if (!(test_names[i] inside {"workload", "control", "resync", "boundary", "resets", "registers", "masks", "random", "sparse",
+                                  "sector_off", "sector_timing", "sector_registers", "sector_resets", "sector_random"})
+          || test_slot(test_names[i]) != i) begin
+        fail($sformatf("unknown or repeated test %s", test_names[i]));
+        $finish;
+      end
     started = 1'b1;
   end
 
   // Each test runs in a process of its own, so that the simulator compiles
   // the tests apart instead of as one very large function.
   initial begin
+    int slot;
     wait (started);
-    if (test_name == "workload") begin
+    slot = test_slot("workload");
+    if (slot >= 0) begin
+      wait (test_index == slot);
       test_workload();
-      finish_run();
+      test_done();
     end
   end
 
   initial begin
+    int slot;
     wait (started);
-    if (test_name == "control") begin
+    slot = test_slot("control");
+    if (slot >= 0) begin
+      wait (test_index == slot);
       test_control();
-      finish_run();
+      test_done();
     end
   end
 
   initial begin
+    int slot;
     wait (started);
-    if (test_name == "resync") begin
+    slot = test_slot("resync");
+    if (slot >= 0) begin
+      wait (test_index == slot);
       test_resync();
-      finish_run();
+      test_done();
     end
   end
 
   initial begin
+    int slot;
     wait (started);
-    if (test_name == "boundary") begin
+    slot = test_slot("boundary");
+    if (slot >= 0) begin
+      wait (test_index == slot);
       test_boundary();
-      finish_run();
+      test_done();
     end
   end
 
   initial begin
+    int slot;
     wait (started);
-    if (test_name == "resets") begin
+    slot = test_slot("resets");
+    if (slot >= 0) begin
+      wait (test_index == slot);
       test_resets();
-      finish_run();
+      test_done();
     end
   end
 
   initial begin
+    int slot;
     wait (started);
-    if (test_name == "registers") begin
+    slot = test_slot("registers");
+    if (slot >= 0) begin
+      wait (test_index == slot);
       test_registers();
-      finish_run();
+      test_done();
     end
   end
 
   initial begin
+    int slot;
     wait (started);
-    if (test_name == "masks") begin
+    slot = test_slot("masks");
+    if (slot >= 0) begin
+      wait (test_index == slot);
       test_masks();
-      finish_run();
+      test_done();
     end
   end
 
   initial begin
+    int slot;
     wait (started);
-    if (test_name == "random") begin
+    slot = test_slot("random");
+    if (slot >= 0) begin
+      wait (test_index == slot);
       test_random();
-      finish_run();
+      test_done();
     end
   end
 
   initial begin
+    int slot;
     wait (started);
-    if (test_name == "sparse") begin
+    slot = test_slot("sparse");
+    if (slot >= 0) begin
+      wait (test_index == slot);
       test_sparse();
-      finish_run();
+      test_done();
+    end
+  end
+
+  initial begin
+    int slot;
+    wait (started);
+    slot = test_slot("sector_off");
+    if (slot >= 0) begin
+      wait (test_index == slot);
+      test_sector_off();
+      test_done();
+    end
+  end
+
+  initial begin
+    int slot;
+    wait (started);
+    slot = test_slot("sector_timing");
+    if (slot >= 0) begin
+      wait (test_index == slot);
+      test_sector_timing();
+      test_done();
+    end
+  end
+
+  initial begin
+    int slot;
+    wait (started);
+    slot = test_slot("sector_registers");
+    if (slot >= 0) begin
+      wait (test_index == slot);
+      test_sector_registers();
+      test_done();
+    end
+  end
+
+  initial begin
+    int slot;
+    wait (started);
+    slot = test_slot("sector_resets");
+    if (slot >= 0) begin
+      wait (test_index == slot);
+      test_sector_resets();
+      test_done();
+    end
+  end
+
+  initial begin
+    int slot;
+    wait (started);
+    slot = test_slot("sector_random");
+    if (slot >= 0) begin
+      wait (test_index == slot);
+      test_sector_random();
+      test_done();
     end
   end
 
   // watchdog
   initial begin
-    #(2.0e6);
+    wait (started);
+    #(2.0e6 * test_names.size());
     fail("watchdog: the test did not finish");
     $finish;
   end
