@@ -1,8 +1,9 @@
 // Crossing control: framing, the crossing token and everything timed from it.
 // The phase follows the quarter in the hit port registers once a hit_start
 // has aligned it. When quarter 3 of an aligned crossing is captured (E0) a
-// token is issued together with ACTIVE_SET and MIN_LAYERS, and a delay line
-// times the mask stream, the partition controls and the track output cycles.
+// token is issued together with ACTIVE_SET, MIN_LAYERS and SECTOR_OFF, and a
+// delay line times the mask stream, the partition controls and the track
+// output cycles.
 module core_crossing
   import track_pkg::*;
 (
@@ -14,6 +15,7 @@ module core_crossing
   input  logic                  resync,
   input  logic [SET_BITS-1:0]   active_set,
   input  logic [COUNT_BITS-1:0] min_layers_setting,
+  input  logic [SECTORS-1:0]    sector_off,
   output logic                  aligned,
   output logic                  frame_error,
   output logic                  token,
@@ -25,7 +27,7 @@ module core_crossing
   output logic                  win_load,
   output logic                  win_first,
   output logic                  mask_first,
-  output logic [COUNT_BITS-1:0] min_layers,
+  output logic [SECTORS-1:0][COUNT_BITS-1:0] min_layers,
   output logic                  output_first,
   output logic                  output_active
 );
@@ -48,6 +50,7 @@ module core_crossing
   logic                  fresh;
   logic                  token_first;
   logic [COUNT_BITS-1:0] token_min_layers;
+  logic [SECTORS-1:0]    token_sector_off;
   logic [LAST_TAP:0]     token_line;
 
   // framing
@@ -114,10 +117,12 @@ module core_crossing
     if (!rst_n) begin
       read_set <= '0;
       token_min_layers <= MIN_LAYERS_RESET;
+      token_sector_off <= '0;
       token_first <= 1'b0;
     end else if (issue) begin
       read_set <= active_set;
       token_min_layers <= min_layers_setting;
+      token_sector_off <= sector_off;
       token_first <= fresh;
     end
   end
@@ -136,13 +141,23 @@ module core_crossing
       win_load <= 1'b0;
       win_first <= 1'b0;
       mask_first <= 1'b0;
-      min_layers <= MIN_LAYERS_RESET;
     end else begin
       win_load <= token_line[LOAD_TAP];
       win_first <= token_line[LOAD_TAP] && token_first;
       mask_first <= token_line[LOAD_TAP];
-      if (token_line[MIN_LAYERS_TAP]) begin
-        min_layers <= token_min_layers;
+    end
+  end
+
+  // minimum count per sector
+  // A sector that is switched off gets the largest minimum, which no road can
+  // reach, so it finds no candidate for the whole crossing and reports no
+  // overflow. This keeps SECTOR_OFF on the path that MIN_LAYERS already takes.
+  for (genvar sector = 0; sector < SECTORS; sector++) begin : g_min_layers
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        min_layers[sector] <= MIN_LAYERS_RESET;
+      end else if (token_line[MIN_LAYERS_TAP]) begin
+        min_layers[sector] <= token_sector_off[sector] ? '1 : token_min_layers;
       end
     end
   end

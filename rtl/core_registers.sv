@@ -18,6 +18,7 @@ module core_registers
   output logic                  resync,
   output logic [SET_BITS-1:0]   active_set,
   output logic [COUNT_BITS-1:0] min_layers,
+  output logic [SECTORS-1:0]    sector_off,
   input  logic                  aligned,
   input  logic                  frame_error,
   input  logic                  token,
@@ -104,7 +105,7 @@ module core_registers
   always_comb begin
     case (reg_addr)
       ADDR_ID: read_value = ID_VALUE;
-      ADDR_CONTROL: read_value = {20'd0, min_layers, active_set, 1'b0, enable};
+      ADDR_CONTROL: read_value = {16'd0, sector_off, min_layers, active_set, 1'b0, enable};
       ADDR_STATUS: read_value = {31'd0, aligned};
       ADDR_FRAME_ERRORS: read_value = {24'd0, frame_errors};
       ADDR_OVERFLOWS: read_value = {24'd0, overflows};
@@ -130,12 +131,14 @@ module core_registers
       resync <= 1'b0;
       active_set <= '0;
       min_layers <= MIN_LAYERS_RESET;
+      sector_off <= '0;
     end else begin
       resync <= register_write && reg_addr == ADDR_CONTROL && reg_wdata[1];
       if (register_write && reg_addr == ADDR_CONTROL) begin
         enable <= reg_wdata[0];
         active_set <= reg_wdata[7:2];
         min_layers <= reg_wdata[11:8];
+        sector_off <= reg_wdata[15:12];
       end
     end
   end

@@ -58,7 +58,7 @@ module track_core
   logic                                   win_load;
   logic                                   win_first;
   logic                                   mask_first;
-  logic [COUNT_BITS-1:0]                  min_layers;
+  logic [SECTORS-1:0][COUNT_BITS-1:0]     min_layers;
   logic                                   output_first;
   logic                                   output_active;
   logic [SECTORS-1:0][LAYERS*WINDOW-1:0]  win_hits;
@@ -75,6 +75,7 @@ module track_core
   logic [SECTORS-1:0][COUNT_BITS-1:0]     cand_count;
   logic [SECTORS-1:0]                     cand_overflow;
   logic [2:0]                             overflow_sectors;
+  logic [SECTORS-1:0]                     sector_off;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [2*SECTORS-1:0]                   sector_scan_out;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -145,6 +146,7 @@ module track_core
     .resync             (resync),
     .active_set         (active_set),
     .min_layers_setting (min_layers_setting),
+    .sector_off         (sector_off),
     .aligned            (aligned),
     .frame_error        (frame_error),
     .token              (token),
@@ -190,7 +192,7 @@ module track_core
     .win_hits      (win_hits[0]),
     .mask_first    (mask_first),
     .mask_row      (mask_row),
-    .min_layers    (min_layers),
+    .min_layers    (min_layers[0]),
     .cand_valid    (cand_valid[0]),
     .cand_seed     (cand_seed[0]),
     .cand_road     (cand_road[0]),
@@ -209,7 +211,7 @@ module track_core
     .win_hits      (win_hits[1]),
     .mask_first    (mask_first),
     .mask_row      (mask_row),
-    .min_layers    (min_layers),
+    .min_layers    (min_layers[1]),
     .cand_valid    (cand_valid[1]),
     .cand_seed     (cand_seed[1]),
     .cand_road     (cand_road[1]),
@@ -228,7 +230,7 @@ module track_core
     .win_hits      (win_hits[2]),
     .mask_first    (mask_first),
     .mask_row      (mask_row),
-    .min_layers    (min_layers),
+    .min_layers    (min_layers[2]),
     .cand_valid    (cand_valid[2]),
     .cand_seed     (cand_seed[2]),
     .cand_road     (cand_road[2]),
@@ -247,7 +249,7 @@ module track_core
     .win_hits      (win_hits[3]),
     .mask_first    (mask_first),
     .mask_row      (mask_row),
-    .min_layers    (min_layers),
+    .min_layers    (min_layers[3]),
     .cand_valid    (cand_valid[3]),
     .cand_seed     (cand_seed[3]),
     .cand_road     (cand_road[3]),
@@ -286,6 +288,7 @@ module track_core
     .resync           (resync),
     .active_set       (active_set),
     .min_layers       (min_layers_setting),
+    .sector_off       (sector_off),
     .aligned          (aligned),
     .frame_error      (frame_error),
     .token            (token),

@@ -31,7 +31,7 @@ package track_pkg;
   localparam logic [15:0] ADDR_OVERFLOWS = 16'h0004;
   localparam logic [15:0] ADDR_CROSSINGS = 16'h0005;
   localparam logic [15:0] ADDR_MASK_BASE = 16'h1000;
-  localparam logic [31:0] ID_VALUE = {16'h5443, 8'h01, 8'(SEEDS)};
+  localparam logic [31:0] ID_VALUE = {16'h5443, 8'h03, 8'(SEEDS)};
 
   // half-cell position of seed i; the guards are seed -1 and seed SEEDS
   function automatic int seed_half_cell(input int seed);
