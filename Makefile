@@ -25,7 +25,6 @@ SIGNOFF_SDC_DIR ?= /opt/signoff
 
 include tools/tools.mk
 include flow/track_core.mk
-include flow/sector_off.mk
 include checks.mk
 
 .PHONY: all FORCE

@@ -11,9 +11,6 @@ ci:
 	  "handshake_proof=$(MAKE) --no-print-directory formal" \
 	  "sector_finder_function=$(SIGNOFF) run signoff/sector_finder.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_sector_finder_function -j $(SIGNOFF_CORES)" \
 	  "track_core_function=$(SIGNOFF) run signoff/track_core.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_track_core_function -j $(SIGNOFF_CORES)" \
-	  "sector_off_model=$(MAKE) --no-print-directory eco-sources && $(PYTHON) -m pytest -q $(SO_SOURCES)/model" \
-	  "sector_off_function=$(SO_FUNCTION)" \
-	  "sector_off_mutants=$(MAKE) --no-print-directory sector-off-mutants" \
 	  "sector_finder_place=$(MAKE) --no-print-directory place-sector_finder" \
 	  "sector_finder_equivalence=$(MAKE) --no-print-directory equivalence-sector_finder" \
 	  "sector_finder_early=$(SIGNOFF) run signoff/sector_finder.toml --early $(BUILD)/sector_finder/placed.def --out $(BUILD)/signoff/ci_sector_finder_early -j $(SIGNOFF_CORES)" \
@@ -41,23 +38,7 @@ signoff:
 	  "sram_registers=$(MAKE) --no-print-directory check-sram-registers" \
 	  "clock_cells=$(MAKE) --no-print-directory clock-cells" \
 	  "handshake_proof=$(MAKE) --no-print-directory formal" \
-	  "exit_summary=$(MAKE) --no-print-directory exit-summary EXIT_SUMMARY_SINCE=$(BUILD)/signoff_logs/sector_finder_layout.log" \
-	  "sector_off_layout=$(MAKE) --no-print-directory sector_off" \
-	  "sector_off_signoff=$(SIGNOFF) run signoff/track_core_sector_off.toml --out $(SO_SIGNOFF_RUN) -j $(SIGNOFF_CORES)" \
-	  "sector_off_mask_diff=$(MAKE) --no-print-directory mask-diff" \
-	  "sector_off_mutants=$(MAKE) --no-print-directory sector-off-mutants" \
-	  "sector_off_flat_timing=$(MAKE) --no-print-directory flat-timing $(SO_CHECK_VARS)" \
-	  "sector_off_view_check=$(MAKE) --no-print-directory view-check $(SO_CHECK_VARS)" \
-	  "sector_off_capture_timing=$(MAKE) --no-print-directory capture-timing $(SO_CHECK_VARS)" \
-	  "sector_off_sram_slew=$(MAKE) --no-print-directory sram-slew $(SO_CHECK_VARS)" \
-	  "sector_off_clock_slew=$(MAKE) --no-print-directory clock-slew $(SO_CHECK_VARS)" \
-	  "sector_off_spares=$(MAKE) --no-print-directory check-spares $(SO_CHECK_VARS)" \
-	  "sector_off_four_state=$(MAKE) --no-print-directory four-state $(SO_CHECK_VARS)" \
-	  "sector_off_scan_shift=$(MAKE) --no-print-directory scan-shift $(SO_CHECK_VARS)" \
-	  "sector_off_sram_registers=$(MAKE) --no-print-directory check-sram-registers $(SO_CHECK_VARS)" \
-	  "sector_off_clock_cells=$(MAKE) --no-print-directory clock-cells $(SO_CHECK_VARS)" \
-	  "sector_off_exit_summary=$(MAKE) --no-print-directory exit-summary $(SO_CHECK_VARS) $(SO_EXIT_SUMMARY_VARS) \
-	  EXIT_SUMMARY_SINCE=$(BUILD)/signoff_logs/sector_finder_layout.log"
+	  "exit_summary=$(MAKE) --no-print-directory exit-summary EXIT_SUMMARY_SINCE=$(BUILD)/signoff_logs/sector_finder_layout.log"
 
 model-test:
 	$(PYTHON) -m pytest -q model
