@@ -331,7 +331,7 @@ n + 4, and its row follows the same pattern four edges later.
    * - n + 3
      - E0
      - quarter 3 captured, link word 2 sent, received word 1 captured
-     - token issued, ``ACTIVE_SET`` and ``MIN_LAYERS`` sampled, window layer pair 0
+     - token issued, ``ACTIVE_SET``, ``MIN_LAYERS`` and ``SECTOR_OFF`` sampled, window layer pair 0
    * - n + 4
      - E1
      - link word 3 sent, received word 2 captured
@@ -441,7 +441,7 @@ Addresses are word addresses. Every access is acknowledged.
    * - 0x0000
      - ``ID``
      - read only
-     - 0x5443_02xx
+     - 0x5443_03xx
      - identification
    * - 0x0001
      - ``CONTROL``
@@ -494,10 +494,10 @@ write data. Unlisted bits read 0 and ignore writes.
      - 0x5443
    * - 15:8
      - revision
-     - 0x02 (release 1.3), 0x01 (releases 1.0 to 1.2)
+     - 0x03 (release 1.4), 0x02 (release 1.3), 0x01 (releases 1.0 to 1.2)
    * - 7:0
      - seeds
-     - SEEDS of this build (0x28 for 40 seeds, so ``ID`` reads 0x5443_0228)
+     - SEEDS of this build (0x28 for 40 seeds, so ``ID`` reads 0x5443_0328)
 
 .. list-table:: ``CONTROL``
    :header-rows: 1
@@ -526,7 +526,7 @@ write data. Unlisted bits read 0 and ignore writes.
    * - 15:12
      - ``SECTOR_OFF``
      - 0
-     - Bit s set: sector s offers no candidates to the merger (release 1.3).
+     - Bit s set: sector s offers no candidates to the merger (from release 1.3).
 
 A write to ``CONTROL`` replaces ``ENABLE``, ``ACTIVE_SET``, ``MIN_LAYERS`` and
 ``SECTOR_OFF`` with the write data and, if bit 1 is set, also resynchronizes. A value of ``MIN_LAYERS`` from 9 to
@@ -571,19 +571,23 @@ number, stopping at 255.
 
 With a bit of ``SECTOR_OFF`` set, none of that sector's track words leaves. The other
 sectors' words pack into lanes 0 upward as if the sector had no candidates, and the
-sector's overflow is not counted in ``OVERFLOWS``, which counts the overflow bits of the
-words that leave in output cycle 0. The sectors go on evaluating their windows, so a sector
-switched on again gives its candidates from the next output cycle. With all four bits 0 the
-core behaves as release 1.2, whose ``CONTROL`` reads 0 in bits 15:12 and ignores them.
+sector's overflow is not counted in ``OVERFLOWS``. With all four bits 0 the core behaves as
+release 1.2, whose ``CONTROL`` reads 0 in bits 15:12 and ignores them.
 
-``SECTOR_OFF`` acts in each output cycle: output cycle k of a crossing, on the ports after
-edge E12 + k, leaves out the sectors whose bits ``CONTROL`` holds before that edge. A write
-that lands while a crossing's words leave therefore changes the crossing's later output
-cycles. The register port is asynchronous, so software cannot choose the crossing, and the
-setting is meant for a sector that stays noisy or dead for many crossings. The table of
-requests that meet gives the outcome for each landing edge. Release 1.3 makes the change in
-metal on the release 1.2 layout, and the spare cells hold no copy of ``SECTOR_OFF`` for the
-crossing in flight.
+Each crossing takes ``SECTOR_OFF`` with its token, as it takes ``ACTIVE_SET`` and
+``MIN_LAYERS``: all four output cycles and the crossing's count in ``OVERFLOWS`` use the
+value that ``CONTROL`` holds just before the token edge E0, so a crossing is never split.
+Inside the core a switched-off sector gets a minimum count of 15 for the crossing, which
+no road reaches, so it finds no candidate. The register port is asynchronous, so software
+cannot choose the crossing, and the setting is meant for a sector that stays noisy or dead
+for many crossings. The table of requests that meet gives the outcome for each landing
+edge.
+
+Release 1.3 made the setting in metal, with spare cells that could hold no copy for the
+crossing in flight. There ``SECTOR_OFF`` acted in each output cycle: output cycle k, on
+the ports after edge E12 + k, left out the sectors whose bits ``CONTROL`` held before that
+edge, and ``OVERFLOWS`` counted with the value of output cycle 0. A write landing while a
+crossing's words left split that crossing.
 
 Mask memory
 -----------
@@ -646,16 +650,11 @@ it says the order is free, the testbench must accept either outcome and nothing 
    * - Register read of a mask word that the stream reads at the same edge
      - Both reads return the stored word.
    * - ``CONTROL`` written during a crossing
-     - Each crossing uses the ``ACTIVE_SET`` and ``MIN_LAYERS`` held by ``CONTROL`` just
-       before its token edge E0, never a mix (``SECTOR_OFF`` in the next row). The write
-       lands at one core edge that the port does not fix, so the order against a crossing
-       in flight is free. The first table below gives the result for each landing edge.
-   * - ``SECTOR_OFF`` written while a crossing's words leave
-     - The output cycles after the landing edge use the new value, so the crossing can
-       have its first output cycles with the old value and the rest with the new one.
-       ``OVERFLOWS`` counts with the value of output cycle 0. The order against the
-       crossing is free, and the second table below gives the result for each landing
-       edge.
+     - Each crossing uses the ``ACTIVE_SET``, ``MIN_LAYERS`` and ``SECTOR_OFF`` held by
+       ``CONTROL`` just before its token edge E0, never a mix. This holds for all four
+       output cycles and for the crossing's count in ``OVERFLOWS``. The write lands at one
+       core edge that the port does not fix, so the order against a crossing in flight is
+       free. The table below gives the result for each landing edge.
    * - ``RESYNC`` written during traffic
      - The core becomes unaligned at the edge where the write lands. A crossing whose
        token was issued at or before that edge completes with its four output cycles. A
@@ -693,54 +692,52 @@ it says the order is free, the testbench must accept either outcome and nothing 
      - Counted in ``FRAME_ERRORS``. Framing, tokens and the crossing in progress go on
        unchanged.
 
-``ACTIVE_SET`` and ``MIN_LAYERS`` written during a crossing, with the write landing at
-edge E0 + d of a crossing c whose successor c + 1 has its token at E0 + 4.
+``CONTROL`` written during a crossing, with the write landing at edge E0 + d of a
+crossing c. Tokens follow every four edges, so crossing c + 1 has its token at E0 + 4 and
+c + 4 at E0 + 16. The four output cycles of crossing c are on the ports after edges E12 to
+E15. A write is used by the first crossing whose token edge comes after the landing edge.
+The last column gives release 1.3's outcome for ``SECTOR_OFF``, where it differs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 16 20 24 40
 
    * - Write lands at
      - Crossing c uses
-     - Crossing c + 1 uses
+     - First crossing with the new value
+     - Release 1.3, ``SECTOR_OFF``
    * - E0 - 3 to E0 - 1
      - new value
-     - new value
+     - c
+     - same
    * - E0
      - old value
-     - new value
+     - c + 1
+     - c uses the new value in all output cycles and in ``OVERFLOWS``
    * - E0 + 1 to E0 + 3
      - old value
-     - new value
-   * - E0 + 4
+     - c + 1
+     - as for E0
+   * - E0 + 4 (token of c + 1)
      - old value
+     - c + 2
+     - c and c + 1 use the new value
+   * - E0 + 12 (output cycle 0 of c)
      - old value
-
-``SECTOR_OFF`` written during a crossing, with the write landing at edge E0 + d of a
-crossing c whose four output cycles are on the ports after edges E12 to E15.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 35 35
-
-   * - Write lands at
-     - Output cycles of crossing c with the new value
-     - ``OVERFLOWS`` for crossing c counts with
-   * - E11 or earlier
-     - 0 to 3
-     - new value
-   * - E12 (output cycle 0 on the ports)
-     - 1 to 3
+     - c + 4
+     - c: output cycles 1 to 3 with the new value, ``OVERFLOWS`` with the old
+   * - E0 + 13 (output cycle 1)
      - old value
-   * - E13 (output cycle 1)
-     - 2 and 3
+     - c + 4
+     - c: output cycles 2 and 3 with the new value
+   * - E0 + 14 (output cycle 2)
      - old value
-   * - E14 (output cycle 2)
-     - 3
+     - c + 4
+     - c: output cycle 3 with the new value
+   * - E0 + 15 (output cycle 3)
      - old value
-   * - E15 (output cycle 3) or later
-     - none; the next crossing's cycles from its E11 on
-     - old value
+     - c + 4
+     - c unchanged, c + 1 new from its first output cycle
 
 Partition ports
 ---------------
@@ -824,7 +821,8 @@ constraints, against the mean clock arrival at the partition's port registers.
      - 4
      - north
      - input 6.2 ns
-     - Valid in the cycle before E5 and registered at E5.
+     - Valid in the cycle before E5 and registered at E5. Each partition has its own copy,
+       15 for a sector that ``SECTOR_OFF`` switches off for the crossing.
    * - ``cand_valid``
      - out
      - 1
