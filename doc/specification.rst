@@ -174,11 +174,12 @@ lanes 0 upward in sector order. ``trk_start`` marks the first output cycle of ev
 evaluated crossing, also when no track was found. The word format and an example are in
 the interface specification, Track output.
 
-From release 1.3, ``CONTROL.SECTOR_OFF`` takes a sector out of the packing: with its bit
-set, none of the sector's words is offered, the other sectors' words move into the free
-lanes, and ``OVERFLOWS`` does not count the sector, because it counts the overflow bits of
-the words that leave in output cycle 0. The sector itself goes on evaluating its crossings.
-The interface specification gives the register and its timing.
+``CONTROL.SECTOR_OFF`` takes a sector out of a crossing: with its bit set, the sector
+finds no candidate, so none of its words is offered, the other sectors' words move into the
+free lanes, and ``OVERFLOWS`` does not count the sector. The top does this by handing the
+sector a minimum count of 15 for the crossing, which no road reaches (a count has at most
+eight layers), so the partition needs no new port. The interface specification gives the
+register and its timing.
 
 The reference model in model/ computes this section crossing by crossing, including the
 history, guards, peak test, overflow and lane packing, for any ``SEEDS`` from 16 to 48.
@@ -279,8 +280,11 @@ otherwise ignored. No link framing is needed, because all chips take the same re
 and the PLL aligns every chip's port registers to it.
 
 The token is issued at E0 of every aligned crossing while ``ENABLE`` is 1. It samples
-``ACTIVE_SET`` and ``MIN_LAYERS``, which travel with it through its delay line, so a
-crossing never mixes two mask sets or two minimums. The mask addresses, ``mask_first``,
+``ACTIVE_SET``, ``MIN_LAYERS`` and ``SECTOR_OFF``, which travel with it through its delay
+line, so a crossing never mixes two mask sets, two minimums or two sets of silenced
+sectors. ``SECTOR_OFF`` is needed only until the partitions take their minimum at E5,
+where each sector's copy of ``min_layers`` is set to 15 or to ``MIN_LAYERS``, so one copy
+per token is enough, as for the other two. The mask addresses, ``mask_first``,
 ``win_load``, ``win_first``, ``min_layers``, the merger and ``trk_start`` all run from that
 delay line, and the window's layer pair index travels with the hits. A resynchronization
 can therefore drop the crossing in progress, which gets no token, but never cuts an
@@ -1232,109 +1236,31 @@ the top (run 18: 156 and 432 um in the partition, 605 um at the top, where the f
 registers are the register port's crossing registers in the SRAM row gap). The plan
 stands in ``flow/sector_finder/spares.json`` and ``flow/track_core/spares.json``.
 
-Sector switch-off in metal (release 1.3)
-----------------------------------------
+Changes after RTL freeze
+------------------------
 
-Release 1.3 adds ``CONTROL.SECTOR_OFF`` (bits 15:12) and reads ``ID`` revision 0x02. It is
-made on the routed release 1.2 top in metal alone: every cell, place and master of 1.2,
-fill included, stays, and only routing and via layers change. The partition is not
-touched. The change is a patch of the RTL, model and testbench in ``eco/sector_off``,
-which make applies to a copy under ``build/eco/sector_off``. The patched RTL, synthesized
-with the top's own synthesis script, is the change's reference netlist, and a script
-(``eco/sector_off/change.tcl``) puts the change onto the spare cells of the 1.2 database.
+The RTL was frozen in run 8, before release 1.0. Release 1.3 added ``CONTROL.SECTOR_OFF``
+as a change in metal on the routed release 1.2 layout, with the spare cells, and could not
+build a copy of the setting for each crossing, so a write that landed while a crossing's
+words left split that crossing. Release 1.4 is an all-layer revision, and takes the setting into the RTL
+with the crossing rule of ``ACTIVE_SET`` and ``MIN_LAYERS``. The release history gives the
+metal change in full.
 
-Function and timing
-~~~~~~~~~~~~~~~~~~~
-
-With bit s set, sector s offers no candidate to the merger, so its words do not leave, the
-other sectors pack into the lanes as if it had none, and its overflow is not counted. The
-bit acts in every output cycle: the merger leaves sector s out of output cycle k of a
-crossing when ``CONTROL`` holds the bit before the edge that puts that cycle on the ports. A
-write that lands while a crossing's words leave therefore changes that crossing's later
-cycles. We considered taking ``SECTOR_OFF`` once per crossing, at output cycle 0, as
-``ACTIVE_SET`` is taken at the token. That needs a held copy of each bit beside the merger,
-four more flip-flops with a mux each, and the north band's four groups hold eight
-flip-flops in all, of which four must be the ``CONTROL`` bits with their reset. The held
-copies would also need the output cycle 0 signal, which is available only at the merger,
-while every write and read of ``CONTROL`` happens 600 um to the east. A bit that splits a
-crossing is harmless for its use: the register port is asynchronous, so software cannot
-choose the crossing anyway, and a sector is switched off because its chamber part stays
-noisy or dead for many crossings. ``OVERFLOWS`` counts with the value of output cycle 0.
-
-Cells and where they stand
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The change needs four flip-flops with reset, a write mux for each, a gate on each sector's
-candidate valid and the read-back of each bit into the read data register. The north band's
-four groups lie about 470 to 620 um apart, and the register port, with every net the
-change reads there, lies beside ``north_2``. Those nets are driven by small cells: the read
-select of ``CONTROL`` by a ``nor2_2``, the write data by the port's ``clkbuf_1`` and
-``clkdlybuf4s50_1`` cells and the read value of bit 12 by a ``nand4_1``. A spare's
-``_1`` output reaches about 200 to 450 um before its slew passes 1.3 ns at ss, an
-``inv_2`` about 900 um and a ``buf_4`` about 1,500 um (from the kit's tables at 0.2 fF/um,
-which the extraction gives for these wires). So every net between groups leaves on a
-``buf_4`` or an ``inv_2``, and the cells that read the weak nets stand in ``north_2``.
-Each gate of the change names its group in the script, and the script takes the nearest
-free spare of its type in that group.
-
-.. list-table:: The change's cells by group (32 spares)
+.. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 14 46 40
 
-   * - Group
-     - Cells
-   * - ``north_2``
-     - ``CONTROL`` bit 12 (``dfrtp_1``) and its write mux (``mux2_1``); the read-back of
-       bit 12 (``a22o_1``), bit 13 (``o21ai_1``, ``nor2_1``, ``nand2_1``) and bit 15
-       (``a21oi_1``, ``xor2_1``); relays: bit 12's complement west (``inv_2``), write data
-       13 west (``inv_2``), the read select east (``buf_4``)
-   * - ``north_1``
-     - ``CONTROL`` bit 15 (``dfrtp_1``) and sector 3's gate (``mux2_1``), sector 0's gate
-       (``a22o_1`` as AND of the valid and bit 12's complement); relays: bit 15 east
-       (``buf_4``), write data 13 to ``north_0`` (``inv_2``), the write strobe to
-       ``north_0`` (``inv_2`` from its complement)
-   * - ``north_0``
-     - ``CONTROL`` bit 13 (``dfrtp_1``) and its write mux (``mux2_1``), sector 1's gate
-       (``a22o_1`` and ``inv_2``); relay: bit 13 east (``buf_4``)
-   * - ``north_3``
-     - ``CONTROL`` bit 14 (``dfrtp_1``) and its write mux (``a22o_1``, with the strobe's
-       complement from an ``inv_2``), sector 2's gate (``mux2_1``) at the input of the
-       ``inv_6`` that starts sector 2's run west, the read-back of bit 14 (``a21oi_1``,
-       ``inv_2``); bit 15's write mux (two ``nand2_1`` and an ``o21ai_1``) and its relay
-       west (``buf_4``)
+   * - Release
+     - Change
+     - Reason
+   * - 1.4
+     - ``CONTROL.SECTOR_OFF`` (bits 15:12) in the RTL, taken with the token. ``ID``
+       revision 0x03.
+     - The metal change of release 1.3 taken into the base, with the crossing rule that
+       its spare cells could not hold.
 
-Sectors 0, 1 and 3 are gated where their valid enters the merger, sector 2 at the inverter
-of its wire that is nearest ``north_3``. The ``ID`` change takes no spare. In 1.2 the read
-terms of bits 8 and 9 (``MIN_LAYERS`` and ``CROSSINGS`` bits 8 and 9) stand in two
-neighboring cells, and bit 8's path passes an ``o21ai`` that ORs in the ``ID`` select while
-bit 9's does not. The two cells swap their data inputs and their destinations, so the
-select moves from bit 8 to bit 9 and ``ID`` reads 0x5443_0228.
-
-The change leaves 20 of the north band's 52 spares (in ``north_2`` only a ``nand2_1`` and
-the ``dfxtp_1``) and every spare of the mask, south, west and east groups. The north band
-has no flip-flop with reset left and no ``buf_4``, so a later change at the register port
-would have to reach the mask band, 1,100 um to the south. Run 21 gives the spare check's
-figures.
-
-Routing
-~~~~~~~
-
-The router has no step that routes a few nets of a finished layout while it holds every
-other wire, so the stage works in two sessions. The first reads the routed 1.2 database,
-connects the spares by query and removes the wires of every net whose pins changed (62
-nets). A second session reads that layout, turns every other signal net into a
-special net whose shapes are its own wires, so that the router sees them only as
-obstructions, and routes the 62 nets on met1 to met3. The router's antenna cure is held to
-metal bridges, because a metal-only change adds no cell. Their routes are spliced into the
-changed DEF, and the flow's final report and GDS step run on it. Every other wire is the
-base's, shape for shape. The nets that lost pins, among them the merger's inputs, which ran
-on met4, are routed anew, so met4, met5 and their vias also differ from 1.2 where those
-nets ran.
-
-The spare flip-flops that become ``CONTROL`` bits are not in the scan chains, because the
-change can add no scan mux and the chains' lengths are part of the test programs. They are
-tested through the register port: a write of each ``SECTOR_OFF`` value and its read-back
-cover both values of each flip-flop, its write mux and its read-back, and a crossing with
-the bit set covers the gate. The scan test does not see these 32 cells, about 0.04% of the
-76,358 placed cells, or 0.3% of the top's own 9,514, and its stuck-at coverage of the top
-is that much lower unless the test program adds those register-port patterns.
+The change adds 20 flip-flops with reset to the top, all in the scan chains: the four
+``CONTROL`` bits in the register port, the token's copy of the four bits, and three more
+bits in each of the four per-sector copies of ``min_layers`` that replace the single
+shared one. The partition, its ports and its pins are unchanged. The merger is release
+1.2's again, without the gates on the sectors' valid inputs that release 1.3 added.
