@@ -26,6 +26,7 @@ SIGNOFF_SDC_DIR ?= /opt/signoff
 include tools/tools.mk
 include flow/track_core.mk
 include checks.mk
+include flow/footprint.mk
 
 .PHONY: all FORCE
 all: place-sector_finder equivalence-sector_finder image-sector_finder

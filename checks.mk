@@ -38,7 +38,8 @@ signoff:
 	  "sram_registers=$(MAKE) --no-print-directory check-sram-registers" \
 	  "clock_cells=$(MAKE) --no-print-directory clock-cells" \
 	  "handshake_proof=$(MAKE) --no-print-directory formal" \
-	  "exit_summary=$(MAKE) --no-print-directory exit-summary EXIT_SUMMARY_SINCE=$(BUILD)/signoff_logs/sector_finder_layout.log"
+	  "exit_summary=$(MAKE) --no-print-directory exit-summary EXIT_SUMMARY_SINCE=$(BUILD)/signoff_logs/sector_finder_layout.log" \
+	  "footprint=$(MAKE) --no-print-directory footprint"
 
 model-test:
 	$(PYTHON) -m pytest -q model
