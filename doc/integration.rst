@@ -5,7 +5,8 @@ Track core integration notes
 note describes release 1.2 (commit 7fe1b54, run 19, whose layout equals run 18's, from
 which the figures below are taken) and release 1.3, which is 1.2 with ``SECTOR_OFF`` made
 in metal: its differences, figures and masks are in the section Release 1.3 (runs 20 and
-21). Where 1.3 is not named, the figures hold for both. The
+21). Where 1.3 is not named, the figures hold for both. Release 1.4, which is not yet
+signed off, keeps release 1.3's outline, pins and abstract (section Release 1.4). The
 block holds four copies of the sector partition, eight mask SRAMs and the analog team's
 PLL, and runs at 84.8 MHz from the PLL, which multiplies the 21.2 MHz reference ``clk_ref``
 by four. The floorplan and the clock tree are described in the Track core specification,
@@ -490,6 +491,75 @@ offset by the copy's origin.
      - 436.5, 906.1, 1519.9, 2141.7
      - 2013.0, 2045.1, 2042.3, 2014.4
 
+Hand-off views
+--------------
+
+``make track_core`` writes the top's views and ``make sector_finder`` the partition's.
+The Track core interface, section Hand-off views, describes their contents and how the
+timing views are applied.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - View
+     - Path
+   * - Top layout (partitions' and SRAMs' GDS merged, PLL as an abstract)
+     - ``build/track_core/views/track_core.gds``
+   * - Top abstract
+     - ``build/track_core/views/track_core.lef``
+   * - Top timing views, mode ``func`` or ``shift`` at ss, tt and ff
+     - ``build/track_core/views/track_core_MODE_CORNER.lib``
+   * - Top netlist
+     - ``build/track_core/views/track_core.v``
+   * - Top parasitics at ss, tt and ff
+     - ``build/track_core/views/track_core_CORNER.spef``
+   * - Top constraints as the layout resolves them
+     - ``build/track_core/views/track_core_func.sdc``, ``track_core_shift.sdc``
+   * - Clock arrivals per corner, for the ``clk_ref`` latency step and the shift frame
+     - ``build/track_core/views/track_core_feedback.txt``
+   * - Clock arrival that each port's arcs fold in, per mode, corner and edge, for the
+       register port's maximum delays
+     - ``build/track_core/views/track_core_port_clocks.txt``
+   * - PLL abstract, timing views and model
+     - ``build/track_core/views/clock_pll/``
+   * - Partition layout
+     - ``build/sector_finder/final/sector_finder.gds``
+   * - Partition abstract
+     - ``build/sector_finder/views/sector_finder.lef``
+   * - Partition timing views at ss, tt and ff
+     - ``build/sector_finder/views/sector_finder_CORNER.lib``
+   * - Partition netlist
+     - ``build/sector_finder/views/sector_finder.v``
+   * - Partition parasitics at ss, tt and ff
+     - ``build/sector_finder/views/sector_finder_CORNER.spef``
+   * - Partition constraints
+     - ``build/sector_finder/views/sector_finder_func.sdc``, ``sector_finder_shift.sdc``
+
+``make view-check`` times the top's ``func`` and ``shift`` views in a chip-level session at
+ss, tt and ff, applied as described under Port timing, and compares the setup and hold
+slack of every port, rising and falling, with flat timing. The views are timed on both
+levels' netlists with parasitics extracted from the final DEF as sign-off extracts them.
+The tolerances are 0.11 ns in ``func`` and 0.18 ns in ``shift``, and the widest differences
+are listed under Estimates and known limits.
+
+Release 1.4
+-----------
+
+Release 1.4 is an all-layer revision of release 1.3. For the chip it changes the function
+of ``CONTROL.SECTOR_OFF``, which each crossing now takes once at its token edge, and
+``ID``, which reads revision 0x03 (0x5443_0328); the Track core interface gives the
+register map and the outcome of a write at each landing edge. Its outline, pins with their
+shapes and layers, the PLL's place, halo and supply feeds and the places of the partitions
+and SRAMs stay release 1.3's, so the chip's floorplan and the abstracts it holds do not
+change. ``make footprint`` checks this at the end of ``make signoff``: it compares each
+level's final DEF (DIEAREA, PINS, the macro COMPONENTS and the PLL's hard blockage) and
+abstract (MACRO SIZE and every PIN's shapes and layers) with a build of release 1.3's
+commit and fails on any difference. The antenna figures of the abstract's pins are left
+out of the comparison, because they follow the wiring inside the block. The timing views,
+parasitics and netlists are new, and the figures of this note stay release 1.3's until
+release 1.4 is signed off.
+
 Release 1.3: sector switch-off
 ------------------------------
 
@@ -499,11 +569,11 @@ outline, partition, cells and clock tree are those of 1.2, so a chip built for 1
 unchanged, and its timing views differ from 1.2's only on the paths through the change.
 The interface specification gives the register map, the ``CONTROL`` and ``ID`` tables and
 the outcome of a ``SECTOR_OFF`` write in each output cycle; software that writes 0 to
-``CONTROL`` bits 15:12 sees the behavior of 1.2. Its hand-off views are made by ``make
-sector_off`` into ``build/track_core_sector_off/views``, with the same files as 1.2's
-(GDS, LEF, Liberty per mode and corner, netlist, SPEF per corner, SDC, the feedback and port
-clock files), and ``make view-check`` times them against flat timing of the changed layout
-in ``make signoff``.
+``CONTROL`` bits 15:12 sees the behavior of 1.2. Its hand-off views are built from release
+1.3's commit, 0ea31a9, where ``make sector_off`` writes them into
+``build/track_core_sector_off/views`` with the same files as 1.2's (GDS, LEF, Liberty per
+mode and corner, netlist, SPEF per corner, SDC, the feedback and port clock files), and
+that commit's ``make signoff`` times them against flat timing of the changed layout.
 
 Figures of the changed top (run 20): flat setup +0.194 ns at ss in func, on the SRAMs'
 half-cycle read into ``reg_rdata[13]`` through the change's read-back gates (1.2: +0.535
@@ -513,9 +583,10 @@ The change uses 32 of the top's spares, all in the four north groups (specificat
 section Sector switch-off in metal), and leaves the north band without a spare flip-flop
 with reset, ``buf_4``, ``a22o_1`` or ``mux2_1``.
 
-Only routing layers differ from 1.2. ``make mask-diff`` compares the two GDS files layer by
-layer, over the top cell's own shapes and vias, and fails if any base layer or any cell
-below the top differs. Run 21 lists these layers, the masks to be made for release 1.3:
+Only routing layers differ from 1.2. ``make mask-diff`` at release 1.3's commit compares
+the two GDS files layer by layer, over the top cell's own shapes and vias, and fails if any
+base layer or any cell below the top differs. Run 21 lists these layers, the masks to be
+made for release 1.3:
 
 .. list-table:: GDS layers that differ from release 1.2 (run 21)
    :header-rows: 1
@@ -543,36 +614,78 @@ below the top differs. Run 21 lists these layers, the masks to be made for relea
      - 1
      - a wire of a net routed anew
 
-Estimates and open items
-------------------------
+Estimates and known limits
+--------------------------
 
-No sign-off item is open (run 21). The following rest on estimates or were not checked.
+No sign-off item is open (run 21). The following rest on estimates, were not checked or
+limit a later change. Figures are release 1.3's, and where the changed top differs from
+1.2 both are given.
 
 * The SRAM has a typical-only timing view, used at every corner with a 10% derate, so every
   SRAM path is an estimate. The port 0 read, the 1.2 block's worst register path, keeps
-  +1.492 ns at ss (run 20). In release 1.3 the worst path is the SRAMs' half-cycle read
-  into ``reg_rdata[13]`` through the change's read-back gates, +0.194 ns at ss (run 20). Each SRAM clock pin is driven by a ``clkbuf_8`` beside it and
+  +1.492 ns at ss (run 20). Each SRAM clock pin is driven by a ``clkbuf_8`` beside it and
   sees at most 0.081 ns of slew at ss, and the other input pins at most 0.089 ns (run 18).
-  Both are beyond the tables' 0.04 ns. The SRAM's 7.2 mW is an assumed figure, so the IR
-  drop near the SRAMs is an estimate too.
+  Both are beyond the tables' 0.04 ns and about twice their last point. The SRAM's 7.2 mW
+  is an assumed figure, so the IR drop near the SRAMs is an estimate too.
 * The PLL's views have no arcs, no power and no layout. Its lock time, jitter and phase
   error are in no view, and the only allowance for them in the block's timing is the clock
   uncertainty of the constraints, 0.35 ns for setup and 50 ps for hold.
 * The feedback leaf is sized on estimated wires and not trimmed after routing. Its offsets
   after extraction are those under The PLL.
-* The block's timing views are checked by one chip-level session per mode and corner at ss,
-  tt and ff (``make view-check``), which applies them as described under Port timing and
-  compares the setup and hold slack of every port, rising and falling, with flat timing
-  within 0.11 ns in func and 0.18 ns in shift. On the release 1.2 layout (run 20) the largest
-  differences are 0.074 ns in func, at the setup side of ``reg_addr[2]``, whose one setup
-  arc per edge folds in the clock of another register than flat timing's worst path ends
-  at, and 0.149 ns in shift, at the setup side of ``scan_in[2]``, whose falling-edge scan
-  head flat timing drives through the input's buffer while the check gives the view an
-  ideal edge. Until release 1.2 the views took the router's own extraction, which reads
-  port nets and clock trunks up to a fifth lower than the sign-off's, and that made the
-  func differences of up to 0.251 ns that no cause had been found for. On the changed top of
-  release 1.3 the largest are 0.063 ns (func) and 0.148 ns (shift), at the same ports.
+* Hold margins are thin: +0.040 ns in flat timing on the changed top (+0.044 ns on 1.2) and
+  +0.054 ns in its sign-off, both in shift at ff. Flat timing's worst hold path runs from
+  ``reg_wdata[27]`` into the mask reader's write data register on both tops. On the changed
+  top that register's clock arrives 5 ps later, and the cause was not traced further. The
+  Track core specification, section Scan, says what sets the margin.
+* In release 1.3 the slowest path runs through the change, from the SRAMs' half-cycle read
+  into ``reg_rdata[13]``, +0.194 ns at ss in flat timing and sign-off, where 1.2 has
+  +0.535 ns at its worst. The read-back gate drives a 325 um net from the group ``north_2``
+  to the register, whose setup time grows with the slow edge (run 20).
+* Release 1.3's ``SECTOR_OFF`` acts in each output cycle, so a write that lands while a
+  crossing's words leave splits that crossing (Track core interface, table of requests that
+  meet). No spare flip-flop was left for a per-crossing copy.
+* After release 1.3 the north band keeps no spare flip-flop with reset and no ``buf_4``,
+  ``a22o_1`` or ``mux2_1``. A later change at the register port or the merger would reach
+  the mask band, 1,100 um south, and the remaining spares lie up to 1,454 um from a
+  register (650 um before the change).
+* The four flip-flops that became release 1.3's ``CONTROL`` bits 15:12 are outside the scan
+  chains. The register-port tests cover them (write and read-back of each value), and the
+  scan test does not see the change's 32 cells (Track core specification, section Sector
+  switch-off in metal).
+* Release 1.3's routing changed met4, via4 and met5 in 38 shapes where the nets that the
+  change rerouted ran in 1.2. The new routes themselves keep to met1 to met3. The document
+  Tools, section Metal-only change, gives the cause and what would keep those masks.
+* Both trees use data buffers and inverters beside clock cells. ``make clock-cells``
+  counts at the top 122 clock cells, 273 data buffers and inverters and the clock mux, and
+  in the partition 4 clock gates and 172 data buffers and inverters. Rise against fall
+  arrival at the 16 SRAM clock pins is up to +0.099 ns at ss (mean +0.025 ns) and -0.098 ns
+  at ff (mean -0.066 ns), and at the 288 registers that capture the half-cycle read up to
+  +0.181 ns at ss (mean +0.015 ns) and -0.109 ns at ff. The clock mux's ``mux2_1`` gives the
+  largest share at ss (+0.412 ns averaged over the pins), the data cells -0.280 ns and the
+  clock cells -0.116 ns (run 20). Changing the tree's cells is a base-layer change, which
+  release 1.4 makes.
+* Both trees' lengths jump between neighboring leaf slew aims of the tree builder (run 17).
+  The aims are those that gave the shortest trees on the final placements, and the budget
+  checks of 3.8 and 1.8 ns would catch a change that moves them.
+* The scan capture state is no sign-off mode. ``make capture-timing`` times it flat beside
+  ``func`` with ``rst_n`` held inactive, since in test mode ``rst_n`` may change only while
+  ``test_clk`` is stopped.
+* On the release 1.2 layout the view check's widest differences are 0.074 ns in ``func``,
+  at the setup side of ``reg_addr[2]``, whose one setup arc per edge folds in the clock of
+  another register than flat timing's worst path ends at, and 0.149 ns in ``shift``, at the
+  setup side of ``scan_in[2]``, whose falling-edge scan head flat timing drives through the
+  input's buffer while the check gives the view an ideal edge (run 20). On the changed top
+  of release 1.3 they are 0.063 and 0.148 ns at the same ports. Until release 1.2 the views
+  took the router's own extraction, which reads port nets and clock trunks up to a fifth
+  lower than the sign-off's, and that made the ``func`` differences of up to 0.251 ns that
+  no cause had been found for.
 * The block's DRC did not check density, and it took the partitions, which passed in their
   own run, and the kit's SRAMs as black boxes. The PLL was checked by neither DRC nor LVS.
 * ``pll_lock`` leaves about 13 fF of the ``LOCK`` pin's load limit beyond the constraints'
   20 fF (run 18).
+* One mutant survives at the top: ``u_mask_reader.held`` without reset, whose value after
+  reset is never observable (run 6). On release 1.3's patched RTL the merger's
+  ``output_active`` guard held at 1 also survives. The candidate valids are set only in the
+  encoders' active window, so it is taken as equivalent, without a proof. Release 1.3's
+  ``SECTOR_OFF`` timing test caught a change taken one edge late only for writes that land
+  just before a crossing's token (2 of 48 writes in its run).
