@@ -25,7 +25,11 @@ $(FOOTPRINT_HOME)/base.done:
 	mkdir -p $(FOOTPRINT_HOME)/src
 	git -C $(PROJECT_ROOT) archive --output $(FOOTPRINT_HOME)/source.tar $(FOOTPRINT_RELEASE)
 	tar -x -f $(FOOTPRINT_HOME)/source.tar -C $(FOOTPRINT_HOME)/src
-	$(foreach level,$(FOOTPRINT_LEVELS),$(FOOTPRINT_MAKE) views-$(level) > $(FOOTPRINT_HOME)/$(level).log 2>&1 \
-	  || { tail -30 $(FOOTPRINT_HOME)/$(level).log; exit 1; }
-	)
+	$(foreach level,$(FOOTPRINT_LEVELS),$(call footprint_level,$(level)))
 	touch $@
+
+# $(1) level
+define footprint_level
+	$(FOOTPRINT_MAKE) views-$(1) > $(FOOTPRINT_HOME)/$(1).log 2>&1 || { tail -30 $(FOOTPRINT_HOME)/$(1).log; exit 1; }
+
+endef
