@@ -579,8 +579,8 @@ Figures of the changed top (run 20): flat setup +0.194 ns at ss in func, on the 
 half-cycle read into ``reg_rdata[13]`` through the change's read-back gates (1.2: +0.535
 ns), flat hold +0.040 ns at ff in shift (1.2: +0.044 ns), insertion 4.216 ns and skew 0.483
 ns at ss, ``FB`` offset +13 / -11 ps, 147.3 mW at tt and 0.369% static IR drop, as in 1.2.
-The change uses 32 of the top's spares, all in the four north groups (specification,
-section Sector switch-off in metal), and leaves the north band without a spare flip-flop
+The change uses 32 of the top's spares, all in the four north groups (release history,
+section The change in metal), and leaves the north band without a spare flip-flop
 with reset, ``buf_4``, ``a22o_1`` or ``mux2_1``.
 
 Only routing layers differ from 1.2. ``make mask-diff`` at release 1.3's commit compares

@@ -862,11 +862,8 @@ w from 8 to 39, and cell w - 40 of sector s + 1 from 40 up. Sector 0 takes its c
 Hand-off views
 --------------
 
-``make track_core`` writes the top's views into ``build/track_core/views``, ``make
-sector_off`` those of release 1.3's changed top into ``build/track_core_sector_off/views``,
-and ``make sector_finder`` the partition's into ``build/sector_finder/views``. The top's
-views of both releases are made the same way, and the changed top's differ only where the
-change's nets run. Every timing view and
+``make track_core`` writes the top's views into ``build/track_core/views``, and ``make
+sector_finder`` the partition's into ``build/sector_finder/views``. Every timing view and
 every SPEF is written in a session with only its own corner loaded, because with several
 corners loaded the fast view gets the slow corner's clock-to-output and hides hold misses.
 

@@ -75,9 +75,9 @@ Release 1.3 (commit 0ea31a9, run 21) is release 1.2 with ``CONTROL.SECTOR_OFF`` 
 (0x5443_0228). It was made in metal alone on the routed release 1.2 top, so that only
 metal and via masks are new: 32 of the top's spare cells carry the change, 62 nets were
 routed again on met1 to met3, and every cell, place and master of 1.2, the partition and
-the clock tree stay as they were (Track core specification, section Sector switch-off in
-metal). The RTL and testbench stayed release 1.2's, and the change was a patch of the RTL,
-model and testbench applied to a copy under ``build/``.
+the clock tree stay as they were (section The change in metal below). The RTL and
+testbench stayed release 1.2's, and the change was a patch of the RTL, model and testbench
+applied to a copy under ``build/``.
 
 The change's sign-off configuration, ``signoff/track_core_sector_off.toml`` at that commit,
 holds the base layers, ports, pins, outline and clock tree in its ``[frozen]`` table against
@@ -108,6 +108,113 @@ The change left these, which release 1.4 takes up:
   register-port tests cover them, and the scan test does not see the change's 32 cells.
 * The change's routing rerouted whole nets, so met4, via4 and met5 differ from 1.2 in 38
   shapes (document Tools, section Metal-only change).
+
+The change in metal
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds ``CONTROL.SECTOR_OFF`` (bits 15:12) and reads ``ID`` revision 0x02. It is
+made on the routed release 1.2 top in metal alone: every cell, place and master of 1.2,
+fill included, stays, and only routing and via layers change. The partition is not
+touched. The change was a patch of the RTL, model and testbench in ``eco/sector_off``,
+which make applied to a copy under ``build/eco/sector_off``. The patched RTL, synthesized
+with the top's own synthesis script, is the change's reference netlist, and a script
+(``eco/sector_off/change.tcl``) puts the change onto the spare cells of the 1.2 database.
+
+Function and timing
+^^^^^^^^^^^^^^^^^^^
+
+With bit s set, sector s offers no candidate to the merger, so its words do not leave, the
+other sectors pack into the lanes as if it had none, and its overflow is not counted. The
+bit acts in every output cycle: the merger leaves sector s out of output cycle k of a
+crossing when ``CONTROL`` holds the bit before the edge that puts that cycle on the ports. A
+write that lands while a crossing's words leave therefore changes that crossing's later
+cycles. We considered taking ``SECTOR_OFF`` once per crossing, at output cycle 0, as
+``ACTIVE_SET`` is taken at the token. That needs a held copy of each bit beside the merger,
+four more flip-flops with a mux each, and the north band's four groups hold eight
+flip-flops in all, of which four must be the ``CONTROL`` bits with their reset. The held
+copies would also need the output cycle 0 signal, which is available only at the merger,
+while every write and read of ``CONTROL`` happens 600 um to the east. A bit that splits a
+crossing is harmless for its use: the register port is asynchronous, so software cannot
+choose the crossing anyway, and a sector is switched off because its chamber part stays
+noisy or dead for many crossings. ``OVERFLOWS`` counts with the value of output cycle 0.
+
+Cells and where they stand
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The change needs four flip-flops with reset, a write mux for each, a gate on each sector's
+candidate valid and the read-back of each bit into the read data register. The north band's
+four groups lie about 470 to 620 um apart, and the register port, with every net the
+change reads there, lies beside ``north_2``. Those nets are driven by small cells: the read
+select of ``CONTROL`` by a ``nor2_2``, the write data by the port's ``clkbuf_1`` and
+``clkdlybuf4s50_1`` cells and the read value of bit 12 by a ``nand4_1``. A spare's
+``_1`` output reaches about 200 to 450 um before its slew passes 1.3 ns at ss, an
+``inv_2`` about 900 um and a ``buf_4`` about 1,500 um (from the kit's tables at 0.2 fF/um,
+which the extraction gives for these wires). So every net between groups leaves on a
+``buf_4`` or an ``inv_2``, and the cells that read the weak nets stand in ``north_2``.
+Each gate of the change names its group in the script, and the script takes the nearest
+free spare of its type in that group.
+
+.. list-table:: The change's cells by group (32 spares)
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Group
+     - Cells
+   * - ``north_2``
+     - ``CONTROL`` bit 12 (``dfrtp_1``) and its write mux (``mux2_1``); the read-back of
+       bit 12 (``a22o_1``), bit 13 (``o21ai_1``, ``nor2_1``, ``nand2_1``) and bit 15
+       (``a21oi_1``, ``xor2_1``); relays: bit 12's complement west (``inv_2``), write data
+       13 west (``inv_2``), the read select east (``buf_4``)
+   * - ``north_1``
+     - ``CONTROL`` bit 15 (``dfrtp_1``) and sector 3's gate (``mux2_1``), sector 0's gate
+       (``a22o_1`` as AND of the valid and bit 12's complement); relays: bit 15 east
+       (``buf_4``), write data 13 to ``north_0`` (``inv_2``), the write strobe to
+       ``north_0`` (``inv_2`` from its complement)
+   * - ``north_0``
+     - ``CONTROL`` bit 13 (``dfrtp_1``) and its write mux (``mux2_1``), sector 1's gate
+       (``a22o_1`` and ``inv_2``); relay: bit 13 east (``buf_4``)
+   * - ``north_3``
+     - ``CONTROL`` bit 14 (``dfrtp_1``) and its write mux (``a22o_1``, with the strobe's
+       complement from an ``inv_2``), sector 2's gate (``mux2_1``) at the input of the
+       ``inv_6`` that starts sector 2's run west, the read-back of bit 14 (``a21oi_1``,
+       ``inv_2``); bit 15's write mux (two ``nand2_1`` and an ``o21ai_1``) and its relay
+       west (``buf_4``)
+
+Sectors 0, 1 and 3 are gated where their valid enters the merger, sector 2 at the inverter
+of its wire that is nearest ``north_3``. The ``ID`` change takes no spare. In 1.2 the read
+terms of bits 8 and 9 (``MIN_LAYERS`` and ``CROSSINGS`` bits 8 and 9) stand in two
+neighboring cells, and bit 8's path passes an ``o21ai`` that ORs in the ``ID`` select while
+bit 9's does not. The two cells swap their data inputs and their destinations, so the
+select moves from bit 8 to bit 9 and ``ID`` reads 0x5443_0228.
+
+The change leaves 20 of the north band's 52 spares (in ``north_2`` only a ``nand2_1`` and
+the ``dfxtp_1``) and every spare of the mask, south, west and east groups. The north band
+has no flip-flop with reset left and no ``buf_4``, so a later change at the register port
+would have to reach the mask band, 1,100 um to the south. Run 21 gives the spare check's
+figures.
+
+Routing
+^^^^^^^
+
+The router has no step that routes a few nets of a finished layout while it holds every
+other wire, so the stage works in two sessions. The first reads the routed 1.2 database,
+connects the spares by query and removes the wires of every net whose pins changed (62
+nets). A second session reads that layout, turns every other signal net into a
+special net whose shapes are its own wires, so that the router sees them only as
+obstructions, and routes the 62 nets on met1 to met3. The router's antenna cure is held to
+metal bridges, because a metal-only change adds no cell. Their routes are spliced into the
+changed DEF, and the flow's final report and GDS step run on it. Every other wire is the
+base's, shape for shape. The nets that lost pins, among them the merger's inputs, which ran
+on met4, are routed anew, so met4, met5 and their vias also differ from 1.2 where those
+nets ran.
+
+The spare flip-flops that become ``CONTROL`` bits are not in the scan chains, because the
+change can add no scan mux and the chains' lengths are part of the test programs. They are
+tested through the register port: a write of each ``SECTOR_OFF`` value and its read-back
+cover both values of each flip-flop, its write mux and its read-back, and a crossing with
+the bit set covers the gate. The scan test does not see these 32 cells, about 0.04% of the
+76,358 placed cells, or 0.3% of the top's own 9,514, and its stuck-at coverage of the top
+is that much lower unless the test program adds those register-port patterns.
 
 Release 1.2
 -----------
