@@ -478,47 +478,48 @@ def read_plan(path):
         raise Unread(f"the plan {path} is no JSON object")
     if not isinstance(plan.get("prefix"), str) or not re.fullmatch(r"[A-Za-z_]\w*", plan.get("prefix", "")):
         problems.append("prefix is missing or no plain name")
+    kinds = plan.get("kinds")
     if not isinstance(plan.get("tie_cell"), str):
         problems.append("tie_cell is missing")
-    elif plan["tie_cell"] in (plan.get("group_cells") or {}):
-        problems.append(f"the tie cell {plan['tie_cell']} stands among the group cells")
-    for key in ("group_cells", "register_cells"):
-        cells = plan.get(key)
+    if not isinstance(kinds, dict) or not kinds:
+        problems.append("kinds is missing or empty")
+        kinds = {}
+    for kind, cells in kinds.items():
         if not isinstance(cells, dict) or not cells:
-            problems.append(f"{key} is missing or empty")
+            problems.append(f"kind {kind} is no table of cells")
             continue
+        if plan.get("tie_cell") in cells:
+            problems.append(f"the tie cell {plan['tie_cell']} stands among the cells of kind {kind}")
         for master, count in cells.items():
             if not master.startswith(KIT):
-                problems.append(f"{key} cell {master} is not of the {KIT} library")
+                problems.append(f"kind {kind}: cell {master} is not of the {KIT} library")
             if not isinstance(count, int) or isinstance(count, bool) or count < 1:
-                problems.append(f"{key} cell {master} has count {count!r}, not a whole number of at least 1")
+                problems.append(f"kind {kind}: cell {master} has count {count!r}, not a whole number of at least 1")
     groups = plan.get("groups")
-    if not isinstance(groups, list) or not groups or not all(isinstance(group, str) for group in groups):
-        problems.append("groups is missing, empty or not a list of names")
-    elif len(set(groups)) != len(groups):
-        problems.append(f"groups named twice: {sorted(name for name, n in Counter(groups).items() if n > 1)}")
-    register_groups = plan.get("register_groups")
-    if not isinstance(register_groups, list) or not set(register_groups) <= set(groups or []):
-        problems.append("register_groups is missing or names a group that groups lacks")
-    distances = plan.get("max_distance_um")
-    if not isinstance(distances, dict) or set(distances) != {"gates", "registers"}:
-        problems.append(f"max_distance_um is {distances!r}, not a table of gates and registers")
+    if not isinstance(groups, dict) or not groups:
+        problems.append("groups is missing or no table of group names and kinds")
+        groups = {}
+    for group, kind in groups.items():
+        if kind not in kinds:
+            problems.append(f"group {group} is of kind {kind!r}, which kinds lacks")
+    masters = list(dict.fromkeys(master for cells in kinds.values() if isinstance(cells, dict) for master in cells))
+    reach = plan.get("reach_um")
+    if not isinstance(reach, dict) or set(reach) != set(masters):
+        shown = sorted(set(masters) ^ set(reach or {})) if isinstance(reach, dict) else reach
+        problems.append(f"reach_um must give exactly one reach for each planned type ({shown!r} differ)")
     else:
-        for kind, distance in distances.items():
+        for master, distance in reach.items():
             if not isinstance(distance, (int, float)) or isinstance(distance, bool) or distance <= 0:
-                problems.append(f"max_distance_um of {kind} is {distance!r}, not a positive number")
+                problems.append(f"reach_um of {master} is {distance!r}, not a positive number")
     if problems:
         raise Unread(f"the plan {path}: " + "; ".join(problems))
 
-    # cells of each group, and the distance limit of each type
-    plan["cells_of"] = {group: dict(plan["group_cells"]) for group in groups}
-    for group in register_groups:
-        plan["cells_of"][group].update(plan["register_cells"])
-    plan["spare_cells"] = list(plan["group_cells"]) + list(plan["register_cells"])
-    plan["limit_of"] = {master: distances["gates"] for master in plan["group_cells"]}
-    plan["limit_of"].update({master: distances["registers"] for master in plan["register_cells"]})
+    # cells of each group, and the reach of each type
+    plan["cells_of"] = {group: dict(kinds[kind]) for group, kind in groups.items()}
+    plan["spare_cells"] = masters
+    plan["limit_of"] = dict(reach)
     plan["planned"] = {master: sum(cells.get(master, 0) for cells in plan["cells_of"].values())
-                       for master in plan["spare_cells"]}
+                       for master in masters}
     return plan
 
 
@@ -698,11 +699,11 @@ def table(header, rows):
 
 def run(args, lines):
     plan = read_plan(args.plan)
-    lines.append(f"Plan {args.plan}: prefix {plan['prefix']}, {len(plan['groups'])} groups of "
-                 f"{sum(plan['group_cells'].values())} gates and a {plan['tie_cell']}, "
-                 f"{len(plan['register_groups'])} of them with {sum(plan['register_cells'].values())} flip-flops; "
-                 f"registers within {plan['max_distance_um']['gates']} um of each gate type and "
-                 f"{plan['max_distance_um']['registers']} um of each flip-flop type")
+    kinds = Counter(plan["groups"].values())
+    lines.append(f"Plan {args.plan}: prefix {plan['prefix']}, {len(plan['groups'])} groups ("
+                 + ", ".join(f"{count} of kind {kind} with {sum(plan['kinds'][kind].values())} spares"
+                             for kind, count in kinds.items())
+                 + f"), each with a {plan['tie_cell']}; a reach for each of {len(plan['spare_cells'])} types")
     macros = read_lef(args.lef)
     check = Check(plan, macros)
     for master in plan["spare_cells"] + [plan["tie_cell"]]:
@@ -763,11 +764,13 @@ def run(args, lines):
     rows = []
     for master in plan["spare_cells"]:
         worst = farthest.get(master)
-        if worst:
-            rows.append((master[len(KIT):], f"{worst[0]:.1f}", plan["limit_of"][master], worst[1], worst[2]))
-        else:
-            rows.append((master[len(KIT):], "-", plan["limit_of"][master], "-", "-"))
-    lines += table(("Type", "Farthest (um)", "Limit (um)", "Register", "Nearest group"), rows)
+        limit = plan["limit_of"][master]
+        if not worst:
+            rows.append((master[len(KIT):], "-", limit, "-", "-", "no spare"))
+            continue
+        verdict = "not judged" if used else ("over" if worst[0] > limit else "within")
+        rows.append((master[len(KIT):], f"{worst[0]:.1f}", limit, worst[1], worst[2], verdict))
+    lines += table(("Type", "Farthest (um)", "Reach (um)", "Register", "Nearest group", "Verdict"), rows)
 
     if used:
         by_master = Counter(change["master"] for change in used.values())
@@ -777,12 +780,22 @@ def run(args, lines):
         lines += table(("Type", "Used", "Left"), rows)
     spares = sum(len(placed[master]) for master in plan["spare_cells"])
     if farthest:
-        master, worst = max(farthest.items(), key=lambda item: item[1][0])
-        reach = f"farthest register {worst[0]:.1f} um from a spare {master[len(KIT):]}"
+        master, worst = max(farthest.items(), key=lambda item: item[1][0] / plan["limit_of"][item[0]])
+        reach = (f"farthest register {worst[0]:.1f} um from a spare {master[len(KIT):]} "
+                 f"(reach {plan['limit_of'][master]:g} um)")
     else:
         reach = "no distance"
     lines += ["", f"spare summary: {spares} of {len(names) - len(plan['groups'])} spares placed in "
                   f"{len(plan['groups'])} groups, {f'{len(used)} used by the change, ' if used else ''}{reach}"]
+    # The exit summary reads this line: a reach left unjudged must not read as met.
+    if used:
+        lines.append(f"spare reach: not judged, the {len(used)} spares that the change uses are left out")
+    elif len(farthest) == len(plan["spare_cells"]):
+        over = [master for master, worst in farthest.items() if worst[0] > plan["limit_of"][master]]
+        lines.append(f"spare reach: judged, {len(plan['spare_cells']) - len(over)} of {len(plan['spare_cells'])} "
+                     f"types within their reach")
+    else:
+        lines.append("spare reach: not measured for every type")
     return check.findings
 
 

@@ -6,11 +6,21 @@ import json, sys
 plan = json.load(open(sys.argv[1]))
 def pairs(cells):
     return " ".join(f"{name} {count}" for name, count in cells.items())
+kinds = " ".join(f"{kind} {{{pairs(cells)}}}" for kind, cells in plan["kinds"].items())
 print(f'prefix {plan["prefix"]} tie_cell {plan["tie_cell"]} groups {{{" ".join(plan["groups"])}}}'
-      f' group_cells {{{pairs(plan["group_cells"])}}} register_cells {{{pairs(plan["register_cells"])}}}'
-      f' register_groups {{{" ".join(plan["register_groups"])}}}')
+      f' kind_of {{{pairs(plan["groups"])}}} kinds {{{kinds}}}')
 }
-  return [exec python3 -c $script $path]
+  set plan [exec python3 -c $script $path]
+  dict for {group kind} [dict get $plan kind_of] {
+    if {![dict exists [dict get $plan kinds] $kind]} {
+      error "spare_cells: group $group is of kind $kind, which the plan does not list"
+    }
+  }
+  return $plan
+}
+
+proc spare_group_cells {plan group} {
+  return [dict get [dict get $plan kinds] [dict get [dict get $plan kind_of] $group]]
 }
 
 # Moves an anchor to the nearest spot where the group's box stays inside the
@@ -87,11 +97,7 @@ proc spare_place_group {block plan group anchor clock_net} {
   $tie setDoNotTouch 1
   set insts [list $tie]
 
-  set cells [dict get $plan group_cells]
-  if {$group in [dict get $plan register_groups]} {
-    lappend cells {*}[dict get $plan register_cells]
-  }
-  foreach {master_name count} $cells {
+  foreach {master_name count} [spare_group_cells $plan $group] {
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} {
       error "spare_cells: no master $master_name"
@@ -150,15 +156,69 @@ proc spare_place_group {block plan group anchor clock_net} {
 }
 
 # Half the width and height in um of a group's two rows
-proc spare_group_size {plan} {
+proc spare_group_size {plan group} {
   set db [ord::get_db]
   set width [[$db findMaster [dict get $plan tie_cell]] getWidth]
   set height [[$db findMaster [dict get $plan tie_cell]] getHeight]
-  foreach {master_name count} [concat [dict get $plan group_cells] [dict get $plan register_cells]] {
-    incr width [expr {$count * [[$db findMaster $master_name] getWidth]}]
+  foreach {master_name count} [spare_group_cells $plan $group] {
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+      error "spare_cells: no master $master_name"
+    }
+    incr width [expr {$count * [$master getWidth]}]
   }
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   return [list [expr {$width / 4.0 / $dbu + 2.0}] [expr {$height / double($dbu) + 1.0}]]
+}
+
+# Anchor of a group moved clear of the forbidden boxes; the group's own box
+# then joins them, so that no two groups overlap.
+proc spare_claim_anchor {plan group point core forbidden_name} {
+  upvar $forbidden_name forbidden
+  lassign [spare_group_size $plan $group] half_width half_height
+  set anchor [spare_free_anchor $point $half_width $half_height $core $forbidden]
+  lassign $anchor x y
+  lappend forbidden [list [expr {$x - $half_width}] [expr {$y - $half_height}] \
+    [expr {$x + $half_width}] [expr {$y + $half_height}]]
+  return $anchor
+}
+
+# Centers in um of the cells whose names match pattern and whose centers lie
+# in box, split by x into parts of equal count; returns each part's mean.
+proc spare_cell_means {block pattern box parts} {
+  set dbu [$block getDbUnitsPerMicron]
+  lassign $box x0 y0 x1 y1
+  set points {}
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    set x [expr {([$cell xMin] + [$cell xMax]) / 2.0 / $dbu}]
+    set y [expr {([$cell yMin] + [$cell yMax]) / 2.0 / $dbu}]
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      lappend points [list $x $y]
+    }
+  }
+  if {[llength $points] < $parts} {
+    error "spare_cells: [llength $points] cells match $pattern in $box"
+  }
+  set points [lsort -real -index 0 $points]
+  set means {}
+  for {set part 0} {$part < $parts} {incr part} {
+    set first [expr {$part * [llength $points] / $parts}]
+    set last [expr {($part + 1) * [llength $points] / $parts - 1}]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point [lrange $points $first $last] {
+      set sum_x [expr {$sum_x + [lindex $point 0]}]
+      set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    set count [expr {$last - $first + 1}]
+    lappend means [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    puts [format "spare_cells: %d cells of %s about (%.1f, %.1f)" $count $pattern {*}[lindex $means end]]
+  }
+  return $means
 }
 
 proc spare_place_plan {block plan anchors clock_net} {

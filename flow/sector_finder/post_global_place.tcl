@@ -11,7 +11,6 @@ set core [$block getCoreArea]
 set core_um [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
   [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
 lassign $core_um core_x0 core_y0 core_x1 core_y1
-lassign [spare_group_size $plan] half_width half_height
 set forbidden [spare_forbidden $block 0 {}]
 set anchors [dict create]
 
@@ -21,7 +20,8 @@ for {set row 0} {$row < $grid} {incr row} {
   for {set column 0} {$column < $grid} {incr column} {
     set x [expr {$core_x0 + ($column + 0.5) * ($core_x1 - $core_x0) / $grid}]
     set y [expr {$core_y0 + ($row + 0.5) * ($core_y1 - $core_y0) / $grid}]
-    dict set anchors grid_${row}_${column} [spare_free_anchor [list $x $y] $half_width $half_height $core_um $forbidden]
+    set group grid_${row}_${column}
+    dict set anchors $group [spare_claim_anchor $plan $group [list $x $y] $core_um forbidden]
   }
 }
 
@@ -44,10 +44,12 @@ foreach side {south north} {
   }
   set positions [lsort -real $positions]
   set half [expr {[llength $positions] / 2}]
-  set y [expr {$side eq "south" ? $core_y0 + 2 * $half_height : $core_y1 - 2 * $half_height}]
   foreach index {0 1} part [list [lrange $positions 0 [expr {$half - 1}]] [lrange $positions $half end]] {
+    set group ${side}_$index
+    set half_height [lindex [spare_group_size $plan $group] 1]
+    set y [expr {$side eq "south" ? $core_y0 + 2 * $half_height : $core_y1 - 2 * $half_height}]
     set x [expr {[tcl::mathop::+ {*}$part] / double([llength $part])}]
-    dict set anchors ${side}_$index [spare_free_anchor [list $x $y] $half_width $half_height $core_um $forbidden]
+    dict set anchors $group [spare_claim_anchor $plan $group [list $x $y] $core_um forbidden]
   }
 }
 
