@@ -11,7 +11,6 @@ set plan [spare_read_plan $::env(SPARE_PLAN)]
 set core [$block getCoreArea]
 set core_um [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
   [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
-lassign [spare_group_size $plan] half_width half_height
 
 # The keep-out, the corner of the south band where the clock root and the
 # first levels of the tree leave the PLL, and the strips of the south and mask
@@ -66,14 +65,28 @@ foreach inst [$block getInsts] {
     dict lappend members east [list $x $y]
   } elseif {$unit eq "u_mask_reader" && $y >= $mask_bottom && $y < $mask_top} {
     dict lappend members mask_$sector [list $x $y]
-  } elseif {$y >= $north_bottom} {
+  } elseif {$unit eq "u_mask_reader" && $y >= $north_bottom} {
     dict lappend members north_$sector [list $x $y]
   }
 }
 
-# Each group at the middle of its registers, moved clear of the forbidden boxes
+# Groups at the register port's and the merger's logic in the north band,
+# each at the middle of one half of the unit's cells there by x
 set anchors [dict create]
+set north_box [list 0 $north_bottom $die_right [lindex $::floorplan(die) 3]]
+foreach {prefix pattern} {port u_registers.* merger u_merger.*} {
+  set index 0
+  foreach middle [spare_cell_means $block $pattern $north_box 2] {
+    dict set anchors ${prefix}_$index [spare_claim_anchor $plan ${prefix}_$index $middle $core_um forbidden]
+    incr index
+  }
+}
+
+# Each other group at the middle of its registers
 foreach group [dict get $plan groups] {
+  if {[dict exists $anchors $group]} {
+    continue
+  }
   if {![dict exists $members $group]} {
     error "spare_cells: no registers for group $group"
   }
@@ -85,7 +98,7 @@ foreach group [dict get $plan groups] {
     set sum_y [expr {$sum_y + [lindex $point 1]}]
   }
   set middle [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
-  dict set anchors $group [spare_free_anchor $middle $half_width $half_height $core_um $forbidden]
+  dict set anchors $group [spare_claim_anchor $plan $group $middle $core_um forbidden]
   puts [format "spare_cells: %s serves %d registers about (%.1f, %.1f)" $group [llength $points] {*}$middle]
 }
 
