@@ -169,14 +169,20 @@ def flat_sessions(inputs, path, keys=2):
     return sessions
 
 
-def flat_figure(inputs, path, mode, corner, name, text):
+# The session judges only the limits that make gave it, so a figure is held to its
+# target here as well; a session's pass alone would let an unset limit read as met.
+def flat_figure(inputs, path, mode, corner, name, text, within):
     sessions = flat_sessions(inputs, path)
     if (mode, corner) not in sessions:
         raise Unread(f"no {mode} {corner} line in {path}")
     figures, passed, findings = sessions[(mode, corner)]
     if name not in figures:
         raise Unread(f"no {name} in the {mode} {corner} line of {path}")
-    return text(figures[name]), passed, None if passed else f"the {mode} {corner} session failed: {findings}"
+    if not passed:
+        return text(figures[name]), False, f"the {mode} {corner} session failed: {findings}"
+    if not within(figures[name]):
+        return text(figures[name]), False, f"{name} {figures[name]:g} is outside the target"
+    return text(figures[name]), True, None
 
 
 # Clock tree slew: "LEVEL MODE CORNER name value ... pass", or "... FAIL findings". A failed
@@ -209,6 +215,8 @@ def clock_slew_limit(sessions):
 def clock_slew(sessions):
     measured, failed = sessions
     mode, corner, figures = max(measured, key=lambda session: session[2]["worst_ns"])
+    failed += [f"{mode} {corner}: worst {worst['worst_ns']:.3f} ns over its limit {worst['limit_ns']:.3f} ns"
+               for mode, corner, worst in measured if worst["worst_ns"] > worst["limit_ns"]]
     return f"{figures['worst_ns']:.3f} ns ({mode} {corner})", not failed, "; ".join(failed) or None
 
 
@@ -331,10 +339,25 @@ def spare_target(inputs, plan):
         data = json.loads(inputs.text(plan, output=False))
     except json.JSONDecodeError as error:
         raise Unread(f"{plan} is not JSON: {error}")
-    distances = table_of(data, "max_distance_um", plan)
-    gates = number(table_of(distances, "gates", plan), f"max_distance_um gates of {plan}")
-    registers = number(table_of(distances, "registers", plan), f"max_distance_um registers of {plan}")
-    return f"as planned, inputs tied, every register within {gates:g} um of each gate type, {registers:g} um of each flip-flop type"
+    reach = table_of(data, "reach_um", plan)
+    if not isinstance(reach, dict) or not reach:
+        raise Unread(f"reach_um of {plan} is no table of types")
+    distances = sorted(number(value, f"reach_um of {master} in {plan}") for master, value in reach.items())
+    span = f"{distances[0]:g} um" if distances[0] == distances[-1] else f"{distances[0]:g} to {distances[-1]:g} um"
+    return f"as planned, inputs tied, every register within each type's reach ({span})"
+
+
+# The check gives the reach without judging it after a change has used spares;
+# such a line reads NOT JUDGED, never PASS.
+def spares(inputs, path):
+    figure, passed, failed = logged_verdict(inputs, path, r"^spare check: (?P<verdict>\w+).*$",
+                                            r"^spare summary: (?P<figure>.*)$")
+    found = re.search(r"^spare reach: (judged|not judged)\b(.*)$", inputs.text(path), re.M)
+    if not found:
+        raise Unread(f"no spare reach line in {path}")
+    if found.group(1) == "not judged" and passed:
+        return figure, None, f"reach not judged by the check ({found.group(2).strip(' ,')})"
+    return figure, passed, failed
 
 
 def handshake(inputs, prefix, tasks):
@@ -383,28 +406,34 @@ def criteria(args, inputs):
             for kind in ("setup", "hold"):
                 add(f"Flat timing, {kind} slack, {mode} {corner}", ">= 0 ns",
                     lambda mode=mode, corner=corner, kind=kind: flat_figure(
-                        inputs, flat, mode, corner, f"{kind}_wns", lambda value: f"{value:+.3f} ns"))
+                        inputs, flat, mode, corner, f"{kind}_wns", lambda value: f"{value:+.3f} ns",
+                        lambda value: value >= 0))
 
     # clock tree, measured in the mode that runs on the PLL
     for corner in args.flat_corners.split():
         add(f"Feedback tap against the hit port registers, {corner}", f"within {args.feedback_limit} ns",
             lambda corner=corner: flat_figure(inputs, flat, CLOCK_MODE, corner, "feedback_offset_ns",
-                                              lambda value: f"{value:+.3f} ns"))
+                                              lambda value: f"{value:+.3f} ns",
+                                              lambda value: abs(value) <= float(args.feedback_limit)))
     for corner in args.insertion_corners.split():
         add(f"Clock insertion from the PLL output, {corner}", f"<= {args.insertion_limit} ns",
             lambda corner=corner: flat_figure(inputs, flat, CLOCK_MODE, corner, "insertion_ns",
-                                              lambda value: f"{value:.3f} ns"))
+                                              lambda value: f"{value:.3f} ns",
+                                              lambda value: value <= float(args.insertion_limit)))
     for corner in args.insertion_corners.split():
         add(f"PLL output to a partition clock pin, latest, {corner}", f"<= {args.partition_pin_limit} ns",
             lambda corner=corner: flat_figure(inputs, flat, CLOCK_MODE, corner, "partition_pin_ns",
-                                              lambda value: f"{value:.3f} ns"))
+                                              lambda value: f"{value:.3f} ns",
+                                              lambda value: value <= float(args.partition_pin_limit)))
         add(f"Partition's own tree, latest, {corner}", f"<= {args.partition_tree_limit} ns",
             lambda corner=corner: flat_figure(inputs, flat, CLOCK_MODE, corner, "partition_tree_ns",
-                                              lambda value: f"{value:.3f} ns"))
+                                              lambda value: f"{value:.3f} ns",
+                                              lambda value: value <= float(args.partition_tree_limit)))
     for corner in args.flat_corners.split():
         add(f"Skew over the flat design, {corner}", f"<= {args.skew_limit} ns",
             lambda corner=corner: flat_figure(inputs, flat, CLOCK_MODE, corner, "skew_ns",
-                                              lambda value: f"{value:.3f} ns"))
+                                              lambda value: f"{value:.3f} ns",
+                                              lambda value: value <= float(args.skew_limit)))
 
     # clock tree slew at every mode and corner
     clock_slew_summary = build / "clock_slew" / "summary.txt"
@@ -447,9 +476,7 @@ def criteria(args, inputs):
                                r"^(?P<verdict>PASS|FAIL): (?P<figure>[^;]*)"))
     for level in args.spare_levels.split():
         add(f"Spare cells, {level}", lambda level=level: spare_target(inputs, PROJECT / "flow" / level / "spares.json"),
-            lambda level=level: logged_verdict(inputs, build / "spares" / f"{level}.txt",
-                                               r"^spare check: (?P<verdict>\w+).*$",
-                                               r"^spare summary: (?P<figure>.*)$"))
+            lambda level=level: spares(inputs, build / "spares" / f"{level}.txt"))
     add("Scan capture timing", "setup and hold met, tree after the mux as in func",
         lambda: capture_timing(inputs, build / "capture_timing" / "summary.txt", args.flat_corners.split()))
     add("Chip-level timing of the hand-off views", "every port within the flat run's tolerance",
@@ -487,6 +514,7 @@ def main():
 
     table = []
     reasons = []
+    unjudged = []
     for criterion, target, read in criteria(args, inputs):
         figure, passed, reason = "-", False, None
         try:
@@ -498,6 +526,10 @@ def main():
             target, reason = "-", f"target not understood ({type(error).__name__}: {error})"
         try:
             figure, passed, why = read()
+            if passed is None and reason is None:
+                table.append((criterion, figure, target, "NOT JUDGED"))
+                unjudged.append(f"{criterion}: {why}")
+                continue
             reason = reason or why
             passed = passed and reason is None
         except Unread as error:
@@ -516,7 +548,13 @@ def main():
     failed = len(reasons)
     if reasons:
         lines += ["", "Failed:"] + [f"  {reason}" for reason in reasons]
-    lines += ["", f"exit summary: {'FAIL' if failed else 'PASS'}, {len(table) - failed} of {len(table)} criteria pass"]
+    if unjudged:
+        lines += ["", "Given without a verdict:"] + [f"  {reason}" for reason in unjudged]
+    # A criterion that no check judged is not met, so it keeps the summary from passing.
+    verdict = "FAIL" if failed else "NOT JUDGED" if unjudged else "PASS"
+    passing = len(table) - failed - len(unjudged)
+    lines += ["", f"exit summary: {verdict}, {passing} of {len(table)} criteria pass"
+                  + (f", {len(unjudged)} not judged" if unjudged else "")]
     text = "\n".join(lines) + "\n"
 
     print(text, end="")
@@ -525,7 +563,7 @@ def main():
         output.write_text(text)
     except OSError as error:
         sys.exit(f"exit summary: FAIL, cannot write {output}: {error.strerror}")
-    sys.exit(1 if failed else 0)
+    sys.exit(1 if failed or unjudged else 0)
 
 
 if __name__ == "__main__":
