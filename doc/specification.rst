@@ -1132,75 +1132,175 @@ Spare cells
 -----------
 
 Both levels carry spare cells in their base layers, so that a later functional fix can be
-made in metal alone. A fix on this design is most likely small and local, and the groups
-are sized for that:
+made in metal alone. Release 1.3's change (see Sector switch-off in metal) was the first
+real use of them, and it showed where release 1.2's plan fell short. All of its 32 spares
+came from the top's four north groups, which stand about 470 to 620 um apart with the
+register port and the merger between them. Nine of the 32 were relays that only carried a
+signal from one group to the next, and a ``nand2_1`` in ``north_2`` drove 325 um into
+``reg_rdata[13]``, which became the slowest path of the changed top (+0.194 ns against
++0.535 ns, flat setup in func at ss, run 20). The register port's own nets are driven by
+small cells, so every gate that reads them must stand beside the port. The change used
+every flip-flop with reset, ``buf_4``, ``a22o_1`` and ``mux2_1`` of the north band, and a
+second change at the register port or the merger would have had to reach 1,454 um, to the
+mask band (run 21). Release 1.4 therefore puts groups at the logic that a change is most
+likely to touch, sizes them for a change of release 1.3's kind with room for another, and
+gives every cell type a reach that the spare check judges.
 
-* In the register port (``core_registers``), a register bit with its address decode, its
-  write enable and its read-back: a flip-flop with reset, two or three NAND, NOR or
-  inverter cells for the decode, an AND-OR cell or a 2:1 mux for the enable and an AND-OR
-  cell for the read-back mux.
-* In the merger or the window copy, one more term: an AND-OR or OR-AND cell and an inverter,
-  or a 2:1 mux for a changed select.
-* In the hit port, a gate on ``hit_valid`` or ``hit_start`` and perhaps a flip-flop to
-  retime it.
+What a fix needs
+~~~~~~~~~~~~~~~~
+
+A fix on this design is most likely small and local:
+
+* In the register port (``core_registers``), register bits with their write mux and their
+  read-back: per bit a flip-flop with reset, a 2:1 mux or an AND-OR cell for the write and
+  an AND-OR cell for the read-back, with a few NAND, NOR or inverter cells for the decode.
+  Release 1.3's change needed four such bits.
+* In the merger (``core_merger``), a gate on each sector's candidate valid, and for a value
+  that is taken once per crossing a held copy of each bit with its load mux. That is four
+  more flip-flops with reset and four muxes, the version that release 1.3 could not build.
+* In the mask reader, a gate or a stage on a row's path in the mask or north band.
+* In the hit port, a gate on ``hit_valid`` or ``hit_start`` and perhaps a flip-flop to retime
+  it.
 * In the partition's fabric, a gate in a layer's count or in the compare with the minimum
-  (XOR, NAND, NOR and the fabric's own AND-OR-invert forms), and in the seed logic a mux or
-  an AND-OR cell and a flip-flop for a stage.
+  (XOR, NAND, NOR and the fabric's own AND-OR-invert forms), and in the seed logic or the
+  history a mux or an AND-OR cell and a flip-flop for a stage.
 
-A group therefore holds inverters, NAND and NOR gates, AND-OR and OR-AND cells, an XOR, a
-2:1 mux, a buffer and flip-flops of both kinds the level uses (with and without reset),
-in the drive strengths that the level's netlist uses most, and one tie cell. No group
-holds more than a fix of a few gates needs, and a larger fix draws on two neighboring
-groups.
+Signals between groups travel on relay drivers. From the kit's tables at ss, with the
+0.2 fF/um that extraction gives the top's wires, an output reaches the following wire
+length before its slew passes 1.3 ns. The figures count the load alone, so wire resistance
+makes the longest ones shorter in practice.
 
-.. list-table:: Cells of one group
+.. list-table:: Wire that one output drives before its slew passes 1.3 ns at ss
    :header-rows: 1
-   :widths: 28 36 36
+   :widths: 50 50
 
-   * - Kind
-     - Partition
-     - Top
-   * - Inverter
-     - 2 ``inv_2``
-     - 2 ``inv_2``
-   * - NAND, NOR
-     - 2 ``nand2_1``, 2 ``nor2_1``
-     - 2 ``nand2_1``, 1 ``nor2_1``
-   * - AND-OR, OR-AND
-     - ``a21oi_1``, ``o21ai_1``, ``a22oi_1``, ``o22ai_1``
-     - ``a21oi_1``, ``o21ai_1``, ``a22o_1``
-   * - XOR, mux, buffer
-     - ``xor2_1``, ``mux2_1``, ``buf_2``
-     - ``xor2_1``, ``mux2_1``, ``buf_4``
-   * - Flip-flops
-     - ``dfxtp_1``, ``dfrtp_1`` (10 of the 20 groups)
-     - ``dfxtp_1``, ``dfrtp_1``
-   * - Tie cell
-     - ``conb_1``
-     - ``conb_1``
+   * - Cell
+     - Wire
+   * - ``nand2_1``, ``nand2_2``
+     - 410, 800 um
+   * - ``a22o_1``, ``a22o_2``
+     - 430, 810 um
+   * - ``mux2_1``, ``mux2_2``
+     - 470, 810 um
+   * - ``dfrtp_1``
+     - 480 um
+   * - ``inv_2``
+     - 910 um
+   * - ``buf_4``, ``buf_8``
+     - 1,520, 2,690 um
 
-The partition has 20 groups: a 4 x 4 grid over the core, which the fabric fills, and two
-groups along each of the south (window hits) and north (mask rows) pin edges, at the middle
-of each half of that edge's pins. That is 280 spares and 20 tie cells, 1.8% of the
-partition's 16,711 placed cells (run 18). The top has 14 groups of 13 spares and a tie
-cell, 196 cells or 2.1% of its own 9,514: one in the south band at the middle of each sector's hit port
-and window registers, one by the link registers in each of the west and east columns, one
-in the mask band over each sector's mask registers, and one in the north band at the
-middle of each sector's registers there (the merger, the register port and the SRAM port
-0 registers). About 2% follows from the fixes above: one group serves one small fix in
-every unit, and a unit's own group lies within the reach given below.
+A relay between neighboring groups at the top therefore takes a ``buf_4`` or a ``buf_8``,
+never a logic spare, and the top's complex gates and muxes are ``_2`` cells, because at
+the top a gate's output often runs a few hundred um to the register it feeds. Each top
+group also holds one ``nand2_2`` beside its ``nand2_1``. The partition's groups are 145 um
+apart, so ``_1`` gates and a ``buf_2`` serve there.
+
+Groups
+~~~~~~
+
+Every group holds one tie cell (``conb_1``) and the cells of its kind.
+
+.. list-table:: Cells of one group by kind
+   :header-rows: 1
+   :widths: 22 20 18 20 20
+
+   * - Cell
+     - Partition ``fabric``
+     - Partition ``edge``
+     - Top ``band``
+     - Top ``logic``
+   * - ``inv_2``
+     - 2
+     - 2
+     - 2
+     - 3
+   * - ``nand2_1``, ``nand2_2``
+     - 2, none
+     - 2, none
+     - 1, 1
+     - 2, 1
+   * - ``nor2_1``
+     - 2
+     - 2
+     - 1
+     - 2
+   * - ``a21oi_1``, ``o21ai_1``
+     - 1, 1
+     - 1, 1
+     - 1, 1
+     - 1, 2
+   * - ``a22oi_1``, ``o22ai_1``
+     - 1, 1
+     - 1, 1
+     - none
+     - none
+   * - ``a22o_2``
+     - none
+     - none
+     - 1
+     - 2
+   * - ``xor2_1``
+     - 1
+     - 1
+     - 1
+     - 1
+   * - ``mux2_1``, ``mux2_2``
+     - 1, none
+     - 1, none
+     - none, 1
+     - none, 4
+   * - ``buf_2``, ``buf_4``, ``buf_8``
+     - 1, none, none
+     - 1, none, none
+     - none, 1, 1
+     - none, 2, 1
+   * - ``dfxtp_1``, ``dfrtp_1``
+     - 1, 1
+     - none
+     - 1, 1
+     - 2, 4
+   * - Spares
+     - 16
+     - 14
+     - 14
+     - 27
+
+The partition has 20 groups: a 4 x 4 grid of ``fabric`` groups over the core, which the
+fabric and the history fill, two ``fabric`` groups along the north pin edge (mask rows) and
+two ``edge`` groups along the south pin edge (window hits), each at the middle of one half
+of that edge's pins. That is 296 spares and 20 tie cells, 1.9% of the partition's 16,724
+placed cells (run 22; release 1.3 had 280 spares and 16,711 cells).
+
+The top has 18 groups. The 14 ``band`` groups stand as before: one in the south band at the
+middle of each sector's hit port and window registers, one by the link registers in each of
+the west and east columns, one in the mask band over each sector's mask registers, and one
+in the north band at the middle of each sector's mask reader registers there. The four
+``logic`` groups stand at the register port's and the merger's logic, which the script
+finds from the placement: it takes the cells of ``u_registers`` and of ``u_merger`` in the
+north band, splits each unit's cells by x into two halves of equal count, and puts one group
+at the mean of each half (``port_0``, ``port_1``, ``merger_0``, ``merger_1``). In run 22
+they stood at (1322, 2046), (1545, 2036), (715, 2040) and (886, 2043) um. The top thus
+holds 304 spares and 18 tie cells, 3.3% of its own 9,674 cells after global routing
+(run 22), against 182 and 14 in release 1.3. By count the four
+``logic`` groups hold a change of release 1.3's size twice over (16 flip-flops with reset,
+16 muxes, 8 AND-OR cells and 12 relay drivers), so such a change leaves the ``band``
+groups whole.
 
 Each group stands at its anchor, moved to the nearest spot clear of the PLL keep-out and
 its halo, every soft or hard blockage (the partition channels' mouths and the strip along
-the partition row), the macros with a 2 um halo, the corner of the south band where the
-clock root and the tree's first levels leave the PLL, and at the top the 60 um strips of
-the south and mask bands along the partition row, where the window and mask wires enter
-the partitions. A mask group 30 um above the partitions left global routing one track over
-there (run 17). The groups are created after global placement and before the clock tree
-and timing repair. The placer's legalization then puts their cells onto sites around the
-anchor. Gate inputs are tied to their group's tie cell, flip-flop data to its low output
-and ``RESET_B`` to its high output. Outputs drive nothing. Gates and tie cells are
-``dont_touch``, so repair neither sizes nor removes them.
+the partition row), the macros with a 2 um halo, every group placed before it, the corner
+of the south band where the clock root and the tree's first levels leave the PLL, and at
+the top the 60 um strips of the south and mask bands along the partition row, where the
+window and mask wires enter the partitions. A mask group 30 um
+above the partitions left global routing one track over there (run 17). The groups are
+created after global placement and before the clock tree and timing repair, the
+``logic`` groups first, and the placer's legalization then puts their cells onto sites
+around the anchor. Gate inputs are tied to their group's tie cell, flip-flop data to its
+low output and ``RESET_B`` to its high output. Outputs drive nothing. Gates and tie cells
+are ``dont_touch``, so repair neither sizes nor removes them.
+
+Spare flip-flops
+~~~~~~~~~~~~~~~~
 
 The spare flip-flops' clock pins join the tree in the base. A later change then only
 rewires D, Q and reset, and the flip-flop is clocked with its neighbors. A tied clock pin
@@ -1210,27 +1310,67 @@ without it. The flip-flops stay off the clock net while the tree builder runs an
 then joins the nearest leaf of the ungated tree, a net reached from the clock root through
 buffers and inverters alone that clocks flip-flops. With 40 spare flip-flops among its
 sinks the builder made the partition's tree 0.4 ns longer (1.57 to 1.97 ns, run 17).
-In the partition only the ten groups of the upper half carry flip-flops, because the
-lower half holds the gated history registers and no leaf of the ungated tree runs there.
-A spare flip-flop is at most 93 um from its leaf in the partition and 73 um at the top
-(run 18). The spare flip-flops stay out of the scan chains. A chain through a spare would
+
+In the partition every grid group now holds flip-flops, the lower half included. That half
+holds the gated history registers, which a spare cannot join, and few leaves of the
+ungated tree, so a spare flip-flop there joins a leaf up to 222 um away (run 22; release
+1.2's flip-flops, all in the upper half, were at most 93 um from theirs, run 18). The
+leaves that the spare flip-flops join are driven between 8 ps before and 11 ps after the
+mean of all leaves (run 22). The spare flip-flops stay out of the scan chains. A chain through a spare would
 hold a bit of no function and change the chain lengths that the test patterns assume. A
 fix that uses a spare as a register leaves it unscanned unless the same metal change
 stitches it in through a spare mux.
 
+Reach and the spare check
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reach of a type is the largest distance allowed from any register of the level to the
+nearest spare of that type, Manhattan between cell centers. The plan gives it for every
+type, and the spare check judges each type on the level's final layout.
+
+.. list-table:: Reach per type
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Types
+     - Partition reach
+     - Partition, run 22 (1.3, run 21)
+     - Top reach
+     - Top, run 22 (1.3, run 21)
+   * - every gate type
+     - 160 um
+     - 153 um (156 um)
+     - 780 um
+     - 738 um (605 um)
+   * - ``dfxtp_1``, ``dfrtp_1``
+     - 160 um
+     - 145 um (432 um)
+     - 780 um
+     - 738 um (600 um)
+
+In the partition the reach is about the grid's half pitch in each direction. At the top the
+farthest registers are the register port's ``CROSSINGS`` counters in the SRAM column
+channel between SRAMs 1 and 2. With release 1.4's netlist they stand further into the
+channel than in 1.3, and the reach grows from 650 to 780 um to cover them. No group is put
+in the channel, because the channel holds the top's most crowded routing (up to 107% of
+what detailed routing can fill, run 22). The top's figures are
+from the layout after global routing. A change at the register port or the merger finds
+a spare of every type within 309 um of each of the port's registers in the north band and
+within 212 um of each of the merger's (run 22), where after release 1.3's change it would
+have had to reach 1,454 um.
+
 Spare instances are named ``spare_<group>_<type>_<n>``, for example
-``spare_grid_2_1_dfrtp_1_0``, with ``n`` counting from 0 in the group. Each group's tie
-cell is ``spare_<group>_tie`` with nets ``spare_<group>_lo`` and ``spare_<group>_hi``. The
-integration notes list the groups and their positions.
+``spare_port_0_dfrtp_1_3``, with ``n`` counting from 0 in the group. Each group's tie cell is
+``spare_<group>_tie`` with nets ``spare_<group>_lo`` and ``spare_<group>_hi``. The
+integration notes list the cells by type.
 
 ``make check-spares`` reads each level's final DEF and netlist and fails unless every
 planned spare is there, placed and of its planned type, every input is on its group's tie
-nets (flip-flop clocks on a net of the tree), no output drives a net, and every register
-of the level lies within the plan's reach of a spare of each type. The reach is 160 um to
-every gate type and 450 um to the flip-flops in the partition, and 650 um to every type at
-the top (run 18: 156 and 432 um in the partition, 605 um at the top, where the farthest
-registers are the register port's crossing registers in the SRAM row gap). The plan
-stands in ``flow/sector_finder/spares.json`` and ``flow/track_core/spares.json``.
+nets (flip-flop clocks on a net of the tree), no output drives a net, and every register of
+the level lies within each type's reach. After a change has used spares, the check leaves
+those spares out and gives the reach of the rest as a figure without judging it, and says
+so. The exit summary then reads that line as not judged, never as a pass. The plan stands
+in ``flow/sector_finder/spares.json`` and ``flow/track_core/spares.json``.
 
 Sector switch-off in metal (release 1.3)
 ----------------------------------------
