@@ -408,43 +408,43 @@ partition the names carry the instance's prefix (``u_sector2/spare_grid_1_3_xor2
      - Top
    * - ``inv_2``
      - 40
-     - 28
-   * - ``nand2_1``
      - 40
-     - 28
+   * - ``nand2_1``, ``nand2_2``
+     - 40, none
+     - 22, 18
    * - ``nor2_1``
      - 40
-     - 14
+     - 22
    * - ``a21oi_1``, ``o21ai_1``
-     - 20 each
-     - 14 each
+     - 20, 20
+     - 18, 22
    * - ``a22oi_1``, ``o22ai_1``
      - 20 each
      - none
-   * - ``a22o_1``
+   * - ``a22o_2``
      - none
-     - 14
-   * - ``xor2_1``, ``mux2_1``
-     - 20 each
-     - 14 each
-   * - ``buf_2``
+     - 22
+   * - ``xor2_1``
      - 20
-     - none
-   * - ``buf_4``
-     - none
-     - 14
+     - 18
+   * - ``mux2_1``, ``mux2_2``
+     - 20, none
+     - none, 30
+   * - ``buf_2``, ``buf_4``, ``buf_8``
+     - 20, none, none
+     - none, 22, 18
    * - ``dfxtp_1``, ``dfrtp_1``
-     - 10 each
-     - 14 each
+     - 18 each
+     - 22, 30
    * - ``conb_1`` (tie)
      - 20
-     - 14
+     - 18
 
 Group positions are the mean of the group's cell centers after legalization, in um from
-the level's origin (run 18). A partition's groups lie at the same place in each copy,
+the level's origin (run 22, the top's after global routing). A partition's groups lie at the same place in each copy,
 offset by the copy's origin.
 
-.. list-table:: Partition groups (flip-flops in those marked)
+.. list-table:: Partition groups (flip-flops in all but the south groups)
    :header-rows: 1
    :widths: 30 35 35
 
@@ -452,23 +452,23 @@ offset by the copy's origin.
      - x
      - y
    * - ``grid_0_0`` to ``grid_0_3``
-     - 75.7, 221.8, 366.4, 509.4
-     - 77.9, 76.9, 78.1, 77.9
+     - 78.3, 220.2, 364.3, 508.4
+     - 77.7, 78.2, 78.7, 79.2
    * - ``grid_1_0`` to ``grid_1_3``
-     - 75.5, 221.0, 365.8, 510.3
-     - 222.3, 220.7, 222.1, 220.7
-   * - ``grid_2_0`` to ``grid_2_3`` (flip-flops)
-     - 76.7, 221.0, 363.7, 508.6
-     - 366.7, 367.2, 367.0, 366.2
-   * - ``grid_3_0`` to ``grid_3_3`` (flip-flops)
-     - 73.5, 219.7, 366.6, 507.2
-     - 511.2, 512.4, 513.1, 511.2
+     - 74.0, 221.3, 366.6, 509.7
+     - 221.3, 222.7, 222.4, 222.7
+   * - ``grid_2_0`` to ``grid_2_3``
+     - 77.5, 220.7, 364.2, 509.0
+     - 367.5, 367.0, 366.9, 366.4
+   * - ``grid_3_0`` to ``grid_3_3``
+     - 74.4, 220.1, 366.2, 507.2
+     - 511.4, 512.2, 513.2, 511.2
    * - ``south_0``, ``south_1``
-     - 146.5, 437.8
-     - 17.1, 15.0
-   * - ``north_0``, ``north_1`` (flip-flops)
-     - 147.7, 435.1
-     - 575.1, 574.4
+     - 148.5, 439.1
+     - 16.5, 15.0
+   * - ``north_0``, ``north_1``
+     - 149.2, 433.0
+     - 574.9, 574.8
 
 .. list-table:: Top groups, each with flip-flops
    :header-rows: 1
@@ -477,18 +477,24 @@ offset by the copy's origin.
    * - Group
      - x
      - y
+   * - ``port_0``, ``port_1``
+     - 1322.1, 1544.5
+     - 2046.1, 2035.8
+   * - ``merger_0``, ``merger_1``
+     - 714.5, 886.1
+     - 2039.5, 2043.2
    * - ``south_0`` to ``south_3``
-     - 341.9, 976.4, 1606.0, 2252.7
-     - 221.7, 219.0, 219.2, 220.7
+     - 344.8, 977.0, 1602.3, 2250.8
+     - 215.9, 216.1, 217.9, 215.7
    * - ``west``, ``east``
-     - 40.9, 2545.5
-     - 362.3, 350.7
+     - 41.1, 2550.4
+     - 435.8, 373.5
    * - ``mask_0`` to ``mask_3``
-     - 391.5, 994.7, 1552.3, 2186.0
-     - 934.7, 938.0, 936.7, 937.0
+     - 399.3, 988.0, 1553.9, 2178.0
+     - 934.9, 938.1, 939.0, 935.6
    * - ``north_0`` to ``north_3``
-     - 436.5, 906.1, 1519.9, 2141.7
-     - 2013.0, 2045.1, 2042.3, 2014.4
+     - 433.5, 980.4, 1541.9, 2141.4
+     - 2012.0, 2015.4, 2028.3, 2018.9
 
 Release 1.3: sector switch-off
 ------------------------------
