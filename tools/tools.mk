@@ -12,13 +12,23 @@ ROUTE_FILES = tools/route_summary.py
 
 ROUTER = $(ROUTER_EXE) -no_init -threads $(NUM_CORES) -exit
 
+# Cells of the clock trees
+# CTS_ARGS replaces the flow's own options, its buffer list too, and without a
+# list the builder takes data buffers and inverters from the library. Both
+# levels' trees are built of clock buffers and clock inverters alone.
+CLOCK_TREE_CELLS = $(foreach size,1 2 4 8 16,sky130_fd_sc_hd__clkbuf_$(size) sky130_fd_sc_hd__clkinv_$(size))
+# In the partition, sizes 1 and 2 gave the slowest stages, on the way to the
+# history clock gates, and made the tree 0.38 ns longer than one of sizes 4 to 16.
+PARTITION_TREE_CELLS = $(foreach size,4 8 16,sky130_fd_sc_hd__clkbuf_$(size) sky130_fd_sc_hd__clkinv_$(size))
+CLOCK_ROOT_CELL = sky130_fd_sc_hd__clkbuf_16
+
 # Options of the router's own, given to the partition's flow
 # The tree builder spends skew on timing unless -max_skew bounds it. Its leaves
 # aim at a slew of 0.22 ns at ss. The length of the tree follows the aim in
 # steps: on the release 1.2 placement aims of 0.19 and 0.2 ns gave trees of
 # 2.0 to 2.1 ns, over the 1.8 ns budget, and 0.21 to 0.26 ns gave 1.56 to
 # 1.62 ns.
-SF_ROUTER_VARS = CTS_ARGS="-max_skew 0.1 -max_slew 0.22"
+SF_ROUTER_VARS = CTS_ARGS="-max_skew 0.1 -max_slew 0.22 -buf_list {$(PARTITION_TREE_CELLS)} -root_buf $(CLOCK_ROOT_CELL)"
 
 # Options of the router's own, given to the top's flow
 # Bounding the skew also makes the builder count the partitions' own tree,
@@ -29,7 +39,7 @@ SF_ROUTER_VARS = CTS_ARGS="-max_skew 0.1 -max_slew 0.22"
 # the same tree on the compact outline. The flat design's limit stays 0.7 ns.
 # The leaves aim at 0.16 ns at ss, the libraries' pace, which the builder took
 # before the constraints gave a clock-path slew limit.
-TC_ROUTER_VARS = CTS_ARGS="-max_skew 0.3 -max_slew 0.14"
+TC_ROUTER_VARS = CTS_ARGS="-max_skew 0.3 -max_slew 0.14 -buf_list {$(CLOCK_TREE_CELLS)} -root_buf $(CLOCK_ROOT_CELL)"
 
 # The router's own option for a metal-only change: antenna violations of the
 # changed nets are cured with metal bridges alone, never with added cells.
