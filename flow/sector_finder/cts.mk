@@ -1,6 +1,9 @@
 # Clock tree and the timing repair behind it
 
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/partition_pre_cts.tcl
+# copies of the history clock gate, side by side in x
+export HISTORY_GATE_COLUMNS = 2
+export HISTORY_GATE_ROWS = 1
 
 # The tree builder's own options stand with the router in tools/tools.mk.
 
