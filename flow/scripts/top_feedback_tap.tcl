@@ -1,6 +1,7 @@
-# Feedback leaf of the PLL: a buffer at the west end of the hit port register
-# row, fed from the same net as that row's westernmost leaf, sized so that FB
-# meets the mean clock arrival at the hit port registers at every corner
+# Feedback leaf of the PLL: a clock cell of the same sense as the westernmost
+# hit port register's leaf, fed from the same net, at the west end of that row
+# and sized so that FB meets the mean clock arrival at the hit port registers
+# at every corner
 
 set block [ord::get_db_block]
 set feedback_pin $::env(FEEDBACK_PIN)
@@ -61,14 +62,34 @@ if {$parent_net eq ""} {
   error "top_feedback_tap: leaf [$leaf getName] has no input net"
 }
 
-# The new leaf stands by the westernmost register and drives FB alone.
+# The new leaf stands by the westernmost register and drives FB alone. A
+# clock inverter leaf has the inverted clock at its input, so the tap is then
+# an inverter too.
+set inverting [regexp {__clkinv_} [[$leaf getMaster] getName]]
+set candidates [lmap master $::env(FEEDBACK_CELLS) {
+  if {[regexp {__clkinv_} $master] != $inverting} continue
+  set master
+}]
+if {[llength $candidates] == 0} {
+  error "top_feedback_tap: no cell of FEEDBACK_CELLS has the sense of [[$leaf getMaster] getName]"
+}
 set dbu [$block getDbUnitsPerMicron]
 lassign [[$west getInst] getLocation] west_x west_y
-$feedback connect $parent_net
-set tap [insert_buffer -buffer_cell [[$leaf getMaster] getName] -load_pins [list $feedback_pin] \
-  -location [list [expr {double($west_x) / $dbu}] [expr {double($west_y) / $dbu}]] \
-  -buffer_name feedback_leaf -net_name feedback_tap]
-set tap_name [get_full_name $tap]
+set tap [odb::dbInst_create $block [$leaf getMaster] feedback_leaf]
+$tap setLocation $west_x $west_y
+$tap setPlacementStatus PLACED
+set tap_net [odb::dbNet_create $block feedback_tap]
+$tap_net setSigType CLOCK
+foreach iterm [$tap getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm connect $parent_net
+  } elseif {[$iterm isOutputSignal]} {
+    $iterm connect $tap_net
+  }
+}
+$feedback connect $tap_net
+global_connect
+set tap_name [$tap getName]
 puts "top_feedback_tap: $tap_name on [$parent_net getName], beside [[$west getInst] getName], leaf of the row [$leaf getName]"
 estimate_parasitics -placement
 
@@ -80,7 +101,7 @@ foreach scene $scenes {
   dict set means $scene [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
 }
 set best {}
-foreach master $::env(FEEDBACK_CELLS) {
+foreach master $candidates {
   replace_cell $tap_name $master
   estimate_parasitics -placement
   set worst 0.0

@@ -19,9 +19,9 @@ export SRAM_CLOCK_CELL = sky130_fd_sc_hd__clkbuf_8
 # their delay at ss (about 0.13 to 0.46 ns)
 export SRAM_CLOCK_DELAY_CELLS = sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 \
   sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1
-# sizes tried for the feedback leaf, of the family the tree is built from
-export FEEDBACK_CELLS = sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 \
-  sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
+# Sizes tried for the feedback leaf, clock buffers and clock inverters. The leaf
+# takes those of the same sense as the leaf it copies.
+export FEEDBACK_CELLS = $(foreach size,1 2 4 8 16,sky130_fd_sc_hd__clkbuf_$(size) sky130_fd_sc_hd__clkinv_$(size))
 
 # Hold is repaired at both corners with some margin for the extracted wires.
 export HOLD_SLACK_MARGIN = 0.1
