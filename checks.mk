@@ -389,17 +389,19 @@ endef
 
 # Cells on the clock networks by master, and the rise against fall arrival at the
 # SRAM clock pins and at the registers that take the SRAMs' half-cycle read, flat
-# as make flat-timing loads it, in func, one session per corner. test_clk joins
-# the tree at the clock mux with no cell ahead of it, so func holds every tree
-# cell. This is a measurement without a limit, and it fails only where it cannot
-# measure.
+# as make flat-timing loads it, in func, one session per corner. func holds the
+# tree from the PLL output and clk_ref's net as clocks, and test_clk's net is
+# walked down to the mux. The check fails where a network carries any cell but
+# a clock buffer, clock inverter, clock delay cell, clock gate or the one mux.
 CLOCK_CELLS_BUILD ?= $(BUILD)/clock_cells
 CLOCK_CELLS_CORNERS ?= $(FLAT_CORNERS)
 CLOCK_CELLS_TOP_RUN ?= $(FLAT_TOP_RUN)
 CLOCK_CELLS_PARTITION_RUN ?= $(FLAT_PARTITION_RUN)
 CLOCK_CELLS_THREADS = 2
 CLOCK_CELLS_SRAM_PINS ?= u_mask_reader.u_mask_sram*.u_macro/clk*
-CLOCK_CELLS_CLOCK_MASTERS = *__clk* *__sdlclkp_* *__dlclkp_*
+CLOCK_CELLS_CLOCK_MASTERS = *__clkbuf_* *__clkinv_* *__clkdlybuf4s* *__sdlclkp_* *__dlclkp_*
+CLOCK_CELLS_MUX = u_clock_mux.u_cell
+CLOCK_CELLS_PORTS = test_clk
 CLOCK_CELLS_DATA_MASTERS = *__buf_* *__bufbuf_* *__inv_* *__bufinv_*
 # rows that every session must leave in the summary
 CLOCK_CELLS_ROWS = "cells top" "cells partition" "rise-fall sram" "rise-fall capture" "shares"
@@ -427,6 +429,7 @@ define clock_cells
 	CLOCK_CELLS_PARTITION_INSTANCES="$(FLAT_PARTITIONS)" CLOCK_CELLS_CLOCK=clk_core \
 	CLOCK_CELLS_SRAM_CELL=$(SRAM_MACRO) CLOCK_CELLS_SRAM_PINS="$(CLOCK_CELLS_SRAM_PINS)" \
 	CLOCK_CELLS_CLOCK_MASTERS="$(CLOCK_CELLS_CLOCK_MASTERS)" CLOCK_CELLS_DATA_MASTERS="$(CLOCK_CELLS_DATA_MASTERS)" \
+	CLOCK_CELLS_MUX=$(CLOCK_CELLS_MUX) CLOCK_CELLS_PORTS="$(CLOCK_CELLS_PORTS)" \
 	  timeout 900 $(STA_EXE) -no_init -no_splash -threads $(CLOCK_CELLS_THREADS) -exit flow/scripts/clock_cells.tcl \
 	  > $(CLOCK_CELLS_BUILD)/$(1).log 2>&1
 	@grep "clock_cells FAIL" $(CLOCK_CELLS_BUILD)/$(1).log || true

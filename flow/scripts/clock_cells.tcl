@@ -37,7 +37,7 @@ proc stop {message} {
 # inputs
 foreach name {CLOCK_CELLS_LIBERTY CLOCK_CELLS_NETLISTS CLOCK_CELLS_TOP CLOCK_CELLS_SDC CLOCK_CELLS_TOP_SPEF
   CLOCK_CELLS_PARTITION_SPEF CLOCK_CELLS_PARTITION_INSTANCES CLOCK_CELLS_CLOCK CLOCK_CELLS_SRAM_CELL
-  CLOCK_CELLS_SRAM_PINS CLOCK_CELLS_CLOCK_MASTERS CLOCK_CELLS_DATA_MASTERS} {
+  CLOCK_CELLS_SRAM_PINS CLOCK_CELLS_CLOCK_MASTERS CLOCK_CELLS_DATA_MASTERS CLOCK_CELLS_MUX CLOCK_CELLS_PORTS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     stop "no $name given"
   }
@@ -196,6 +196,61 @@ dict for {name pin} $objects {
 }
 if {[dict size $drivers] == 0} {
   stop "no cell drives a clock network"
+}
+
+# Clock ports that the mode holds constant, walked by their nets down to the mux
+set mux [get_cells -quiet $::env(CLOCK_CELLS_MUX)]
+if {[llength $mux] != 1} {
+  stop "no single clock mux $::env(CLOCK_CELLS_MUX)"
+}
+foreach name $::env(CLOCK_CELLS_PORTS) {
+  set port [get_ports -quiet $name]
+  if {$port eq ""} {
+    stop "no clock port $name"
+  }
+  set nets [get_nets -quiet $name]
+  if {[llength $nets] != 1} {
+    stop "no net of the clock port $name"
+  }
+  set reached_mux 0
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if {[get_full_name $cell] eq [get_full_name $mux]} {
+        set reached_mux 1
+        continue
+      }
+      if {[get_property $load is_register_clock]} {
+        continue
+      }
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        set output_name [get_full_name $output]
+        if {![dict exists $drivers $output_name]} {
+          dict set drivers $output_name $cell
+          dict incr counts "[level_of $output_name] [get_property $cell ref_name]"
+        }
+        lappend nets [get_nets -of_objects $output]
+      }
+    }
+  }
+  if {!$reached_mux} {
+    fail "$name does not reach the clock mux [get_full_name $mux]"
+  }
+}
+
+# Every network cell is a clock cell, a clock gate or the one mux.
+set strays {}
+dict for {name cell} $drivers {
+  set master [get_property $cell ref_name]
+  if {[class_of $master] ne "clock" && [get_full_name $cell] ne [get_full_name $mux]} {
+    lappend strays "[get_full_name $cell] ($master)"
+  }
+}
+set strays [lsort -unique $strays]
+if {[llength $strays] > 0} {
+  fail "[llength $strays] cells on clock networks are neither clock cells nor the clock mux, such as [lrange $strays 0 2]"
 }
 
 # The copies are one netlist, so each must give the same counts.
