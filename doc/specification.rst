@@ -1029,8 +1029,113 @@ where one is over the limit. The worst at ss is 0.344 ns, at the input of a tree
 the partition, and 0.304 ns at the top (run 18). The timer's own ``report_check_types
 -max_slew`` leaves ``-clock_path`` out, so the check reads the pins itself.
 
+Clock cells. From release 1.4 every clock network of both levels, from the PLL output,
+``test_clk`` and ``clk_ref`` to every clock pin, holds only clock buffers (``clkbuf``),
+clock inverters (``clkinv``), clock delay cells (``clkdlybuf4s``), the clock gates and
+the one clock mux. Their rising and falling delays are close to equal, so the high and
+low phases reach the pins nearly as the PLL gives them. Release 1.3's trees, built from
+the library's data buffers and inverters, held 273 of them at the top beside 122 clock
+cells, and 172 in the partition, whose only clock cells were its four clock gates (run
+21). The tree builder now takes a list of clock cells at both levels (sizes 4 to 16 in
+the partition, where sizes 1 and 2 made the slowest stages on the way to the history
+gates), and the feedback leaf and the SRAM clock leaves are clock cells.
+``make clock-cells`` fails where a clock network carries any other cell. On release
+1.3's layout it fails with 962 such cells over both levels and the four partitions.
+
+Clock mux. sky130hd has no clock mux cell, so the mux is chosen from the data muxes by
+their rising and falling delays from ``A0`` (the PLL output, 0.002 ns of slew in its
+view) into the root buffer's input and wire (8.9 fF at ss, 8.8 fF at ff), as
+Liberty gives them. The figure is the fall less the rise delay, the time by which the
+cell lengthens the high phase.
+
+.. list-table:: Candidate clock muxes, A0 to the root buffer, delays in ns
+   :header-rows: 1
+   :widths: 28 24 24 12 12
+
+   * - Cell
+     - Rise / fall at ss
+     - Rise / fall at ff
+     - Fall less rise, ss
+     - Fall less rise, ff
+   * - ``mux2_1`` (release 1.3)
+     - 0.264 / 0.687
+     - 0.092 / 0.163
+     - +0.422
+     - +0.071
+   * - ``mux2_2``
+     - 0.289 / 0.558
+     - 0.095 / 0.147
+     - +0.269
+     - +0.052
+   * - ``mux2_4``
+     - 0.272 / 0.491
+     - 0.088 / 0.152
+     - +0.219
+     - +0.064
+   * - ``mux2_8``
+     - 0.243 / 0.547
+     - 0.090 / 0.156
+     - +0.304
+     - +0.066
+   * - ``mux2i_1`` and ``clkinv_1``
+     - 0.225 / 0.422
+     - 0.070 / 0.138
+     - +0.197
+     - +0.068
+   * - ``mux2i_2`` and ``clkinv_2``
+     - 0.206 / 0.424
+     - 0.064 / 0.140
+     - +0.218
+     - +0.076
+   * - ``mux2i_4`` and ``clkinv_2``
+     - 0.170 / 0.361
+     - 0.055 / 0.119
+     - +0.190
+     - +0.063
+
+Every candidate lengthens the high phase, and the inverting muxes with a clock inverter
+behind them gain at most 0.03 ns at ss over ``mux2_4``. The mux is ``mux2_4``: it halves
+``mux2_1``'s figure at ss, is as good at ff, and keeps the mux one cell, which the
+constraints, the capture check and the clock-cells check name (``u_clock_mux.u_cell``).
+From ``A1`` (``test_clk``, 0.274 ns of slew at ss) it gives +0.198 ns at ss against
+``mux2_1``'s +0.430 ns. Larger inverters behind ``mux2i`` give larger figures, because
+the mux then drives a heavier load with its weaker rising edge.
+
+Rise against fall. A pin's figure is its high time less the PLL output's, midway between
+early and late arrival, and ``make clock-cells`` measures it at the 16 SRAM clock pins
+and at the 288 registers that take the SRAMs' half-cycle read, at ss and ff. The macro
+drives its read data after the falling edge of its clock and the register takes it at
+the next rising edge, so a positive figure at an SRAM clock pin takes time from that half
+cycle, and a negative one from the phase in which the macro reads (its minimum pulse
+width is 0.896 ns in either phase). At the capture registers the figure shows what the
+tree's last stages add on the same branches. The budget follows from the read at ss. On
+release 1.3's layout (run 21) the worst half-cycle read has 1.49 ns of slack at ss (port 0 into
+``reg_rdata``, with the 10% derate on the macro) and port 1 into the mask registers has
+2.99 ns. The macro's clock to output at ss is not known; taken at twice its typical
+0.42 ns, it takes another 0.42 ns, and 1.07 ns remain. A quarter of that, 0.25 ns, is
+the budget for rise against fall at every measured pin, at ss and ff, and the rest stays
+for crosstalk and for the macro's setup and output tables, which ss extrapolates. The
+read has more slack at ff, so the same budget holds there.
+
+.. list-table:: Rise against fall, worst and mean over each group, ns
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Group
+     - Release 1.3, ss (run 21)
+     - Release 1.3, ff (run 21)
+   * - SRAM clock pins
+     - +0.099 / +0.025
+     - -0.098 / -0.066
+   * - Capture registers
+     - +0.181 / +0.015
+     - -0.109 / -0.070
+
+Release 1.3 stayed within the budget because its data inverters, whose own parts are
+negative, made up for most of the mux's +0.412 ns at ss.
+
 Root and trunk. The PLL's output ``CLK`` leaves the keep-out on met2 through its corridor
-and drives only the clock mux (``u_clock_mux``, one mux2 cell), which selects ``test_clk``
+and drives only the clock mux (``u_clock_mux``, one ``mux2_4``), which selects ``test_clk``
 in test mode. The root buffer ``clock_root`` (clkbuf_16) stands beside the mux, and the
 tree is built from its output, so both modes use the same tree. Both are fixed one routing
 cell clear of the keep-out's northeast corner, at (263.58, 247.52) and (267.72,
@@ -1046,8 +1151,9 @@ so the tree is shaped around the hit port, delay and window registers:
 * ``FB`` is taken off the clock net before the tree is built and gets a leaf of its own
   afterwards. The leaf (``feedback_leaf``) stands beside the westernmost hit port
   register, is fed by the same net as that register's leaf and drives only ``FB``, which
-  it reaches through the halo's corridor on the PLL's east edge. Its size is chosen from
-  buf_1 to buf_16 to bring ``FB`` nearest the mean arrival at the 258 hit port registers
+  it reaches through the halo's corridor on the PLL's east edge. It has the sense of the
+  register's leaf, a clock buffer or a clock inverter, and its size is chosen from 1 to 16
+  to bring ``FB`` nearest the mean arrival at the 258 hit port registers
   at the worse of ss and ff, on placement estimates of the wires.
 * Each of the window's four layer-pair banks sits behind one clock gate, and each bank
   spans all four sectors. The flow copies each window gate once per sector before the tree
@@ -1074,12 +1180,30 @@ so the tree is shaped around the hit port, delay and window registers:
 * The spare flip-flops join the nearest leaf of the ungated tree once it is built (see
   Spare cells), at most 73 um from it at the top and 93 um in the partition (run 18).
 
+Tree plan. The tree is planned from the placement, and the builder fills in what the
+plan leaves open:
+
+* Root: the mux and the root buffer are fixed by script at the keep-out's northeast
+  corner, where the PLL's output leaves its corridor.
+* Trunks: the builder lays the trunk from the root, bounded at 0.3 ns of skew. The
+  partition row is reached earlier than the top's registers by the partitions' own tree,
+  which their timing views give, and the two SRAM rows are reached through the leaves of
+  the ungated tree near them.
+* SRAM clock pins: each gets a clock buffer of its own beside the pin, fed by script from
+  the leaf that brings it nearest the registers' mean (below).
+* Feedback leaf: placed by script beside the westernmost hit port register (below).
+* Partition: the root stands at the clock pin, the history gate copies are placed by
+  script among their registers, and the builder builds the rest.
+
 Partition's own tree. The partition clock pin drives the root of 1,229 ungated registers
-and the history clock gate, copied once per quarter of the 1,536 history registers by x
-before the tree is built. In release 1.0 the single history gate and the builder's choice
-of non-inverting buffers put u_sector1's tree 4 ps over its 1.8 ns (run 13). With the
-copies and a leaf aim of 0.22 ns the builder reaches the registers in 1.52 to 1.54 ns
-before repair (run 17), and flat timing reads the own tree in the table below.
+and the history clock gate, copied into two columns of the 1,536 history registers by x
+before the tree is built. Built of clock cells, the tree's length is set by the gated
+branch, and the builder reached the registers in 2.0 ns at ss with one or four copies and
+1.88 ns with two, on placement estimates (release 1.4 trials, listed in their run
+record). In release 1.0 the single history gate and the builder's choice of
+non-inverting data buffers put u_sector1's tree 4 ps over its 1.8 ns (run 13). With four
+copies, data cells and a leaf aim of 0.22 ns the builder reached the registers in 1.52 to
+1.54 ns before repair (run 17), and flat timing reads the own tree in the table below.
 
 The tree has 391 buffers, inverters and gate copies at the top, with the root, the
 feedback leaf and the 16 SRAM clock buffers, none of which took a delay cell (run 18).

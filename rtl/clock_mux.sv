@@ -6,7 +6,7 @@ module clock_mux (
   output logic clk_out
 );
 
-  sky130_fd_sc_hd__mux2_1 u_cell (
+  sky130_fd_sc_hd__mux2_4 u_cell (
     .A0 (clk_a),
     .A1 (clk_b),
     .S  (select),
