@@ -7,8 +7,10 @@ from track_model import (
     Control,
     MaskMemory,
     TrackModel,
+    control_at_tokens,
     decode_track,
     encode_track,
+    first_crossing_with_write,
     hit_bit,
     id_value,
     link_words,
@@ -300,30 +302,55 @@ def test_sector_off_range():
     with pytest.raises(ValueError):
         TrackModel(seeds=32).crossing([0, 0, 0, 0], sector_off=16)
     with pytest.raises(ValueError):
-        TrackModel(seeds=32).crossing([0, 0, 0, 0], sector_off=[0, 0, 16, 0])
+        TrackModel(seeds=32).crossing([0, 0, 0, 0], sector_off=-1)
+
+
+def test_sector_off_is_one_value_per_crossing():
     with pytest.raises(ValueError):
-        TrackModel(seeds=32).crossing([0, 0, 0, 0], sector_off=[0, 0, 0])
+        TrackModel(seeds=32).crossing([0, 0, 0, 0], sector_off=[0, 0, 0b1010, 0b1010])
 
 
-@pytest.mark.parametrize("switch", range(5))
-def test_write_during_output_splits_the_crossing(switch):
-    values = [0b0000] * switch + [0b1010] * (4 - switch)
-    result = mixed_crossing(values)
-    for index, cycle in enumerate(result.cycles):
-        assert cycle == mixed_crossing(values[index]).cycles[index]
-    assert result.overflow_count == mixed_crossing(values[0]).overflow_count
+# Landing-edge table of the interface: crossing c has its token at edge 8,
+# the crossings before and after it follow every four edges
+TOKENS = [0, 4, 8, 12, 16, 20, 24, 28]
+CROSSING = 2
+E0 = TOKENS[CROSSING]
+LANDINGS = {
+    -3: 0, -2: 0, -1: 0,
+    0: 1, 1: 1, 2: 1, 3: 1,
+    4: 2,
+    12: 4, 13: 4, 14: 4, 15: 4,
+}
 
 
-def test_overflow_counted_from_output_cycle_0():
-    # sectors 1 and 3 overflow, and are not counted when switched on after cycle 0
-    result = mixed_crossing([0b1010, 0, 0, 0])
-    assert result.overflow_count == 0
-    assert [[track.sector for track in lanes(cycle)] for cycle in result.cycles] == [[0, 2], [1, 2, 3], [1, 3], [1, 3]]
+@pytest.mark.parametrize("offset", sorted(LANDINGS))
+def test_first_crossing_with_the_new_value(offset):
+    first = first_crossing_with_write(TOKENS, E0 + offset)
+    assert first - CROSSING == LANDINGS[offset]
+    taken = control_at_tokens(TOKENS, [(E0 + offset, 0b1010)], 0)
+    assert taken == [0] * first + [0b1010] * (len(TOKENS) - first)
 
-    # switched off after cycle 0 they are
-    result = mixed_crossing([0, 0b1010, 0b1010, 0b1010])
-    assert result.overflow_count == 2
-    assert [[track.sector for track in lanes(cycle)] for cycle in result.cycles] == [[0, 1, 2, 3], [2], [], []]
+
+@pytest.mark.parametrize("offset", sorted(LANDINGS))
+def test_crossing_never_split(offset):
+    # all four output cycles and OVERFLOWS of every crossing around the write
+    # take one value, the old or the new one
+    old = mixed_crossing(0b0000)
+    new = mixed_crossing(0b1010)
+    assert old.overflow_count == 2 and new.overflow_count == 0
+    taken = control_at_tokens(TOKENS, [(E0 + offset, 0b1010)], 0b0000)
+    for index, value in enumerate(taken):
+        result = mixed_crossing(value)
+        expected = new if index - CROSSING >= LANDINGS[offset] else old
+        assert result.cycles == expected.cycles
+        assert result.overflow_count == expected.overflow_count
+
+
+def test_write_at_token_edge_is_taken_by_next_crossing():
+    assert control_at_tokens([8], [(8, 0b0001)], 0) == [0]
+    assert control_at_tokens([8], [(7, 0b0001)], 0) == [0b0001]
+    assert control_at_tokens([8, 12], [(5, 0b0001), (9, 0b0011)], 0) == [0b0001, 0b0011]
+    assert first_crossing_with_write([0, 4], 4) is None
 
 
 def test_control_read_back():
@@ -334,7 +361,7 @@ def test_control_read_back():
     assert control.value == 0x0000_A5F5
 
 
-def test_id_reads_revision_2():
-    assert id_value(40) == 0x5443_0228
-    assert TrackModel(seeds=40).id_value == 0x5443_0228
-    assert TrackModel(seeds=32).id_value == 0x5443_0220
+def test_id_reads_revision_3():
+    assert id_value(40) == 0x5443_0328
+    assert TrackModel(seeds=40).id_value == 0x5443_0328
+    assert TrackModel(seeds=32).id_value == 0x5443_0320

@@ -23,7 +23,7 @@ MIN_SEEDS = 16
 MAX_SEEDS = 48
 
 ID_DESIGN = 0x5443
-ID_REVISION = 0x02
+ID_REVISION = 0x03
 MIN_LAYERS_RESET = 8
 
 ROAD_MASK = (1 << (LAYERS * ROAD_WIDTH)) - 1
@@ -314,7 +314,7 @@ class CrossingResult:
 
     @property
     def overflow_count(self):
-        """Sectors counted in OVERFLOWS, from the words of output cycle 0."""
+        """Sectors counted in OVERFLOWS, without those switched off for the crossing."""
         return sum(1 for index, sector in enumerate(self.sectors)
                    if sector.overflow and not self.sector_off >> index & 1)
 
@@ -358,15 +358,14 @@ class TrackModel:
     def crossing(self, quarters, valid=(True,) * QUARTERS, west_rx=(0,) * QUARTERS,
                  east_rx=(0,) * QUARTERS, masks=None, active_set=0, min_layers=8,
                  win_first=False, sector_off=0):
-        """sector_off is SECTOR_OFF for the whole crossing, or a list of the
-        value that each output cycle takes when a write lands during the
-        output cycles. OVERFLOWS counts from output cycle 0."""
+        """active_set, min_layers and sector_off are the CONTROL fields that the
+        crossing took with its token, used for all four output cycles and for
+        its count in OVERFLOWS."""
         if len(quarters) != QUARTERS or len(valid) != QUARTERS:
             raise ValueError("a crossing has four quarters")
-        cycle_off = [sector_off] * CANDIDATES if isinstance(sector_off, int) else list(sector_off)
-        if len(cycle_off) != CANDIDATES:
-            raise ValueError("SECTOR_OFF is one value or one per output cycle")
-        if not 0 <= active_set < SETS or not 0 <= min_layers < 16 or not all(0 <= off < 16 for off in cycle_off):
+        if not isinstance(sector_off, int):
+            raise ValueError("SECTOR_OFF is one value for the whole crossing")
+        if not 0 <= active_set < SETS or not 0 <= min_layers < 16 or not 0 <= sector_off < 16:
             raise ValueError("CONTROL field out of range")
         memory = MaskMemory() if masks is None else MaskMemory.coerce(masks)
         roads = memory.roads(active_set)
@@ -388,10 +387,35 @@ class TrackModel:
             lane = 0
             data = 0
             for sector, result in enumerate(sectors):
-                if cycle_off[index] >> sector & 1:
+                if sector_off >> sector & 1:
                     continue
                 if index < len(result.offered):
                     data |= result.offered[index].word << (16 * lane)
                     lane += 1
             cycles.append(OutputCycle((1 << lane) - 1, data, int(index == 0)))
-        return CrossingResult(cycles, sectors, cycle_off[0])
+        return CrossingResult(cycles, sectors, sector_off)
+
+
+# CONTROL against the tokens
+
+def control_at_tokens(token_edges, writes, initial):
+    """CONTROL value that each token takes: the value held just before its
+    token edge. writes are (landing edge, value) pairs, and a write landing at
+    a token edge is first taken by the next token."""
+    taken = []
+    for token in token_edges:
+        value = initial
+        for landing, written in sorted(writes, key=lambda write: write[0]):
+            if landing < token:
+                value = written
+        taken.append(value)
+    return taken
+
+
+def first_crossing_with_write(token_edges, landing):
+    """Index of the first crossing whose token edge comes after the landing
+    edge, or None when no listed crossing takes the write."""
+    for index, token in enumerate(token_edges):
+        if token > landing:
+            return index
+    return None
