@@ -54,17 +54,17 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload +seed=1",
-   "+test=control +seed=2",
+   "+test=control,sector_timing +seed=2",
    "+test=resync +seed=3",
-   "+test=boundary +seed=4",
+   "+test=boundary,sector_off +seed=4",
    "+test=resets +seed=5",
    "+test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
-   "+test=registers +seed=7",
+   "+test=registers,sector_registers,sector_resets +seed=7",
    "+test=masks +seed=10",
-   "+test=random +seed=8",
-   "+test=random +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-   "+test=boundary +seed=11 +clock=test",
-   "+test=sparse +seed=12"
+   "+test=random,sector_random +seed=8",
+   "+test=sector_resets,random +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+   "+test=boundary,sector_off +seed=11 +clock=test",
+   "+test=sparse,sector_random +seed=12"
   ],
   "timescale": "1ns/1ps"
  },

@@ -18,7 +18,7 @@ package track_bench_pkg;
   localparam logic [15:0] ADDR_OVERFLOWS = 16'h0004;
   localparam logic [15:0] ADDR_CROSSINGS = 16'h0005;
   localparam logic [15:0] ADDR_MASK = 16'h1000;
-  localparam logic [31:0] ID_VALUE = {16'h5443, 8'h02, 8'(SEEDS)};
+  localparam logic [31:0] ID_VALUE = {16'h5443, 8'h03, 8'(SEEDS)};
   localparam logic [3:0] MIN_LAYERS_RESET = 4'd8;
 
   typedef logic [LAYERS*WINDOW-1:0] window_t;
@@ -53,12 +53,13 @@ package track_bench_pkg;
     int token_e0 [4];
     bit [5:0] token_set [4];
     bit [3:0] token_min [4];
+    bit [3:0] token_off [4];
     bit [255:0] token_rows [4][4];
     bit [15:0] token_words [4][4][4];
     bit [3:0] token_lanes [4][4];
     int token_overflows [4];
 
-    // sector candidates, merged in each output cycle with the SECTOR_OFF of that cycle
+    // sector candidates, merged in each output cycle with the crossing's own SECTOR_OFF
     bit [15:0] token_candidates [4][4][4];
     bit [3:0] token_offered [4][4];
     bit [3:0] token_overflowed [4];
@@ -91,6 +92,7 @@ package track_bench_pkg;
         token_e0[i] = 0;
         token_set[i] = '0;
         token_min[i] = '0;
+        token_off[i] = '0;
         token_overflows[i] = 0;
         token_overflowed[i] = '0;
         for (int k = 0; k < 4; k++) begin
@@ -127,6 +129,7 @@ package track_bench_pkg;
       copy.token_e0 = token_e0;
       copy.token_set = token_set;
       copy.token_min = token_min;
+      copy.token_off = token_off;
       copy.token_rows = token_rows;
       copy.token_words = token_words;
       copy.token_lanes = token_lanes;
@@ -158,7 +161,8 @@ package track_bench_pkg;
         if (!token_live[i]) continue;
         if (token_first[i] != other.token_first[i] || token_blind[i] != other.token_blind[i]
             || token_e0[i] != other.token_e0[i] || token_set[i] != other.token_set[i]
-            || token_min[i] != other.token_min[i] || token_overflows[i] != other.token_overflows[i]
+            || token_min[i] != other.token_min[i] || token_off[i] != other.token_off[i]
+            || token_overflows[i] != other.token_overflows[i]
             || token_overflowed[i] != other.token_overflowed[i])
           return 1'b0;
         for (int k = 0; k < 4; k++) begin

@@ -452,9 +452,8 @@ module track_core_tb;
     end
   endfunction
 
-  // Output cycle k of a crossing takes SECTOR_OFF as it stands before its
-  // edge, so a write that lands in output cycles 0 to 2 splits the crossing.
-  // Overflows count from the words of output cycle 0.
+  // Every output cycle of a crossing and its count in OVERFLOWS take the
+  // SECTOR_OFF that the crossing took with its token
   function automatic void merge_cycle(model_state state, int i, int k);
     logic [3:0][3:0][15:0] sector_words;
     logic [3:0][3:0] sector_valid;
@@ -464,13 +463,13 @@ module track_core_tb;
       sector_valid[s] = state.token_offered[i][s];
       for (int c = 0; c < 4; c++) sector_words[s][c] = state.token_candidates[i][s][c];
     end
-    merge_words(sector_words, sector_valid, state.sector_off, lane_words, lane_valid);
+    merge_words(sector_words, sector_valid, state.token_off[i], lane_words, lane_valid);
     state.token_lanes[i][k] = lane_valid[k];
     for (int lane = 0; lane < 4; lane++) state.token_words[i][k][lane] = lane_words[k][lane];
     if (k == 0) begin
       state.token_overflows[i] = 0;
       for (int s = 0; s < SECTORS; s++)
-        if (state.token_overflowed[i][s] && !state.sector_off[s]) state.token_overflows[i]++;
+        if (state.token_overflowed[i][s] && !state.token_off[i][s]) state.token_overflows[i]++;
       state.overflows = saturate8(state.overflows, state.token_overflows[i]);
     end
   endfunction
@@ -544,6 +543,7 @@ module track_core_tb;
         state.token_e0[free] = t;
         state.token_set[free] = state.active_set;
         state.token_min[free] = state.min_layers;
+        state.token_off[free] = state.sector_off;
       end
       state.fresh = 1'b0;
       state.crossings = state.crossings + 32'd1;

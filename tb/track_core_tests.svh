@@ -781,6 +781,7 @@
   typedef struct packed {
     int first_edge;
     int ack_edge;
+    int target_e0;
     logic [3:0] old_off;
     logic [3:0] new_off;
     logic [5:0] old_set;
@@ -793,8 +794,6 @@
   hit_map_t steady_map = '0;
   int sector_firsts [$];
   timed_write_t timed_writes [$];
-  int timed_narrowed = 0;
-  int timed_splits [4] = '{0, 0, 0, 0};
 
   // Crossings of the SECTOR_OFF tests: the steady map, or random maps of which
   // every other one has a sector with more than four tracks
@@ -1005,25 +1004,25 @@
   endtask
 
   // ---------------------------------------------------------------------------
-  // SECTOR_OFF written at every offset against the crossings
+  // CONTROL written at each landing edge of the interface's table
 
-  // edge of quarter 0 of the next placed crossing, plus an offset
-  task automatic wait_sector_offset(int offset);
-    int base = -1;
-    wait (sector_firsts.size() > 0 && sector_firsts[sector_firsts.size() - 1] >= edge_no + 2);
-    foreach (sector_firsts[i])
-      if (base < 0 && sector_firsts[i] >= edge_no + 2) base = sector_firsts[i];
-    wait_until_edge(base + offset);
-  endtask
+  // landing edges against the token edge E0 of the targeted crossing c
+  localparam int LANDING_ROWS = 12;
+  int landing_offsets [LANDING_ROWS] = '{-3, -2, -1, 0, 1, 2, 3, 4, 12, 13, 14, 15};
+  int landing_reached [LANDING_ROWS] = '{default: 0};
+  int landing_at_token = 0;
+  int landing_before_token = 0;
 
-  // SECTOR_OFF and ACTIVE_SET change in one write, so one landing edge L
+  // ACTIVE_SET and SECTOR_OFF change in one write, so one landing edge L
   // between the raised request and the acknowledge must explain every
-  // crossing nearby. Output cycle k takes the new SECTOR_OFF if L <= E11 + k,
-  // and the crossing takes the new ACTIVE_SET if L <= E0 - 1.
+  // crossing nearby: a crossing takes both new values if L <= E0 - 1 and
+  // both old ones otherwise, in all four output cycles.
   task automatic check_timed_write(timed_write_t write);
     crossing_outputs_t outcomes [2][2];
     bit fits [$];
     int fitting = 0;
+    int old_crossings = 0;
+    int new_crossings = 0;
     for (int set_new = 0; set_new < 2; set_new++)
       for (int off_new = 0; off_new < 2; off_new++)
         outcomes[set_new][off_new] = steady_outputs(steady_map, sets[set_new ? write.new_set : write.old_set], 4'd8,
@@ -1033,45 +1032,78 @@
     foreach (sector_firsts[i]) begin
       int e0 = sector_firsts[i] + 3;
       crossing_outputs_t seen;
-      int switch_cycle = -1;
-      if (e0 < write.first_edge - 16 || e0 > write.ack_edge + 8) continue;
+      if (e0 < write.first_edge - 16 || e0 > write.ack_edge + 16) continue;
       if (!crossing_seen(sector_firsts[i], seen)) begin
         fail($sformatf("no output cycles for the crossing with E0 at edge %0d", e0));
         continue;
       end
-
-      // old SECTOR_OFF for a prefix of the cycles, the new one for the rest
-      for (int set_new = 0; set_new < 2; set_new++)
-        for (int split = 4; split >= 0; split--) begin
-          bit match = 1'b1;
-          for (int k = 0; k < 4; k++) if (seen[k] != outcomes[set_new][k >= split][k]) match = 1'b0;
-          if (match && switch_cycle < 0) switch_cycle = split;
-        end
-      if (switch_cycle < 0)
-        fail($sformatf("crossing with E0 at edge %0d does not switch once from SECTOR_OFF %b to %b (write from edge %0d to %0d)",
+      if (seen == outcomes[0][0]) old_crossings++;
+      if (seen == outcomes[1][1]) new_crossings++;
+      if (seen == outcomes[0][1] || seen == outcomes[1][0])
+        fail($sformatf("crossing with E0 at edge %0d mixes the ACTIVE_SET of one write with the SECTOR_OFF of another (SECTOR_OFF %b to %b, write from edge %0d to %0d)",
                        e0, write.old_off, write.new_off, write.first_edge, write.ack_edge));
-      else if (switch_cycle > 0 && switch_cycle < 4)
-        timed_splits[switch_cycle]++;
+      else if (seen != outcomes[0][0] && seen != outcomes[1][1])
+        fail($sformatf("crossing with E0 at edge %0d takes neither the old nor the new CONTROL in all its output cycles (SECTOR_OFF %b to %b)",
+                       e0, write.old_off, write.new_off));
 
       // landing edges that give exactly these cycles
       foreach (fits[n]) begin
         int landing = write.first_edge + n;
-        for (int k = 0; k < 4; k++)
-          if (seen[k] != outcomes[landing <= e0 - 1][landing <= e0 + 11 + k][k]) fits[n] = 1'b0;
+        if (seen != outcomes[landing <= e0 - 1][landing <= e0 - 1]) fits[n] = 1'b0;
       end
     end
 
-    foreach (fits[n]) if (fits[n]) fitting++;
-    if (fitting == 0)
+    // the first crossing with the new value is pinned from both sides
+    if (old_crossings == 0 || new_crossings == 0)
+      fail($sformatf("the write from edge %0d has %0d crossings with the old value and %0d with the new one around it",
+                     write.first_edge, old_crossings, new_crossings));
+    foreach (fits[n]) if (fits[n]) begin
+      int landing = write.first_edge + n;
+      fitting++;
+      foreach (landing_offsets[row]) if (landing == write.target_e0 + landing_offsets[row]) landing_reached[row]++;
+    end
+    if (fitting == 0) begin
       fail($sformatf("no landing edge from %0d to %0d explains both the SECTOR_OFF and the ACTIVE_SET change",
                      write.first_edge, write.ack_edge));
-    else if (fitting < fits.size())
-      timed_narrowed++;
+    end else begin
+      bit at_token = 1'b0;
+      bit before_token = 1'b0;
+      foreach (fits[n]) if (fits[n])
+        foreach (sector_firsts[i]) begin
+          if (write.first_edge + n == sector_firsts[i] + 3) at_token = 1'b1;
+          if (write.first_edge + n == sector_firsts[i] + 2) before_token = 1'b1;
+        end
+      if (at_token) landing_at_token++;
+      if (before_token) landing_before_token++;
+    end
   endtask
 
-  task automatic timed_sector_write();
+  // One write against a run of steady crossings, aimed at landing edge E0 + offset
+  // of the third. The request is sampled first at edge first_edge, and the
+  // two-flip-flop synchronizer lets the write land two edges after that at the
+  // earliest; the request rises three edges after the call. The run goes on to
+  // c + 5, then drains, and OVERFLOWS must count exactly the overflow words that
+  // left in output cycle 0 of each crossing, old value or new.
+  task automatic landing_write(int offset, int gap);
     timed_write_t write;
+    int from;
+    int burst_edge;
+    int call_edge;
+    int overflows = 0;
+    crossing_outputs_t seen;
     logic [3:0] next_off;
+
+    write_register(ADDR_OVERFLOWS, 32'd0);
+    burst_edge = edge_no;
+    from = sector_firsts.size();
+    sector_traffic_gap = gap;
+    sector_traffic_on = 1'b1;
+    wait (sector_firsts.size() >= from + 3);
+    write.target_e0 = sector_firsts[from + 2] + 3;
+    call_edge = write.target_e0 + offset - 5;
+    if (call_edge <= edge_no) fail($sformatf("landing edge E0%+0d of the crossing at edge %0d aimed at too late", offset, write.target_e0));
+    wait_until_edge(call_edge);
+
     do next_off = 4'(random_below(15)); while (next_off == control_off);
     write.old_off = control_off;
     write.old_set = control_set;
@@ -1081,8 +1113,17 @@
     write.first_edge = write_first_edge;
     write.ack_edge = write_ack_edge;
     timed_writes.push_back(write);
-    // clear of the next write, so that each crossing sees one write at most
-    wait_cycles(20 + random_below(4));
+
+    wait (sector_firsts.size() >= from + 8);
+    sector_traffic_on = 1'b0;
+    drain();
+    // Crossings without hits of their own still give the history's words, so
+    // we wait for the history to empty and count every crossing that started.
+    wait_crossings(4);
+    foreach (start_edges[i])
+      if (start_edges[i] > burst_edge && crossing_seen(start_edges[i] - 15, seen)) overflows += counted_overflows(seen);
+    expect_register(ADDR_OVERFLOWS, 32'(overflows));
+    check_timed_write(write);
   endtask
 
   task automatic test_sector_timing();
@@ -1093,43 +1134,16 @@
     sector_start();
     load_sector_sets();
     idle_noise = 1'b0;
-    // Every sector gives a word in every output cycle, so each SECTOR_OFF
-    // change shows in each cycle. Only sector 0 overflows, which keeps
-    // OVERFLOWS below 255 over a round of writes.
+    // Every sector gives a word in every output cycle, so any change of
+    // SECTOR_OFF or ACTIVE_SET shows in each cycle. Only sector 0 overflows.
     steady_map = sector_map(5, 4, 4, 4);
     sector_traffic_random = 1'b0;
     write_control(1'b1, 6'(STRAIGHT_SET), 4'd8, 1'b0, 4'b0000);
 
-    // back to back, then one and two grid slots between crossings
+    // back to back, then one and two empty grid slots after each crossing
     foreach (gaps[g])
-      for (int round = 0; round < 2; round++) begin
-        int round_edge;
-        int overflows = 0;
-        write_register(ADDR_OVERFLOWS, 32'd0);
-        round_edge = edge_no;
-        sector_traffic_gap = gaps[g];
-        sector_traffic_on = 1'b1;
-        for (int offset = 0; offset < 4 * (gaps[g] + 1); offset++) begin
-          wait_sector_offset(offset);
-          timed_sector_write();
-        end
-        sector_traffic_on = 1'b0;
-        drain();
-
-        // OVERFLOWS from the words of each crossing's output cycle 0, split
-        // crossings included. Crossings without hits of their own still give
-        // the history's words, so we wait for the history to empty and count
-        // every crossing that started (trk_start at E12, quarter 0 at E0 - 3).
-        wait_crossings(4);
-        foreach (start_edges[i])
-          if (start_edges[i] > round_edge && crossing_seen(start_edges[i] - 15, seen)) overflows += counted_overflows(seen);
-        $display("sector_timing: %0d empty slots between crossings, round %0d, %0d overflows counted in output cycle 0",
-                 gaps[g], round, overflows);
-        if (overflows > 255) fail($sformatf("%0d overflows in one round saturate OVERFLOWS", overflows));
-        expect_register(ADDR_OVERFLOWS, 32'(overflows));
-      end
+      foreach (landing_offsets[row]) landing_write(landing_offsets[row], gaps[g]);
     sector_traffic_gap = 0;
-    foreach (timed_writes[i]) check_timed_write(timed_writes[i]);
 
     // between crossings with none in flight: the next crossing takes the new value
     for (int i = 0; i < 3; i++) begin
@@ -1142,28 +1156,27 @@
         fail($sformatf("SECTOR_OFF %b written between crossings: the next crossing does not take it", value));
     end
 
-    $display("sector_timing: %0d SECTOR_OFF writes against crossings, %0d with the landing edge narrowed by the outputs",
-             timed_writes.size(), timed_narrowed);
-    $display("sector_timing: crossings switched at output cycle 1, 2, 3: %0d %0d %0d",
-             timed_splits[1], timed_splits[2], timed_splits[3]);
-
-    // The writes land at every offset against the crossings, so each split
-    // point must have been seen
-    for (int k = 1; k < 4; k++)
-      if (timed_splits[k] == 0) fail($sformatf("no crossing took the new SECTOR_OFF from output cycle %0d on", k));
+    $display("sector_timing: %0d CONTROL writes against crossings, %0d with a possible landing at a token edge, %0d at the edge before one",
+             timed_writes.size(), landing_at_token, landing_before_token);
+    foreach (landing_offsets[row]) begin
+      $display("sector_timing: E0%+0d is a possible landing edge of %0d writes", landing_offsets[row], landing_reached[row]);
+      if (landing_reached[row] == 0) fail($sformatf("no write could land at E0%+0d of its crossing", landing_offsets[row]));
+    end
+    if (landing_at_token == 0 || landing_before_token == 0)
+      fail("no write could land at a token edge or at the edge before one");
     idle_noise = 1'b1;
     check_counters();
   endtask
 
   // ---------------------------------------------------------------------------
-  // CONTROL read-back with SECTOR_OFF, and the release 1.3 ID
+  // CONTROL read-back with SECTOR_OFF, and the release 1.4 ID
 
   task automatic test_sector_registers();
     logic [31:0] data;
     int first;
     sector_start();
-    expect_register(ADDR_ID, {16'h5443, 8'h02, 8'(SEEDS)});
-    if (SEEDS == 40) expect_register(ADDR_ID, 32'h5443_0228);
+    expect_register(ADDR_ID, {16'h5443, 8'h03, 8'(SEEDS)});
+    if (SEEDS == 40) expect_register(ADDR_ID, 32'h5443_0328);
     expect_register(ADDR_CONTROL, {20'b0, MIN_LAYERS_RESET, 8'b0});
 
     // every SECTOR_OFF value beside random other fields; bits 31:16 and RESYNC read 0
@@ -1186,7 +1199,7 @@
     write_register(16'h0006, 32'hffff_ffff);
     write_register(mask_addr(7, 0, 0), 32'h0000_f000);
     expect_register(ADDR_CONTROL, 32'h0000_a000);
-    expect_register(ADDR_ID, {16'h5443, 8'h02, 8'(SEEDS)});
+    expect_register(ADDR_ID, {16'h5443, 8'h03, 8'(SEEDS)});
     write_register(ADDR_CONTROL, 32'h0000_0000);
     expect_register(ADDR_CONTROL, 32'h0000_0000);
 
@@ -1219,9 +1232,10 @@
   // Resets clear SECTOR_OFF
 
   // One reset: 0 rst_n alone, 1 PLL lock loss alone, 2 both. CONTROL is read
-  // in the first cycle after the reset ends, and with place set a crossing
-  // starts there too.
-  task automatic sector_reset(int kind, bit place);
+  // in the first cycle after the reset ends, or with write_first written there
+  // with sectors off and then read, and with place set a crossing starts there
+  // too.
+  task automatic sector_reset(int kind, bit place, bit write_first = 1'b0);
     hit_map_t map = sector_map(1, 5, 2, 6);
     int waited = 0;
     if (kind != 1) begin
@@ -1267,7 +1281,12 @@
       next_slot = edge_no + 7;
     end
     if (kind != 1) rst_n = 1'b1;
-    expect_register(ADDR_CONTROL, {20'b0, MIN_LAYERS_RESET, 8'b0});
+    if (write_first) begin
+      write_control(1'b1, 6'(MIXED_SET), 4'd5, 1'b0, 4'(1 + random_below(15)));
+      check_register(ADDR_CONTROL);
+    end else begin
+      expect_register(ADDR_CONTROL, {20'b0, MIN_LAYERS_RESET, 8'b0});
+    end
   endtask
 
   task automatic test_sector_resets();
@@ -1296,14 +1315,16 @@
       check_counters();
     end
 
-    // in mid-traffic with sectors off
+    // Each reset alone in mid-traffic, with sectors off in CONTROL and in the
+    // crossings in flight. The first access after it reads CONTROL, or writes
+    // it with other sectors off; then every sector must be offered again.
     sector_traffic_random = 1'b1;
     sector_traffic_on = 1'b1;
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 12; i++) begin
       write_control(1'b1, 6'(MIXED_SET), 4'd5, 1'b0, 4'(1 + random_below(15)));
       check_register(ADDR_CONTROL);
       wait_cycles(30 + random_below(40));
-      sector_reset(i % 3, 1'b0);
+      sector_reset(i % 3, 1'b0, (i / 3) % 2 == 1);
       write_control(1'b1, 6'(MIXED_SET), 4'd5);
       wait_cycles(40);
       check_counters();
