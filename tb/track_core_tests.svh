@@ -1013,6 +1013,10 @@
   int landing_at_token = 0;
   int landing_before_token = 0;
 
+  function automatic string landing_name(int offset);
+    return (offset < 0) ? $sformatf("E0%0d", offset) : $sformatf("E0+%0d", offset);
+  endfunction
+
   // ACTIVE_SET and SECTOR_OFF change in one write, so one landing edge L
   // between the raised request and the acknowledge must explain every
   // crossing nearby: a crossing takes both new values if L <= E0 - 1 and
@@ -1101,7 +1105,7 @@
     wait (sector_firsts.size() >= from + 3);
     write.target_e0 = sector_firsts[from + 2] + 3;
     call_edge = write.target_e0 + offset - 5;
-    if (call_edge <= edge_no) fail($sformatf("landing edge E0%+0d of the crossing at edge %0d aimed at too late", offset, write.target_e0));
+    if (call_edge <= edge_no) fail($sformatf("landing edge %s of the crossing at edge %0d aimed at too late", landing_name(offset), write.target_e0));
     wait_until_edge(call_edge);
 
     do next_off = 4'(random_below(15)); while (next_off == control_off);
@@ -1159,8 +1163,8 @@
     $display("sector_timing: %0d CONTROL writes against crossings, %0d with a possible landing at a token edge, %0d at the edge before one",
              timed_writes.size(), landing_at_token, landing_before_token);
     foreach (landing_offsets[row]) begin
-      $display("sector_timing: E0%+0d is a possible landing edge of %0d writes", landing_offsets[row], landing_reached[row]);
-      if (landing_reached[row] == 0) fail($sformatf("no write could land at E0%+0d of its crossing", landing_offsets[row]));
+      $display("sector_timing: %s is a possible landing edge of %0d writes", landing_name(landing_offsets[row]), landing_reached[row]);
+      if (landing_reached[row] == 0) fail($sformatf("no write could land at %s of its crossing", landing_name(landing_offsets[row])));
     end
     if (landing_at_token == 0 || landing_before_token == 0)
       fail("no write could land at a token edge or at the edge before one");
