@@ -4,11 +4,12 @@ SIGNOFF ?= signoff
 CI_LOGS = $(BUILD)/ci
 SIGNOFF_CORES ?= 8
 
-.PHONY: ci signoff formal model-test check-sram-registers check-spares
+.PHONY: ci signoff formal model-test check-sram-registers check-spares rtl-mutants
 ci:
 	$(PYTHON) flow/scripts/run_checks.py --logs $(CI_LOGS) \
 	  "model=$(MAKE) --no-print-directory model-test" \
 	  "handshake_proof=$(MAKE) --no-print-directory formal" \
+	  "rtl_mutants=$(MAKE) --no-print-directory rtl-mutants" \
 	  "sector_finder_function=$(SIGNOFF) run signoff/sector_finder.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_sector_finder_function -j $(SIGNOFF_CORES)" \
 	  "track_core_function=$(SIGNOFF) run signoff/track_core.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_track_core_function -j $(SIGNOFF_CORES)" \
 	  "sector_finder_place=$(MAKE) --no-print-directory place-sector_finder" \
@@ -38,6 +39,7 @@ signoff:
 	  "sram_registers=$(MAKE) --no-print-directory check-sram-registers" \
 	  "clock_cells=$(MAKE) --no-print-directory clock-cells" \
 	  "handshake_proof=$(MAKE) --no-print-directory formal" \
+	  "rtl_mutants=$(MAKE) --no-print-directory rtl-mutants" \
 	  "exit_summary=$(MAKE) --no-print-directory exit-summary EXIT_SUMMARY_SINCE=$(BUILD)/signoff_logs/sector_finder_layout.log"
 
 model-test:
@@ -432,3 +434,33 @@ define clock_cells
 	@grep "clock_cells FAIL" $(CLOCK_CELLS_BUILD)/$(1).log || true
 
 endef
+
+# Mutants of SECTOR_OFF's own RTL lines, each run on the testbench until a run fails,
+# then the proofs of those listed as equivalent. The one-edge-late copy must be
+# refuted by the proof, which shows that the proof tells mutants apart.
+RTL_MUTANTS = $(BUILD)/rtl_mutants
+RTL_MUTANT_SCRIPT = $(PYTHON) flow/scripts/rtl_mutants.py
+RTL_MUTANT_DESIGN = designs/track_core.json
+RTL_MUTANT_THREADS = 4
+RTL_MUTANT_SECONDS = 120
+RTL_MUTANT_REFUTED = c06_one_edge_late
+
+.PHONY: rtl-mutants
+rtl-mutants:
+	rm -rf $(RTL_MUTANTS)
+	$(RTL_MUTANT_SCRIPT) copies --design $(RTL_MUTANT_DESIGN) --build $(BUILD) --rtl $(RTL_DIR) --output $(RTL_MUTANTS)
+	@for mutant in unmutated $$(cat $(RTL_MUTANTS)/names.txt); do \
+	  run=0; \
+	  while read -r plusargs; do \
+	    run=$$((run + 1)); log=$(RTL_MUTANTS)/$$mutant/runs/$$run.log; \
+	    $(call simulate_bench,track_core_tb,$(RTL_MUTANTS)/$$mutant/sources.txt,$(RTL_MUTANTS)/include.txt,$(KIT_CELL_MODELS),$$log,$$plusargs,$(RTL_MUTANT_THREADS),$(RTL_MUTANTS)/$$mutant/cache,$(RTL_MUTANT_SECONDS)); \
+	    verdict=$$($(RTL_MUTANT_SCRIPT) judge $$log) && continue; \
+	    echo "$$mutant: run $$run $$verdict"; \
+	    if [ $$mutant = unmutated ]; then tail -n 5 $$log $$log.messages; exit 1; fi; \
+	    break; \
+	  done < $(RTL_MUTANTS)/plusargs.txt; \
+	  rm -rf $(RTL_MUTANTS)/$$mutant/cache; \
+	done
+	$(RTL_MUTANT_SCRIPT) prove --runs $(RTL_MUTANTS) --rtl $(RTL_DIR) --check formal/crossing_mutant_check.sv \
+	  --expect-fail $(RTL_MUTANT_REFUTED)
+	$(RTL_MUTANT_SCRIPT) summary --runs $(RTL_MUTANTS) --output $(RTL_MUTANTS)/summary.txt
