@@ -1083,11 +1083,11 @@
   endtask
 
   // One write against a run of steady crossings, aimed at landing edge E0 + offset
-  // of the third. The request is sampled first at edge first_edge, and the
-  // two-flip-flop synchronizer lets the write land two edges after that at the
-  // earliest; the request rises three edges after the call. The run goes on to
-  // c + 5, then drains, and OVERFLOWS must count exactly the overflow words that
-  // left in output cycle 0 of each crossing, old value or new.
+  // of the third. The request is sampled first at edge first_edge, four edges
+  // after the call, and the two-flip-flop synchronizer lets the write land two
+  // edges after that at the earliest. The run goes on to c + 5, then drains,
+  // and OVERFLOWS must count exactly the overflow words that left in output
+  // cycle 0 of each crossing, old value or new.
   task automatic landing_write(int offset, int gap);
     timed_write_t write;
     int from;
@@ -1104,7 +1104,7 @@
     sector_traffic_on = 1'b1;
     wait (sector_firsts.size() >= from + 3);
     write.target_e0 = sector_firsts[from + 2] + 3;
-    call_edge = write.target_e0 + offset - 5;
+    call_edge = write.target_e0 + offset - 6;
     if (call_edge <= edge_no) fail($sformatf("landing edge %s of the crossing at edge %0d aimed at too late", landing_name(offset), write.target_e0));
     wait_until_edge(call_edge);
 
@@ -1131,7 +1131,7 @@
   endtask
 
   task automatic test_sector_timing();
-    int gaps [3] = '{0, 1, 2};
+    int gaps [4] = '{0, 0, 1, 2};
     int first;
     crossing_outputs_t seen;
 
@@ -1144,7 +1144,7 @@
     sector_traffic_random = 1'b0;
     write_control(1'b1, 6'(STRAIGHT_SET), 4'd8, 1'b0, 4'b0000);
 
-    // back to back, then one and two empty grid slots after each crossing
+    // back to back twice, then one and two empty grid slots after each crossing
     foreach (gaps[g])
       foreach (landing_offsets[row]) landing_write(landing_offsets[row], gaps[g]);
     sector_traffic_gap = 0;
