@@ -16,19 +16,25 @@ ROUTER = $(ROUTER_EXE) -no_init -threads $(NUM_CORES) -exit
 # CTS_ARGS replaces the flow's own options, its buffer list too, and without a
 # list the builder takes data buffers and inverters from the library. Both
 # levels' trees are built of clock buffers and clock inverters alone.
-CLOCK_TREE_CELLS = $(foreach size,1 2 4 8 16,sky130_fd_sc_hd__clkbuf_$(size) sky130_fd_sc_hd__clkinv_$(size))
-# In the partition, sizes 1 and 2 gave the slowest stages, on the way to the
-# history clock gates, and made the tree 0.38 ns longer than one of sizes 4 to 16.
-PARTITION_TREE_CELLS = $(foreach size,4 8 16,sky130_fd_sc_hd__clkbuf_$(size) sky130_fd_sc_hd__clkinv_$(size))
+# At the top, sizes 1 and 2 became delay stages of up to 0.76 ns with a 0.74 ns
+# edge, over the clock-path slew limit; sizes 4 to 16 gave a tree of 4.41 ns
+# and 0.21 ns of skew at the tree stage, against 4.77 and 0.33 ns.
+CLOCK_TREE_CELLS = $(foreach size,4 8 16,sky130_fd_sc_hd__clkbuf_$(size) sky130_fd_sc_hd__clkinv_$(size))
+# In the partition, inverters of sizes 8 and 16 under a clkbuf_16 root gave the
+# shortest tree of the lists tried; a clock buffer stage costs about 0.45 ns at
+# ss against 0.2 to 0.3 ns for an inverter stage. Sizes 1 and 2 made the tree
+# 0.38 ns longer.
+PARTITION_TREE_CELLS = $(foreach size,8 16,sky130_fd_sc_hd__clkinv_$(size))
 CLOCK_ROOT_CELL = sky130_fd_sc_hd__clkbuf_16
 
 # Options of the router's own, given to the partition's flow
 # The tree builder spends skew on timing unless -max_skew bounds it. Its leaves
-# aim at a slew of 0.22 ns at ss. The length of the tree follows the aim in
-# steps: on the release 1.2 placement aims of 0.19 and 0.2 ns gave trees of
-# 2.0 to 2.1 ns, over the 1.8 ns budget, and 0.21 to 0.26 ns gave 1.56 to
-# 1.62 ns.
-SF_ROUTER_VARS = CTS_ARGS="-max_skew 0.1 -max_slew 0.22 -buf_list {$(PARTITION_TREE_CELLS)} -root_buf $(CLOCK_ROOT_CELL)"
+# aim at a slew of 0.18 ns at ss. With clock cells, aims of 0.14 to 0.22 ns and
+# lists of inverters gave trees of 1.73 to 1.91 ns by the builder's own figure
+# on the release 1.4 placement, this one the shortest. A tree of clock cells
+# stays about 0.3 ns longer than release 1.3's of data inverters, whose fall
+# is faster.
+SF_ROUTER_VARS = CTS_ARGS="-max_skew 0.1 -max_slew 0.18 -buf_list {$(PARTITION_TREE_CELLS)} -root_buf $(CLOCK_ROOT_CELL)"
 
 # Options of the router's own, given to the top's flow
 # Bounding the skew also makes the builder count the partitions' own tree,
