@@ -3,9 +3,10 @@ Design review
 
 The plan of the track core was reviewed twice against the requirements before design work,
 each time by working concrete cases through it, a third time after the layout had
-changed its floorplan, and a fourth time for the compact outline of release 1.1. Every
-fault below held for the plan as it then stood. The fixes are part of the specification and the interface specification, and
-each row names the test or run that covers it.
+changed its floorplan, a fourth time for the compact outline of release 1.1, and a fifth
+time for the changes of release 1.4. Every fault below held for the plan as it then stood.
+The fixes are part of the specification and the interface specification, and each row
+names the test or run that covers it.
 
 First review
 ------------
@@ -280,3 +281,82 @@ figures.
      - None needed: the interface specification lists ``win_first`` with its timing.
      - bench runs test=resync (run 15)
 
+Fifth review: release 1.4
+-------------------------
+
+The review took the specification's sections on ``SECTOR_OFF``, the clock tree and the
+spare cells, and the interface specification, as they stood before run 22.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 10 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A ``RESYNC`` write landing at E0 of crossing c with a ``hit_start`` captured at the
+       same edge: the interface let that start align (order free), which would issue the
+       next token three edges after c's and overwrite c's settings before its partitions
+       take them.
+     - serious
+     - The interface now says that a start captured at the landing edge does not align,
+       which is what the RTL does. The bench still accepts both outcomes there.
+     - bench run test=resync; listed as a weakness in run 22
+   * - 2
+     - The partition's own tree, built of clock cells, reaches its registers in 1.8 to
+       2.0 ns at ss in the trials, over its 1.8 ns budget.
+     - serious
+     - None found within the budget: it stays open with its best figure (run 22). The
+       6.0 ns insertion limit still holds with 1.3 ns to spare.
+     - flat timing and the exit summary (run 22)
+   * - 3
+     - Rise against fall at ss: the mux2_4 (+0.219 ns), the clkbuf_16 root and a
+       clkbuf_8 at an SRAM pin alone add up to +0.26 to +0.28 ns on Liberty's tables,
+       over the 0.25 ns budget, before any trunk stage.
+     - serious
+     - None in the plan: the budget is judged on the extracted layout, where the loaded
+       stages of the tree take back part of it.
+     - ``make clock-cells`` (run 22)
+   * - 4
+     - The specification put the per-sector minimum's load at E5. Loaded there from the
+       token's copy, back-to-back crossings would give crossing c the next crossing's
+       ``SECTOR_OFF``.
+     - minor
+     - The top loads each sector's copy at E4, from the token's copy as it stood before
+       that edge, and the partition takes it at E5; the specification says so.
+     - bench run test=control,sector_timing
+   * - 5
+     - ``ENABLE`` written 0 landing at a token edge: one row of the interface issued the
+       token, another stopped tokens from the landing edge.
+     - minor
+     - The interface says the token at the landing edge is still issued.
+     - bench run test=control
+   * - 6
+     - The partition's group table gave 16 and 14 spares per group where its rows add up
+       to 15 and 13.
+     - minor
+     - Corrected to 15 and 13.
+     - spare check (run 22)
+   * - 7
+     - The top's ``_1`` gate spares reach 200 to 225 um of wire before a 1.3 ns edge at
+       ss, while the plan's reach is 780 um for every type.
+     - minor
+     - None in the plan: the reach is a distance to the nearest spare, and a net longer
+       than a cell's drive takes a ``buf_8`` relay from the same group, as the drive table
+       shows.
+     - spare check (run 22)
+   * - 8
+     - A spare flip-flop up to 222 um from its leaf adds up to 46 fF to that leaf, which
+       slows its registers and its edge.
+     - minor
+     - None in the plan: the clock-path slew check reads every leaf with its spares.
+     - ``make clock-slew`` (run 22)
+   * - 9
+     - A switched-off sector's hits still reach its neighbors' windows, so a noisy cell
+       near its edge can still raise tracks in the sector beside it.
+     - minor
+     - The interface says so, and names masks without those roads as the remedy.
+     - none; documented limit

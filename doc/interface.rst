@@ -580,8 +580,10 @@ value that ``CONTROL`` holds just before the token edge E0, so a crossing is nev
 Inside the core a switched-off sector gets a minimum count of 15 for the crossing, which
 no road reaches, so it finds no candidate. The register port is asynchronous, so software
 cannot choose the crossing, and the setting is meant for a sector that stays noisy or dead
-for many crossings. The table of requests that meet gives the outcome for each landing
-edge.
+for many crossings. A switched-off sector's hits still reach its neighbors' windows as
+shared edge cells, so a sector with noisy cells near its edges can still raise tracks in
+the sectors beside it; masks without those roads are the remedy there. The table of
+requests that meet gives the outcome for each landing edge.
 
 Release 1.3 made the setting in metal, with spare cells that could hold no copy for the
 crossing in flight. There ``SECTOR_OFF`` acted in each output cycle: output cycle k, on
@@ -660,11 +662,12 @@ it says the order is free, the testbench must accept either outcome and nothing 
        token was issued at or before that edge completes with its four output cycles. A
        crossing in progress without a token gets none. The next quarter captured with
        ``hit_start`` and ``hit_valid`` aligns the core, and its crossing is evaluated with
-       the older history cleared. A ``hit_start`` captured at the landing edge itself may
-       or may not align (order free).
+       the older history cleared. A ``hit_start`` captured at the landing edge itself does
+       not align, so tokens stay at least four edges apart.
    * - ``ENABLE`` written 0 during traffic
-     - Tokens stop from the landing edge, and crossings with a token complete. The first
-       token after ``ENABLE`` returns to 1 clears the older history.
+     - Tokens stop after the landing edge: a token due at the landing edge itself is still
+       issued, as ``CONTROL`` held 1 just before it. Crossings with a token complete. The
+       first token after ``ENABLE`` returns to 1 clears the older history.
    * - Register request across a reset
      - A request raised before or during reset and still high when reset ends is executed
        after reset, again if it had been performed. Writes repeat to the same value, a

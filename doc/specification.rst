@@ -282,9 +282,11 @@ and the PLL aligns every chip's port registers to it.
 The token is issued at E0 of every aligned crossing while ``ENABLE`` is 1. It samples
 ``ACTIVE_SET``, ``MIN_LAYERS`` and ``SECTOR_OFF``, which travel with it through its delay
 line, so a crossing never mixes two mask sets, two minimums or two sets of silenced
-sectors. ``SECTOR_OFF`` is needed only until the partitions take their minimum at E5,
-where each sector's copy of ``min_layers`` is set to 15 or to ``MIN_LAYERS``, so one copy
-per token is enough, as for the other two. The mask addresses, ``mask_first``,
+sectors. The top sets each sector's copy of ``min_layers`` to 15 or to ``MIN_LAYERS`` at
+E4, from the token's copy as it stood before that edge, and the partitions take it at E5.
+The token's copy of ``SECTOR_OFF`` is therefore needed from E0 to E4 only, and the next
+token, four edges later at the earliest, may replace it at E4 itself, so one copy per
+token is enough, as for the other two. The mask addresses, ``mask_first``,
 ``win_load``, ``win_first``, ``min_layers``, the merger and ``trk_start`` all run from that
 delay line, and the window's layer pair index travels with the hits. A resynchronization
 can therefore drop the crossing in progress, which gets no token, but never cuts an
@@ -1388,8 +1390,8 @@ Every group holds one tie cell (``conb_1``) and the cells of its kind.
      - 1, 1
      - 2, 4
    * - Spares
-     - 16
-     - 14
+     - 15
+     - 13
      - 14
      - 27
 
