@@ -8,6 +8,7 @@ SIGNOFF_CORES ?= 8
 ci:
 	$(PYTHON) flow/scripts/run_checks.py --logs $(CI_LOGS) \
 	  "model=$(MAKE) --no-print-directory model-test" \
+	  "testbench_lock=$(MAKE) --no-print-directory tb-lock-check" \
 	  "handshake_proof=$(MAKE) --no-print-directory formal" \
 	  "rtl_mutants=$(MAKE) --no-print-directory rtl-mutants" \
 	  "sector_finder_function=$(SIGNOFF) run signoff/sector_finder.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_sector_finder_function -j $(SIGNOFF_CORES)" \
@@ -45,6 +46,15 @@ signoff:
 
 model-test:
 	$(PYTHON) -m pytest -q model
+
+# Release 1.4's testbench, locked after its release: a later change of tb/ needs a
+# new function, and then a new lock written with make tb-lock
+TB_LOCK = signoff/testbench.lock
+.PHONY: tb-lock tb-lock-check
+tb-lock:
+	$(PYTHON) flow/scripts/file_lock.py write --folder tb --lock $(TB_LOCK)
+tb-lock-check:
+	$(PYTHON) flow/scripts/file_lock.py check --folder tb --lock $(TB_LOCK)
 
 # The proof runs in the build folder; sby copies the sources it lists.
 formal:
