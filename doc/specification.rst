@@ -1026,9 +1026,9 @@ Liberty), and unequal edges at two registers become skew that the tree builder d
 see on estimated wires. The limit bounds that to about 0.12 ns above the leaves' aim of
 about 0.2 ns, and it binds the trunk nets, which only Liberty's 1.5 ns held before. Release
 1.1 read 0.384 ns at the top and 0.317 ns in the partition at worst at ss. The tree builder
-aims the leaves of the partition at 0.22 ns and those of the top at 0.14 ns. Both trees'
+aims the leaves of the partition at 0.18 ns and those of the top at 0.14 ns. Both trees'
 lengths jump between neighboring aims, and the aims are those that gave the shortest trees
-on the final placements (run 17). ``make clock-slew`` reads the slew at every pin of the
+on the final placements (runs 17 and 22). ``make clock-slew`` reads the slew at every pin of the
 clock network (tree cells' inputs and outputs, clock gates, the clock mux, register and
 macro clock pins) flat and on the partition alone, in both modes at ss and ff, and fails
 where one is over the limit. The worst at ss is 0.344 ns, at the input of a tree buffer in
@@ -1042,9 +1042,12 @@ the one clock mux. Their rising and falling delays are close to equal, so the hi
 low phases reach the pins nearly as the PLL gives them. Release 1.3's trees, built from
 the library's data buffers and inverters, held 273 of them at the top beside 122 clock
 cells, and 172 in the partition, whose only clock cells were its four clock gates (run
-21). The tree builder now takes a list of clock cells at both levels (sizes 4 to 16 in
-the partition, where sizes 1 and 2 made the slowest stages on the way to the history
-gates), and the feedback leaf and the SRAM clock leaves are clock cells.
+21). The tree builder now takes a list of clock cells at both levels: at the top clock
+buffers and inverters of sizes 4 to 16, since sizes 1 and 2 became delay stages with
+edges of up to 0.74 ns, and in the partition clock inverters of sizes 8 and 16 under a
+``clkbuf_16`` root, because a ``clkbuf_16`` stage costs about 0.45 ns at ss where a
+``clkinv_16`` stage costs 0.2 to 0.3 ns. The feedback leaf and the SRAM clock leaves are
+clock cells.
 ``make clock-cells`` fails where a clock network carries any other cell. On release
 1.3's layout it fails with 962 such cells over both levels and the four partitions.
 
@@ -1199,7 +1202,7 @@ plan leaves open:
   the leaf that brings it nearest the registers' mean (below).
 * Feedback leaf: placed by script beside the westernmost hit port register (below).
 * Partition: the root stands at the clock pin, the history gate copies are placed by
-  script among their registers, and the builder builds the rest.
+  script among their registers, and the builder builds the rest of inverters.
 
 Partition's own tree. The partition clock pin drives the root of 1,229 ungated registers
 and the history clock gate, copied into two columns of the 1,536 history registers by x

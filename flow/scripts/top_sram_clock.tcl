@@ -152,7 +152,8 @@ proc feed_arrival {net scene} {
 
 # Feeds a pin's buffer from net, through a delay cell if one is named, and
 # gives {net delay_master error arrival} at the pin. The trial's delay cell,
-# if any, is named after the buffer and replaced on each call.
+# if any, is named after the buffer and replaced on each call. Its output net
+# takes another name, since a netlist may not give a net and a cell one name.
 proc try_feed {buffer pin_name net delay_master scene mean} {
   set block [ord::get_db_block]
   set name "[$buffer getName]_delay"
@@ -161,9 +162,9 @@ proc try_feed {buffer pin_name net delay_master scene mean} {
   if {$delay ne "NULL"} {
     odb::dbInst_destroy $delay
   }
-  set delay_net [$block findNet $name]
+  set delay_net [$block findNet "${name}ed"]
   if {$delay_net eq "NULL"} {
-    set delay_net [odb::dbNet_create $block $name]
+    set delay_net [odb::dbNet_create $block "${name}ed"]
     $delay_net setSigType CLOCK
   }
   if {[$input getNet] ne "NULL"} {
