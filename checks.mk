@@ -193,7 +193,7 @@ CAPTURE_TOP_RUN ?= $(FLAT_TOP_RUN)
 CAPTURE_PARTITION_RUN ?= $(FLAT_PARTITION_RUN)
 CAPTURE_CORNERS ?= ss_100C_1v60 ff_n40C_1v95
 CAPTURE_THREADS = 2
-CAPTURE_MUX_PIN = u_clock_mux.u_cell/X
+CAPTURE_MUX_PIN = u_clock_mux.u_inverter/Y
 # Both sets clock the same tree after the mux, so its arrivals may differ only by the
 # slew that each source leaves at the mux output.
 CAPTURE_ARRIVAL_LIMIT = 0.01
@@ -416,6 +416,8 @@ CLOCK_CELLS_CLOCK_MASTERS = *__clkbuf_* *__clkinv_* *__clkdlybuf4s* *__sdlclkp_*
 CLOCK_CELLS_MUX = u_clock_mux.u_cell
 CLOCK_CELLS_PORTS = test_clk
 CLOCK_CELLS_DATA_MASTERS = *__buf_* *__bufbuf_* *__inv_* *__bufinv_*
+# the specification's budget for rise against fall, derived from the half-cycle read
+CLOCK_CELLS_RISE_FALL_LIMIT = 0.25
 # rows that every session must leave in the summary
 CLOCK_CELLS_ROWS = "cells top" "cells partition" "rise-fall sram" "rise-fall capture" "shares"
 
@@ -443,6 +445,7 @@ define clock_cells
 	CLOCK_CELLS_SRAM_CELL=$(SRAM_MACRO) CLOCK_CELLS_SRAM_PINS="$(CLOCK_CELLS_SRAM_PINS)" \
 	CLOCK_CELLS_CLOCK_MASTERS="$(CLOCK_CELLS_CLOCK_MASTERS)" CLOCK_CELLS_DATA_MASTERS="$(CLOCK_CELLS_DATA_MASTERS)" \
 	CLOCK_CELLS_MUX=$(CLOCK_CELLS_MUX) CLOCK_CELLS_PORTS="$(CLOCK_CELLS_PORTS)" \
+	CLOCK_CELLS_RISE_FALL_LIMIT=$(CLOCK_CELLS_RISE_FALL_LIMIT) \
 	  timeout 900 $(STA_EXE) -no_init -no_splash -threads $(CLOCK_CELLS_THREADS) -exit flow/scripts/clock_cells.tcl \
 	  > $(CLOCK_CELLS_BUILD)/$(1).log 2>&1
 	@grep "clock_cells FAIL" $(CLOCK_CELLS_BUILD)/$(1).log || true

@@ -37,7 +37,8 @@ proc stop {message} {
 # inputs
 foreach name {CLOCK_CELLS_LIBERTY CLOCK_CELLS_NETLISTS CLOCK_CELLS_TOP CLOCK_CELLS_SDC CLOCK_CELLS_TOP_SPEF
   CLOCK_CELLS_PARTITION_SPEF CLOCK_CELLS_PARTITION_INSTANCES CLOCK_CELLS_CLOCK CLOCK_CELLS_SRAM_CELL
-  CLOCK_CELLS_SRAM_PINS CLOCK_CELLS_CLOCK_MASTERS CLOCK_CELLS_DATA_MASTERS CLOCK_CELLS_MUX CLOCK_CELLS_PORTS} {
+  CLOCK_CELLS_SRAM_PINS CLOCK_CELLS_CLOCK_MASTERS CLOCK_CELLS_DATA_MASTERS CLOCK_CELLS_MUX CLOCK_CELLS_PORTS
+  CLOCK_CELLS_RISE_FALL_LIMIT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     stop "no $name given"
   }
@@ -501,10 +502,22 @@ proc statistics {names} {
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
+# Each group's worst figure, either sign, is held to the specification's budget.
+set budget $::env(CLOCK_CELLS_RISE_FALL_LIMIT)
+if {![string is double -strict $budget] || $budget <= 0} {
+  stop "rise-against-fall budget '$budget' is not a positive number"
+}
 foreach {group label} {"SRAM clock pins" sram "capture registers" capture} {
-  lassign [statistics [dict get $groups $group]] count worst at average lowest highest
-  lappend lines [format "rise-fall %-7s pins %4d worst %6.3f ns mean %6.3f from %6.3f to %6.3f, worst at %s" \
-    $label $count $worst $average $lowest $highest $at]
+  set figures [statistics [dict get $groups $group]]
+  if {$figures eq ""} {
+    stop "no rise-against-fall figure for the $group"
+  }
+  lassign $figures count worst at average lowest highest
+  lappend lines [format "rise-fall %-7s pins %4d worst %6.3f ns mean %6.3f from %6.3f to %6.3f, worst at %s, budget %.3f" \
+    $label $count $worst $average $lowest $highest $at $budget]
+  if {abs($worst) > $budget} {
+    fail [format "rise against fall %.3f ns at %s, over the budget of %.3f ns" $worst $at $budget]
+  }
 }
 
 # shares along the paths to the measured pins, by cell and by master

@@ -171,6 +171,22 @@ def flat_sessions(inputs, path, keys=2):
 
 # The session judges only the limits that make gave it, so a figure is held to its
 # target here as well; a session's pass alone would let an unset limit read as met.
+# Findings of a flat session on the clock-tree limits, which lines of their own judge
+# again from the figures; any other finding fails every line of its session.
+OWN_LINE_FINDINGS = (
+    re.compile(r"^\S+ own tree [\d.]+ ns from \S+ to its latest register, limit [\d.]+$"),
+    re.compile(r"^clock reaches \S+ at [\d.]+ ns, limit [\d.]+$"),
+    re.compile(r"^insertion [\d.]+ ns at \S+, limit [\d.]+$"),
+    re.compile(r"^skew [\d.]+ ns from \S+ to \S+, limit [\d.]+$"),
+    re.compile(r"^feedback tap -?[\d.]+ ns from the mean arrival at the hit port registers, limit [\d.]+$"),
+)
+
+
+def judged_by_own_lines(findings):
+    items = [item.strip() for item in findings.split(";") if item.strip()]
+    return bool(items) and all(any(pattern.match(item) for pattern in OWN_LINE_FINDINGS) for item in items)
+
+
 def flat_figure(inputs, path, mode, corner, name, text, within):
     sessions = flat_sessions(inputs, path)
     if (mode, corner) not in sessions:
@@ -178,7 +194,7 @@ def flat_figure(inputs, path, mode, corner, name, text, within):
     figures, passed, findings = sessions[(mode, corner)]
     if name not in figures:
         raise Unread(f"no {name} in the {mode} {corner} line of {path}")
-    if not passed:
+    if not passed and not judged_by_own_lines(findings):
         return text(figures[name]), False, f"the {mode} {corner} session failed: {findings}"
     if not within(figures[name]):
         return text(figures[name]), False, f"{name} {figures[name]:g} is outside the target"
