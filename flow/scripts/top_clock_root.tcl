@@ -62,39 +62,24 @@ foreach iterm [$pll_clock getITerms] {
 if {[llength $mux] != 1} {
   error "top_clock_root: the PLL's CLK drives [llength $mux] cells, expected the clock mux alone"
 }
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  error "top_clock_root: [$inst getName] drives no net"
-}
-
-# The mux inverts, and its clock inverter follows it.
-set inverter {}
-foreach iterm [[output_net $mux] getITerms] {
-  if {[$iterm getInst] ne $mux} {
-    lappend inverter [$iterm getInst]
+set core_clock {}
+foreach iterm [$mux getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set core_clock [$iterm getNet]
   }
 }
-if {[llength $inverter] != 1 || ![string match "*__clkinv_*" [[$inverter getMaster] getName]]} {
-  error "top_clock_root: the clock mux drives [llength $inverter] cells, expected its clock inverter alone"
-}
-set core_clock [output_net $inverter]
 
-# All three stand a routing cell clear of the keep-out's edge: beside it, the PLL's
+# Both stand a routing cell clear of the keep-out's edge: beside it, the PLL's
 # clock output turning east out of the halo's corridor found too few tracks.
 lassign $::floorplan(keepout) keep_x1 keep_y1 keep_x2 keep_y2
 set corner_x [expr {round(($keep_x2 + 1.0) * $dbu)}]
 set corner_y [expr {round(($keep_y2 + 8.0) * $dbu)}]
 set next_x [place_firm $mux $corner_x $corner_y]
-set next_x [place_firm $inverter $next_x $corner_y]
 
 # Root buffer on the core clock, beside the mux; the tree is built from its output.
 set root [insert_buffer -net [$core_clock getName] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
   -buffer_name clock_root -net_name clock_root]
 set root [$block findInst [get_full_name $root]]
 place_firm $root $next_x $corner_y
-set_dont_touch [list [$mux getName] [$inverter getName] [$root getName]]
-puts "top_clock_root: [$mux getName], [$inverter getName] and [$root getName] at the keep-out's northeast corner"
+set_dont_touch [list [$mux getName] [$root getName]]
+puts "top_clock_root: [$mux getName] and [$root getName] at the keep-out's northeast corner"

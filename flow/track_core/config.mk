@@ -48,7 +48,7 @@ export MAX_ROUTING_LAYER = met5
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/track_core/post_global_place.tcl
 export SPARE_PLAN = $(PROJECT_ROOT)/flow/track_core/spares.json
-export CLOCK_ROOT = u_clock_mux.u_inverter/Y
+export CLOCK_ROOT = u_clock_mux.u_cell/X
 
 # Placement
 # The south band's window and hit port registers and the SRAM channels' buffers
