@@ -5,11 +5,13 @@
 # data north and south on met2 and met4, which keep nothing back: with the
 # scan chains two met2 edges there ran 2 tracks over a 5% reserve while
 # both still had free tracks. met3 reaches no cell pin, only the SRAMs' side
-# pins, so it keeps 5%: with the SRAM pin buffers, 10% left one track over at
-# a channel's north mouth.
+# pins, so it keeps nothing back either: with the SRAM pin buffers 10% left one
+# track over at a channel's north mouth, and with release 1.4's netlist 5% left
+# two edges of the mask band above partition 2, where the mask rows run east
+# and west, one track over.
 set_global_routing_layer_adjustment met1 0.2
 set_global_routing_layer_adjustment met2 0.0
-set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met3 0.0
 set_global_routing_layer_adjustment met4 0.0
 set_global_routing_layer_adjustment met5 0.0
 
