@@ -16,10 +16,13 @@ ROUTER = $(ROUTER_EXE) -no_init -threads $(NUM_CORES) -exit
 # CTS_ARGS replaces the flow's own options, its buffer list too, and without a
 # list the builder takes data buffers and inverters from the library. Both
 # levels' trees are built of clock buffers and clock inverters alone.
-# At the top, sizes 1 and 2 became delay stages of up to 0.76 ns with a 0.74 ns
-# edge, over the clock-path slew limit; sizes 4 to 16 gave a tree of 4.41 ns
-# and 0.21 ns of skew at the tree stage, against 4.77 and 0.33 ns.
-CLOCK_TREE_CELLS = $(foreach size,4 8 16,sky130_fd_sc_hd__clkbuf_$(size) sky130_fd_sc_hd__clkinv_$(size))
+# At the top, clock inverters of sizes 8 and 16 under the clkbuf_16 root: each
+# inverter's rise against fall is turned over by the next, while clock buffers'
+# add up, and with the mux2_4 a tree of buffers put 0.26 ns of rise against fall
+# on the SRAM clock pins at ss, over their 0.25 ns budget; the inverters took it
+# to 0.20 ns. They also gave the shortest tree of the lists tried, 4.04 ns at
+# the tree stage. Sizes 1 and 2 became delay stages with 0.74 ns edges.
+CLOCK_TREE_CELLS = $(foreach size,8 16,sky130_fd_sc_hd__clkinv_$(size))
 # In the partition, inverters of sizes 8 and 16 under a clkbuf_16 root gave the
 # shortest tree of the lists tried; a clock buffer stage costs about 0.45 ns at
 # ss against 0.2 to 0.3 ns for an inverter stage. Sizes 1 and 2 made the tree
@@ -43,9 +46,10 @@ SF_ROUTER_VARS = CTS_ARGS="-max_skew 0.1 -max_slew 0.18 -buf_list {$(PARTITION_T
 # routing took up the whole bound and it built trees of 5.7 to 5.9 ns, which
 # put the partition clock pins past their 3.8 ns (run 14); 0.3 and 0.4 ns gave
 # the same tree on the compact outline. The flat design's limit stays 0.7 ns.
-# The leaves aim at 0.16 ns at ss, the libraries' pace, which the builder took
-# before the constraints gave a clock-path slew limit.
-TC_ROUTER_VARS = CTS_ARGS="-max_skew 0.3 -max_slew 0.14 -buf_list {$(CLOCK_TREE_CELLS)} -root_buf $(CLOCK_ROOT_CELL)"
+# The leaves aim at 0.18 ns at ss: with these inverters that aim gave a tree of
+# 4.04 ns at the tree stage, against 4.72 ns at 0.14 ns and 4.41 to 5.04 ns for
+# lists with clock buffers.
+TC_ROUTER_VARS = CTS_ARGS="-max_skew 0.3 -max_slew 0.18 -buf_list {$(CLOCK_TREE_CELLS)} -root_buf $(CLOCK_ROOT_CELL)"
 
 # The router's own option for a metal-only change: antenna violations of the
 # changed nets are cured with metal bridges alone, never with added cells.
