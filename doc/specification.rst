@@ -1042,12 +1042,12 @@ the one clock mux. Their rising and falling delays are close to equal, so the hi
 low phases reach the pins nearly as the PLL gives them. Release 1.3's trees, built from
 the library's data buffers and inverters, held 273 of them at the top beside 122 clock
 cells, and 172 in the partition, whose only clock cells were its four clock gates (run
-21). The tree builder now takes a list of clock cells at both levels: at the top clock
-buffers and inverters of sizes 4 to 16, since sizes 1 and 2 became delay stages with
-edges of up to 0.74 ns, and in the partition clock inverters of sizes 8 and 16 under a
-``clkbuf_16`` root, because a ``clkbuf_16`` stage costs about 0.45 ns at ss where a
-``clkinv_16`` stage costs 0.2 to 0.3 ns. The feedback leaf and the SRAM clock leaves are
-clock cells.
+21). The tree builder now takes a list of clock cells at both levels: clock inverters
+of sizes 8 and 16 under a ``clkbuf_16`` root. A ``clkbuf_16`` stage costs about 0.45 ns
+at ss where a ``clkinv_16`` stage costs 0.2 to 0.3 ns, and each inverter's rise against
+fall is turned over by the next one, where clock buffers' add up (see Rise against fall).
+Sizes 1 and 2 became delay stages with edges of up to 0.74 ns in the trials. The feedback
+leaf and the SRAM clock leaves are clock cells.
 ``make clock-cells`` fails where a clock network carries any other cell. On release
 1.3's layout it fails with 962 such cells over both levels and the four partitions.
 
@@ -1106,6 +1106,10 @@ Every candidate lengthens the high phase, and the inverting muxes with a clock i
 behind them gain at most 0.03 ns at ss over ``mux2_4``. The mux is ``mux2_4``: it halves
 ``mux2_1``'s figure at ss, is as good at ff, and keeps the mux one cell, which the
 constraints, the capture check and the clock-cells check name (``u_clock_mux.u_cell``).
+A trial layout with ``mux2i_4`` and a ``clkinv_2`` took the mux's share at the measured
+pins from 0.210 to 0.116 ns, but the tree of clock buffers then built behind it added
++0.088 ns, and its worst SRAM clock pin read 0.297 ns (run 22), so the tree's cells, not
+the mux, decided the figure.
 From ``A1`` (``test_clk``, 0.274 ns of slew at ss) it gives +0.198 ns at ss against
 ``mux2_1``'s +0.430 ns. Larger inverters behind ``mux2i`` give larger figures, because
 the mux then drives a heavier load with its weaker rising edge.
@@ -1206,13 +1210,31 @@ plan leaves open:
 
 Partition's own tree. The partition clock pin drives the root of 1,229 ungated registers
 and the history clock gate, copied into two columns of the 1,536 history registers by x
-before the tree is built. Built of clock cells, the tree's length is set by the gated
-branch, and the builder reached the registers in 2.0 ns at ss with one or four copies and
-1.88 ns with two, on placement estimates (release 1.4 trials, listed in their run
-record). In release 1.0 the single history gate and the builder's choice of
-non-inverting data buffers put u_sector1's tree 4 ps over its 1.8 ns (run 13). With four
-copies, data cells and a leaf aim of 0.22 ns the builder reached the registers in 1.52 to
-1.54 ns before repair (run 17), and flat timing reads the own tree in the table below.
+before the tree is built. With data cells the builder reached the registers in 1.52 to
+1.54 ns before repair (run 17), 1.591 ns in flat timing (run 20). Built of clock cells the
+tree misses its 1.8 ns budget: flat timing reads about 2.0 ns at ss (run 22), and the
+budget stays open. The gated branch sets the tree's length: the root ``clkbuf_16`` (0.36
+ns), the gate (0.40 ns), the gated tree's own ``clkbuf_16`` root (0.43 ns) and two
+inverter stages, and the builder pads the ungated branch to it. The release 1.4 trials on
+the final placement, by the builder's own figure, which leaves out the late derate and the
+routed wires:
+
+* Cell lists and leaf aims: clock buffers and inverters of sizes 4 to 16, inverters alone,
+  an inverter root, and aims of 0.14 to 0.26 ns gave 1.73 to 2.1 ns; inverters of sizes 8
+  and 16 under a ``clkbuf_16`` root at 0.18 ns gave the shortest, 1.73 ns.
+* Gate copies: one, two, three and four columns, 2 x 2, 4 x 4, 6 x 4 and 8 x 6 copies, with
+  the builder's own gate cloning, gave 1.73 to 2.2 ns; with 48 or 64 copies driving their
+  registers directly the gates' edges reached 0.66 to 1.2 ns, over the 0.5 ns limit.
+* A tree of our own, clock inverters in quarters under a ``clkbuf_16`` at the pin with
+  the gates on its trunk, reached the ungated registers in 1.65 to 1.80 ns on placement
+  estimates, and the gated ones no sooner than 2.7 ns through the gate's weak drive.
+* The gates on the clock pin's own net, and an inverter pair behind each gate, made the
+  tree longer (2.2 ns).
+
+Release 1.3's tree reached the registers 0.3 ns sooner because its data inverters fall
+much faster than a clock inverter (an ``inv_12`` stage took 0.21 ns at 0.18 pF in release
+1.3's tree, a ``clkinv_16`` stage 0.33 ns at 0.22 pF in release 1.4's).
+The chip-level limit on insertion, 6.0 ns, holds with over 1 ns to spare.
 
 The tree has 391 buffers, inverters and gate copies at the top, with the root, the
 feedback leaf and the 16 SRAM clock buffers, none of which took a delay cell (run 18).
