@@ -193,7 +193,7 @@ CAPTURE_TOP_RUN ?= $(FLAT_TOP_RUN)
 CAPTURE_PARTITION_RUN ?= $(FLAT_PARTITION_RUN)
 CAPTURE_CORNERS ?= ss_100C_1v60 ff_n40C_1v95
 CAPTURE_THREADS = 2
-CAPTURE_MUX_PIN = u_clock_mux.u_inverter/Y
+CAPTURE_MUX_PIN = u_clock_mux.u_cell/X
 # Both sets clock the same tree after the mux, so its arrivals may differ only by the
 # slew that each source leaves at the mux output.
 CAPTURE_ARRIVAL_LIMIT = 0.01
