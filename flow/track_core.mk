@@ -245,6 +245,14 @@ $(TC_BUILD)/final.png: $(TC_BUILD)/final_image.inputs
 	  flow/scripts/top_image.tcl > $(TC_BUILD)/final_image.log 2>&1 && test -s $@ \
 	  || { tail -20 $(TC_BUILD)/final_image.log; exit 1; }
 
+# Small routed picture for the README, copied to runs/images by hand with each release
+.PHONY: picture-track_core
+picture-track_core: $(TC_BUILD)/final.done
+	IMAGE_LEFS="$(TECH_LEF) $(CELL_LEF) $(TC_LEFS)" IMAGE_DEF=$(TC_FINAL)/track_core.def IMAGE_PNG=$(TC_BUILD)/readme.png \
+	IMAGE_WIDTH=800 IMAGE_ROUTED=1 QT_QPA_PLATFORM=offscreen timeout 900 openroad -gui -no_init -no_splash \
+	  flow/scripts/top_image.tcl > $(TC_BUILD)/readme_image.log 2>&1 && test -s $(TC_BUILD)/readme.png \
+	  || { tail -20 $(TC_BUILD)/readme_image.log; exit 1; }
+
 # Routed top's cells with the spare groups marked
 $(TC_BUILD)/spares.png: $(TC_BUILD)/final_image.inputs
 	IMAGE_LEFS="$(TECH_LEF) $(CELL_LEF) $(TC_LEFS)" IMAGE_DEF=$(TC_FINAL)/track_core.def IMAGE_PNG=$@ \
