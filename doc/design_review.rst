@@ -310,15 +310,17 @@ spare cells, and the interface specification, as they stood before run 22.
        2.0 ns at ss in the trials, over its 1.8 ns budget.
      - serious
      - None found within the budget: it stays open with its best figure (run 22). The
-       6.0 ns insertion limit still holds with 1.3 ns to spare.
+       6.0 ns insertion limit still holds, at 4.144 ns.
      - flat timing and the exit summary (run 22)
    * - 3
      - Rise against fall at ss: the mux2_4 (+0.219 ns), the clkbuf_16 root and a
        clkbuf_8 at an SRAM pin alone add up to +0.26 to +0.28 ns on Liberty's tables,
        over the 0.25 ns budget, before any trunk stage.
      - serious
-     - None in the plan: the budget is judged on the extracted layout, where the loaded
-       stages of the tree take back part of it.
+     - The top's tree is built of clock inverters, each of whose rise against fall the next
+       one turns over, and the check judges the budget on the extracted layout: the worst
+       SRAM clock pin reads +0.203 ns at ss (run 22). A tree of clock buffers read up to
+       +0.297 ns in the trials.
      - ``make clock-cells`` (run 22)
    * - 4
      - The specification put the per-sector minimum's load at E5. Loaded there from the

@@ -2,11 +2,11 @@ Track core integration notes
 ============================
 
 ``track_core`` is a hard block of 2,590.72 x 2,118.88 um in sky130 (sky130hd cells). This
-note describes release 1.2 (commit 7fe1b54, run 19, whose layout equals run 18's, from
-which the figures below are taken) and release 1.3, which is 1.2 with ``SECTOR_OFF`` made
-in metal: its differences, figures and masks are in the section Release 1.3 (runs 20 and
-21). Where 1.3 is not named, the figures hold for both. Release 1.4, which is not yet
-signed off, keeps release 1.3's outline, pins and abstract (section Release 1.4). The
+note describes release 1.4 (commit b11477c, run 22), which is not signed off because the
+partition's own clock tree is over its budget (section Estimates and known limits).
+Sections that give earlier figures
+name their runs, and the section Release 1.3 keeps that release's change in metal. Release
+1.4 keeps release 1.3's outline, pins and abstract (section Release 1.4). The
 block holds four copies of the sector partition, eight mask SRAMs and the analog team's
 PLL, and runs at 84.8 MHz from the PLL, which multiplies the 21.2 MHz reference ``clk_ref``
 by four. The floorplan and the clock tree are described in the Track core specification,
@@ -173,8 +173,8 @@ so the PLL aligns the hit port registers with ``clk_ref``. The leaf is sized so 
 arrival at ``FB`` meets the mean clock arrival at the 258 hit port registers. The offset
 between the two, each taken midway between early and late arrival, is measured at ss and
 ff by the flow's clock report on every layout and by flat timing on the sign-off
-parasitics. Its limit is 250 ps, and flat timing gave +13 ps at ss and -11 ps at ff
-(run 18). The chip has nothing to add for it.
+parasitics. Its limit is 250 ps, and flat timing gave +47 ps at ss and +7 ps at ff
+(run 22). The chip has nothing to add for it.
 
 Two of the PLL's pins face the chip directly. ``clk_ref`` reaches ``REF`` through about
 40 um of met2 with no buffer, so the chip's driver must meet ``REF``'s 0.5 ns maximum
@@ -239,16 +239,15 @@ Top ports.
      - 0 to 20 ns after a ``test_clk`` edge
      - 0 / 20 ns
 
-In the block's sign-off the worst register path keeps +1.492 ns of setup (an SRAM read
-into the register port's read data, func at ss, an estimate) and the worst port path
-+0.089 ns of input hold (``hit_data[150]``, func at ff) (run 18).
+In the block's sign-off the worst path keeps +1.152 ns of setup at ss and +0.068 ns of
+hold at ff (run 22; +1.492 and +0.089 ns in run 18).
 
 The ``func`` timing view counts every arc from the core clock's edge at the PLL output and
 names ``clk_ref`` as its clock pin, because the PLL has no arc that the view could follow.
 On silicon the PLL puts that edge ahead of the reference edge by the arrival at ``FB``. To
 time the view, give ``clk_ref`` the core period, 11.792 ns, and a source latency of minus
 that arrival at the same corner, as the Track core interface, section Hand-off views,
-describes. For the release 1.2 layout (run 18):
+describes. For release 1.4 (run 22; release 1.2 and 1.3 gave 3.655, 1.998 and 1.327 ns):
 
 .. list-table::
    :header-rows: 1
@@ -258,14 +257,14 @@ describes. For the release 1.2 layout (run 18):
      - Arrival at ``FB``
      - ``clk_ref`` source latency
    * - ss_100C_1v60
-     - 3.655 ns
-     - -3.655 ns
+     - 3.783 ns
+     - -3.783 ns
    * - tt_025C_1v80
-     - 1.998 ns
-     - -1.998 ns
+     - 2.151 ns
+     - -2.151 ns
    * - ff_n40C_1v95
-     - 1.327 ns
-     - -1.327 ns
+     - 1.452 ns
+     - -1.452 ns
 
 The port budgets already count from the registers' mean clock arrival, which the PLL aligns
 with ``clk_ref``, so each port delay on ``clk_ref`` must include that latency
@@ -561,10 +560,15 @@ and SRAMs stay release 1.3's, so the chip's floorplan and the abstracts it holds
 change. ``make footprint`` checks this at the end of ``make signoff``: it compares each
 level's final DEF (DIEAREA, PINS, the macro COMPONENTS and the PLL's hard blockage) and
 abstract (MACRO SIZE and every PIN's shapes and layers) with a build of release 1.3's
-commit and fails on any difference. The antenna figures of the abstract's pins are left
-out of the comparison, because they follow the wiring inside the block. The timing views,
-parasitics and netlists are new, and the figures of this note stay release 1.3's until
-release 1.4 is signed off.
+commit and fails on any difference. In run 22 nothing differs: 671 partition pins, 506 top
+pins and 13 macros. The antenna figures of the abstract's pins are left out of the
+comparison, because they follow the wiring inside the block.
+
+The timing views, parasitics and netlists are new. Both levels' clock trees are now built
+of clock cells alone, which makes the top's tree shorter (insertion 4.144 ns at ss
+against 4.216 ns) and the partition's longer (2.025 ns against 1.591 ns), so the
+partitions' registers sit later against the top's within the same skew limit. Flat timing
+gives +1.152 ns of setup at ss and +0.058 ns of hold at ff (run 22).
 
 Release 1.3: sector switch-off
 ------------------------------
@@ -623,75 +627,57 @@ made for release 1.3:
 Estimates and known limits
 --------------------------
 
-No sign-off item is open (run 21). The following rest on estimates, were not checked or
-limit a later change. Figures are release 1.3's, and where the changed top differs from
-1.2 both are given.
+Figures are release 1.4's (run 22). One target is open: the partition's own clock tree.
 
+* The partition's own tree, built of clock cells alone, reaches its registers in 2.025 ns
+  at ss in flat timing, over its 1.8 ns budget (``signoff/pending``). The chip-level limit
+  on insertion, 6.0 ns, holds at 4.144 ns, and the block's skew is 0.306 ns at ss.
+  The Track core specification, section Clock tree, gives the trials.
 * The SRAM has a typical-only timing view, used at every corner with a 10% derate, so every
-  SRAM path is an estimate. The port 0 read, the 1.2 block's worst register path, keeps
-  +1.492 ns at ss (run 20). Each SRAM clock pin is driven by a ``clkbuf_8`` beside it and
-  sees at most 0.081 ns of slew at ss, and the other input pins at most 0.089 ns (run 18).
-  Both are beyond the tables' 0.04 ns and about twice their last point. The SRAM's 7.2 mW
-  is an assumed figure, so the IR drop near the SRAMs is an estimate too.
+  SRAM path is an estimate. Flat timing's worst setup path keeps +1.152 ns at ss.
+  Each SRAM clock pin is driven by a clock buffer beside it and sees at most
+  0.079 ns of slew at ss, and the other input pins at most 0.089 ns.
+  Both are beyond the tables' 0.04 ns. The SRAM's 7.2 mW is an assumed figure, so the IR
+  drop near the SRAMs is an estimate too.
+* Rise against fall arrival at the SRAM clock pins is up to +0.203 ns at ss and
+  +0.060 ns at ff, and at the registers that capture the half-cycle read up to
+  +0.177 ns at ss, against a budget of 0.25 ns. The clock mux (``mux2_4``) gives
+  +0.210 ns of it at ss, and the tree's clock inverters take back 0.068 ns.
 * The PLL's views have no arcs, no power and no layout. Its lock time, jitter and phase
   error are in no view, and the only allowance for them in the block's timing is the clock
   uncertainty of the constraints, 0.35 ns for setup and 50 ps for hold.
 * The feedback leaf is sized on estimated wires and not trimmed after routing. Its offsets
-  after extraction are those under The PLL.
-* Hold margins are thin: +0.040 ns in flat timing on the changed top (+0.044 ns on 1.2) and
-  +0.054 ns in its sign-off, both in shift at ff. Flat timing's worst hold path runs from
-  ``reg_wdata[27]`` into the mask reader's write data register on both tops. On the changed
-  top that register's clock arrives 5 ps later, and the cause was not traced further. The
-  Track core specification, section Scan, says what sets the margin.
-* In release 1.3 the slowest path runs through the change, from the SRAMs' half-cycle read
-  into ``reg_rdata[13]``, +0.194 ns at ss in flat timing and sign-off, where 1.2 has
-  +0.535 ns at its worst. The read-back gate drives a 325 um net from the group ``north_2``
-  to the register, whose setup time grows with the slow edge (run 20).
-* Release 1.3's ``SECTOR_OFF`` acts in each output cycle, so a write that lands while a
-  crossing's words leave splits that crossing (Track core interface, table of requests that
-  meet). No spare flip-flop was left for a per-crossing copy.
-* After release 1.3 the north band keeps no spare flip-flop with reset and no ``buf_4``,
-  ``a22o_1`` or ``mux2_1``. A later change at the register port or the merger would reach
-  the mask band, 1,100 um south, and the remaining spares lie up to 1,454 um from a
-  register (650 um before the change).
-* The four flip-flops that became release 1.3's ``CONTROL`` bits 15:12 are outside the scan
-  chains. The register-port tests cover them (write and read-back of each value), and the
-  scan test does not see the change's 32 cells (Track core specification, section Sector
-  switch-off in metal).
-* Release 1.3's routing changed met4, via4 and met5 in 38 shapes where the nets that the
-  change rerouted ran in 1.2. The new routes themselves keep to met1 to met3. The document
-  Tools, section Metal-only change, gives the cause and what would keep those masks.
-* Both trees use data buffers and inverters beside clock cells. ``make clock-cells``
-  counts at the top 122 clock cells, 273 data buffers and inverters and the clock mux, and
-  in the partition 4 clock gates and 172 data buffers and inverters. Rise against fall
-  arrival at the 16 SRAM clock pins is up to +0.099 ns at ss (mean +0.025 ns) and -0.098 ns
-  at ff (mean -0.066 ns), and at the 288 registers that capture the half-cycle read up to
-  +0.181 ns at ss (mean +0.015 ns) and -0.109 ns at ff. The clock mux's ``mux2_1`` gives the
-  largest share at ss (+0.412 ns averaged over the pins), the data cells -0.280 ns and the
-  clock cells -0.116 ns (run 20). Changing the tree's cells is a base-layer change, which
-  release 1.4 makes.
-* Both trees' lengths jump between neighboring leaf slew aims of the tree builder (run 17).
-  The aims are those that gave the shortest trees on the final placements, and the budget
-  checks of 3.8 and 1.8 ns would catch a change that moves them.
+  after extraction are +47 ps at ss and +7 ps at ff.
+* Hold margins are thin in shift at ff: +0.058 ns in flat timing. The Track core
+  specification, section Scan, says what sets the margin.
+* The worst clock-path slew is 0.459 ns at ss, at a pin of the top's tree of clock
+  inverters, against the constraints' 0.5 ns (release 1.3: 0.344 ns).
+* Both trees' lengths jump between neighboring leaf slew aims of the tree builder (runs 17
+  and 22). The aims are those that gave the shortest trees on the final placements, and
+  the budget checks of 3.8 and 1.8 ns would catch a change that moves them.
 * The scan capture state is no sign-off mode. ``make capture-timing`` times it flat beside
   ``func`` with ``rst_n`` held inactive, since in test mode ``rst_n`` may change only while
   ``test_clk`` is stopped.
-* On the release 1.2 layout the view check's widest differences are 0.074 ns in ``func``,
-  at the setup side of ``reg_addr[2]``, whose one setup arc per edge folds in the clock of
-  another register than flat timing's worst path ends at, and 0.149 ns in ``shift``, at the
-  setup side of ``scan_in[2]``, whose falling-edge scan head flat timing drives through the
-  input's buffer while the check gives the view an ideal edge (run 20). On the changed top
-  of release 1.3 they are 0.063 and 0.148 ns at the same ports. Until release 1.2 the views
-  took the router's own extraction, which reads port nets and clock trunks up to a fifth
-  lower than the sign-off's, and that made the ``func`` differences of up to 0.251 ns that
-  no cause had been found for.
+* The view check's widest differences are 0.049 in ``func`` and 0.140 ns (run 22), against tolerances of
+  0.11 ns in ``func`` and 0.18 ns in ``shift``.
 * The block's DRC did not check density, and it took the partitions, which passed in their
   own run, and the kit's SRAMs as black boxes. The PLL was checked by neither DRC nor LVS.
 * ``pll_lock`` leaves about 13 fF of the ``LOCK`` pin's load limit beyond the constraints'
   20 fF (run 18).
-* One mutant survives at the top: ``u_mask_reader.held`` without reset, whose value after
-  reset is never observable (run 6). On release 1.3's patched RTL the merger's
-  ``output_active`` guard held at 1 also survives. The candidate valids are set only in the
-  encoders' active window, so it is taken as equivalent, without a proof. Release 1.3's
-  ``SECTOR_OFF`` timing test caught a change taken one edge late only for writes that land
-  just before a crossing's token (2 of 48 writes in its run).
+* One sign-off mutant survives at the top: ``u_mask_reader.held`` without reset, whose
+  value after reset is never observable (run 6). The change's own mutant test lists the
+  merger's ``output_active`` guard held at 1 as unproved: the candidate valids are set
+  only in the encoders' active window, so it is taken as equivalent, and its proof would
+  need the partitions' candidate timing.
+* The testbench accepts either outcome for a ``hit_start`` captured at the landing edge
+  of a ``RESYNC`` write, which the interface now fixes (no alignment), so that outcome is
+  not tested.
+* A switched-off sector's hits still reach its neighbors' windows as shared edge cells
+  (Track core interface, Registers).
+* The top's spare cells lie within 780 um of every register for each type (farthest
+  733 um, run 22), and the ``_1`` gates among them reach only 200 to 450 um of
+  wire before a 1.3 ns edge at ss; a longer net of a change takes a ``buf_8`` relay from
+  the same group (Track core specification, section Spare cells).
+* The stage for a change in metal reroutes whole nets, so in release 1.3 met4, via4 and
+  met5 changed in 38 shapes where the rerouted nets ran in 1.2. The document Tools,
+  section Metal-only change, gives the cause and what would keep those masks.

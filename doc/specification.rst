@@ -1014,10 +1014,11 @@ most 3.8 ns and the partition's own tree reaches its registers in at most 1.8 ns
 5.6 ns. The limit on the insertion from the PLL output is 6.0 ns, so 0.4 ns stays in
 reserve. The top's own registers and the SRAM clock pins are balanced to the partitions'
 registers, so the top reaches the partition pins earlier than its own registers by the
-partitions' insertion. Skew is at most 0.7 ns over the flat design. Flat timing and the
-flow's clock report judge both partition budgets for every partition instance, each
-against the late arrival at ss. The rest of this section gives the tree of release 1.2 as
-built, and every measured figure names its run.
+partitions' insertion. Skew is at most 0.7 ns over the flat design. Flat timing judges
+both partition budgets for every partition instance, each against the late arrival at ss,
+and the flow's clock report judges the pin's and gives the own tree's figure. The rest of
+this section gives the tree of release 1.4 as built, and every measured figure names its
+run.
 
 Clock edges. The constraints of both levels hold every clock path to 0.5 ns of slew in
 every mode (``set_max_transition -clock_path``). A register's clock-to-output at ss grows
@@ -1031,8 +1032,7 @@ lengths jump between neighboring aims, and the aims are those that gave the shor
 on the final placements (runs 17 and 22). ``make clock-slew`` reads the slew at every pin of the
 clock network (tree cells' inputs and outputs, clock gates, the clock mux, register and
 macro clock pins) flat and on the partition alone, in both modes at ss and ff, and fails
-where one is over the limit. The worst at ss is 0.344 ns, at the input of a tree buffer in
-the partition, and 0.304 ns at the top (run 18). The timer's own ``report_check_types
+where one is over the limit. The worst at ss is 0.459 ns (run 22; 0.344 ns in run 18). The timer's own ``report_check_types
 -max_slew`` leaves ``-clock_path`` out, so the check reads the pins itself.
 
 Clock cells. From release 1.4 every clock network of both levels, from the PLL output,
@@ -1132,20 +1132,28 @@ read has more slack at ff, so the same budget holds there.
 
 .. list-table:: Rise against fall, worst and mean over each group, ns
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 18 18 18 18
 
    * - Group
      - Release 1.3, ss (run 21)
      - Release 1.3, ff (run 21)
+     - Release 1.4, ss (run 22)
+     - Release 1.4, ff (run 22)
    * - SRAM clock pins
      - +0.099 / +0.025
      - -0.098 / -0.066
+     - +0.203 / +0.168
+     - +0.060 / +0.042
    * - Capture registers
      - +0.181 / +0.015
      - -0.109 / -0.070
+     - +0.177 / +0.140
+     - +0.053 / +0.032
 
 Release 1.3 stayed within the budget because its data inverters, whose own parts are
-negative, made up for most of the mux's +0.412 ns at ss.
+negative, made up for most of the mux's +0.412 ns at ss. In release 1.4 the mux gives
++0.210 ns at ss and the clock inverters of the tree take back 0.068 ns, because each
+inverter's part is turned over by the next one.
 
 Root and trunk. The PLL's output ``CLK`` leaves the keep-out on met2 through its corridor
 and drives only the clock mux (``u_clock_mux``, one ``mux2_4``), which selects ``test_clk``
@@ -1212,7 +1220,7 @@ Partition's own tree. The partition clock pin drives the root of 1,229 ungated r
 and the history clock gate, copied into two columns of the 1,536 history registers by x
 before the tree is built. With data cells the builder reached the registers in 1.52 to
 1.54 ns before repair (run 17), 1.591 ns in flat timing (run 20). Built of clock cells the
-tree misses its 1.8 ns budget: flat timing reads about 2.0 ns at ss (run 22), and the
+tree misses its 1.8 ns budget: flat timing reads 2.025 ns at ss (run 22), and the
 budget stays open. The gated branch sets the tree's length: the root ``clkbuf_16`` (0.36
 ns), the gate (0.40 ns), the gated tree's own ``clkbuf_16`` root (0.43 ns) and two
 inverter stages, and the builder pads the ungated branch to it. The release 1.4 trials on
@@ -1234,10 +1242,10 @@ routed wires:
 Release 1.3's tree reached the registers 0.3 ns sooner because its data inverters fall
 much faster than a clock inverter (an ``inv_12`` stage took 0.21 ns at 0.18 pF in release
 1.3's tree, a ``clkinv_16`` stage 0.33 ns at 0.22 pF in release 1.4's).
-The chip-level limit on insertion, 6.0 ns, holds with over 1 ns to spare.
+The chip-level limit on insertion, 6.0 ns, holds at 4.144 ns (run 22).
 
-The tree has 391 buffers, inverters and gate copies at the top, with the root, the
-feedback leaf and the 16 SRAM clock buffers, none of which took a delay cell (run 18).
+The tree has 356 clock cells at the top and 124 in each partition,
+with the roots, the feedback leaf and the 16 SRAM clock leaves (run 22).
 
 .. list-table::
    :header-rows: 1
@@ -1245,42 +1253,42 @@ feedback leaf and the 16 SRAM clock buffers, none of which took a delay cell (ru
 
    * - Figure
      - Limit
-     - Flow report, routed (run 18), ss / ff
-     - Flat timing (run 18), ss / ff
+     - Flow report, routed (run 22), ss / ff
+     - Flat timing (run 22), ss / ff
    * - ``FB`` offset
      - 250 ps
-     - +26 / -6 ps
-     - +13 / -11 ps
+     - +21 / -4 ps
+     - +47 / +7 ps
    * - Insertion from the PLL output
      - 6.0 ns at ss
-     - 4.075 / 1.453 ns
-     - 4.218 / 1.544 ns
+     - 4.034 / 1.508 ns
+     - 4.144 / 1.577 ns
    * - Skew
      - 0.7 ns
-     - 0.417 / 0.100 ns
-     - 0.485 / 0.142 ns
+     - 0.333 / 0.121 ns
+     - 0.306 / 0.115 ns
    * - Partition clock pin, latest
      - 3.8 ns at ss
-     - 2.425 ns
-     - 2.496 ns
+     - 2.042 ns
+     - 2.119 ns
    * - Partition's own tree, latest
      - 1.8 ns at ss
-     - 1.498 ns
-     - 1.591 ns
+     - 1.880 ns
+     - 2.025 ns (open)
    * - Worst clock-path slew
      - 0.5 ns at ss
      - 
-     - 0.344 / 0.153 ns
+     - 0.459 / 0.201 ns
 
 The flow's report takes a partition's registers as its pin arrival plus the tree delay of
 its timing view, whose tables leave out the late derate, and counts the SRAM clock pins and
 the spare flip-flops in the skew. Flat timing joins both levels' sign-off netlists and
 parasitics and measures every register of both levels with the derates. The sign-off's own
-clock checks give a port skew of 0.243 ns at ss against 0.5 ns and a clock
-slew of 118.4 ps at tt against 150 ps (run 18).
+clock checks give a port skew of 0.267 ns at ss against 0.5 ns and a clock
+slew of 103.7 ps at tt against 150 ps (run 22).
 
 The arrival at ``FB`` from the PLL output, which timing at the chip level needs, is
-3.655 ns at ss, 1.998 ns at tt and 1.327 ns at ff with the flow's extraction (run 18).
+3.783 ns at ss, 2.151 ns at tt and 1.452 ns at ff on the sign-off extraction (run 22).
 The interface specification, Hand-off views, gives its use.
 
 Spare cells
@@ -1423,7 +1431,7 @@ Every group holds one tie cell (``conb_1``) and the cells of its kind.
 The partition has 20 groups: a 4 x 4 grid of ``fabric`` groups over the core, which the
 fabric and the history fill, two ``fabric`` groups along the north pin edge (mask rows) and
 two ``edge`` groups along the south pin edge (window hits), each at the middle of one half
-of that edge's pins. That is 296 spares and 20 tie cells, 1.9% of the partition's 16,724
+of that edge's pins. That is 296 spares and 20 tie cells, 1.9% of the partition's 16,712
 placed cells (run 22; release 1.3 had 280 spares and 16,711 cells).
 
 The top has 18 groups. The 14 ``band`` groups stand as before: one in the south band at the
@@ -1434,9 +1442,9 @@ in the north band at the middle of each sector's mask reader registers there. Th
 finds from the placement: it takes the cells of ``u_registers`` and of ``u_merger`` in the
 north band, splits each unit's cells by x into two halves of equal count, and puts one group
 at the mean of each half (``port_0``, ``port_1``, ``merger_0``, ``merger_1``). In run 22
-they stood at (1322, 2046), (1545, 2036), (715, 2040) and (886, 2043) um. The top thus
-holds 304 spares and 18 tie cells, 3.3% of its own 9,674 cells after global routing
-(run 22), against 182 and 14 in release 1.3. By count the four
+they stood at (1373, 2065), (1551, 2047), (697, 2054) and (880, 2053) um. The top thus
+holds 304 spares and 18 tie cells, 3.1% of its own 9,917 placed cells (run 22), against
+182 and 14 in release 1.3. By count the four
 ``logic`` groups hold a change of release 1.3's size twice over (16 flip-flops with reset,
 16 muxes, 8 AND-OR cells and 12 relay drivers), so such a change leaves the ``band``
 groups whole.
@@ -1468,10 +1476,11 @@ sinks the builder made the partition's tree 0.4 ns longer (1.57 to 1.97 ns, run 
 
 In the partition every grid group now holds flip-flops, the lower half included. That half
 holds the gated history registers, which a spare cannot join, and few leaves of the
-ungated tree, so a spare flip-flop there joins a leaf up to 222 um away (run 22; release
+ungated tree, so a spare flip-flop there joins a leaf up to 240 um away (run 22; release
 1.2's flip-flops, all in the upper half, were at most 93 um from theirs, run 18). The
-leaves that the spare flip-flops join are driven between 8 ps before and 11 ps after the
-mean of all leaves (run 22). The spare flip-flops stay out of the scan chains. A chain through a spare would
+leaves that the spare flip-flops join are driven within 5 ps of the mean of all leaves at
+the partition's tree stage, and at the top within 71 um of their leaf and between 36 ps
+before and 66 ps after the leaves' mean (run 22). The spare flip-flops stay out of the scan chains. A chain through a spare would
 hold a bit of no function and change the chain lengths that the test patterns assume. A
 fix that uses a spare as a register leaves it unscanned unless the same metal change
 stitches it in through a spare mux.
@@ -1496,23 +1505,24 @@ type, and the spare check judges each type on the level's final layout.
      - 160 um
      - 153 um (156 um)
      - 780 um
-     - 738 um (605 um)
+     - 733 um (605 um)
    * - ``dfxtp_1``, ``dfrtp_1``
      - 160 um
      - 145 um (432 um)
      - 780 um
-     - 738 um (600 um)
+     - 721 um (600 um)
 
 In the partition the reach is about the grid's half pitch in each direction. At the top the
-farthest registers are the register port's ``CROSSINGS`` counters in the SRAM column
-channel between SRAMs 1 and 2. With release 1.4's netlist they stand further into the
-channel than in 1.3, and the reach grows from 650 to 780 um to cover them. No group is put
-in the channel, because the channel holds the top's most crowded routing (up to 107% of
-what detailed routing can fill, run 22). The top's figures are
-from the layout after global routing. A change at the register port or the merger finds
-a spare of every type within 309 um of each of the port's registers in the north band and
-within 212 um of each of the merger's (run 22), where after release 1.3's change it would
-have had to reach 1,454 um.
+farthest registers are the register port's own registers that the placer puts in the SRAM
+column channel between SRAMs 1 and 2 (in run 22 ``reg_rdata[29]``; in the first release
+1.4 layouts the ``CROSSINGS`` counter's last bits). With release 1.4's netlist they stand
+further into the channel than in 1.3, and the reach grows from 650 to 780 um to cover
+them. No group is put
+in the channel, because the channel holds the top's most crowded routing. A change at the
+register port or the merger finds a spare of every type within 309 um of each of the
+port's registers in the north band and within 212 um of each of the merger's (release 1.4
+trial layout after global routing), where after release 1.3's change it would have had
+to reach 1,454 um.
 
 Spare instances are named ``spare_<group>_<type>_<n>``, for example
 ``spare_port_0_dfrtp_1_3``, with ``n`` counting from 0 in the group. Each group's tie cell is

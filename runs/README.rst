@@ -228,3 +228,13 @@ reports where no sign-off run is named. Cells exclude taps, fill and antenna dio
      - 0
      - same DEF as run 20 at every level, 147.3 mW
      - 021_release_1_3.rst
+   * - 22
+     - both levels, release 1.4 (SECTOR_OFF in the RTL, clock trees of clock cells, spares planned again): trials, an integration build, then make signoff and signoff run --release from a clean checkout
+     - make signoff: SIGNOFF PASS at both levels, 16 of 18 steps (flat timing and the exit summary fail on the partition own tree, 2.025 ns against 1.8 ns, open); signoff run --release: SIGNOFF PASS at both levels
+     - +1.152 (top sign-off), +1.239 (partition), +1.152 (flat)
+     - 0
+     - +0.068 (top sign-off), +0.131 (partition), +0.058 (flat)
+     - 0
+     - 0
+     - die 5.489 mm2 as 1.3, 76,765 placed cells, 147.88 mW
+     - 022_release_1_4.rst
