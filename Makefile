@@ -66,7 +66,7 @@ VIEW_RC_RULES_ff_n40C_1v95 = $(RC_RULES_fast)
 ROUTE_SCRIPTS = flow/scripts/cut_resistance.tcl flow/scripts/check_design.tcl $(CHECK_FILES) flow/scripts/report_timing.tcl
 GRT_SCRIPTS = flow/scripts/cut_resistance.tcl flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl flow/scripts/tie_padding.tcl \
   $(ROUTE_FILES) flow/scripts/check_design.tcl $(CHECK_FILES) flow/scripts/report_timing.tcl
-CTS_SCRIPTS = flow/scripts/cut_resistance.tcl flow/scripts/partition_pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/spare_cells.tcl flow/scripts/tie_padding.tcl \
+CTS_SCRIPTS = flow/scripts/cut_resistance.tcl flow/scripts/partition_pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/partition_tree_trim.tcl flow/scripts/spare_cells.tcl flow/scripts/tie_padding.tcl \
   flow/scripts/check_design.tcl $(CHECK_FILES) flow/scripts/report_timing.tcl
 
 .PHONY: synth-sector_finder floorplan-sector_finder place-sector_finder equivalence-sector_finder image-sector_finder

@@ -1,4 +1,7 @@
-# Spare clocks, port delays that follow the built tree, then timing repair
+# Own tree shortened, spare clocks, port delays that follow the built tree,
+# then timing repair
+
+source [file join [file dirname [file normalize [info script]]] partition_tree_trim.tcl]
 
 # The constraints count port delays from the mean clock arrival at the port
 # registers, which exists only once the tree is built, so they are read again.
