@@ -36,7 +36,9 @@ CLOCK_ROOT_CELL = sky130_fd_sc_hd__clkbuf_16
 # lists of inverters gave trees of 1.73 to 1.91 ns by the builder's own figure
 # on the release 1.4 placement, this one the shortest. A tree of clock cells
 # stays about 0.3 ns longer than release 1.3's of data inverters, whose fall
-# is faster.
+# is faster. The flow then rebuilds the tree's top by script once it is built
+# (flow/scripts/partition_tree_trim.tcl): 1.48 ns on the routed partition alone
+# at ss (run 23), against 1.89 ns for the builder's tree as built.
 SF_ROUTER_VARS = CTS_ARGS="-max_skew 0.1 -max_slew 0.18 -buf_list {$(PARTITION_TREE_CELLS)} -root_buf $(CLOCK_ROOT_CELL)"
 
 # Options of the router's own, given to the top's flow
