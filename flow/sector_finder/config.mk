@@ -39,11 +39,13 @@ export CLOCK_ROOT = clk
 # 80% of a region, not 100%, which leaves global routing without overflow.
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/tie_padding.tcl
-# Slew and capacitance repair aims 20% inside the limits. The mask rows' long
+# Slew and capacitance repair aims 30% inside the limits. The mask rows' long
 # nets came out of the flow within them and 1% over at sign-off's extraction,
-# and with 10% they were still 4% over on the spare-cell placement (run 17).
-export SLEW_MARGIN = 20
-export CAP_MARGIN = 20
+# with 10% they were still 4% over on the spare-cell placement (run 17), and
+# with 20% three pins were 1% over on the partition with the rebuilt top of its
+# clock tree (run 23).
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 30
 
 # Later stages, each stamped on its own
 include $(PROJECT_ROOT)/flow/sector_finder/cts.mk
