@@ -71,10 +71,11 @@ TC_SHIFT_HOLD_MARGIN = 0.1
 # and the flow's routed report read it 0.022 ns apart (run 13: +0.093 against
 # +0.071 ns), and the margin covers twice that.
 TC_HOLD_ECO_MARGIN = 0.05
-# Slew and capacitance are repaired once more on the routed layout at ss, 10%
+# Slew and capacitance are repaired once more on the routed layout at ss, 30%
 # inside the limits, with the kit's via resistance in the extraction as
-# sign-off has it.
-TC_REPAIR_ECO_MARGIN = 10
+# sign-off has it. Sign-off's extraction read an output buffer's load 25% above
+# this session's (84.6 against 67.9 fF, run 23), which a 10% margin let pass.
+TC_REPAIR_ECO_MARGIN = 30
 
 .PHONY: synth-track_core floorplan-track_core place-track_core cts-track_core grt-track_core route-track_core final-track_core \
   views-track_core track_core clean-track_core
@@ -190,8 +191,9 @@ $(TC_BUILD)/grt.done: $(TC_BUILD)/grt.inputs
 	cp $< $@
 
 # Detailed routing and filler cells
+# The routed repairs' steps and margins stand in this file, which the stamp reads too.
 $(TC_BUILD)/route.inputs: $(TC_BUILD)/grt.done FORCE
-	@$(PYTHON) flow/scripts/stamp.py $@ $(TC_BUILD)/grt.inputs $(TC_ROUTE_SCRIPTS) \
+	@$(PYTHON) flow/scripts/stamp.py $@ $(TC_BUILD)/grt.inputs $(TC_ROUTE_SCRIPTS) flow/track_core.mk \
 	  --text "$(TOOL_VERSIONS)" --done $(TC_BUILD)/route.done --outputs $(TC_RESULTS)/5_route.odb
 
 $(TC_BUILD)/route.done: $(TC_BUILD)/route.inputs
@@ -201,6 +203,10 @@ $(TC_BUILD)/route.done: $(TC_BUILD)/route.inputs
 	echo "route: $$(grep -c 'violation type' $(TC_REPORTS)/5_route_drc.rpt) router violations"
 	$(call top_eco,$(TC_RESULTS)/5_3_fillcell.odb,electrical,slow,$(TC_BUILD)/eco/electrical)
 	$(call top_eco,$(TC_RESULTS)/5_3_fillcell.odb,hold,fast,$(TC_BUILD)/eco/hold)
+	# Hold repair may size a driver down below its load (run 23: a buf_4 on 690 um
+	# became a buf_1, 0.10 pF against 0.08 pF), so slew and capacitance are
+	# repaired once more behind it.
+	$(call top_eco,$(TC_RESULTS)/5_3_fillcell.odb,electrical,slow,$(TC_BUILD)/eco/electrical_after_hold)
 	# A pin that one diode leaves over its ratio gets another in the next round.
 	$(foreach round,1 2 3,$(call top_antenna_round,$(TC_RESULTS)/5_3_fillcell.odb,$(TC_BUILD)/antenna,$(round)))
 	$(call top_antenna,$(TC_RESULTS)/5_3_fillcell.odb,$(TC_BUILD)/antenna/repaired)
