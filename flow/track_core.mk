@@ -71,6 +71,13 @@ TC_SHIFT_HOLD_MARGIN = 0.1
 # and the flow's routed report read it 0.022 ns apart (run 13: +0.093 against
 # +0.071 ns), and the margin covers twice that.
 TC_HOLD_ECO_MARGIN = 0.05
+# Shift-mode hold at ff from and to the ports is repaired on the routed layout as
+# well. At the register port's inputs this session read 0.12 ns more slack than
+# flat timing did (run 23: +0.123 against +0.002 ns from reg_wdata[15]): flat
+# timing reaches the capture register's clock later against the mean arrival
+# that the constraints count the ports from. The margin is that and 0.08 ns
+# more. Over every path, that margin took 2,406 cells on the scan chains.
+TC_SHIFT_HOLD_ECO_MARGIN = 0.2
 # Slew and capacitance are repaired once more on the routed layout at ss, 30%
 # inside the limits, with the kit's via resistance in the extraction as
 # sign-off has it. Sign-off's extraction read an output buffer's load 25% above
@@ -203,6 +210,8 @@ $(TC_BUILD)/route.done: $(TC_BUILD)/route.inputs
 	echo "route: $$(grep -c 'violation type' $(TC_REPORTS)/5_route_drc.rpt) router violations"
 	$(call top_eco,$(TC_RESULTS)/5_3_fillcell.odb,electrical,slow,$(TC_BUILD)/eco/electrical)
 	$(call top_eco,$(TC_RESULTS)/5_3_fillcell.odb,hold,fast,$(TC_BUILD)/eco/hold)
+	# Shift-mode hold at the ports too, with a margin of its own (below).
+	$(call top_eco,$(TC_RESULTS)/5_3_fillcell.odb,hold,fast,$(TC_BUILD)/eco/hold_shift,shift,$(TC_SHIFT_HOLD_ECO_MARGIN),1)
 	# Hold repair may size a driver down below its load (run 23: a buf_4 on 690 um
 	# became a buf_1, 0.10 pF against 0.08 pF), so slew and capacitance are
 	# repaired once more behind it.
@@ -433,13 +442,14 @@ define top_antenna_eco
 endef
 
 # One repair step on the routed database, in place, in a session of one corner
-# $(1) database, $(2) step, $(3) corner, $(4) log stem
+# $(1) database, $(2) step, $(3) corner, $(4) log stem, $(5) mode if not func,
+# $(6) hold margin if not TC_HOLD_ECO_MARGIN, $(7) 1 to repair hold at the ports alone
 define top_eco
 	mkdir -p $(dir $(4))
 	ECO_LEFS="$(TECH_LEF) $(CELL_LEF) $(TC_LEFS)" ECO_DB=$(1) ECO_STEP=$(2) \
 	ECO_LIBERTY="$(if $(filter slow,$(3)),$(SLOW_LIB) $(TC_SLOW_LIBS),$(FAST_LIB) $(TC_FAST_LIBS))" \
-	ECO_SDC=$(filter %_func.sdc,$(TC_SDCS)) ECO_RC=$(PLATFORM_DIR)/setRC.tcl ECO_RC_RULES=$(RC_RULES_$(3)) \
-	ECO_HOLD_MARGIN=$(TC_HOLD_ECO_MARGIN) ECO_REPAIR_MARGIN=$(TC_REPAIR_ECO_MARGIN) ECO_PIN_FEED_CELL=sky130_fd_sc_hd__buf_4 ECO_PADDING=flow/scripts/tie_padding.tcl ECO_DRC_REPORT=$(4)_drc.rpt \
+	ECO_SDC=$(filter %_$(or $(5),func).sdc,$(TC_SDCS)) ECO_RC=$(PLATFORM_DIR)/setRC.tcl ECO_RC_RULES=$(RC_RULES_$(3)) \
+	ECO_HOLD_MARGIN=$(or $(6),$(TC_HOLD_ECO_MARGIN)) ECO_HOLD_PORTS_ONLY=$(or $(7),0) ECO_REPAIR_MARGIN=$(TC_REPAIR_ECO_MARGIN) ECO_PIN_FEED_CELL=sky130_fd_sc_hd__buf_4 ECO_PADDING=flow/scripts/tie_padding.tcl ECO_DRC_REPORT=$(4)_drc.rpt \
 	ECO_FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
 	  $(ROUTER) flow/scripts/top_eco.tcl > $(4).log 2>&1 && grep "top_eco" $(4).log \
 	  || { tail -20 $(4).log; exit 1; }

@@ -33,6 +33,14 @@ proc electrical_misses {} {
 
 if {$step eq "hold"} {
   set margin $::env(ECO_HOLD_MARGIN)
+  # A step for the ports alone leaves the paths between registers out of this
+  # session's hold repair (its own timing exception, never written to a
+  # constraints file): their hold is repaired in the flow and the other steps,
+  # and only the ports' margin differs (track_core.mk).
+  if {[info exists ::env(ECO_HOLD_PORTS_ONLY)] && $::env(ECO_HOLD_PORTS_ONLY)} {
+    set_false_path -hold -from [all_registers] -to [all_registers]
+    puts "top_eco: hold repair at the ports alone"
+  }
   set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
   puts "top_eco: worst hold slack [format %.3f $worst] ns before, margin $margin ns"
   if {$worst >= $margin} {
