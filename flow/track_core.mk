@@ -83,6 +83,10 @@ TC_SHIFT_HOLD_ECO_MARGIN = 0.2
 # sign-off has it. Sign-off's extraction read an output buffer's load 25% above
 # this session's (84.6 against 67.9 fF, run 23), which a 10% margin let pass.
 TC_REPAIR_ECO_MARGIN = 30
+# A clock-tree cell whose input wire runs farther than this from its driver is
+# moved to the middle of its path on the routed layout. The longest of the
+# builder's other inputs ran 1,142 um (run 23).
+TC_CLOCK_RELAY_UM = 1500
 
 .PHONY: synth-track_core floorplan-track_core place-track_core cts-track_core grt-track_core route-track_core final-track_core \
   views-track_core track_core clean-track_core
@@ -208,6 +212,7 @@ $(TC_BUILD)/route.done: $(TC_BUILD)/route.inputs
 	rm -rf $(TC_BUILD)/timing/route_* $(TC_BUILD)/clock/route_*
 	$(TC_ORFS) do-5_2_route do-5_3_fillcell > $(TC_BUILD)/route.log 2>&1 || { tail -30 $(TC_BUILD)/route.log; exit 1; }
 	echo "route: $$(grep -c 'violation type' $(TC_REPORTS)/5_route_drc.rpt) router violations"
+	$(call top_eco,$(TC_RESULTS)/5_3_fillcell.odb,clock,slow,$(TC_BUILD)/eco/clock)
 	$(call top_eco,$(TC_RESULTS)/5_3_fillcell.odb,electrical,slow,$(TC_BUILD)/eco/electrical)
 	$(call top_eco,$(TC_RESULTS)/5_3_fillcell.odb,hold,fast,$(TC_BUILD)/eco/hold)
 	# Shift-mode hold at the ports too, with a margin of its own (below).
@@ -449,7 +454,7 @@ define top_eco
 	ECO_LEFS="$(TECH_LEF) $(CELL_LEF) $(TC_LEFS)" ECO_DB=$(1) ECO_STEP=$(2) \
 	ECO_LIBERTY="$(if $(filter slow,$(3)),$(SLOW_LIB) $(TC_SLOW_LIBS),$(FAST_LIB) $(TC_FAST_LIBS))" \
 	ECO_SDC=$(filter %_$(or $(5),func).sdc,$(TC_SDCS)) ECO_RC=$(PLATFORM_DIR)/setRC.tcl ECO_RC_RULES=$(RC_RULES_$(3)) \
-	ECO_HOLD_MARGIN=$(or $(6),$(TC_HOLD_ECO_MARGIN)) ECO_HOLD_PORTS_ONLY=$(or $(7),0) ECO_REPAIR_MARGIN=$(TC_REPAIR_ECO_MARGIN) ECO_PIN_FEED_CELL=sky130_fd_sc_hd__buf_4 ECO_PADDING=flow/scripts/tie_padding.tcl ECO_DRC_REPORT=$(4)_drc.rpt \
+	ECO_HOLD_MARGIN=$(or $(6),$(TC_HOLD_ECO_MARGIN)) ECO_HOLD_PORTS_ONLY=$(or $(7),0) ECO_CLOCK_RELAY_UM=$(TC_CLOCK_RELAY_UM) ECO_REPAIR_MARGIN=$(TC_REPAIR_ECO_MARGIN) ECO_PIN_FEED_CELL=sky130_fd_sc_hd__buf_4 ECO_PADDING=flow/scripts/tie_padding.tcl ECO_DRC_REPORT=$(4)_drc.rpt \
 	ECO_FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
 	  $(ROUTER) flow/scripts/top_eco.tcl > $(4).log 2>&1 && grep "top_eco" $(4).log \
 	  || { tail -20 $(4).log; exit 1; }
