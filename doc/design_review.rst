@@ -309,9 +309,12 @@ spare cells, and the interface specification, as they stood before run 22.
      - The partition's own tree, built of clock cells, reaches its registers in 1.8 to
        2.0 ns at ss in the trials, over its 1.8 ns budget.
      - serious
-     - None found within the budget: it stays open with its best figure (run 22). The
-       6.0 ns insertion limit still holds, at 4.144 ns.
-     - flat timing and the exit summary (run 22)
+     - None found within the budget before run 22, where flat timing read 2.025 ns.
+       From run 23 a script rebuilds the top of the builder's tree: the history gates
+       hang on the clock pin's net beside the pin, and one trunk inverter drives the
+       ungated tree's lower levels (Track core specification, section Clock tree). Flat
+       timing reads 1.573 ns (run 23).
+     - flat timing and the exit summary (runs 22 and 23)
    * - 3
      - Rise against fall at ss: the mux2_4 (+0.219 ns), the clkbuf_16 root and a
        clkbuf_8 at an SRAM pin alone add up to +0.26 to +0.28 ns on Liberty's tables,

@@ -2,8 +2,8 @@ Track core integration notes
 ============================
 
 ``track_core`` is a hard block of 2,590.72 x 2,118.88 um in sky130 (sky130hd cells). This
-note describes release 1.4 (commit b11477c, run 22), which is not signed off because the
-partition's own clock tree is over its budget (section Estimates and known limits).
+note describes release 1.4 (run 23), signed off at both levels. Run 22 built an earlier
+candidate of it (commit b11477c), whose partition tree missed its budget.
 Sections that give earlier figures
 name their runs, and the section Release 1.3 keeps that release's change in metal. Release
 1.4 keeps release 1.3's outline, pins and abstract (section Release 1.4). The
@@ -173,8 +173,8 @@ so the PLL aligns the hit port registers with ``clk_ref``. The leaf is sized so 
 arrival at ``FB`` meets the mean clock arrival at the 258 hit port registers. The offset
 between the two, each taken midway between early and late arrival, is measured at ss and
 ff by the flow's clock report on every layout and by flat timing on the sign-off
-parasitics. Its limit is 250 ps, and flat timing gave +47 ps at ss and +7 ps at ff
-(run 22). The chip has nothing to add for it.
+parasitics. Its limit is 250 ps, and flat timing gave -11 ps at ss and +1 ps at ff
+(run 23). The chip has nothing to add for it.
 
 Two of the PLL's pins face the chip directly. ``clk_ref`` reaches ``REF`` through about
 40 um of met2 with no buffer, so the chip's driver must meet ``REF``'s 0.5 ns maximum
@@ -239,15 +239,15 @@ Top ports.
      - 0 to 20 ns after a ``test_clk`` edge
      - 0 / 20 ns
 
-In the block's sign-off the worst path keeps +1.152 ns of setup at ss and +0.068 ns of
-hold at ff (run 22; +1.492 and +0.089 ns in run 18).
+In the block's sign-off the worst path keeps +0.912 ns of setup at ss and +0.105 ns of
+hold at ff (run 23; +1.152 and +0.068 ns in run 22, +1.492 and +0.089 ns in run 18).
 
 The ``func`` timing view counts every arc from the core clock's edge at the PLL output and
 names ``clk_ref`` as its clock pin, because the PLL has no arc that the view could follow.
 On silicon the PLL puts that edge ahead of the reference edge by the arrival at ``FB``. To
 time the view, give ``clk_ref`` the core period, 11.792 ns, and a source latency of minus
 that arrival at the same corner, as the Track core interface, section Hand-off views,
-describes. For release 1.4 (run 22; release 1.2 and 1.3 gave 3.655, 1.998 and 1.327 ns):
+describes. For release 1.4 (run 23; release 1.2 and 1.3 gave 3.655, 1.998 and 1.327 ns):
 
 .. list-table::
    :header-rows: 1
@@ -257,14 +257,14 @@ describes. For release 1.4 (run 22; release 1.2 and 1.3 gave 3.655, 1.998 and 1.
      - Arrival at ``FB``
      - ``clk_ref`` source latency
    * - ss_100C_1v60
-     - 3.783 ns
-     - -3.783 ns
+     - 3.738 ns
+     - -3.738 ns
    * - tt_025C_1v80
-     - 2.151 ns
-     - -2.151 ns
+     - 2.134 ns
+     - -2.134 ns
    * - ff_n40C_1v95
-     - 1.452 ns
-     - -1.452 ns
+     - 1.454 ns
+     - -1.454 ns
 
 The port budgets already count from the registers' mean clock arrival, which the PLL aligns
 with ``clk_ref``, so each port delay on ``clk_ref`` must include that latency
@@ -440,9 +440,9 @@ partition the names carry the instance's prefix (``u_sector2/spare_grid_1_3_xor2
      - 20
      - 18
 
-Group positions are the mean of the group's cell centers after legalization, in um from
-the level's origin (run 22, the top's after global routing). A partition's groups lie at the same place in each copy,
-offset by the copy's origin.
+Group positions are the mean of the group's cell centers in the final layout, in um from
+the level's origin, as the spare check reads them (run 23). A partition's groups lie at the
+same place in each copy, offset by the copy's origin.
 
 .. list-table:: Partition groups (flip-flops in all but the south groups)
    :header-rows: 1
@@ -452,23 +452,23 @@ offset by the copy's origin.
      - x
      - y
    * - ``grid_0_0`` to ``grid_0_3``
-     - 78.3, 220.2, 364.3, 508.4
-     - 77.7, 78.2, 78.7, 79.2
+     - 77.9, 221.4, 363.9, 508.0
+     - 77.5, 79.4, 78.0, 78.9
    * - ``grid_1_0`` to ``grid_1_3``
-     - 74.0, 221.3, 366.6, 509.7
-     - 221.3, 222.7, 222.4, 222.7
+     - 74.1, 220.3, 363.9, 510.0
+     - 221.7, 222.9, 222.2, 222.4
    * - ``grid_2_0`` to ``grid_2_3``
-     - 77.5, 220.7, 364.2, 509.0
-     - 367.5, 367.0, 366.9, 366.4
+     - 77.9, 220.2, 364.1, 509.9
+     - 366.7, 367.5, 366.7, 366.0
    * - ``grid_3_0`` to ``grid_3_3``
-     - 74.4, 220.1, 366.2, 507.2
-     - 511.4, 512.2, 513.2, 511.2
+     - 73.4, 220.5, 366.2, 507.8
+     - 511.0, 512.0, 513.2, 510.9
    * - ``south_0``, ``south_1``
-     - 148.5, 439.1
-     - 16.5, 15.0
+     - 149.2, 437.8
+     - 14.2, 15.0
    * - ``north_0``, ``north_1``
-     - 149.2, 433.0
-     - 574.9, 574.8
+     - 149.2, 434.4
+     - 573.4, 575.5
 
 .. list-table:: Top groups, each with flip-flops
    :header-rows: 1
@@ -478,23 +478,23 @@ offset by the copy's origin.
      - x
      - y
    * - ``port_0``, ``port_1``
-     - 1322.1, 1544.5
-     - 2046.1, 2035.8
+     - 1329.3, 1538.4
+     - 2062.0, 2050.3
    * - ``merger_0``, ``merger_1``
-     - 714.5, 886.1
-     - 2039.5, 2043.2
+     - 687.9, 868.5
+     - 2054.9, 2066.0
    * - ``south_0`` to ``south_3``
-     - 344.8, 977.0, 1602.3, 2250.8
-     - 215.9, 216.1, 217.9, 215.7
+     - 342.3, 978.8, 1605.9, 2258.4
+     - 217.7, 216.2, 216.8, 217.9
    * - ``west``, ``east``
-     - 41.1, 2550.4
-     - 435.8, 373.5
+     - 40.2, 2547.0
+     - 410.1, 331.0
    * - ``mask_0`` to ``mask_3``
-     - 399.3, 988.0, 1553.9, 2178.0
-     - 934.9, 938.1, 939.0, 935.6
+     - 390.2, 986.6, 1588.2, 2177.7
+     - 933.8, 940.1, 974.9, 948.6
    * - ``north_0`` to ``north_3``
-     - 433.5, 980.4, 1541.9, 2141.4
-     - 2012.0, 2015.4, 2028.3, 2018.9
+     - 359.4, 983.7, 1549.7, 2133.0
+     - 2010.7, 2017.8, 2033.9, 2013.6
 
 Hand-off views
 --------------
@@ -560,15 +560,15 @@ and SRAMs stay release 1.3's, so the chip's floorplan and the abstracts it holds
 change. ``make footprint`` checks this at the end of ``make signoff``: it compares each
 level's final DEF (DIEAREA, PINS, the macro COMPONENTS and the PLL's hard blockage) and
 abstract (MACRO SIZE and every PIN's shapes and layers) with a build of release 1.3's
-commit and fails on any difference. In run 22 nothing differs: 671 partition pins, 506 top
+commit and fails on any difference. In runs 22 and 23 nothing differs: 671 partition pins, 506 top
 pins and 13 macros. The antenna figures of the abstract's pins are left out of the
 comparison, because they follow the wiring inside the block.
 
 The timing views, parasitics and netlists are new. Both levels' clock trees are now built
-of clock cells alone, which makes the top's tree shorter (insertion 4.144 ns at ss
-against 4.216 ns) and the partition's longer (2.025 ns against 1.591 ns), so the
-partitions' registers sit later against the top's within the same skew limit. Flat timing
-gives +1.152 ns of setup at ss and +0.058 ns of hold at ff (run 22).
+of clock cells alone. The partition's own tree reaches its registers in 1.573 ns at ss
+(1.591 ns in release 1.3), and the top's tree reaches the partition clock pins later, at
+2.424 ns against 2.496 ns, with an insertion of 4.133 ns at ss against 4.216 ns. Flat timing
+gives +0.559 ns of setup at ss and +0.095 ns of hold at ff (run 23).
 
 Release 1.3: sector switch-off
 ------------------------------
@@ -627,38 +627,44 @@ made for release 1.3:
 Estimates and known limits
 --------------------------
 
-Figures are release 1.4's (run 22). One target is open: the partition's own clock tree.
+Figures are release 1.4's (run 23). No target is open.
 
-* The partition's own tree, built of clock cells alone, reaches its registers in 2.025 ns
-  at ss in flat timing, over its 1.8 ns budget (``signoff/pending``). The chip-level limit
-  on insertion, 6.0 ns, holds at 4.144 ns, and the block's skew is 0.306 ns at ss.
-  The Track core specification, section Clock tree, gives the trials.
+* The partition's own tree, built of clock cells alone, reaches its registers in 1.573 ns
+  at ss in flat timing, against its 1.8 ns budget, because a script rebuilds the top of the
+  tree builder's tree (Track core specification, section Clock tree). The script stops the
+  flow if the builder's tree takes another shape, which a change of the partition's
+  placement could bring. The block's skew is 0.353 ns at ss.
 * The SRAM has a typical-only timing view, used at every corner with a 10% derate, so every
-  SRAM path is an estimate. Flat timing's worst setup path keeps +1.152 ns at ss.
+  SRAM path is an estimate. Flat timing's worst setup path keeps +0.559 ns at ss, inside
+  a partition, from a history register to a fabric counter (+1.152 ns in run 22).
   Each SRAM clock pin is driven by a clock buffer beside it and sees at most
   0.079 ns of slew at ss, and the other input pins at most 0.089 ns.
   Both are beyond the tables' 0.04 ns. The SRAM's 7.2 mW is an assumed figure, so the IR
   drop near the SRAMs is an estimate too.
-* Rise against fall arrival at the SRAM clock pins is up to +0.203 ns at ss and
-  +0.060 ns at ff, and at the registers that capture the half-cycle read up to
-  +0.177 ns at ss, against a budget of 0.25 ns. The clock mux (``mux2_4``) gives
-  +0.210 ns of it at ss, and the tree's clock inverters take back 0.068 ns.
+* Rise against fall arrival at the SRAM clock pins is up to +0.174 ns at ss and
+  +0.046 ns at ff, and at the registers that capture the half-cycle read up to
+  +0.149 ns at ss, against a budget of 0.25 ns. The clock mux (``mux2_4``) gives
+  +0.210 ns of it at ss, and the tree's clock inverters take back 0.125 ns.
 * The PLL's views have no arcs, no power and no layout. Its lock time, jitter and phase
   error are in no view, and the only allowance for them in the block's timing is the clock
   uncertainty of the constraints, 0.35 ns for setup and 50 ps for hold.
 * The feedback leaf is sized on estimated wires and not trimmed after routing. Its offsets
-  after extraction are +47 ps at ss and +7 ps at ff.
-* Hold margins are thin in shift at ff: +0.058 ns in flat timing. The Track core
+  after extraction are -11 ps at ss and +1 ps at ff.
+* Hold margins are thin at ff: +0.095 ns in ``func`` and +0.109 ns in shift in flat
+  timing. In shift, the routed session read the register port's inputs 0.12 ns above flat
+  timing, so the flow repairs them there to 0.2 ns (run 23). The Track core
   specification, section Scan, says what sets the margin.
-* The worst clock-path slew is 0.459 ns at ss, at a pin of the top's tree of clock
-  inverters, against the constraints' 0.5 ns (release 1.3: 0.344 ns).
+* The worst clock-path slew is 0.485 ns at ss, at a pin of the top's tree of clock
+  inverters, against the constraints' 0.5 ns (release 1.3: 0.344 ns). The tree builder
+  left one input 1,948 um from its driver at 0.501 ns; the flow now moves such a cell to
+  the middle of its path on the routed layout (run 23).
 * Both trees' lengths jump between neighboring leaf slew aims of the tree builder (runs 17
   and 22). The aims are those that gave the shortest trees on the final placements, and
   the budget checks of 3.8 and 1.8 ns would catch a change that moves them.
 * The scan capture state is no sign-off mode. ``make capture-timing`` times it flat beside
   ``func`` with ``rst_n`` held inactive, since in test mode ``rst_n`` may change only while
   ``test_clk`` is stopped.
-* The view check's widest differences are 0.049 in ``func`` and 0.140 ns (run 22), against tolerances of
+* The view check's widest differences are 0.034 in ``func`` and 0.150 ns (run 23), against tolerances of
   0.11 ns in ``func`` and 0.18 ns in ``shift``.
 * The block's DRC did not check density, and it took the partitions, which passed in their
   own run, and the kit's SRAMs as black boxes. The PLL was checked by neither DRC nor LVS.
@@ -675,7 +681,7 @@ Figures are release 1.4's (run 22). One target is open: the partition's own cloc
 * A switched-off sector's hits still reach its neighbors' windows as shared edge cells
   (Track core interface, Registers).
 * The top's spare cells lie within 780 um of every register for each type (farthest
-  733 um, run 22), and the ``_1`` gates among them reach only 200 to 450 um of
+  574 um, run 23), and the ``_1`` gates among them reach only 200 to 450 um of
   wire before a 1.3 ns edge at ss; a longer net of a change takes a ``buf_8`` relay from
   the same group (Track core specification, section Spare cells).
 * The stage for a change in metal reroutes whole nets, so in release 1.3 met4, via4 and

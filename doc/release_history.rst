@@ -32,20 +32,23 @@ signoff`` there), with the make targets and sign-off configurations that the com
      - 21
      - metal and via layers only (li1 to met5), on the routed 1.2 top
    * - 1.4
-     - b11477c
-     - 22
+     - named in run 23's record
+     - 23
      - all
 
 Release 1.4
 -----------
 
-Release 1.4 (commit b11477c, run 22) is the next all-layer revision. It takes release
+Release 1.4 (run 23) is the next all-layer revision. It takes release
 1.3's change into the RTL and mends in the base layers what releases 1.2 and 1.3 left
-there. In run 22, ``make signoff`` on a clean checkout gave SIGNOFF PASS for sector_finder (29 checks) and track_core (31 checks), and
-``signoff run --release`` gave SIGNOFF PASS for both (29 and 31 checks). It is not signed off, because one target of
-the project's own checks stays open: the partition's own clock tree, 2.025 ns against its
-1.8 ns budget, because clock inverters are slower than the data inverters that release
-1.3's tree was built of. Run 22's record gives the table of release 1.3 against 1.4.
+there. In run 23, ``make signoff`` on a clean checkout gave SIGNOFF PASS for sector_finder
+(29 checks) and track_core (31 checks) with every own check and the exit-criteria summary
+passing, and ``signoff run --release`` gave SIGNOFF PASS for both. An earlier candidate,
+commit b11477c (run 22), gave SIGNOFF PASS at both levels too but was not signed off: the
+partition's own clock tree, built of clock cells, took 2.025 ns against its 1.8 ns budget.
+Release 1.4 rebuilds the top of that tree by script after the tree builder (1.573 ns), and
+its top repairs the routed layout further (see the last item). Run 23's record gives the
+table of run 22 against release 1.4, and run 22's that of release 1.3 against run 22.
 
 * ``CONTROL.SECTOR_OFF`` (bits 15:12) is part of ``rtl/``, with release 1.3's meaning, but
   each crossing takes it once, at its token edge, as it takes ``ACTIVE_SET`` and
@@ -59,13 +62,16 @@ the project's own checks stays open: the partition's own clock tree, 2.025 ns ag
   clock cells and 172 in the partition, and its ``mux2_1`` clock mux gave +0.412 ns of rise
   against fall at ss, averaged over the SRAM clock pins and the half-cycle capture
   registers (run 20). Release 1.4's trees are clock inverters under a ``clkbuf_16`` root
-  at both levels, with a ``mux2_4`` clock mux: no data cell on any clock network (top 356 clock cells and the mux, partition 124), and rise against fall
-  at most +0.203 ns at ss against the budget of 0.25 ns (run 22).
+  at both levels, with a ``mux2_4`` clock mux: no data cell on any clock network (top 388
+  clock cells and the mux, partition 104), and rise against fall at most +0.174 ns at ss
+  against the budget of 0.25 ns (run 23). In the partition the history gates hang on the
+  clock pin's net and one trunk inverter drives the ungated tree's lower levels.
 * The spare cells are planned again (Track core specification, section Spare cells),
   because release 1.3's change used up the north band's spares at the register port: four
   groups stand at the register port's and the merger's logic, the partition has spare
-  flip-flops in every group, and the spare check judges each type's reach (296 in the partition, 304 at the top, farthest 153 / 733 um against reaches of 160 / 780 um,
-  run 22).
+  flip-flops in every group, and the spare check judges each type's reach (296 in the
+  partition, 304 at the top, farthest 152 / 574 um against reaches of 160 / 780 um, run
+  23).
 * The footprint stays release 1.3's: both levels' outlines, pins with their shapes and
   layers, the PLL's place, halo and supply feeds, and the places of the partitions and
   SRAMs. ``make footprint`` compares both levels' DEF and abstract with a build of commit
@@ -75,6 +81,11 @@ the project's own checks stays open: the partition's own clock tree, 2.025 ns ag
   The scripts of the metal-change stage stay in ``flow/scripts`` for the block's next
   change in metal. The document Tools, section Metal-only change, says which release last
   ran them and what the stage cannot yet do.
+* The flow's repairs changed with the new trees: the partition's slew and capacitance
+  repair aims 30% inside the limits, the top keeps 15% of met1 in reserve at global
+  routing, and on the routed top a clock-tree cell far from its driver moves to the middle
+  of its path, slew and capacitance are repaired again behind hold repair, and shift-mode
+  hold is repaired at the ports (run 23).
 
 Release 1.3
 -----------

@@ -552,8 +552,12 @@ delay of 0 ns from the reference register's early arrival (1.424 ns at ff), and 
 data registers stand in the mask band, where the tree reaches them 0.163 ns later. The
 path is an input buffer and one hold buffer, 0.14 ns, so the slack is what that leaves after
 the register's 0.113 ns hold time and the 50 ps uncertainty, which the figure already
-counts. Shift hold is repaired once after the tree, 0.1 ns above zero on placement
-estimates, and routing takes part of that. Release 1.1 had +0.034 ns flat (run 16).
+counts. Shift hold is repaired after the tree, 0.1 ns above zero on placement
+estimates, and routing takes part of that. Release 1.1 had +0.034 ns flat (run 16). From
+run 23 the routed layout's repairs also repair shift hold at ff on the paths from and to
+the ports, to 0.2 ns in that session, because it read the register port's inputs 0.12 ns
+above flat timing (+0.123 against +0.002 ns from ``reg_wdata[15]``); flat timing then gives
++0.109 ns (run 23).
 
 Scan capture
 ~~~~~~~~~~~~
@@ -1032,7 +1036,11 @@ lengths jump between neighboring aims, and the aims are those that gave the shor
 on the final placements (runs 17 and 22). ``make clock-slew`` reads the slew at every pin of the
 clock network (tree cells' inputs and outputs, clock gates, the clock mux, register and
 macro clock pins) flat and on the partition alone, in both modes at ss and ff, and fails
-where one is over the limit. The worst at ss is 0.459 ns (run 22; 0.344 ns in run 18). The timer's own ``report_check_types
+where one is over the limit. The worst at ss is 0.485 ns (run 23; 0.459 ns in run 22,
+0.344 ns in run 18). The top's tree builder left one clock inverter on a leaf net 1,948 um
+from its driver, whose input read 0.501 ns; the flow moves a tree cell whose input wire
+runs over 1,500 um to the middle of its path on the routed layout, at the largest size of
+its kind (run 23). The timer's own ``report_check_types
 -max_slew`` leaves ``-clock_path`` out, so the check reads the pins itself.
 
 Clock cells. From release 1.4 every clock network of both levels, from the PLL output,
@@ -1137,23 +1145,23 @@ read has more slack at ff, so the same budget holds there.
    * - Group
      - Release 1.3, ss (run 21)
      - Release 1.3, ff (run 21)
-     - Release 1.4, ss (run 22)
-     - Release 1.4, ff (run 22)
+     - Release 1.4, ss (run 23)
+     - Release 1.4, ff (run 23)
    * - SRAM clock pins
      - +0.099 / +0.025
      - -0.098 / -0.066
-     - +0.203 / +0.168
-     - +0.060 / +0.042
+     - +0.174 / +0.097
+     - +0.046 / +0.015
    * - Capture registers
      - +0.181 / +0.015
      - -0.109 / -0.070
-     - +0.177 / +0.140
-     - +0.053 / +0.032
+     - +0.149 / +0.080
+     - +0.035 / +0.005
 
 Release 1.3 stayed within the budget because its data inverters, whose own parts are
 negative, made up for most of the mux's +0.412 ns at ss. In release 1.4 the mux gives
-+0.210 ns at ss and the clock inverters of the tree take back 0.068 ns, because each
-inverter's part is turned over by the next one.
++0.210 ns at ss and the clock inverters of the tree take back 0.125 ns (0.068 ns in
+run 22's tree), because each inverter's part is turned over by the next one.
 
 Root and trunk. The PLL's output ``CLK`` leaves the keep-out on met2 through its corridor
 and drives only the clock mux (``u_clock_mux``, one ``mux2_4``), which selects ``test_clk``
@@ -1213,39 +1221,73 @@ plan leaves open:
 * SRAM clock pins: each gets a clock buffer of its own beside the pin, fed by script from
   the leaf that brings it nearest the registers' mean (below).
 * Feedback leaf: placed by script beside the westernmost hit port register (below).
-* Partition: the root stands at the clock pin, the history gate copies are placed by
-  script among their registers, and the builder builds the rest of inverters.
+* Partition: the root stands at the clock pin and the history gate copies are placed by
+  script among their registers; the builder builds the tree of inverters, and a script
+  then rebuilds its top: the gates, with their gated trees' roots, move beside the clock
+  pin onto the pin's own net, and one trunk inverter takes the place of the ungated
+  tree's upper levels (below).
 
 Partition's own tree. The partition clock pin drives the root of 1,229 ungated registers
 and the history clock gate, copied into two columns of the 1,536 history registers by x
 before the tree is built. With data cells the builder reached the registers in 1.52 to
-1.54 ns before repair (run 17), 1.591 ns in flat timing (run 20). Built of clock cells the
-tree misses its 1.8 ns budget: flat timing reads 2.025 ns at ss (run 22), and the
-budget stays open. The gated branch sets the tree's length: the root ``clkbuf_16`` (0.36
-ns), the gate (0.40 ns), the gated tree's own ``clkbuf_16`` root (0.43 ns) and two
-inverter stages, and the builder pads the ungated branch to it. The release 1.4 trials on
-the final placement, by the builder's own figure, which leaves out the late derate and the
-routed wires:
+1.54 ns before repair (run 17), 1.591 ns in flat timing (run 20). Built of clock cells, the
+builder's tree reached them in 2.025 ns at ss in flat timing (run 22), over the 1.8 ns
+budget, and 1.89 ns on the routed partition alone. Its paths at ss show two causes:
+
+* Gated branch: the root ``clkbuf_16`` (0.34 ns), the gate (0.41 ns), the gated tree's own
+  ``clkbuf_16`` root (0.43 ns) and two inverter stages, 1.79 ns. The builder pads the
+  ungated branch to it.
+* Ungated branch: the ungated registers lie in the partition's north half, up to 540 um
+  from the clock pin on the south edge. The builder reached them through the root and six
+  inverters, the upper three ``clkinv_8`` that each drive one or two cells along a path of
+  about 770 um, 1.89 ns.
+
+So once the builder has built the tree, a script of the tree stage rebuilds its top:
+
+* Each history gate leaves the root's output for the clock pin's own net, which takes the
+  root's 0.34 ns out of the gated branch. The gate, a ``sdlclkp_4``, moves beside the pin
+  together with its gated tree's ``clkbuf_16`` root, so that the strong buffer, not the
+  gate, drives the long wire to the gated registers, and the pin's load stays small:
+  0.022 pF at ss in the partition's timing view, against 0.011 pF before (run 23). With
+  the gates left among their registers it was 0.127 pF and the top's tree came 0.7 ns
+  longer; with the gates beside the pin and their gated roots left among the registers,
+  the gates' weak drive on the long wire made the gated branch 1.75 ns long (trials of
+  run 23, on the routed partition alone).
+* The ungated tree keeps its inverters from depth 4 below the root down (four
+  ``clkinv_16`` and ``clkinv_8`` over the north half), and one ``clkinv_16`` at their
+  middle, driven by the root, drives them. It takes the place of the three to five
+  inverters above them, an odd count each way, so every register stays on the true
+  clock.
+
+The script stops the flow where the builder's tree has another shape: a buffer below the
+root, a register above depth 4, or a gate that does not drive a single clock buffer. On
+the routed partition alone the tree now reaches its registers in 1.47 ns at ss, the gated
+and ungated branches within 0.1 ns of each other, and flat timing reads 1.573 ns at ss
+(run 23). The earlier release 1.4 trials, before the script, on the final placement by the
+builder's own figure, which leaves out the late derate and the routed wires:
 
 * Cell lists and leaf aims: clock buffers and inverters of sizes 4 to 16, inverters alone,
   an inverter root, and aims of 0.14 to 0.26 ns gave 1.73 to 2.1 ns; inverters of sizes 8
-  and 16 under a ``clkbuf_16`` root at 0.18 ns gave the shortest, 1.73 ns.
+  and 16 under a ``clkbuf_16`` root at 0.18 ns gave the shortest, 1.73 ns, and are kept.
 * Gate copies: one, two, three and four columns, 2 x 2, 4 x 4, 6 x 4 and 8 x 6 copies, with
   the builder's own gate cloning, gave 1.73 to 2.2 ns; with 48 or 64 copies driving their
   registers directly the gates' edges reached 0.66 to 1.2 ns, over the 0.5 ns limit.
 * A tree of our own, clock inverters in quarters under a ``clkbuf_16`` at the pin with
   the gates on its trunk, reached the ungated registers in 1.65 to 1.80 ns on placement
   estimates, and the gated ones no sooner than 2.7 ns through the gate's weak drive.
-* The gates on the clock pin's own net, and an inverter pair behind each gate, made the
-  tree longer (2.2 ns).
+* The gates on the clock pin's own net before the builder ran, and an inverter pair
+  behind each gate, made the tree longer (2.2 ns).
 
-Release 1.3's tree reached the registers 0.3 ns sooner because its data inverters fall
-much faster than a clock inverter (an ``inv_12`` stage took 0.21 ns at 0.18 pF in release
-1.3's tree, a ``clkinv_16`` stage 0.33 ns at 0.22 pF in release 1.4's).
-The chip-level limit on insertion, 6.0 ns, holds at 4.144 ns (run 22).
+Release 1.3's tree of data inverters reached the registers in 1.591 ns: an ``inv_12``
+stage took 0.21 ns at 0.18 pF in release 1.3's tree, a ``clkinv_16`` stage 0.33 ns at
+0.22 pF in the builder's tree of release 1.4. The partitions now reach their registers
+sooner, so the top's tree reaches their clock pins later, by the partitions' own tree as
+their timing views give it. The chip-level limit on insertion, 6.0 ns, holds at 4.132 ns
+(run 23).
 
-The tree has 356 clock cells at the top and 124 in each partition,
-with the roots, the feedback leaf and the 16 SRAM clock leaves (run 22).
+The tree has 388 clock cells at the top and 104 in each partition,
+with the roots, the clock gates, the feedback leaf and the 16 SRAM clock leaves (run 23;
+356 and 124 in run 22).
 
 .. list-table::
    :header-rows: 1
@@ -1253,42 +1295,42 @@ with the roots, the feedback leaf and the 16 SRAM clock leaves (run 22).
 
    * - Figure
      - Limit
-     - Flow report, routed (run 22), ss / ff
-     - Flat timing (run 22), ss / ff
+     - Flow report, routed (run 23), ss / ff
+     - Flat timing (run 23), ss / ff
    * - ``FB`` offset
      - 250 ps
-     - +21 / -4 ps
-     - +47 / +7 ps
+     - +6 / +8 ps
+     - -11 / +1 ps
    * - Insertion from the PLL output
      - 6.0 ns at ss
-     - 4.034 / 1.508 ns
-     - 4.144 / 1.577 ns
+     - 4.045 / 1.521 ns
+     - 4.133 / 1.587 ns
    * - Skew
      - 0.7 ns
-     - 0.333 / 0.121 ns
-     - 0.306 / 0.115 ns
+     - 0.438 / 0.154 ns
+     - 0.353 / 0.127 ns
    * - Partition clock pin, latest
      - 3.8 ns at ss
-     - 2.042 ns
-     - 2.119 ns
+     - 2.316 ns
+     - 2.424 ns
    * - Partition's own tree, latest
      - 1.8 ns at ss
-     - 1.880 ns
-     - 2.025 ns (open)
+     - 1.470 ns
+     - 1.573 ns
    * - Worst clock-path slew
      - 0.5 ns at ss
      - 
-     - 0.459 / 0.201 ns
+     - 0.485 / 0.234 ns
 
 The flow's report takes a partition's registers as its pin arrival plus the tree delay of
 its timing view, whose tables leave out the late derate, and counts the SRAM clock pins and
 the spare flip-flops in the skew. Flat timing joins both levels' sign-off netlists and
 parasitics and measures every register of both levels with the derates. The sign-off's own
-clock checks give a port skew of 0.267 ns at ss against 0.5 ns and a clock
-slew of 103.7 ps at tt against 150 ps (run 22).
+clock checks give a port skew of 0.209 ns at ss against 0.5 ns and a clock
+slew of 99.6 ps at tt against 150 ps (run 23).
 
 The arrival at ``FB`` from the PLL output, which timing at the chip level needs, is
-3.783 ns at ss, 2.151 ns at tt and 1.452 ns at ff on the sign-off extraction (run 22).
+3.738 ns at ss, 2.134 ns at tt and 1.454 ns at ff on the sign-off extraction (run 23).
 The interface specification, Hand-off views, gives its use.
 
 Spare cells
@@ -1431,8 +1473,8 @@ Every group holds one tie cell (``conb_1``) and the cells of its kind.
 The partition has 20 groups: a 4 x 4 grid of ``fabric`` groups over the core, which the
 fabric and the history fill, two ``fabric`` groups along the north pin edge (mask rows) and
 two ``edge`` groups along the south pin edge (window hits), each at the middle of one half
-of that edge's pins. That is 296 spares and 20 tie cells, 1.9% of the partition's 16,712
-placed cells (run 22; release 1.3 had 280 spares and 16,711 cells).
+of that edge's pins. That is 296 spares and 20 tie cells, 1.9% of the partition's 16,825
+placed cells (run 23; release 1.3 had 280 spares and 16,711 cells).
 
 The top has 18 groups. The 14 ``band`` groups stand as before: one in the south band at the
 middle of each sector's hit port and window registers, one by the link registers in each of
@@ -1441,9 +1483,10 @@ in the north band at the middle of each sector's mask reader registers there. Th
 ``logic`` groups stand at the register port's and the merger's logic, which the script
 finds from the placement: it takes the cells of ``u_registers`` and of ``u_merger`` in the
 north band, splits each unit's cells by x into two halves of equal count, and puts one group
-at the mean of each half (``port_0``, ``port_1``, ``merger_0``, ``merger_1``). In run 22
-they stood at (1373, 2065), (1551, 2047), (697, 2054) and (880, 2053) um. The top thus
-holds 304 spares and 18 tie cells, 3.1% of its own 9,917 placed cells (run 22), against
+at the mean of each half (``port_0``, ``port_1``, ``merger_0``, ``merger_1``). In the
+final layout of run 23 they stand at (1329, 2062), (1538, 2050), (688, 2055) and (869,
+2066) um. The top thus holds 304 spares and 18 tie cells, 3.0% of its own 10,673 placed
+cells (run 23), against
 182 and 14 in release 1.3. By count the four
 ``logic`` groups hold a change of release 1.3's size twice over (16 flip-flops with reset,
 16 muxes, 8 AND-OR cells and 12 relay drivers), so such a change leaves the ``band``
@@ -1476,11 +1519,11 @@ sinks the builder made the partition's tree 0.4 ns longer (1.57 to 1.97 ns, run 
 
 In the partition every grid group now holds flip-flops, the lower half included. That half
 holds the gated history registers, which a spare cannot join, and few leaves of the
-ungated tree, so a spare flip-flop there joins a leaf up to 240 um away (run 22; release
+ungated tree, so a spare flip-flop there joins a leaf up to 230 um away (run 23; release
 1.2's flip-flops, all in the upper half, were at most 93 um from theirs, run 18). The
 leaves that the spare flip-flops join are driven within 5 ps of the mean of all leaves at
-the partition's tree stage, and at the top within 71 um of their leaf and between 36 ps
-before and 66 ps after the leaves' mean (run 22). The spare flip-flops stay out of the scan chains. A chain through a spare would
+the partition's tree stage, and at the top within 72 um of their leaf and between 66 ps
+before and 52 ps after the leaves' mean (run 23). The spare flip-flops stay out of the scan chains. A chain through a spare would
 hold a bit of no function and change the chain lengths that the test patterns assume. A
 fix that uses a spare as a register leaves it unscanned unless the same metal change
 stitches it in through a spare mux.
@@ -1498,24 +1541,24 @@ type, and the spare check judges each type on the level's final layout.
 
    * - Types
      - Partition reach
-     - Partition, run 22 (1.3, run 21)
+     - Partition, run 23 (1.3, run 21)
      - Top reach
-     - Top, run 22 (1.3, run 21)
+     - Top, run 23 (1.3, run 21)
    * - every gate type
      - 160 um
-     - 153 um (156 um)
+     - 152 um (156 um)
      - 780 um
-     - 733 um (605 um)
+     - 574 um (605 um)
    * - ``dfxtp_1``, ``dfrtp_1``
      - 160 um
-     - 145 um (432 um)
+     - 148 um (432 um)
      - 780 um
-     - 721 um (600 um)
+     - 559 um (600 um)
 
 In the partition the reach is about the grid's half pitch in each direction. At the top the
 farthest registers are the register port's own registers that the placer puts in the SRAM
-column channel between SRAMs 1 and 2 (in run 22 ``reg_rdata[29]``; in the first release
-1.4 layouts the ``CROSSINGS`` counter's last bits). With release 1.4's netlist they stand
+column channel between SRAMs 1 and 2 (in run 23 the ``CROSSINGS`` counter's bit 17, in
+run 22 ``reg_rdata[29]``). With release 1.4's netlist they stand
 further into the channel than in 1.3, and the reach grows from 650 to 780 um to cover
 them. No group is put
 in the channel, because the channel holds the top's most crowded routing. A change at the

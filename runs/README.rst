@@ -238,3 +238,13 @@ reports where no sign-off run is named. Cells exclude taps, fill and antenna dio
      - 0
      - die 5.489 mm2 as 1.3, 76,765 placed cells, 147.88 mW
      - 022_release_1_4.rst
+   * - 23
+     - both levels, release 1.4 with the partition's tree rebuilt after the builder and the routed top's new repairs: trials, an integration build, then make signoff and signoff run --release from a clean checkout
+     - integration build: SIGNOFF PASS at both levels (whole --record runs), every own check passed
+     - +0.912 (top sign-off), +0.551 (partition), +0.559 (flat)
+     - 0
+     - +0.105 (top sign-off), +0.137 (partition), +0.095 (flat)
+     - 0
+     - 0
+     - die 5.489 mm2 as 1.3, 77,973 placed cells, 147.68 mW
+     - 023_release_1_4_partition_tree.rst

@@ -9,51 +9,49 @@ four 16-bit track words leave per cycle, and an asynchronous register port loads
 sets. The sector partition `sector_finder` is hardened once and placed four times; the analog
 team's PLL is a black box described by our own views.
 
-Main holds release 1.4 (commit b11477c, run 22), an all-layer revision of release 1.3.
+Main holds release 1.4 (run 23), an all-layer revision of release 1.3.
 It takes `CONTROL.SECTOR_OFF` into the RTL, taken once per crossing, reads `ID` revision
 0x03, builds every clock network of clock cells and plans the spare cells again. Its
 outline, pins, macros and abstracts stay release 1.3's, so a chip floorplanned for 1.3
 takes it unchanged.
 
-<img src="runs/images/track_core_1_4.png" width="480" alt="track_core, release 1.4">
+<img src="runs/images/track_core_1_4_run23.png" width="480" alt="track_core, release 1.4">
 
-`track_core` in release 1.4 (run 22): 2,590.72 x 2,118.88 um, the PLL in the southwest
+`track_core` in release 1.4 (run 23): 2,590.72 x 2,118.88 um, the PLL in the southwest
 corner under partition 0, the four partitions in sector order and two rows of four mask
 SRAMs above them.
 
 ## Targets and results
 
-In run 22, `make signoff` on a clean checkout of release 1.4 gave **SIGNOFF PASS** for
-`sector_finder` (29 checks) and `track_core` (31 checks), but release 1.4 is **not signed
-off**: one target of the project's own checks is open. The partition's own clock tree,
-built of clock cells alone, takes 2.025 ns against its 1.8 ns budget (listed in
-`signoff/pending`), so flat timing and the exit-criteria summary (36 of 37 criteria pass)
-fail on it; the chip-level insertion limit of 6.0 ns holds. Release 1.3 (commit 0ea31a9,
-run 21) is the latest signed-off release.
+In run 23's record build, whole sign-off runs gave **SIGNOFF PASS** for `sector_finder`
+(28 checks) and `track_core` (30 checks), and every project check passed. The release run
+from a clean checkout, `make signoff` and `signoff run --release`, is in run 23's record.
+The first candidate of release 1.4 (commit b11477c, run 22) missed the partition's own
+clock tree budget.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at ss (1.60 V, 100 C), 5% OCV | 11.792 ns | flat setup +1.152 ns (ss), hold +0.058 ns (ff); partition +1.239 / +0.131 ns | 22 |
-| Sign-off, partition / top | SIGNOFF PASS | SIGNOFF PASS, 29 / 31 checks | 22 |
-| Top die | at most 5.5 mm2 | 5.489 mm2 (2,590.72 x 2,118.88 um) | 22 |
-| Partition outline | at most 345,200 um2 | 345,180 um2 (587.52 um square) | 22 |
-| Crossings processed | one per 4 cycles, none lost | 4 cycles, 0 lost | 22 |
-| Latency, last quarter to last track word | 18 cycles | 15 cycles | 22 |
-| Clock insertion from the PLL output, ss | 6.0 ns | 4.144 ns | 22 |
-| Skew over the flat design, ss / ff | 0.7 ns | 0.306 / 0.115 ns | 22 |
-| Feedback tap against the hit port registers, ss / ff | 250 ps | +47 / +7 ps | 22 |
-| PLL output to a partition clock pin / partition's own tree, ss | 3.8 / 1.8 ns | 2.119 / **2.025 ns, open** | 22 |
-| Slew on clock paths, every tree pin, ss | 0.5 ns | 0.459 ns | 22 |
-| Slew at the SRAM clock pins, ss | 0.09 ns | 0.079 ns | 22 |
-| Clock networks of clock cells, rise against fall at the SRAM clock pins, ss | clock cells only, 0.25 ns | no data cell on any clock network (top 356 clock cells and the mux, partition 124); +0.203 ns | 22 |
-| Spare cells | as planned, within each type's reach | 296 in the partition, 304 at the top, farthest 153 / 733 um against reaches of 160 / 780 um | 22 |
-| Static IR drop, top + partition / PLL supply | 2% + 1% / 2% | 0.370% + 0.009% / 0.057% | 22 |
-| PLL keep-out | no cell, core signal or core grid | none | 22 |
+| Core clock at ss (1.60 V, 100 C), 5% OCV | 11.792 ns | flat setup +0.559 ns (ss), hold +0.095 ns (ff); partition +0.551 / +0.137 ns | 23 |
+| Sign-off, partition / top | SIGNOFF PASS | SIGNOFF PASS, 28 / 30 checks (record build) | 23 |
+| Top die | at most 5.5 mm2 | 5.489 mm2 (2,590.72 x 2,118.88 um) | 23 |
+| Partition outline | at most 345,200 um2 | 345,180 um2 (587.52 um square) | 23 |
+| Crossings processed | one per 4 cycles, none lost | 4 cycles, 0 lost | 23 |
+| Latency, last quarter to last track word | 18 cycles | 15 cycles | 23 |
+| Clock insertion from the PLL output, ss | 6.0 ns | 4.133 ns | 23 |
+| Skew over the flat design, ss / ff | 0.7 ns | 0.353 / 0.127 ns | 23 |
+| Feedback tap against the hit port registers, ss / ff | 250 ps | -11 / +1 ps | 23 |
+| PLL output to a partition clock pin / partition's own tree, ss | 3.8 / 1.8 ns | 2.424 / 1.573 ns | 23 |
+| Slew on clock paths, every tree pin, ss | 0.5 ns | 0.485 ns | 23 |
+| Slew at the SRAM clock pins, ss | 0.09 ns | 0.079 ns | 23 |
+| Clock networks of clock cells, rise against fall at the SRAM clock pins, ss | clock cells only, 0.25 ns | no data cell on any clock network (top 388 clock cells and the mux, partition 104); +0.174 ns | 23 |
+| Spare cells | as planned, within each type's reach | 296 in the partition, 304 at the top, farthest 152 / 574 um against reaches of 160 / 780 um | 23 |
+| Static IR drop, top + partition / PLL supply | 2% + 1% / 2% | 0.370% + 0.015% / 0.057% | 23 |
+| PLL keep-out | no cell, core signal or core grid | none | 23 |
 | Channels between partitions | at most 40 um | 39.92 um | 18 |
-| Footprint against release 1.3 | DEF and abstract unchanged | 0 differences | 22 |
-| Scan shift through every chain | passes | 8 chains of 1,699 to 1,700 registers, 0 bits wrong | 22 |
-| Four-state reset check | no unknown control output | 0 cycles on RTL, synthesized and final netlists | 22 |
-| Placed cells | about 69,000 | 76,765 with scan, buffers, spares, trees and hold repair | 22 |
+| Footprint against release 1.3 | DEF and abstract unchanged | 0 differences | 23 |
+| Scan shift through every chain | passes | 8 chains of 1,699 to 1,700 registers, 0 bits wrong | 23 |
+| Four-state reset check | no unknown control output | 0 cycles on RTL, synthesized and final netlists | 23 |
+| Placed cells | about 69,000 | 77,973 with scan, buffers, spares, trees and hold repair | 23 |
 
 ## Releases
 
@@ -63,7 +61,7 @@ run 21) is the latest signed-off release.
 | 1.1 | be87c89 | 16 | compact top outline (5.489 mm2), clock tree rebuilt, partition's own tree under its 1.8 ns budget |
 | 1.2 | 7fe1b54 | 19 | spare cells at both levels, a clock buffer at each SRAM clock pin, 0.5 ns slew on every clock path |
 | 1.3 | 0ea31a9 | 21 | `SECTOR_OFF` and `ID` revision 0x02 made in metal on the routed 1.2 top |
-| 1.4 | b11477c | 22 | `SECTOR_OFF` per crossing in the RTL, `ID` revision 0x03, clock trees of clock cells, spares planned again, footprint of 1.3 |
+| 1.4 | run 23's record | 23 | `SECTOR_OFF` per crossing in the RTL, `ID` revision 0x03, clock trees of clock cells, spares planned again, footprint of 1.3 |
 
 The document Track core release history gives each release's reasons and figures.
 
