@@ -2,7 +2,7 @@ Track core integration notes
 ============================
 
 ``track_core`` is a hard block of 2,590.72 x 2,118.88 um in sky130 (sky130hd cells). This
-note describes release 1.4 (run 23), signed off at both levels. Run 22 built an earlier
+note describes release 1.4 (commit 9512342, run 23), signed off at both levels. Run 22 built an earlier
 candidate of it (commit b11477c), whose partition tree missed its budget.
 Sections that give earlier figures
 name their runs, and the section Release 1.3 keeps that release's change in metal. Release
@@ -664,7 +664,7 @@ Figures are release 1.4's (run 23). No target is open.
 * The scan capture state is no sign-off mode. ``make capture-timing`` times it flat beside
   ``func`` with ``rst_n`` held inactive, since in test mode ``rst_n`` may change only while
   ``test_clk`` is stopped.
-* The view check's widest differences are 0.034 in ``func`` and 0.150 ns (run 23), against tolerances of
+* The view check's widest differences are 0.036 in ``func`` and 0.149 ns (run 23), against tolerances of
   0.11 ns in ``func`` and 0.18 ns in ``shift``.
 * The block's DRC did not check density, and it took the partitions, which passed in their
   own run, and the kit's SRAMs as black boxes. The PLL was checked by neither DRC nor LVS.

@@ -32,14 +32,14 @@ signoff`` there), with the make targets and sign-off configurations that the com
      - 21
      - metal and via layers only (li1 to met5), on the routed 1.2 top
    * - 1.4
-     - named in run 23's record
+     - 9512342
      - 23
      - all
 
 Release 1.4
 -----------
 
-Release 1.4 (run 23) is the next all-layer revision. It takes release
+Release 1.4 (commit 9512342, run 23) is the next all-layer revision. It takes release
 1.3's change into the RTL and mends in the base layers what releases 1.2 and 1.3 left
 there. In run 23, ``make signoff`` on a clean checkout gave SIGNOFF PASS for sector_finder
 (29 checks) and track_core (31 checks) with every own check and the exit-criteria summary

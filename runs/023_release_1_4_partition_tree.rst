@@ -117,6 +117,107 @@ spare and SRAM slew checks ran on the top's layout while it was recorded (from a
 run of the electrical and slack checks alone) and passed with the figures below; the release
 run gives every check.
 
+The release run
+---------------
+
+Release 1.4 is commit 9512342. On a fresh clone of it, with an empty build folder, an empty
+home folder and the kit's location unset, ``make signoff`` rebuilt both levels from RTL to
+GDS, ran the sign-off command on each, every check of the project's own and the
+exit-criteria summary, and last built release 1.3 from its commit for the footprint
+comparison. It took 59.4 minutes on 8 cores, and all 18 steps passed. ``signoff run
+--release`` then ran for both configurations on the same build, each into a folder of its
+own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 35 15
+
+   * - Step
+     - Result
+     - Time (s)
+   * - ``make sector_finder``
+     - pass
+     - 82
+   * - ``signoff run signoff/sector_finder.toml``
+     - SIGNOFF PASS, 29 checks (record compared)
+     - 439
+   * - ``make track_core``
+     - pass
+     - 293
+   * - ``signoff run signoff/track_core.toml``
+     - SIGNOFF PASS, 31 checks (record compared)
+     - 1,146
+   * - ``make flat-timing``
+     - pass: own tree 1.573 ns, insertion 4.133 ns, setup +0.559 ns, hold +0.095 ns
+     - 263
+   * - ``make view-check``
+     - pass, widest difference 0.149 ns
+     - 137
+   * - ``make capture-timing``
+     - pass
+     - 307
+   * - ``make sram-slew``
+     - pass
+     - 24
+   * - ``make clock-slew``
+     - pass, worst 0.485 ns
+     - 214
+   * - ``make check-spares``
+     - pass at both levels
+     - 10
+   * - ``make four-state``
+     - pass on RTL, synthesized and final netlists
+     - 4
+   * - ``make scan-shift``
+     - pass, 8 chains
+     - 3
+   * - ``make check-sram-registers``
+     - pass
+     - 0
+   * - ``make clock-cells``
+     - pass: no data cell, rise against fall within 0.25 ns
+     - 99
+   * - ``make formal``
+     - pass
+     - 2
+   * - ``make rtl-mutants``
+     - pass: 29 caught, 3 proved, 1 listed unproved
+     - 164
+   * - ``make exit-summary``
+     - pass: 37 of 37 criteria
+     - 0
+   * - ``make footprint``
+     - pass: 0 differences at both levels
+     - 378
+
+.. code-block:: text
+
+   Partition sign-off  SIGNOFF PASS, 29 checks pass, 5 n/a  SIGNOFF PASS  PASS
+   Top sign-off  SIGNOFF PASS, 31 checks pass, 3 n/a  SIGNOFF PASS  PASS
+   Flat timing, setup slack, func ss_100C_1v60  +0.559 ns  >= 0 ns  PASS
+   Flat timing, hold slack, func ff_n40C_1v95  +0.095 ns  >= 0 ns  PASS
+   Flat timing, hold slack, shift ff_n40C_1v95  +0.109 ns  >= 0 ns  PASS
+   Clock insertion from the PLL output, ss_100C_1v60  4.133 ns  <= 6.0 ns  PASS
+   PLL output to a partition clock pin, latest, ss_100C_1v60  2.424 ns  <= 3.8 ns  PASS
+   Partition's own tree, latest, ss_100C_1v60  1.573 ns  <= 1.8 ns  PASS
+   Skew over the flat design, ss_100C_1v60  0.353 ns  <= 0.7 ns  PASS
+   Clock tree slew, top with its partitions, flat  0.485 ns (func ss_100C_1v60)  <= 0.500 ns (SDC clock-path limit)  PASS
+   Static IR drop, partition  0.009 % (VDD), 0.015 % (VSS)  <= 1.0 %  PASS
+   footprint check: PASS (671 partition pins, 506 top pins, 13 macros, 0 differ)
+   exit summary: PASS, 37 of 37 criteria pass
+
+The build's DEFs equal those of the record build line for line at both levels, and so do
+its flat timing figures, so ``runs/signoff.csv``, recorded there, holds this layout's
+figures (``record`` passed at both levels).
+
+``signoff run --release`` then passed for both configurations on the same build, each into
+a folder of its own: ``SIGNOFF PASS sector_finder: 29 passed`` (376 s) and ``SIGNOFF PASS
+track_core: 31 passed`` (1,279 s), ``record`` 17 of 17 and 18 of 18 items. With the
+project's own checks and the exit summary passing, release 1.4 is signed off.
+
+CI (``.ci/run`` with an empty home folder) passed 13 of 13 steps on a clean clone of
+9512342 (10.8 minutes).
+
 Run 22 against release 1.4
 --------------------------
 

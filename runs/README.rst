@@ -240,7 +240,7 @@ reports where no sign-off run is named. Cells exclude taps, fill and antenna dio
      - 022_release_1_4.rst
    * - 23
      - both levels, release 1.4 with the partition's tree rebuilt after the builder and the routed top's new repairs: trials, an integration build, then make signoff and signoff run --release from a clean checkout
-     - integration build: SIGNOFF PASS at both levels (whole --record runs), every own check passed
+     - make signoff: SIGNOFF PASS at both levels, 18 of 18 steps, exit summary 37 of 37; signoff run --release: SIGNOFF PASS at both levels
      - +0.912 (top sign-off), +0.551 (partition), +0.559 (flat)
      - 0
      - +0.105 (top sign-off), +0.137 (partition), +0.095 (flat)

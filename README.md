@@ -9,7 +9,7 @@ four 16-bit track words leave per cycle, and an asynchronous register port loads
 sets. The sector partition `sector_finder` is hardened once and placed four times; the analog
 team's PLL is a black box described by our own views.
 
-Main holds release 1.4 (run 23), an all-layer revision of release 1.3.
+Main holds release 1.4 (commit 9512342, run 23), an all-layer revision of release 1.3.
 It takes `CONTROL.SECTOR_OFF` into the RTL, taken once per crossing, reads `ID` revision
 0x03, builds every clock network of clock cells and plans the spare cells again. Its
 outline, pins, macros and abstracts stay release 1.3's, so a chip floorplanned for 1.3
@@ -23,16 +23,16 @@ SRAMs above them.
 
 ## Targets and results
 
-In run 23's record build, whole sign-off runs gave **SIGNOFF PASS** for `sector_finder`
-(28 checks) and `track_core` (30 checks), and every project check passed. The release run
-from a clean checkout, `make signoff` and `signoff run --release`, is in run 23's record.
-The first candidate of release 1.4 (commit b11477c, run 22) missed the partition's own
-clock tree budget.
+In run 23, `make signoff` on a clean checkout of release 1.4 gave **SIGNOFF PASS** for
+`sector_finder` (29 checks) and `track_core` (31 checks), every project check and the
+exit-criteria summary (37 of 37 criteria) passed, and `signoff run --release` passed at
+both levels: release 1.4 is signed off. Its first candidate (commit b11477c, run 22) missed
+the partition's own clock tree budget.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at ss (1.60 V, 100 C), 5% OCV | 11.792 ns | flat setup +0.559 ns (ss), hold +0.095 ns (ff); partition +0.551 / +0.137 ns | 23 |
-| Sign-off, partition / top | SIGNOFF PASS | SIGNOFF PASS, 28 / 30 checks (record build) | 23 |
+| Sign-off, partition / top | SIGNOFF PASS | SIGNOFF PASS, 29 / 31 checks | 23 |
 | Top die | at most 5.5 mm2 | 5.489 mm2 (2,590.72 x 2,118.88 um) | 23 |
 | Partition outline | at most 345,200 um2 | 345,180 um2 (587.52 um square) | 23 |
 | Crossings processed | one per 4 cycles, none lost | 4 cycles, 0 lost | 23 |
@@ -61,7 +61,7 @@ clock tree budget.
 | 1.1 | be87c89 | 16 | compact top outline (5.489 mm2), clock tree rebuilt, partition's own tree under its 1.8 ns budget |
 | 1.2 | 7fe1b54 | 19 | spare cells at both levels, a clock buffer at each SRAM clock pin, 0.5 ns slew on every clock path |
 | 1.3 | 0ea31a9 | 21 | `SECTOR_OFF` and `ID` revision 0x02 made in metal on the routed 1.2 top |
-| 1.4 | run 23's record | 23 | `SECTOR_OFF` per crossing in the RTL, `ID` revision 0x03, clock trees of clock cells, spares planned again, footprint of 1.3 |
+| 1.4 | 9512342 | 23 | `SECTOR_OFF` per crossing in the RTL, `ID` revision 0x03, clock trees of clock cells, spares planned again, footprint of 1.3 |
 
 The document Track core release history gives each release's reasons and figures.
 
