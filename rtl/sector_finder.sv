@@ -53,6 +53,9 @@ module sector_finder
   /* verilator lint_off UNUSEDSIGNAL */
   logic [POSITIONS-1:0][ROAD_BITS-1:0] best_road;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic mask_clk;
+  logic fabric_clk;
+  logic select_clk;
 
   assign scan_out = '0;
 
@@ -76,8 +79,36 @@ module sector_finder
   assign row[0] = strobe[ROW_FIRST+1] | strobe[ROW_FIRST+3];
   assign row[1] = strobe[ROW_FIRST+2] | strobe[ROW_FIRST+3];
 
+  // Clock gates of the seed pipeline
+  // Each stage is clocked only in the cycles whose results the next stage
+  // reads: the mask register from the crossing's first row for four rows, the
+  // fabric one cycle later and the select stage one more, up to the cycle
+  // before the peak register loads. Outside these windows the ungated stages
+  // only took stale rows, which the select stage's restart and the peak load
+  // never read. Scan enable clocks every register in shift.
+  clock_gate u_mask_gate (
+    .clk         (clk),
+    .enable      (mask_first | (|strobe[ROW_FIRST+1:0])),
+    .test_enable (scan_en),
+    .gated_clk   (mask_clk)
+  );
+
+  clock_gate u_fabric_gate (
+    .clk         (clk),
+    .enable      (|strobe[ROW_FIRST+2:0]),
+    .test_enable (scan_en),
+    .gated_clk   (fabric_clk)
+  );
+
+  clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (|strobe[ROW_FIRST+3:ROW_FIRST]),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
   // mask register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge mask_clk) begin
     mask_q <= mask_row;
   end
 
@@ -109,14 +140,14 @@ module sector_finder
     end
 
     sector_fabric u_fabric (
-      .clk      (clk),
+      .clk      (fabric_clk),
       .cells    (cells),
       .mask_row (mask_q),
       .count    (count)
     );
 
     sector_select u_select (
-      .clk        (clk),
+      .clk        (select_clk),
       .restart    (strobe[ROW_FIRST]),
       .row        (row),
       .min_layers (min_layers_q),
@@ -130,6 +161,7 @@ module sector_finder
   sector_peak u_peak (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .load           (strobe[PEAK_LOAD]),
     .taken          (taken),
     .position_count (best_count),

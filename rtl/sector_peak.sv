@@ -4,11 +4,13 @@
 // western neighbor's count is higher, or equal and itself descending; this is
 // computed as a log-depth prefix, like a carry lookahead. The register keeps
 // flag, road and count per seed, and the encoder clears the flag it takes.
+// Road and count are clocked through a gate that opens at the load.
 module sector_peak
   import track_pkg::*;
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  scan_en,
   input  logic                                  load,
   input  logic [SEEDS-1:0]                      taken,
   input  logic [SEEDS+1:0][COUNT_BITS-1:0]      position_count,
@@ -60,11 +62,19 @@ module sector_peak
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      road <= seed_road;
-      count <= seed_count;
-    end
+  // Road and count change only at the load, so their clock is gated by it.
+  logic load_clk;
+
+  clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    road <= seed_road;
+    count <= seed_count;
   end
 
 endmodule
