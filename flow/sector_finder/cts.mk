@@ -8,8 +8,9 @@ export HISTORY_GATE_ROWS = 1
 # The builder's ungated tree keeps its inverters from this depth below the root
 # down, all driven by one trunk inverter (partition_tree_trim.tcl).
 export PARTITION_TRUNK_DEPTH = 4
-# the history gate copies' cell, the strongest clock gate with a test enable
-export HISTORY_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
+# every clock gate's cell once it hangs on the clock pin's net, the strongest
+# clock gate with a test enable
+export CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
 
 # The tree builder's own options stand with the router in tools/tools.mk.
 
