@@ -168,6 +168,17 @@ define flat_timing
 
 endef
 
+# Standard-cell power of the block, the top's own cells and each partition at its own
+# run's power, from both levels' sign-off runs (the specification's Power section)
+POWER_LIMIT = 50.5
+POWER_TOP_RUN ?= $(BUILD)/signoff/track_core_full
+POWER_PARTITION_RUN ?= $(BUILD)/signoff/sector_finder_full
+
+.PHONY: power-budget
+power-budget:
+	$(PYTHON) flow/scripts/power_budget.py --top-run $(POWER_TOP_RUN) --partition-run $(POWER_PARTITION_RUN) \
+	  --limit $(POWER_LIMIT) --output $(BUILD)/power_budget.txt
+
 # The specification's exit criteria, one line each with figure, target and verdict, from
 # the outputs of make signoff. Within make signoff, EXIT_SUMMARY_SINCE names the run's first
 # step log, so that an output left from an earlier run fails.
@@ -183,6 +194,7 @@ exit-summary:
 	  --four-state-levels "$(FOUR_STATE_LEVELS)" --feedback-limit $(TC_FEEDBACK_LIMIT) \
 	  --insertion-limit $(TC_INSERTION_LIMIT) --skew-limit $(TC_SKEW_LIMIT) \
 	  --partition-pin-limit $(TC_PARTITION_PIN_LIMIT) --partition-tree-limit $(TC_PARTITION_TREE_LIMIT) \
+	  --power-limit $(POWER_LIMIT) \
 	  $(if $(EXIT_SUMMARY_SINCE),--since $(EXIT_SUMMARY_SINCE)) $(EXIT_SUMMARY_ARGS)
 
 # Scan capture state (test_mode 1, scan_en 0) beside func, flat on the routed top and its

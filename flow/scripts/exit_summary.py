@@ -8,6 +8,8 @@ import re
 import sys
 import tomllib
 
+import power_budget
+
 PROJECT = pathlib.Path(__file__).resolve().parents[2]
 CLOCK_MODE = "func"
 PLL_SUPPLIES = ("vdda_pll", "vssa_pll")
@@ -387,6 +389,19 @@ def handshake(inputs, prefix, tasks):
     return ", ".join(figures), passed, None if passed else "a proof task did not pass"
 
 
+def standard_cell_power(inputs, top_run, top_name, partition_run, limit):
+    # The reports are read here first, so that one from an earlier run fails.
+    report(inputs, top_run, top_name)
+    report(inputs, partition_run, "sector_finder")
+    inputs.text(top_run / "power" / "instances.tsv")
+    try:
+        total, _ = power_budget.budget(top_run, top_name, partition_run, "sector_finder")
+    except power_budget.Unread as error:
+        raise Unread(str(error))
+    passed = total <= float(limit)
+    return f"{total:.2f} mW", passed, None if passed else f"standard cells take {total:.2f} mW"
+
+
 def top_label(args):
     return f" ({args.label})" if args.label else ""
 
@@ -469,6 +484,10 @@ def criteria(args, inputs):
     add("Static IR drop, partition", lambda: limit(inputs, partition_limits, "ir_drop_pct"),
         lambda: ir_drop(inputs, partition_run, "sector_finder", CORE_SUPPLIES))
 
+    # power of the standard cells at both levels, on the sign-off workload
+    add("Standard-cell power, top's own cells and four partitions, tt", f"<= {args.power_limit} mW",
+        lambda: standard_cell_power(inputs, top_run, top_name, partition_run, args.power_limit))
+
     # goals of the specification's limits
     for limits, run, name in ((top_limits, top_run, top_name), (partition_limits, partition_run, "sector_finder")):
         try:
@@ -523,6 +542,7 @@ def main():
     parser.add_argument("--top-final", type=pathlib.Path, help="the top's final layout folder")
     parser.add_argument("--log-prefix", default="", help="prefix of the top's step logs in make signoff's logs")
     parser.add_argument("--spare-levels", default="sector_finder track_core", help="spare reports under CHECKS/spares")
+    parser.add_argument("--power-limit", required=True, help="standard-cell power target, mW")
     parser.add_argument("--label", default="", help="name of a changed top, given with its sign-off verdict")
     args = parser.parse_args()
     output = args.output or args.build / "exit_summary.txt"
