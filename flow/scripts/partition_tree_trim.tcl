@@ -1,33 +1,20 @@
 # The partition's own tree shortened after the builder: every clock gate
-# hangs on the clock pin's net, delay chains go, and the ungated tree's upper
-# levels give way to one trunk inverter
+# hangs on the clock pin's net, and the ungated registers' delay chain is cut
+# back to the gated branches
 #
 # The builder puts its root clkbuf_16 ahead of every sink of the clock pin and
 # balances the gated branches against each other by hanging each gate deeper
 # or shallower in the tree, which made every branch about 2.2 ns long at ss
-# with placement estimates (release 1.5, six gates). Here:
-# - each gate takes its clock from the clock pin's net, and the tree cells that
-#   fed only gates go, so a gated branch is gate, the gated tree's own
-#   clkbuf_16 root and its inverters (1.6 to 1.8 ns with estimates);
-# - pairs of inverters that each drive one inverter, which the builder laid as
-#   delay to match the ungated registers to the gated branches, go;
-# - where the ungated tree still reaches PARTITION_TRUNK_DEPTH (counted in
-#   inverters below the root), it keeps its cells from that depth down, and one
-#   clkinv_16 at their middle, driven by the root, drives them all. The depth
-#   is even, so every register stays on the true clock. Release 1.4's tree
-#   had such a tree of 1,100 registers; release 1.5's ungated registers are a
-#   few dozen and sit above that depth.
+# with placement estimates (release 1.5, six gates). Here each gate takes its
+# clock from the clock pin's net, and the tree cells that fed only gates go,
+# so that a gated branch is the gate, the gated tree's own clkbuf_16 root and
+# its inverters (1.6 to 1.8 ns with estimates).
 #
 # The script stops where the builder's tree is not of that shape: a gate that
-# drives anything but one clock buffer, or a buffer below the root.
+# drives anything but one clock buffer.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set depth_limit $::env(PARTITION_TRUNK_DEPTH)
-if {$depth_limit < 2 || $depth_limit % 2 != 0} {
-  error "partition_tree_trim: depth $depth_limit is not even and at least 2"
-}
-set trunk_master [$db findMaster sky130_fd_sc_hd__clkinv_16]
 
 proc trim_is_tree {inst} {
   return [regexp {__clk(buf|inv)_} [[$inst getMaster] getName]]
@@ -77,7 +64,22 @@ foreach inst [$block getInsts] {
 if {[llength $gates] == 0} {
   error "partition_tree_trim: no clock gate"
 }
-lassign [$root getLocation] root_x root_y
+# The root, the gates and their gated roots stand together on the line from
+# the clock pin to the core's middle, PARTITION_ROOT_OFFSET in from the pin.
+# The builder put its root at the middle of its sinks, 280 um from the pin
+# once the gates were spread over the partition, and the pin's net then
+# loaded the top's tree with 0.087 pF, against 0.037 pF in release 1.4.
+set pin_box [$port getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set core [$block getCoreArea]
+set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set span [expr {hypot($middle_x - $pin_x, $middle_y - $pin_y)}]
+set offset [expr {$::env(PARTITION_ROOT_OFFSET) * [$block getDbUnitsPerMicron]}]
+set root_x [expr {round($pin_x + ($middle_x - $pin_x) * $offset / $span)}]
+set root_y [expr {round($pin_y + ($middle_y - $pin_y) * $offset / $span)}]
+$root setLocation $root_x $root_y
 set gate_master [$db findMaster $::env(CLOCK_GATE_CELL)]
 set left {}
 foreach iterm $gates {
@@ -144,9 +146,63 @@ puts "partition_tree_trim: $dropped tree cells without a load removed"
 # Delay chains of the ungated tree
 # The builder balanced the ungated registers against the gated branches as they
 # stood behind the root, with a chain of inverters that each drive one
-# inverter. With the gates on the clock pin's net that delay is no longer
-# wanted: each such pair of inverters goes, and the cell behind it takes its
-# clock from the pair's input net, so the polarity stays.
+# inverter. With the gates on the clock pin's net that delay is too long: pairs
+# of such inverters go, the cell behind a pair taking its clock from the pair's
+# input net so that the polarity stays, as long as the ungated registers' latest
+# clock stays no more than PARTITION_UNGATED_LEAD before the gated registers'
+# earliest.
+proc trim_arrival {pin} {
+  set value [get_property [get_pins $pin] arrival_max_rise]
+  if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
+    error "partition_tree_trim: no arrival at $pin"
+  }
+  return $value
+}
+proc trim_branch_arrivals {} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set class [dict create]
+  set ungated {}
+  set gated {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {__(clkbuf|clkinv|sdlclkp)_} [get_property $cell ref_name]]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1 || [catch {get_full_name $net} start]} {
+      continue
+    }
+    if {![dict exists $class $start]} {
+      set kind ungated
+      while {1} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {$driver eq ""} {
+          break
+        }
+        set driver_cell [get_cells -of_objects $driver]
+        if {[string match *sdlclkp* [get_property $driver_cell ref_name]]} {
+          set kind gated
+          break
+        }
+        set net [get_nets -quiet -of_objects [get_pins -of_objects $driver_cell -filter "direction==input"]]
+        if {[llength $net] != 1} {
+          break
+        }
+      }
+      dict set class $start $kind
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+      continue
+    }
+    lappend [dict get $class $start] $arrival
+  }
+  if {[llength $ungated] == 0 || [llength $gated] == 0} {
+    error "partition_tree_trim: [llength $ungated] ungated and [llength $gated] gated register arrivals"
+  }
+  return [list [tcl::mathfunc::max {*}$ungated] [tcl::mathfunc::min {*}$gated]]
+}
 proc trim_single_load {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -186,6 +242,14 @@ while {$changed} {
           set next [trim_single_load $second_net]
           set next_iterm [$next findITerm A]
           if {$next_iterm ne "NULL" && [trim_is_tree $next]} {
+            lassign [trim_branch_arrivals] ungated_latest gated_earliest
+            set pair_delay [expr {[trim_arrival [$second getName]/Y] - [trim_arrival [$first getName]/A]}]
+            if {$ungated_latest - $pair_delay < $gated_earliest - $::env(PARTITION_UNGATED_LEAD)} {
+              puts [format "partition_tree_trim: ungated registers by %.3f ns, gated from %.3f ns, a pair takes %.3f ns: chain kept" \
+                $ungated_latest $gated_earliest $pair_delay]
+              set queue {}
+              break
+            }
             $next_iterm disconnect
             $next_iterm connect $net
             odb::dbInst_destroy $first
@@ -207,86 +271,6 @@ while {$changed} {
 }
 puts "partition_tree_trim: $pairs pairs of inverters removed from delay chains"
 
-# Levels of the ungated tree below the root
-set levels [dict create]
-set queue [list [list $root_net 1]]
-while {[llength $queue] > 0} {
-  lassign [lindex $queue 0] net depth
-  set queue [lrange $queue 1 end]
-  if {$depth > $depth_limit} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {![trim_is_tree $inst]} {
-      # a register above the trunk's depth: the tree is too shallow for a trunk
-      dict set levels shallow $depth
-      continue
-    }
-    if {![regexp {__clkinv_} [[$inst getMaster] getName]]} {
-      error "partition_tree_trim: buffer [$inst getName] below the root"
-    }
-    dict lappend levels $depth $inst
-    if {$depth < $depth_limit} {
-      lappend queue [list [trim_output $inst] [expr {$depth + 1}]]
-    }
-  }
-}
-dict for {depth cells} $levels {
-  if {$depth eq "shallow"} {
-    puts "partition_tree_trim: a register at depth $cells"
-    continue
-  }
-  puts "partition_tree_trim: depth $depth, [llength $cells] inverters"
-}
-if {[dict exists $levels shallow] || ![dict exists $levels $depth_limit]} {
-  # A tree this shallow is short already.
-  puts "partition_tree_trim: the ungated tree ends above depth $depth_limit, no trunk"
-  global_connect
-  detailed_placement
-  check_placement -verbose
-  return
-}
-
-# The kept cells come off their drivers, the cells above them go
-set kept [dict get $levels $depth_limit]
-set sum_x 0
-set sum_y 0
-foreach inst $kept {
-  lassign [$inst getLocation] x y
-  incr sum_x $x
-  incr sum_y $y
-  [$inst findITerm A] disconnect
-}
-set removed 0
-for {set depth 1} {$depth < $depth_limit} {incr depth} {
-  foreach inst [dict get $levels $depth] {
-    set net [trim_output $inst]
-    odb::dbInst_destroy $inst
-    if {$net ne "NULL" && [$net getITermCount] == 0 && [$net getBTermCount] == 0} {
-      odb::dbNet_destroy $net
-    }
-    incr removed
-  }
-}
-
-# One trunk inverter at their middle
-set trunk [odb::dbInst_create $block $trunk_master clock_trunk]
-$trunk setLocation [expr {$sum_x / [llength $kept]}] [expr {$sum_y / [llength $kept]}]
-$trunk setPlacementStatus PLACED
-[$trunk findITerm A] connect $root_net
-set trunk_net [odb::dbNet_create $block clock_trunk_net]
-$trunk_net setSigType CLOCK
-[$trunk findITerm Y] connect $trunk_net
-foreach inst $kept {
-  [$inst findITerm A] connect $trunk_net
-}
-puts "partition_tree_trim: $removed inverters removed, a clkinv_16 trunk at\
-  ([expr {$sum_x / [llength $kept] / 1000.0}], [expr {$sum_y / [llength $kept] / 1000.0}]) um\
-  drives [llength $kept]"
 global_connect
 detailed_placement
 check_placement -verbose

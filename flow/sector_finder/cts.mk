@@ -5,9 +5,15 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/partition_pre_cts.tcl
 export HISTORY_GATE_COLUMNS = 2
 export HISTORY_GATE_ROWS = 1
 
-# The builder's ungated tree keeps its inverters from this depth below the root
-# down, all driven by one trunk inverter (partition_tree_trim.tcl).
-export PARTITION_TRUNK_DEPTH = 4
+# How much earlier than the gated registers the ungated ones may be clocked
+# once the builder's delay chain is cut back. With the whole chain gone they
+# came 0.86 ns before the hit port registers in flat timing, over the 0.7 ns
+# skew limit; cut back to the gated registers' earliest, the top's builder laid
+# a tree of 21 to 35 levels that reached the partition pins 3.82 ns after the
+# PLL, over 3.8 ns.
+export PARTITION_UNGATED_LEAD = 0.3
+# distance from the clock pin of the root and the gates, as in release 1.4
+export PARTITION_ROOT_OFFSET = 100
 # every clock gate's cell once it hangs on the clock pin's net, the strongest
 # clock gate with a test enable
 export CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
