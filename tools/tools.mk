@@ -51,7 +51,11 @@ SF_ROUTER_VARS = CTS_ARGS="-max_skew 0.1 -max_slew 0.18 -buf_list {$(PARTITION_T
 # The leaves aim at 0.18 ns at ss: with these inverters that aim gave a tree of
 # 4.04 ns at the tree stage, against 4.72 ns at 0.14 ns and 4.41 to 5.04 ns for
 # lists with clock buffers.
-TC_ROUTER_VARS = CTS_ARGS="-max_skew 0.3 -max_slew 0.18 -buf_list {$(CLOCK_TREE_CELLS)} -root_buf $(CLOCK_ROOT_CELL)"
+# No two tree cells stand more than 600 um apart: without a bound the builder
+# let one clkinv_16 drive a trunk branch of 2,083 um to two clkinv_8 615 and
+# 954 um away, whose inputs read 0.50 ns at ss in flat timing (release 1.5's
+# first layout), over the 0.45 ns that the clock-path limit less 10% allows.
+TC_ROUTER_VARS = CTS_ARGS="-max_skew 0.3 -max_slew 0.18 -distance_between_buffers 600 -buf_list {$(CLOCK_TREE_CELLS)} -root_buf $(CLOCK_ROOT_CELL)"
 
 # The router's own option for a metal-only change: antenna violations of the
 # changed nets are cured with metal bridges alone, never with added cells.
