@@ -41,7 +41,7 @@ proc stop {message} {
 }
 
 # inputs
-foreach name {CLOCK_SLEW_LIBERTY CLOCK_SLEW_NETLISTS CLOCK_SLEW_TOP CLOCK_SLEW_SDC CLOCK_SLEW_TOP_SPEF} {
+foreach name {CLOCK_SLEW_MARGIN CLOCK_SLEW_LIBERTY CLOCK_SLEW_NETLISTS CLOCK_SLEW_TOP CLOCK_SLEW_SDC CLOCK_SLEW_TOP_SPEF} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     stop "no $name given"
   }
@@ -131,6 +131,8 @@ foreach sdc $::env(CLOCK_SLEW_SDC) {
 }
 set_propagated_clock [all_clocks]
 
+# Every tree pin keeps CLOCK_SLEW_MARGIN (a share) below the SDC's limit, for
+# what the sign-off's extraction and the routed repairs move.
 # The limits are read back from the timer's own copy of the constraints, so a
 # limit set in a sourced file or through a variable counts as well. A limit
 # without -clock_path or -data_path holds both.
@@ -151,7 +153,7 @@ foreach line [split [read $handle] "\n"] {
   set edges [expr {$edge eq "" ? {rise fall} : $edge}]
   foreach name $names {
     foreach edge $edges {
-      dict set limits $name $edge $value
+      dict set limits $name $edge [expr {$value * (1.0 - $::env(CLOCK_SLEW_MARGIN))}]
     }
   }
 }
@@ -359,7 +361,7 @@ proc group_line {label rows} {
 }
 set handle [open $report.rpt w]
 puts $handle "Clock tree slew, $level $mode $corner, SDC $::env(CLOCK_SLEW_SDC)"
-puts $handle "\nclock-path limits (ns):"
+puts $handle "\nclock-path limits less a margin of [expr {round($::env(CLOCK_SLEW_MARGIN) * 100)}]% (ns):"
 foreach clock $clocks {
   set text {}
   foreach edge {rise fall} {

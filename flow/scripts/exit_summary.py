@@ -227,7 +227,7 @@ def clock_slew_sessions(inputs, path, level, modes, corners):
 
 def clock_slew_limit(sessions):
     limits = sorted({figures["limit_ns"] for _, _, figures in sessions[0]})
-    return f"<= {' to '.join(f'{value:.3f}' for value in limits)} ns (SDC clock-path limit)"
+    return f"<= {' to '.join(f'{value:.3f}' for value in limits)} ns (SDC clock-path limit less 10%)"
 
 
 def clock_slew(sessions):
