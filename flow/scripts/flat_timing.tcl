@@ -199,6 +199,38 @@ if {$setup_worst < 0} {
 if {$hold_worst < 0} {
   fail "hold slack [format %.4f $hold_worst] ns"
 }
+
+# clock gate enables
+# The gate's latch takes GATE while its clock is low, so GATE is timed to the
+# rising edge as clock-gating setup and hold. An enable without a check would
+# leave its gate's registers open to a glitch, so it fails.
+set gate_setup {}
+set gate_hold {}
+set gate_pins 0
+foreach cell [get_cells -hierarchical *] {
+  if {![string match *sdlclkp* [get_property $cell ref_name]]} {
+    continue
+  }
+  set pin [get_pins -of_objects $cell -filter "lib_pin_name==GATE"]
+  incr gate_pins
+  set late [get_property $pin slack_max]
+  set early [get_property $pin slack_min]
+  if {![string is double -strict $late] || ![string is double -strict $early]
+      || abs($late) > 1e6 || abs($early) > 1e6} {
+    fail "clock gate enable [get_full_name $pin] has no setup or hold check"
+    continue
+  }
+  lappend gate_setup $late
+  lappend gate_hold $early
+}
+figure gate_enables $gate_pins
+if {$gate_pins == 0} {
+  fail "no clock gate found"
+} elseif {[llength $gate_setup] > 0} {
+  figure gate_enable_setup_ns [format %.3f [tcl::mathfunc::min {*}$gate_setup]]
+  figure gate_enable_hold_ns [format %.3f [tcl::mathfunc::min {*}$gate_hold]]
+}
+
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $report.rpt
 
