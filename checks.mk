@@ -61,6 +61,12 @@ formal:
 	mkdir -p $(BUILD)/formal
 	cd formal && sby -f reg_port.sby --prefix $(BUILD)/formal/reg_port
 
+# The mask register's gate with its test enable stuck at 1 against the design
+.PHONY: mask-gate-proof
+mask-gate-proof:
+	mkdir -p $(BUILD)/formal
+	cd formal && sby -f mask_gate_mutant.sby --prefix $(BUILD)/formal/mask_gate_mutant
+
 # Registers in front of the SRAM pins: only the chip selects are reset
 SRAM_REGISTERS_NETLIST ?= $(TC_NETLIST)
 check-sram-registers: $(SRAM_REGISTERS_NETLIST)
