@@ -10,6 +10,7 @@ ci:
 	  "model=$(MAKE) --no-print-directory model-test" \
 	  "testbench_lock=$(MAKE) --no-print-directory tb-lock-check" \
 	  "handshake_proof=$(MAKE) --no-print-directory formal" \
+	  "mask_gate_proof=$(MAKE) --no-print-directory mask-gate-proof" \
 	  "rtl_mutants=$(MAKE) --no-print-directory rtl-mutants" \
 	  "sector_finder_function=$(SIGNOFF) run signoff/sector_finder.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_sector_finder_function -j $(SIGNOFF_CORES)" \
 	  "track_core_function=$(SIGNOFF) run signoff/track_core.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_track_core_function -j $(SIGNOFF_CORES)" \
@@ -40,6 +41,7 @@ signoff:
 	  "sram_registers=$(MAKE) --no-print-directory check-sram-registers" \
 	  "clock_cells=$(MAKE) --no-print-directory clock-cells" \
 	  "handshake_proof=$(MAKE) --no-print-directory formal" \
+	  "mask_gate_proof=$(MAKE) --no-print-directory mask-gate-proof" \
 	  "rtl_mutants=$(MAKE) --no-print-directory rtl-mutants" \
 	  "exit_summary=$(MAKE) --no-print-directory exit-summary EXIT_SUMMARY_SINCE=$(BUILD)/signoff_logs/sector_finder_layout.log" \
 	  "footprint=$(MAKE) --no-print-directory footprint"

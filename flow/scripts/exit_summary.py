@@ -389,6 +389,13 @@ def handshake(inputs, prefix, tasks):
     return ", ".join(figures), passed, None if passed else "a proof task did not pass"
 
 
+def proof_status(inputs, path):
+    words = inputs.text(path).split()
+    if not words:
+        raise Unread(f"{path} is empty")
+    return words[0], words[0] == "PASS", None if words[0] == "PASS" else "the proof did not pass"
+
+
 def standard_cell_power(inputs, top_run, top_name, partition_run, limit):
     # The reports are read here first, so that one from an earlier run fails.
     report(inputs, top_run, top_name)
@@ -518,6 +525,8 @@ def criteria(args, inputs):
         lambda: view_check(inputs, logs / f"{prefix}view_check.log", build / "view_check" / "summary.txt"))
     add("Handshake proof", "prove and cover PASS",
         lambda: handshake(inputs, args.build / "formal" / "reg_port", ("prove", "cover")))
+    add("Mask gate mutant equivalence proof", "PASS",
+        lambda: proof_status(inputs, args.build / "formal" / "mask_gate_mutant" / "status"))
     return rows
 
 
