@@ -51,7 +51,7 @@ TC_GRT_SCRIPTS = flow/track_core/pre_global_route.tcl flow/track_core/post_globa
   flow/scripts/tie_padding.tcl flow/scripts/top_clock_report.tcl flow/scripts/top_congestion_map.py \
   $(ROUTE_FILES) $(TC_GATE_SCRIPTS)
 TC_ROUTE_SCRIPTS = flow/scripts/top_clock_report.tcl flow/scripts/top_antenna_report.tcl flow/scripts/top_antenna_eco.tcl \
-  flow/scripts/top_eco.tcl flow/scripts/tie_padding.tcl \
+  flow/scripts/top_eco.tcl flow/scripts/write_def.tcl flow/scripts/top_write_views.tcl flow/scripts/tie_padding.tcl \
   flow/track_core/pre_global_route.tcl $(TC_GATE_SCRIPTS)
 TC_FINAL_SCRIPTS = flow/scripts/top_clock_report.tcl flow/scripts/check_top_floorplan.py $(TC_GATE_SCRIPTS)
 
@@ -67,26 +67,20 @@ TC_PARTITION_TREE_LIMIT = 1.8
 # 0.05 ns from the register port's inputs (flat hold -0.000 ns at ff, run 12),
 # so the margin covers twice that.
 TC_SHIFT_HOLD_MARGIN = 0.1
-# Functional hold at ff is repaired once more on the routed layout. Sign-off
-# and the flow's routed report read it 0.022 ns apart (run 13: +0.093 against
-# +0.071 ns), and the margin covers twice that.
+# The repairs on the routed layout time the wires as sign-off extracts them
+# (OpenROAD's extraction of the layout's DEF, see top_eco.tcl), so their
+# margins cover only what the repairs' own new wires and the partitions' timing
+# views add. In release 1.4 the router's own extraction set them: 25% more load
+# at sign-off on an output buffer (84.6 against 67.9 fF) called for 30% on slew
+# and capacitance, and 0.12 ns more hold slack at the register port's inputs in
+# shift than flat timing read called for 0.2 ns there (run 23).
+# Functional hold at ff, with the margin that sign-off and the flow's routed
+# report showed apart in run 13 (+0.093 against +0.071 ns), twice over.
 TC_HOLD_ECO_MARGIN = 0.05
-# Shift-mode hold at ff from and to the ports is repaired on the routed layout as
-# well. At the register port's inputs this session read 0.12 ns more slack than
-# flat timing did (run 23: +0.123 against +0.002 ns from reg_wdata[15]): flat
-# timing reaches the capture register's clock later against the mean arrival
-# that the constraints count the ports from. The margin is that and 0.08 ns
-# more. Over every path, that margin took 2,406 cells on the scan chains.
-TC_SHIFT_HOLD_ECO_MARGIN = 0.2
-# Slew and capacitance are repaired once more on the routed layout at ss, 30%
-# inside the limits, with the kit's via resistance in the extraction as
-# sign-off has it. Sign-off's extraction read an output buffer's load 25% above
-# this session's (84.6 against 67.9 fF, run 23), which a 10% margin let pass.
-TC_REPAIR_ECO_MARGIN = 30
-# A clock-tree cell whose input wire runs farther than this from its driver is
-# moved to the middle of its path on the routed layout. The longest of the
-# builder's other inputs ran 1,142 um (run 23).
-TC_CLOCK_RELAY_UM = 1500
+# Shift-mode hold at ff from and to the ports, with the same margin.
+TC_SHIFT_HOLD_ECO_MARGIN = 0.05
+# Slew and capacitance at ss, 10% inside the limits.
+TC_REPAIR_ECO_MARGIN = 10
 
 .PHONY: synth-track_core floorplan-track_core place-track_core cts-track_core grt-track_core route-track_core final-track_core \
   views-track_core track_core clean-track_core
@@ -212,7 +206,6 @@ $(TC_BUILD)/route.done: $(TC_BUILD)/route.inputs
 	rm -rf $(TC_BUILD)/timing/route_* $(TC_BUILD)/clock/route_*
 	$(TC_ORFS) do-5_2_route do-5_3_fillcell > $(TC_BUILD)/route.log 2>&1 || { tail -30 $(TC_BUILD)/route.log; exit 1; }
 	echo "route: $$(grep -c 'violation type' $(TC_REPORTS)/5_route_drc.rpt) router violations"
-	$(call top_eco,$(TC_RESULTS)/5_3_fillcell.odb,clock,slow,$(TC_BUILD)/eco/clock)
 	$(call top_eco,$(TC_RESULTS)/5_3_fillcell.odb,electrical,slow,$(TC_BUILD)/eco/electrical)
 	$(call top_eco,$(TC_RESULTS)/5_3_fillcell.odb,hold,fast,$(TC_BUILD)/eco/hold)
 	# Shift-mode hold at the ports too, with a margin of its own (below).
@@ -451,10 +444,16 @@ endef
 # $(6) hold margin if not TC_HOLD_ECO_MARGIN, $(7) 1 to repair hold at the ports alone
 define top_eco
 	mkdir -p $(dir $(4))
-	ECO_LEFS="$(TECH_LEF) $(CELL_LEF) $(TC_LEFS)" ECO_DB=$(1) ECO_STEP=$(2) \
+	DEF_DB=$(1) DEF_OUTPUT=$(4).def $(ROUTER) flow/scripts/write_def.tcl > $(4)_def.log 2>&1 \
+	  || { tail -20 $(4)_def.log; exit 1; }
+	VIEW_LEFS="$(TECH_LEF) $(CELL_LEF) $(TC_LEFS)" VIEW_DEF=$(4).def VIEW_RC_RULES=$(RC_RULES_$(3)) \
+	VIEW_SPEF=$(4).spef VIEW_NETLIST=$(4)_extracted.v \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/scripts/top_write_views.tcl \
+	  > $(4)_spef.log 2>&1 || { tail -20 $(4)_spef.log; exit 1; }
+	ECO_SPEF=$(4).spef ECO_LEFS="$(TECH_LEF) $(CELL_LEF) $(TC_LEFS)" ECO_DB=$(1) ECO_STEP=$(2) \
 	ECO_LIBERTY="$(if $(filter slow,$(3)),$(SLOW_LIB) $(TC_SLOW_LIBS),$(FAST_LIB) $(TC_FAST_LIBS))" \
 	ECO_SDC=$(filter %_$(or $(5),func).sdc,$(TC_SDCS)) ECO_RC=$(PLATFORM_DIR)/setRC.tcl ECO_RC_RULES=$(RC_RULES_$(3)) \
-	ECO_HOLD_MARGIN=$(or $(6),$(TC_HOLD_ECO_MARGIN)) ECO_HOLD_PORTS_ONLY=$(or $(7),0) ECO_CLOCK_RELAY_UM=$(TC_CLOCK_RELAY_UM) ECO_REPAIR_MARGIN=$(TC_REPAIR_ECO_MARGIN) ECO_PIN_FEED_CELL=sky130_fd_sc_hd__buf_4 ECO_PADDING=flow/scripts/tie_padding.tcl ECO_DRC_REPORT=$(4)_drc.rpt \
+	ECO_HOLD_MARGIN=$(or $(6),$(TC_HOLD_ECO_MARGIN)) ECO_HOLD_PORTS_ONLY=$(or $(7),0) ECO_REPAIR_MARGIN=$(TC_REPAIR_ECO_MARGIN) ECO_PIN_FEED_CELL=sky130_fd_sc_hd__buf_4 ECO_PADDING=flow/scripts/tie_padding.tcl ECO_DRC_REPORT=$(4)_drc.rpt \
 	ECO_FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
 	  $(ROUTER) flow/scripts/top_eco.tcl > $(4).log 2>&1 && grep "top_eco" $(4).log \
 	  || { tail -20 $(4).log; exit 1; }

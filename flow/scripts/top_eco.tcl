@@ -5,12 +5,7 @@
 # (fast corner), hold repair with extracted wires. The flow repairs hold with
 # both corners loaded in one session, where the reference register of the
 # port budgets takes a latency that mixes them, and a few output ports stayed
-# up to 0.05 ns short at ff once the wires were extracted; clock (slow corner),
-# a clock-tree cell whose input wire runs over ECO_CLOCK_RELAY_UM from its
-# driver moves to the middle between that driver and its own loads, at the
-# largest size of its kind. The tree builder hung a clkinv_8 on a leaf net
-# 1,948 um from its clkinv_16 driver, and the edge at its input read 0.501 ns
-# at ss in flat timing against the 0.5 ns clock-path limit (run 23).
+# up to 0.05 ns short at ff once the wires were extracted.
 foreach lef $::env(ECO_LEFS) {
   read_lef $lef
 }
@@ -25,10 +20,16 @@ read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 source $::env(ECO_RC)
 set step $::env(ECO_STEP)
-if {$step ni {electrical hold clock}} {
+if {$step ni {electrical hold}} {
   error "top_eco: no step $step"
 }
-extract_parasitics -for_timing -ext_model_file $::env(ECO_RC_RULES)
+# The repairs see the wires as sign-off extracts them: OpenROAD's extraction
+# of this database's DEF, read back here. On release 1.5's top, sign-off's
+# extraction gave single clock nets up to 28% more capacitance than the
+# router's own (median 11% less, one net in ten 16% more or above), and the
+# router's session reached a hit port register's clock 0.17 ns earlier than
+# flat timing at ff (run 23).
+read_spef $::env(ECO_SPEF)
 
 proc electrical_misses {} {
   set report [with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}]
@@ -36,63 +37,7 @@ proc electrical_misses {} {
   return [regexp -all -line {\(VIOLATED\)\s*$} $report]
 }
 
-set moved {}
-if {$step eq "clock"} {
-  set dbu [$block getDbUnitsPerMicron]
-  set limit [expr {$::env(ECO_CLOCK_RELAY_UM) * $dbu}]
-  foreach inst [$block getInsts] {
-    if {![regexp {__clk(inv|buf)_\d+$} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set input [$inst findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver ""
-    foreach iterm [[$input getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      continue
-    }
-    lassign [$driver getLocation] driver_x driver_y
-    lassign [$inst getLocation] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) <= $limit} {
-      continue
-    }
-    set loads {}
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [$iterm getInst]
-      }
-    }
-    if {[llength $loads] == 0} {
-      error "top_eco: clock cell [$inst getName] drives nothing"
-    }
-    set sum_x 0
-    set sum_y 0
-    foreach load $loads {
-      lassign [$load getLocation] load_x load_y
-      incr sum_x $load_x
-      incr sum_y $load_y
-    }
-    set new_x [expr {($driver_x + $sum_x / [llength $loads]) / 2}]
-    set new_y [expr {($driver_y + $sum_y / [llength $loads]) / 2}]
-    regsub {_\d+$} [[$inst getMaster] getName] {_16} largest
-    set master [[ord::get_db] findMaster $largest]
-    if {$master eq "NULL"} {
-      error "top_eco: no cell $largest"
-    }
-    puts "top_eco: [$inst getName] [[$inst getMaster] getName], [format %.0f [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]] um from its driver, becomes $largest at ([expr {$new_x / double($dbu)}], [expr {$new_y / double($dbu)}])"
-    lappend moved [list $inst $master $new_x $new_y]
-  }
-  puts "top_eco: [llength $moved] clock cells to move"
-  if {[llength $moved] == 0} {
-    exit
-  }
-} elseif {$step eq "hold"} {
+if {$step eq "hold"} {
   set margin $::env(ECO_HOLD_MARGIN)
   # A step for the ports alone leaves the paths between registers out of this
   # session's hold repair (its own timing exception, never written to a
@@ -137,13 +82,7 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-if {$step eq "clock"} {
-  foreach item $moved {
-    lassign $item inst master new_x new_y
-    $inst swapMaster $master
-    $inst setLocation $new_x $new_y
-  }
-} elseif {$step eq "hold"} {
+if {$step eq "hold"} {
   repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
 } else {
   repair_design -slew_margin $margin -cap_margin $margin -verbose
@@ -170,12 +109,7 @@ foreach inst [$block getInsts] {
     lappend added $inst
   }
 }
-foreach item $moved {
-  if {[lsearch -exact $added [lindex $item 0]] < 0} {
-    lappend added [lindex $item 0]
-  }
-}
-puts "top_eco: [llength $added] cells added, resized or moved"
+puts "top_eco: [llength $added] cells added or resized"
 if {[llength $added] == 0} {
   global_route -end_incremental
   exit
@@ -215,13 +149,9 @@ if {$violations > 0} {
 filler_placement $::env(ECO_FILL_CELLS)
 global_connect
 
+# The figures after the repair come from the router's own extraction.
 extract_parasitics -for_timing -ext_model_file $::env(ECO_RC_RULES)
-if {$step eq "clock"} {
-  foreach item $moved {
-    set pin [get_pins "[[lindex $item 0] getName]/A"]
-    puts "top_eco: [[lindex $item 0] getName] input edge [format %.3f [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]] ns after"
-  }
-} elseif {$step eq "hold"} {
+if {$step eq "hold"} {
   puts "top_eco: worst hold slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns after"
 } else {
   puts "top_eco: [electrical_misses] slew and capacitance misses after"
