@@ -39,6 +39,9 @@ SF_CONSTRAINTS = func shift flow
 SF_SDC = $(abspath $(CONSTRAINTS_DIR))/sector_finder_flow.sdc
 SF_SDCS = $(foreach name,$(SF_CONSTRAINTS),$(abspath $(CONSTRAINTS_DIR))/sector_finder_$(name).sdc)
 SF_CONFIG = $(PROJECT_ROOT)/flow/sector_finder/config.mk
+# The outline fixed at RTL freeze, which every release keeps so that the chip
+# takes each one unchanged; the floorplan fails where the cells no longer fit.
+SF_DIE = 587.52
 SF_NETLIST = $(SF_BUILD)/synth/sector_finder.v
 SF_RESULTS = $(SF_BUILD)/orfs/results/sky130hd/sector_finder/base
 SF_ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -93,11 +96,11 @@ $(SF_NETLIST): $(SF_BUILD)/synth.inputs
 
 $(SF_BUILD)/floorplan.inputs: $(SF_NETLIST) FORCE
 	@$(PYTHON) flow/scripts/stamp.py $@ $(SF_NETLIST) $(SF_SDCS) $(SF_CONFIG) $(FLOORPLAN_SCRIPTS) \
-	  --text "$(TOOL_VERSIONS)" --done $(SF_BUILD)/floorplan.done --outputs $(SF_RESULTS)/2_floorplan.odb
+	  --text "$(TOOL_VERSIONS)" --text "die $(SF_DIE)" --done $(SF_BUILD)/floorplan.done --outputs $(SF_RESULTS)/2_floorplan.odb
 
 $(SF_BUILD)/floorplan.done: $(SF_BUILD)/floorplan.inputs
 	rm -f $@
-	$(PYTHON) flow/scripts/floorplan.py --netlist $(SF_NETLIST) --lef $(CELL_LEF) --scan \
+	$(PYTHON) flow/scripts/floorplan.py --netlist $(SF_NETLIST) --lef $(CELL_LEF) --scan --die $(SF_DIE) \
 	  --output $(SF_BUILD)/floorplan.mk
 	$(SF_ORFS) clean_synth clean_floorplan > /dev/null
 	$(SF_ORFS) do-yosys > $(SF_BUILD)/floorplan.log 2>&1 || { tail -30 $(SF_BUILD)/floorplan.log; exit 1; }

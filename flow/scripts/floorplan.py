@@ -68,6 +68,8 @@ def main():
                         help="die edge to core, um")
     parser.add_argument("--port-buffer", default="sky130_fd_sc_hd__buf_4")
     parser.add_argument("--tap-cell", default="sky130_fd_sc_hd__tapvpwrvgnd_1")
+    parser.add_argument("--die", type=float,
+                        help="fixed die side, um; the cells must fit it at the utilization")
     parser.add_argument("--scan", action="store_true",
                         help="count each flop as the scan flop that replaces it after the floorplan")
     parser.add_argument("--output", required=True)
@@ -97,6 +99,14 @@ def main():
     margin_y = math.ceil(args.margin / ROW_HEIGHT) * ROW_HEIGHT
     margin_x = math.ceil(args.margin / SITE_WIDTH) * SITE_WIDTH
     die = round(rows * ROW_HEIGHT + 2 * margin_y, 2)
+    if args.die is not None:
+        if die > args.die:
+            sys.exit(f"floorplan: the cells need a die of {die:.2f} um at {args.utilization:.0%}, "
+                     f"over the fixed {args.die:.2f} um")
+        rows = round((args.die - 2 * margin_y) / ROW_HEIGHT)
+        die = round(rows * ROW_HEIGHT + 2 * margin_y, 2)
+        if abs(die - args.die) > 0.005:
+            sys.exit(f"floorplan: a fixed die of {args.die:.2f} um is no whole number of rows")
     core = (margin_x, margin_y, die - margin_x, die - margin_y)
     placed_area = cell_area + buffer_area + taps * tap_area
 
@@ -106,6 +116,9 @@ def main():
         out.write(f"# cells {cells}, cell area {cell_area:.0f} um2{scan}, ports {ports}\n")
         out.write(f"# with port buffers and taps {placed_area:.0f} um2 at "
                   f"{args.utilization:.0%} utilization\n")
+        if args.die is not None:
+            out.write(f"# die fixed at {args.die:.2f} um, {placed_area / (die - 2 * margin_y) ** 2:.1%} "
+                      f"of the core filled\n")
         out.write(f"export DIE_AREA = 0 0 {die:.2f} {die:.2f}\n")
         out.write("export CORE_AREA = " + " ".join(f"{value:.2f}" for value in core) + "\n")
         out.write(f"export FLOORPLAN_CELL_AREA = {cell_area:.1f}\n")
