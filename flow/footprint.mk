@@ -1,7 +1,7 @@
-# Both levels' outline, pins, macros and abstracts against a build of release 1.3
+# Both levels' outline, pins, macros and abstracts against a build of release 1.4
 
-FOOTPRINT_RELEASE = 0ea31a9
-FOOTPRINT_HOME = $(BUILD)/release_1_3
+FOOTPRINT_RELEASE = 9512342
+FOOTPRINT_HOME = $(BUILD)/release_1_4
 FOOTPRINT_BASE ?= $(FOOTPRINT_HOME)/build
 FOOTPRINT_LEVELS = sector_finder track_core
 FOOTPRINT_REPORT ?= $(BUILD)/footprint/footprint.txt
