@@ -7,11 +7,11 @@
 # or shallower in the tree, which made every branch about 2.2 ns long at ss
 # with placement estimates (release 1.5, six gates). Here each gate takes its
 # clock from the clock pin's net, and the tree cells that fed only gates go,
-# so that a gated branch is the gate, the gated tree's own clkbuf_16 root and
-# its inverters (1.6 to 1.8 ns with estimates).
+# so that a gated branch is the gate, the gated tree's own root and its
+# inverters.
 #
 # The script stops where the builder's tree is not of that shape: a gate that
-# drives anything but one clock buffer.
+# drives anything but one clock buffer or inverter.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -92,8 +92,8 @@ foreach iterm $gates {
       }
     }
   }
-  if {[llength $gated_roots] != 1 || ![regexp {__clkbuf_} [[[lindex $gated_roots 0] getMaster] getName]]} {
-    error "partition_tree_trim: [$gate getName] drives [llength $gated_roots] cells, one clock buffer expected"
+  if {[llength $gated_roots] != 1 || ![trim_is_tree [lindex $gated_roots 0]]} {
+    error "partition_tree_trim: [$gate getName] drives [llength $gated_roots] cells, one tree cell expected"
   }
   set from [$iterm getNet]
   if {$from ne $root_net && $from ne $port_net} {
