@@ -11,7 +11,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 source [file join [file dirname [file normalize [info script]]] spare_cells.tcl]
-spare_attach_clocks [ord::get_db_block] spare [spare_clock_root [ord::get_db_block] $::env(CLOCK_ROOT)]
+spare_attach_clocks [ord::get_db_block] spare [spare_clock_root [ord::get_db_block] $::env(CLOCK_ROOT)] \
+  $::env(SPARE_LEAF_REACH_UM) $::env(SPARE_LEAF_CELLS)
 estimate_parasitics -placement
 
 repair_timing_helper

@@ -263,7 +263,7 @@ proc spare_release_clocks {block prefix} {
 # Each spare flip-flop joins the nearest leaf of the ungated tree: a net
 # reached from the root through buffers and inverters alone that clocks
 # flip-flops.
-proc spare_attach_clocks {block prefix root} {
+proc spare_attach_clocks {block prefix root {reach_um {}} {leaf_cells {}}} {
   set tree [dict create [$root getName] 1]
   set queue [list $root]
   set leaves {}
@@ -315,8 +315,10 @@ proc spare_attach_clocks {block prefix root} {
   }
   set mean [expr {$sum / $registers}]
 
+  set dbu [$block getDbUnitsPerMicron]
   set count 0
   set farthest 0
+  set far [dict create]
   foreach inst [$block getInsts] {
     set clock [$inst findITerm CLK]
     if {![string match "${prefix}_*" [$inst getName]] || $clock eq "NULL" || [$clock getNet] ne "NULL"} {
@@ -331,6 +333,10 @@ proc spare_attach_clocks {block prefix root} {
         set best [list $net $distance [lindex $leaf 4]]
       }
     }
+    if {$reach_um ne "" && [lindex $best 1] > $reach_um * $dbu} {
+      dict lappend far [regsub {_[a-z0-9]+_\d+_\d+$} [$inst getName] {}] $inst
+      continue
+    }
     $clock connect [lindex $best 0]
     set farthest [expr {max($farthest, [lindex $best 1])}]
     set offset [expr {[lindex $best 2] - $mean}]
@@ -342,7 +348,65 @@ proc spare_attach_clocks {block prefix root} {
     }
     incr count
   }
-  set dbu [$block getDbUnitsPerMicron]
   puts [format "spare_cells: %d spare flip-flops on the nearest of %d leaves, the farthest %.1f um from it, their drivers %+.3f to %+.3f ns from the leaves' mean %.3f ns" \
     $count [llength $leaves] [expr {$farthest / double($dbu)}] $earliest $latest $mean]
+  if {[dict size $far] > 0} {
+    spare_own_leaves $block $prefix $root $far $leaf_cells $mean
+  }
+}
+
+# Spare flip-flops farther than the reach from every leaf of the ungated tree
+# get a leaf of their own for each group, a clock cell beside them driven by the
+# root buffer's output. Of the cells given, the one that brings the leaf's
+# output nearest the other leaves' mean is kept.
+proc spare_own_leaves {block prefix root far leaf_cells mean} {
+  set db [ord::get_db]
+  set source {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal] && [regexp {__clkbuf_} [[[$iterm getInst] getMaster] getName]]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal]} {
+          set source [$output getNet]
+        }
+      }
+    }
+  }
+  if {$source eq "" || [llength $leaf_cells] == 0} {
+    error "spare_cells: no root buffer on [$root getName] or no cells for own spare leaves"
+  }
+  set offsets {}
+  dict for {group members} $far {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set name "clock_leaf_${group}"
+    set leaf [odb::dbInst_create $block [$db findMaster [lindex $leaf_cells 0]] $name]
+    $leaf setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $leaf setPlacementStatus PLACED
+    [$leaf findITerm A] connect $source
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$leaf findITerm X] connect $net
+    foreach inst $members {
+      [$inst findITerm CLK] connect $net
+    }
+    set best {}
+    foreach cell $leaf_cells {
+      $leaf swapMaster [$db findMaster $cell]
+      estimate_parasitics -placement
+      set offset [expr {[get_property [get_pins "$name/X"] arrival_max_rise] - $mean}]
+      if {$best eq "" || abs($offset) < abs([lindex $best 1])} {
+        set best [list $cell $offset]
+      }
+    }
+    $leaf swapMaster [$db findMaster [lindex $best 0]]
+    lappend offsets [lindex $best 1]
+    puts [format "spare_cells: %s drives %d spare flip-flops, %s, %+.3f ns from the leaves' mean" \
+      $name [llength $members] [lindex $best 0] [lindex $best 1]]
+  }
+  estimate_parasitics -placement
 }
