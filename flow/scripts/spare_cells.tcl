@@ -408,5 +408,6 @@ proc spare_own_leaves {block prefix root far leaf_cells mean} {
     puts [format "spare_cells: %s drives %d spare flip-flops, %s, %+.3f ns from the leaves' mean" \
       $name [llength $members] [lindex $best 0] [lindex $best 1]]
   }
+  global_connect
   estimate_parasitics -placement
 }
