@@ -36,10 +36,11 @@ export CLOCK_ROOT = clk
 # Placement
 # Every seed reads all 256 mask bits and 128 history cells, so the fabric is
 # wire-bound. The placer swells cells where the routes would fill more than
-# 75% of a region, not 100%, which leaves global routing without overflow.
+# 70% of a region, not 100%, which leaves global routing without overflow.
 # At 80% the four gated trees of the seed pipeline (release 1.5) left one track
-# over on met1 and one on met3.
-export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.75
+# over on met1 and one on met3, and at 75% on the fixed outline with the spare
+# flip-flops' own leaves one on met2 in the fabric.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.7
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/tie_padding.tcl
 # Slew and capacitance repair aims 30% inside the limits. The mask rows' long
 # nets came out of the flow within them and 1% over at sign-off's extraction,
