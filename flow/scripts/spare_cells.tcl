@@ -357,7 +357,7 @@ proc spare_attach_clocks {block prefix root {reach_um {}} {leaf_cells {}}} {
 
 # Spare flip-flops farther than the reach from every leaf of the ungated tree
 # get a leaf of their own for each group, a clock cell beside them fed from the
-# root buffer's output through one clkbuf_8. Of the cells given, the one that brings the leaf's
+# root buffer's output through one clkbuf_16. Of the cells given, the one that brings the leaf's
 # output nearest the other leaves' mean is kept.
 proc spare_own_leaves {block prefix root far leaf_cells mean} {
   set db [ord::get_db]
@@ -375,7 +375,7 @@ proc spare_own_leaves {block prefix root far leaf_cells mean} {
     error "spare_cells: no root buffer on [$root getName] or no cells for own spare leaves"
   }
 
-  # One buffer at the middle of the groups feeds the leaves, so that the root's
+  # One clkbuf_16 at the middle of the groups feeds the leaves, so that the root's
   # net takes one more wire, not one to every group: with a wire to each the
   # root's crowded corner ran one track over in global routing.
   set sum_x 0
@@ -389,7 +389,7 @@ proc spare_own_leaves {block prefix root far leaf_cells mean} {
       incr total
     }
   }
-  set trunk [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_8] clock_leaf_${prefix}_trunk]
+  set trunk [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_16] clock_leaf_${prefix}_trunk]
   $trunk setLocation [expr {$sum_x / $total}] [expr {$sum_y / $total}]
   $trunk setPlacementStatus PLACED
   [$trunk findITerm A] connect $source

@@ -15,12 +15,13 @@ export PARTITION_UNGATED_LEAD = 0.3
 # distance from the clock pin of the root and the gates, as in release 1.4
 export PARTITION_ROOT_OFFSET = 100
 # Spare flip-flops farther than this from every leaf of the ungated tree get a
-# leaf of their own, of the clock cell that comes nearest the other leaves'
+# leaf of their own, of the clock buffer that comes nearest the other leaves'
 # mean. Release 1.5's ungated tree has five leaves, and spare flip-flops on
-# them up to 621 um away read 0.59 ns edges at ss.
+# them up to 621 um away read 0.59 ns edges at ss. Clock delay cells as leaves
+# came 0.4 ns later on the routed partition than on placement estimates, and
+# made a spare flip-flop the partition's latest register.
 export SPARE_LEAF_REACH_UM = 150
-export SPARE_LEAF_CELLS = sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_1 \
-  sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
+export SPARE_LEAF_CELLS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
 # every clock gate's cell once it hangs on the clock pin's net, the strongest
 # clock gate with a test enable
 export CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
