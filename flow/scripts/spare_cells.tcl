@@ -356,10 +356,10 @@ proc spare_attach_clocks {block prefix root {reach_um {}} {leaf_cells {}}} {
 }
 
 # Spare flip-flops farther than the reach from every leaf of the ungated tree
-# get a leaf of their own for each group, a clock cell beside them fed from the
-# root buffer's output through one clkbuf_16. Of the cells given, the one that brings the leaf's
+# get a leaf of their own for each group, a clock buffer beside them fed from
+# the root buffer's output through a clkbuf_16 for each band of groups. Of the cells given, the one that brings the leaf's
 # output nearest the other leaves' mean is kept.
-proc spare_own_leaves {block prefix root far leaf_cells mean} {
+proc spare_own_leaves {block prefix root far leaf_cells mean {bands 4}} {
   set db [ord::get_db]
   set source {}
   foreach iterm [$root getITerms] {
@@ -375,27 +375,43 @@ proc spare_own_leaves {block prefix root far leaf_cells mean} {
     error "spare_cells: no root buffer on [$root getName] or no cells for own spare leaves"
   }
 
-  # One clkbuf_16 at the middle of the groups feeds the leaves, so that the root's
-  # net takes one more wire, not one to every group: with a wire to each the
-  # root's crowded corner ran one track over in global routing.
-  set sum_x 0
-  set sum_y 0
-  set total 0
+  # The groups are split by y into bands, and one clkbuf_16 at the middle of
+  # each band's groups feeds their leaves. With a wire from the root to every
+  # group the root's crowded corner ran one met3 track over in global routing,
+  # and one buffer for all 14 groups drove 0.67 ns edges on the routed partition.
+  set centers {}
   dict for {group members} $far {
+    set sum_x 0
+    set sum_y 0
     foreach inst $members {
       lassign [$inst getLocation] x y
       incr sum_x $x
       incr sum_y $y
-      incr total
+    }
+    lappend centers [list $group [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+  }
+  set centers [lsort -integer -index 2 $centers]
+  set band_size [expr {([llength $centers] + $bands - 1) / $bands}]
+  set feed [dict create]
+  for {set band 0} {$band * $band_size < [llength $centers]} {incr band} {
+    set members [lrange $centers [expr {$band * $band_size}] [expr {($band + 1) * $band_size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach center $members {
+      incr sum_x [lindex $center 1]
+      incr sum_y [lindex $center 2]
+    }
+    set trunk [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_16] clock_leaf_${prefix}_band$band]
+    $trunk setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $trunk setPlacementStatus PLACED
+    [$trunk findITerm A] connect $source
+    set net [odb::dbNet_create $block clock_leaf_${prefix}_band${band}_net]
+    $net setSigType CLOCK
+    [$trunk findITerm X] connect $net
+    foreach center $members {
+      dict set feed [lindex $center 0] $net
     }
   }
-  set trunk [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_16] clock_leaf_${prefix}_trunk]
-  $trunk setLocation [expr {$sum_x / $total}] [expr {$sum_y / $total}]
-  $trunk setPlacementStatus PLACED
-  [$trunk findITerm A] connect $source
-  set source [odb::dbNet_create $block clock_leaf_${prefix}_trunk_net]
-  $source setSigType CLOCK
-  [$trunk findITerm X] connect $source
   set offsets {}
   dict for {group members} $far {
     set sum_x 0
@@ -409,7 +425,7 @@ proc spare_own_leaves {block prefix root far leaf_cells mean} {
     set leaf [odb::dbInst_create $block [$db findMaster [lindex $leaf_cells 0]] $name]
     $leaf setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
     $leaf setPlacementStatus PLACED
-    [$leaf findITerm A] connect $source
+    [$leaf findITerm A] connect [dict get $feed $group]
     set net [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK
     [$leaf findITerm X] connect $net
