@@ -5,13 +5,14 @@ The figure is the top's own cells plus each partition at its own run's power:
 the top's power_mw less its macro_power_mw, plus the partition's power_mw once
 for every partition instance in the top's power table. The SRAMs' and the
 PLL's figures, which the top's macro power also holds, are given beside it.
-A missing report, figure or table, or a table that does not add up to the
-top's macro power, fails.
+A missing report, figure or table fails, and so does a top whose power check
+counted the partitions at another figure than the partition run's.
 """
 import argparse
 import csv
 import json
 import pathlib
+import re
 import sys
 
 MACRO_PREFIXES = {"sram": "sky130_sram_", "pll": "clock_pll"}
@@ -34,7 +35,19 @@ def read_report(run, name):
     figures = data.get("figures")
     if not isinstance(figures, dict):
         raise Unread(f"no figures in {path}")
-    return figures
+    return data
+
+
+def counted_partition(data, run, partition):
+    """The power that the top's power check gave each partition instance."""
+    notes = ((data.get("checks") or {}).get("power") or {}).get("notes")
+    if not isinstance(notes, list):
+        raise Unread(f"no notes of the power check in {run / 'report.json'}")
+    for note in notes:
+        found = re.match(rf"each {re.escape(partition)} counts with the ([\d.]+) mW of its own run", str(note))
+        if found:
+            return float(found.group(1))
+    raise Unread(f"the top's power check in {run / 'report.json'} counted no {partition} at its own run's power")
 
 
 def figure(figures, key, where):
@@ -74,14 +87,18 @@ def instances(run, partition):
 
 def budget(top_run, top_name, partition_run, partition_name):
     """Return (standard-cell mW, lines of the breakdown)."""
-    top = read_report(top_run, top_name)
-    part = read_report(partition_run, partition_name)
+    top_data = read_report(top_run, top_name)
+    top = top_data["figures"]
+    part = read_report(partition_run, partition_name)["figures"]
     where_top = top_run / "report.json"
     where_part = partition_run / "report.json"
     top_total = figure(top, "power_mw", where_top)
     top_macro = figure(top, "macro_power_mw", where_top)
     part_total = figure(part, "power_mw", where_part)
     count, liberty = instances(top_run, partition_name)
+    counted = counted_partition(top_data, top_run, partition_name)
+    if abs(counted - part_total) > 0.005:
+        raise Unread(f"the top counted each {partition_name} at {counted:.2f} mW, its run gives {part_total:.2f} mW")
     own = top_total - top_macro
     partitions = count * part_total
     others = top_macro - partitions
