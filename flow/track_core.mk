@@ -81,6 +81,11 @@ TC_HOLD_ECO_MARGIN = 0.05
 TC_SHIFT_HOLD_ECO_MARGIN = 0.05
 # Slew and capacitance at ss, 10% inside the limits.
 TC_REPAIR_ECO_MARGIN = 10
+# A clock leaf whose register clock pins read more than this at tt takes the
+# next larger size of its kind. Sign-off holds those pins to 150 ps at tt, and
+# two window leaves and one of the main tree, clkinv_8 on 39 registers over up
+# to 469 um, read 153 to 157 ps on release 1.5's first recorded layout.
+TC_LEAF_SLEW = 0.135
 
 .PHONY: synth-track_core floorplan-track_core place-track_core cts-track_core grt-track_core route-track_core final-track_core \
   views-track_core track_core clean-track_core
@@ -206,6 +211,7 @@ $(TC_BUILD)/route.done: $(TC_BUILD)/route.inputs
 	rm -rf $(TC_BUILD)/timing/route_* $(TC_BUILD)/clock/route_*
 	$(TC_ORFS) do-5_2_route do-5_3_fillcell > $(TC_BUILD)/route.log 2>&1 || { tail -30 $(TC_BUILD)/route.log; exit 1; }
 	echo "route: $$(grep -c 'violation type' $(TC_REPORTS)/5_route_drc.rpt) router violations"
+	$(call top_eco,$(TC_RESULTS)/5_3_fillcell.odb,leaves,typical,$(TC_BUILD)/eco/leaves)
 	$(call top_eco,$(TC_RESULTS)/5_3_fillcell.odb,electrical,slow,$(TC_BUILD)/eco/electrical)
 	$(call top_eco,$(TC_RESULTS)/5_3_fillcell.odb,hold,fast,$(TC_BUILD)/eco/hold)
 	# Shift-mode hold at the ports too, with a margin of its own (below).
@@ -451,9 +457,9 @@ define top_eco
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/scripts/top_write_views.tcl \
 	  > $(4)_spef.log 2>&1 || { tail -20 $(4)_spef.log; exit 1; }
 	ECO_SPEF=$(4).spef ECO_LEFS="$(TECH_LEF) $(CELL_LEF) $(TC_LEFS)" ECO_DB=$(1) ECO_STEP=$(2) \
-	ECO_LIBERTY="$(if $(filter slow,$(3)),$(SLOW_LIB) $(TC_SLOW_LIBS),$(FAST_LIB) $(TC_FAST_LIBS))" \
+	ECO_LIBERTY="$(if $(filter slow,$(3)),$(SLOW_LIB) $(TC_SLOW_LIBS),$(if $(filter typical,$(3)),$(TC_VIEW_LIBERTY_tt_025C_1v80),$(FAST_LIB) $(TC_FAST_LIBS)))" \
 	ECO_SDC=$(filter %_$(or $(5),func).sdc,$(TC_SDCS)) ECO_RC=$(PLATFORM_DIR)/setRC.tcl ECO_RC_RULES=$(RC_RULES_$(3)) \
-	ECO_HOLD_MARGIN=$(or $(6),$(TC_HOLD_ECO_MARGIN)) ECO_HOLD_PORTS_ONLY=$(or $(7),0) ECO_REPAIR_MARGIN=$(TC_REPAIR_ECO_MARGIN) ECO_PIN_FEED_CELL=sky130_fd_sc_hd__buf_4 ECO_PADDING=flow/scripts/tie_padding.tcl ECO_DRC_REPORT=$(4)_drc.rpt \
+	ECO_HOLD_MARGIN=$(or $(6),$(TC_HOLD_ECO_MARGIN)) ECO_HOLD_PORTS_ONLY=$(or $(7),0) ECO_REPAIR_MARGIN=$(TC_REPAIR_ECO_MARGIN) ECO_LEAF_SLEW=$(TC_LEAF_SLEW) ECO_PIN_FEED_CELL=sky130_fd_sc_hd__buf_4 ECO_PADDING=flow/scripts/tie_padding.tcl ECO_DRC_REPORT=$(4)_drc.rpt \
 	ECO_FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
 	  $(ROUTER) flow/scripts/top_eco.tcl > $(4).log 2>&1 && grep "top_eco" $(4).log \
 	  || { tail -20 $(4).log; exit 1; }

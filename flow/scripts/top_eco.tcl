@@ -1,5 +1,6 @@
 # Repairs on the routed database, in a session of one corner, then routed again
-# Steps: electrical (slow corner), slew and capacitance repair with extracted
+# Steps: leaves (typical corner), a clock leaf whose register clock pins read
+# over ECO_LEAF_SLEW takes the next larger size; electrical (slow corner), slew and capacitance repair with extracted
 # wires, since the flow repairs them on estimates and ten data pins came out
 # up to 0.075 ns over the slew limit at sign-off's extraction (run 17); hold
 # (fast corner), hold repair with extracted wires. The flow repairs hold with
@@ -20,7 +21,7 @@ read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 source $::env(ECO_RC)
 set step $::env(ECO_STEP)
-if {$step ni {electrical hold}} {
+if {$step ni {electrical hold leaves}} {
   error "top_eco: no step $step"
 }
 # The repairs see the wires as sign-off extracts them: OpenROAD's extraction
@@ -37,7 +38,46 @@ proc electrical_misses {} {
   return [regexp -all -line {\(VIOLATED\)\s*$} $report]
 }
 
-if {$step eq "hold"} {
+set resized {}
+if {$step eq "leaves"} {
+  # Register clock pins over the leaf limit, by the tree cell that drives them
+  set slow_leaves [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[string match *clkp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set slew [get_property $pin slew_max_rise]
+    if {![string is double -strict $slew] || $slew <= $::env(ECO_LEAF_SLEW)} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {$driver eq ""} {
+      continue
+    }
+    set cell [get_full_name [get_cells -of_objects $driver]]
+    if {![dict exists $slow_leaves $cell] || [dict get $slow_leaves $cell] < $slew} {
+      dict set slow_leaves $cell $slew
+    }
+  }
+  dict for {name slew} $slow_leaves {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*__clk(?:inv|buf)_)(\d+)$} $master -> base size]} {
+      error "top_eco: [$inst getName] ($master) drives register clock pins at [format %.3f $slew] ns and is no clock buffer or inverter"
+    }
+    set larger [expr {$size * 2}]
+    set bigger [[ord::get_db] findMaster $base$larger]
+    if {$size >= 16 || $bigger eq "NULL"} {
+      error "top_eco: [$inst getName] ($master) drives register clock pins at [format %.3f $slew] ns and has no larger size"
+    }
+    puts "top_eco: [$inst getName] $master to $base$larger, its registers' clock edge [format %.3f $slew] ns"
+    lappend resized [list $inst $bigger]
+  }
+  puts "top_eco: [llength $resized] clock leaves to resize"
+  if {[llength $resized] == 0} {
+    exit
+  }
+} elseif {$step eq "hold"} {
   set margin $::env(ECO_HOLD_MARGIN)
   # A step for the ports alone leaves the paths between registers out of this
   # session's hold repair (its own timing exception, never written to a
@@ -82,7 +122,11 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-if {$step eq "hold"} {
+if {$step eq "leaves"} {
+  foreach item $resized {
+    [lindex $item 0] swapMaster [lindex $item 1]
+  }
+} elseif {$step eq "hold"} {
   repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
 } else {
   repair_design -slew_margin $margin -cap_margin $margin -verbose
@@ -151,7 +195,24 @@ global_connect
 
 # The figures after the repair come from the router's own extraction.
 extract_parasitics -for_timing -ext_model_file $::env(ECO_RC_RULES)
-if {$step eq "hold"} {
+if {$step eq "leaves"} {
+  foreach item $resized {
+    set worst 0.0
+    set output {}
+    foreach iterm [[lindex $item 0] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      }
+    }
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+      }
+    }
+    puts "top_eco: [[lindex $item 0] getName] clock edge [format %.3f $worst] ns after"
+  }
+} elseif {$step eq "hold"} {
   puts "top_eco: worst hold slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns after"
 } else {
   puts "top_eco: [electrical_misses] slew and capacitance misses after"
