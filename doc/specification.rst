@@ -451,8 +451,39 @@ registers, so those registers sample in phase with the reference. The register p
 asynchronous and crosses into the core through a synchronizer.
 
 Clock gates use the wrapper ``clock_gate`` (a sky130_fd_sc_hd__sdlclkp cell, test enable
-from ``scan_en``). There are two kinds: the history shift register, enabled by
-``win_load``, and the window register, one gate per layer pair.
+from ``scan_en``). At the top, the window register has one gate per layer pair. In the
+partition, the history shift register is enabled by ``win_load``, and from release 1.5
+each stage of the seed pipeline has a gate of its own that opens only in the cycles
+whose results the next stage reads (see Power).
+
+.. list-table:: Partition clock gates
+   :header-rows: 1
+   :widths: 24 16 30 30
+
+   * - Gate
+     - Registers
+     - Enable
+     - Cycles clocked after ``mask_first`` in cycle c
+   * - ``u_history.u_clock_gate``
+     - 1,536
+     - ``win_load``
+     - once per crossing
+   * - ``u_mask_gate``
+     - 256
+     - ``mask_first`` or ``strobe[2:0]``
+     - c to c+3
+   * - ``u_fabric_gate``
+     - 336
+     - any of ``strobe[3:0]``
+     - c+1 to c+4
+   * - ``u_select_gate``
+     - 288
+     - any of ``strobe[4:1]``
+     - c+2 to c+5
+   * - ``u_peak.u_load_gate``
+     - 280
+     - ``strobe[5]`` (the peak load)
+     - c+6
 
 Reset
 -----
@@ -555,9 +586,11 @@ the register's 0.113 ns hold time and the 50 ps uncertainty, which the figure al
 counts. Shift hold is repaired after the tree, 0.1 ns above zero on placement
 estimates, and routing takes part of that. Release 1.1 had +0.034 ns flat (run 16). From
 run 23 the routed layout's repairs also repair shift hold at ff on the paths from and to
-the ports, to 0.2 ns in that session, because it read the register port's inputs 0.12 ns
-above flat timing (+0.123 against +0.002 ns from ``reg_wdata[15]``); flat timing then gives
-+0.109 ns (run 23).
+the ports. In run 23 that session read the register port's inputs 0.12 ns above flat
+timing (+0.123 against +0.002 ns from ``reg_wdata[15]``), because the router's own
+extraction gave some clock nets far less capacitance than sign-off's, and it repaired to
+0.2 ns. From release 1.5 the routed repairs read sign-off's extraction of the layout and
+repair to 0.05 ns; flat timing gives +0.106 ns of shift hold at ff (run 24).
 
 Scan capture
 ~~~~~~~~~~~~
@@ -571,8 +604,9 @@ In this state the core runs its normal function at the tester's rate.
 * The reset synchronizer is bypassed, so ``rst_n`` asserts and releases the core reset
   directly, without waiting two edges. The synchronizer's own two flip-flops are clocked
   and load their functional data, which nothing reads in test mode.
-* The clock gates see ``scan_en`` low at their test enable, so the history gates follow
-  ``win_load`` and each window gate follows its layer pair's write, as in func.
+* The clock gates see ``scan_en`` low at their test enable, so each gate follows its
+  enable as in func: the history gates ``win_load``, the seed pipeline's gates the
+  crossing strobes and each window gate its layer pair's write.
 * Every scan flip-flop of both levels takes its functional input, and both ports of every
   SRAM are clocked from the same tree.
 
@@ -1004,11 +1038,103 @@ inside the block is 0.057%, 1.03 mV (run 18), about 0.4 ohm, so nearly all of th
 14.4 ohm is left for the chip's route from the pads. The straps keep the layers of the
 PLL abstract's own supply pins, met4 on its south edge and met3 on its west edge.
 
-Each SRAM is analyzed at 7.2 mW, which is 4 mA at 1.8 V and 4.5 mA at 1.60 V, so the
-analysis covers the required 4 mA per SRAM. The eight SRAMs take 57.6 mW. This current is
-an assumed figure and the macro's model is typical-only, so the IR drop near the SRAMs is
-an estimate. The whole block takes 147.2 mW at tt on the workload test, with every macro at
-its analysis figure and each partition at that of its own run (run 18).
+Each SRAM is analyzed at its Liberty power on the workload plus 7.2 mW that the
+specification's limits add, about 10.5 mW (3.28 mW of Liberty power in run 23), which is
+5.8 mA at 1.8 V and covers the required 4 mA per SRAM. The eight SRAMs take 83.8 mW and
+the PLL 4.5 mW in every run since run 18, and IR drop counts them so. This current is an
+assumed figure and the macro's model is typical-only, so the IR drop near the SRAMs is an
+estimate.
+
+Power budget
+~~~~~~~~~~~~
+
+The block's power at tt on the workload test, at the signed-off period, is the SRAMs' and
+the PLL's figures above plus the standard cells: the top's own cells and each partition at
+its own run's power. The standard cells have a budget of 50.5 mW, 15% below release 1.4's
+59.4 mW (run 23). ``make power-budget`` sums them from both levels' sign-off reports, and
+the exit summary judges the sum.
+
+.. list-table:: Standard-cell power at tt on the workload, mW
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - Part
+     - Release 1.4 (run 23)
+     - Release 1.5 (run 24)
+     - Clock network
+     - Registers
+   * - Top's own cells
+     - 17.13
+     - 17.18
+     - 6.28
+     - 6.67
+   * - Each partition
+     - 10.56
+     - 7.94
+     - 1.96
+     - 3.90
+   * - Standard cells, top and four partitions
+     - 59.37
+     - 48.93
+     -
+     -
+
+In release 1.4 the seed pipeline's registers were clocked in every cycle: the 504
+``sdfxtp`` and 120 ``sedfxtp`` of the fabric and the select stage took 2.49 mW of each
+partition, the peak register's 280 ``sedfxtp`` 1.22 mW and the 256 mask register bits
+1.14 mW. The workload sends a crossing every 6.4 cycles on average (``mask_first`` high
+in 15.7% of the cycles), and each stage's results are read in four cycles of a crossing,
+the peak register's in one. A register behind a gate saves its clock pin's power in the
+cycles that the gate holds it off, about 1.7 uW at full rate for a ``sdfxtp``, and an
+enable flip-flop (``sedfxtp``, 4.3 uW while it holds) becomes a plain one. A
+``sdlclkp_4`` gate takes 7 uW on the workload where it opens in 63% of the cycles and 4 uW
+where it opens in 16% (run 24). A group pays for its gate when N x 1.7 uW x (1 - duty)
+exceeds that, from about 11 registers at the pipeline's duty and from 3 at the peak
+load's, and the gate's own branch of the tree costs more wire. The smallest group that gets a gate is therefore 16 registers: every
+gated group has 256 or more, and the select stage's road register, enabled per seed by a
+better count (3 registers a seed), keeps its ``sedfxtp``.
+
+.. list-table:: Clock gating on the workload (run 24)
+   :header-rows: 1
+   :widths: 28 14 18 20 20
+
+   * - Group
+     - Registers
+     - Enable
+     - Cycles clocked
+     - Cycles held off
+   * - History
+     - 1,536
+     - ``win_load``
+     - 15.7%
+     - 84.3%
+   * - Mask register
+     - 256
+     - ``mask_first``, ``strobe[2:0]``
+     - 62.7%
+     - 37.3%
+   * - Fabric
+     - 336
+     - ``strobe[3:0]``
+     - 62.7%
+     - 37.3%
+   * - Select stage
+     - 288
+     - ``strobe[4:1]``
+     - 62.7%
+     - 37.3%
+   * - Peak road and count
+     - 280
+     - ``strobe[5]``
+     - 15.6%
+     - 84.4%
+
+Of a partition's 2,765 registers, 2,696 are gated; the 69 ungated ones are the crossing
+strobes, the peak flags, the candidate register and ``min_layers``. Flat timing times
+each gate's enable against its clock (clock-gating setup and hold) in both modes at ss and
+ff. The top's 16 window gates were in release 1.4 already. The top's own registers were
+not gated in release 1.5: its hit port registers are timed against the feedback tap, and
+its mask reader registers sit on the SRAMs' half-cycle read paths.
 
 Clock tree
 ----------
@@ -1036,11 +1162,18 @@ lengths jump between neighboring aims, and the aims are those that gave the shor
 on the final placements (runs 17 and 22). ``make clock-slew`` reads the slew at every pin of the
 clock network (tree cells' inputs and outputs, clock gates, the clock mux, register and
 macro clock pins) flat and on the partition alone, in both modes at ss and ff, and fails
-where one is over the limit. The worst at ss is 0.485 ns (run 23; 0.459 ns in run 22,
-0.344 ns in run 18). The top's tree builder left one clock inverter on a leaf net 1,948 um
-from its driver, whose input read 0.501 ns; the flow moves a tree cell whose input wire
-runs over 1,500 um to the middle of its path on the routed layout, at the largest size of
-its kind (run 23). The timer's own ``report_check_types
+where one is within 10% of the limit, so every pin keeps 0.05 ns in hand for what
+sign-off's extraction and the routed repairs move. The worst at ss is 0.391 ns at the
+top and 0.394 ns in the partition (run 24; 0.485 ns in run 23, 0.344 ns in run 18).
+In release 1.4 the top's tree builder let one ``clkinv_16`` drive a trunk branch of
+2,083 um to two ``clkinv_8`` 615 and 954 um away (1,948 um in run 23), whose inputs read
+0.50 ns, and the flow moved such a cell to the middle of its path on the routed layout.
+The builder now keeps tree cells at most 600 um apart, and the move is gone. The sign-off
+also holds register clock pins to 150 ps at tt. On release 1.5's first recorded layout 79
+pins under three ``clkinv_8`` leaves of the top, with up to 39 registers over up to
+469 um, read up to 156.8 ps there, so the first repair on the routed top takes a leaf
+whose register clock pins read over 0.135 ns at tt to the next larger size (12 leaves in
+run 24). The timer's own ``report_check_types
 -max_slew`` leaves ``-clock_path`` out, so the check reads the pins itself.
 
 Clock cells. From release 1.4 every clock network of both levels, from the PLL output,
@@ -1221,73 +1354,51 @@ plan leaves open:
 * SRAM clock pins: each gets a clock buffer of its own beside the pin, fed by script from
   the leaf that brings it nearest the registers' mean (below).
 * Feedback leaf: placed by script beside the westernmost hit port register (below).
-* Partition: the root stands at the clock pin and the history gate copies are placed by
-  script among their registers; the builder builds the tree of inverters, and a script
-  then rebuilds its top: the gates, with their gated trees' roots, move beside the clock
-  pin onto the pin's own net, and one trunk inverter takes the place of the ungated
-  tree's upper levels (below).
+* Partition: the history gate copies are placed by script among their registers before
+  the tree is built; the builder builds the tree of inverters, and a script then moves
+  the root and every gate to a spot 100 um in from the clock pin and cuts the builder's
+  delay chain back (below).
 
-Partition's own tree. The partition clock pin drives the root of 1,229 ungated registers
-and the history clock gate, copied into two columns of the 1,536 history registers by x
-before the tree is built. With data cells the builder reached the registers in 1.52 to
-1.54 ns before repair (run 17), 1.591 ns in flat timing (run 20). Built of clock cells, the
-builder's tree reached them in 2.025 ns at ss in flat timing (run 22), over the 1.8 ns
-budget, and 1.89 ns on the routed partition alone. Its paths at ss show two causes:
+Partition's own tree. The partition clock pin drives the root of the ungated registers
+(the crossing strobes, the peak flags, the candidate register and ``min_layers``, 69 in
+all) and six clock gates: the history gate, copied into two columns of the 1,536 history
+registers by x before the tree is built, and the gates of the mask register, the fabric,
+the select stage and the peak register. The builder balances each gated branch against
+the others by hanging its gate deeper or shallower below its root, and with six gates it
+built every branch about 2.2 ns long at ss on placement estimates (release 1.5's first
+trials), over the 1.8 ns budget. So once the builder has built the tree, a script of the
+tree stage (``partition_tree_trim.tcl``) rebuilds its top:
 
-* Gated branch: the root ``clkbuf_16`` (0.34 ns), the gate (0.41 ns), the gated tree's own
-  ``clkbuf_16`` root (0.43 ns) and two inverter stages, 1.79 ns. The builder pads the
-  ungated branch to it.
-* Ungated branch: the ungated registers lie in the partition's north half, up to 540 um
-  from the clock pin on the south edge. The builder reached them through the root and six
-  inverters, the upper three ``clkinv_8`` that each drive one or two cells along a path of
-  about 770 um, 1.89 ns.
+* The root and every gate, a ``sdlclkp_4``, move to a spot 100 um in from the clock pin
+  towards the partition's middle, and each gated tree's own root (a ``clkbuf_16`` or a
+  clock inverter) moves beside its gate. Each gate takes its clock from the clock pin's
+  own net, and the tree cells that only fed gates go, so a gated branch is the gate, its
+  root and two or three inverter stages. The builder had put its root at the partition's middle, 280 um
+  from the pin, where the pin's net loaded the top's tree with 0.087 pF (0.037 pF in
+  release 1.4) and the top's builder laid a tree of 21 to 35 levels to the partition pins.
+* The builder padded the ungated registers to the gated branches with a chain of
+  inverters that each drive one inverter. Pairs of them go, one at a time, as long as the
+  ungated registers' latest clock stays no more than 0.3 ns before the gated registers'
+  earliest. With the whole chain gone they came 0.86 ns before the hit port registers in
+  flat timing, over the 0.7 ns skew limit; cut back to the gated registers' earliest, the
+  top's builder laid a tree that reached the partition pins 3.82 ns after the PLL, over
+  their 3.8 ns. The timer on placement estimates decides each pair.
 
-So once the builder has built the tree, a script of the tree stage rebuilds its top:
-
-* Each history gate leaves the root's output for the clock pin's own net, which takes the
-  root's 0.34 ns out of the gated branch. The gate, a ``sdlclkp_4``, moves beside the pin
-  together with its gated tree's ``clkbuf_16`` root, so that the strong buffer, not the
-  gate, drives the long wire to the gated registers, and the pin's load stays small:
-  0.022 pF at ss in the partition's timing view, against 0.011 pF before (run 23). With
-  the gates left among their registers it was 0.127 pF and the top's tree came 0.7 ns
-  longer; with the gates beside the pin and their gated roots left among the registers,
-  the gates' weak drive on the long wire made the gated branch 1.75 ns long (trials of
-  run 23, on the routed partition alone).
-* The ungated tree keeps its inverters from depth 4 below the root down (four
-  ``clkinv_16`` and ``clkinv_8`` over the north half), and one ``clkinv_16`` at their
-  middle, driven by the root, drives them. It takes the place of the three to five
-  inverters above them, an odd count each way, so every register stays on the true
-  clock.
-
-The script stops the flow where the builder's tree has another shape: a buffer below the
-root, a register above depth 4, or a gate that does not drive a single clock buffer. On
-the routed partition alone the tree now reaches its registers in 1.47 ns at ss, the gated
-and ungated branches within 0.1 ns of each other, and flat timing reads 1.573 ns at ss
-(run 23). The earlier release 1.4 trials, before the script, on the final placement by the
-builder's own figure, which leaves out the late derate and the routed wires:
-
-* Cell lists and leaf aims: clock buffers and inverters of sizes 4 to 16, inverters alone,
-  an inverter root, and aims of 0.14 to 0.26 ns gave 1.73 to 2.1 ns; inverters of sizes 8
-  and 16 under a ``clkbuf_16`` root at 0.18 ns gave the shortest, 1.73 ns, and are kept.
-* Gate copies: one, two, three and four columns, 2 x 2, 4 x 4, 6 x 4 and 8 x 6 copies, with
-  the builder's own gate cloning, gave 1.73 to 2.2 ns; with 48 or 64 copies driving their
-  registers directly the gates' edges reached 0.66 to 1.2 ns, over the 0.5 ns limit.
-* A tree of our own, clock inverters in quarters under a ``clkbuf_16`` at the pin with
-  the gates on its trunk, reached the ungated registers in 1.65 to 1.80 ns on placement
-  estimates, and the gated ones no sooner than 2.7 ns through the gate's weak drive.
-* The gates on the clock pin's own net before the builder ran, and an inverter pair
-  behind each gate, made the tree longer (2.2 ns).
+The script stops the flow where a gate does not drive a single tree cell. Flat timing
+reads 1.556 ns at ss for the whole tree (run 24). Release
+1.4's trim put its two history gates beside the pin and replaced the upper levels of an
+ungated tree of 1,229 registers by one trunk inverter; release 1.5 has no such tree.
 
 Release 1.3's tree of data inverters reached the registers in 1.591 ns: an ``inv_12``
 stage took 0.21 ns at 0.18 pF in release 1.3's tree, a ``clkinv_16`` stage 0.33 ns at
 0.22 pF in the builder's tree of release 1.4. The partitions now reach their registers
 sooner, so the top's tree reaches their clock pins later, by the partitions' own tree as
-their timing views give it. The chip-level limit on insertion, 6.0 ns, holds at 4.132 ns
-(run 23).
+their timing views give it. The chip-level limit on insertion, 6.0 ns, holds at 4.749 ns
+(run 24; 4.132 ns in run 23).
 
-The tree has 388 clock cells at the top and 104 in each partition,
-with the roots, the clock gates, the feedback leaf and the 16 SRAM clock leaves (run 23;
-356 and 124 in run 22).
+The tree has 398 clock cells at the top and 131 in each partition,
+with the roots, the clock gates, the feedback leaf, the 16 SRAM clock leaves and the
+partition's spare clock leaves (run 24; 388 and 104 in run 23).
 
 .. list-table::
    :header-rows: 1
@@ -1295,32 +1406,32 @@ with the roots, the clock gates, the feedback leaf and the 16 SRAM clock leaves 
 
    * - Figure
      - Limit
-     - Flow report, routed (run 23), ss / ff
-     - Flat timing (run 23), ss / ff
+     - Flow report, routed (run 24), ss / ff
+     - Flat timing (run 24), ss / ff
    * - ``FB`` offset
      - 250 ps
-     - +6 / +8 ps
-     - -11 / +1 ps
+     - -1 / -2 ps
+     - -9 / -6 ps
    * - Insertion from the PLL output
      - 6.0 ns at ss
-     - 4.045 / 1.521 ns
-     - 4.133 / 1.587 ns
+     - 4.694 / 1.747 ns
+     - 4.749 / 1.804 ns
    * - Skew
      - 0.7 ns
-     - 0.438 / 0.154 ns
-     - 0.353 / 0.127 ns
+     - 0.471 / 0.164 ns
+     - 0.584 / 0.218 ns
    * - Partition clock pin, latest
      - 3.8 ns at ss
-     - 2.316 ns
-     - 2.424 ns
+     - 2.991 ns
+     - 3.091 ns
    * - Partition's own tree, latest
      - 1.8 ns at ss
-     - 1.470 ns
-     - 1.573 ns
+     - 1.467 ns
+     - 1.556 ns
    * - Worst clock-path slew
-     - 0.5 ns at ss
-     - 
-     - 0.485 / 0.234 ns
+     - 0.45 ns at ss (0.5 ns less 10%)
+     -
+     - 0.394 / 0.191 ns
 
 The flow's report takes a partition's registers as its pin arrival plus the tree delay of
 its timing view, whose tables leave out the late derate, and counts the SRAM clock pins and
@@ -1330,7 +1441,7 @@ clock checks give a port skew of 0.209 ns at ss against 0.5 ns and a clock
 slew of 99.6 ps at tt against 150 ps (run 23).
 
 The arrival at ``FB`` from the PLL output, which timing at the chip level needs, is
-3.738 ns at ss, 2.134 ns at tt and 1.454 ns at ff on the sign-off extraction (run 23).
+4.216 ns at ss, 2.385 ns at tt and 1.627 ns at ff on the sign-off extraction (run 24).
 The interface specification, Hand-off views, gives its use.
 
 Spare cells
@@ -1517,13 +1628,20 @@ then joins the nearest leaf of the ungated tree, a net reached from the clock ro
 buffers and inverters alone that clocks flip-flops. With 40 spare flip-flops among its
 sinks the builder made the partition's tree 0.4 ns longer (1.57 to 1.97 ns, run 17).
 
-In the partition every grid group now holds flip-flops, the lower half included. That half
-holds the gated history registers, which a spare cannot join, and few leaves of the
-ungated tree, so a spare flip-flop there joins a leaf up to 230 um away (run 23; release
-1.2's flip-flops, all in the upper half, were at most 93 um from theirs, run 18). The
-leaves that the spare flip-flops join are driven within 5 ps of the mean of all leaves at
-the partition's tree stage, and at the top within 72 um of their leaf and between 66 ps
-before and 52 ps after the leaves' mean (run 23). The spare flip-flops stay out of the scan chains. A chain through a spare would
+In the partition every grid group holds flip-flops. From release 1.5 nearly all of the
+partition's registers are gated, and a spare cannot join a gated leaf, because a fix
+that uses it would then be clocked only with that stage. The ungated tree has four or five
+leaves near the crossing strobes and the candidate register, up to 621 um from a grid
+group, and spare flip-flops hung on them read 0.59 ns edges at ss. So a group whose flip-flops lie
+more than 150 um from every ungated leaf gets a leaf of its own: a clock cell beside them,
+fed from the root buffer's output through a ``clkbuf_16`` for each of four bands of
+groups by y, and chosen from ``clkbuf_2``, ``clkbuf_4`` and ``clkbuf_8`` to come nearest
+the other leaves' mean on placement estimates. In run 24, 14 of the 20 groups have a leaf
+of their own, each a ``clkbuf_4`` 0.10 to 0.20 ns before that mean, and 8 spare
+flip-flops joined ungated leaves within 89 um. Clock delay cells as leaves came 0.4 ns
+later on the routed partition than on estimates, and one buffer for all 14 groups drove
+0.67 ns edges. At the top the spare flip-flops lie within 72 um of their
+leaf, between 66 ps before and 52 ps after the leaves' mean (run 23). The spare flip-flops stay out of the scan chains. A chain through a spare would
 hold a bit of no function and change the chain lengths that the test patterns assume. A
 fix that uses a spare as a register leaves it unscanned unless the same metal change
 stitches it in through a spare mux.
@@ -1602,9 +1720,25 @@ metal change in full.
        revision 0x03.
      - The metal change of release 1.3 taken into the base, with the crossing rule that
        its spare cells could not hold.
+   * - 1.5
+     - Clock gates on the partition's mask register, fabric, select stage and peak road
+       and count registers. The peak road and count registers lose their load enable.
+       ``ID`` stays 0x5443_0328.
+     - The power report of release 1.4 (run 23): the seed pipeline's registers were
+       clocked in every cycle, 4.85 mW of each partition's 10.56 mW.
 
-The change adds 20 flip-flops with reset to the top, all in the scan chains: the four
+The change of release 1.4 adds 20 flip-flops with reset to the top, all in the scan chains: the four
 ``CONTROL`` bits in the register port, the token's copy of the four bits, and three more
 bits in each of the four per-sector copies of ``min_layers`` that replace the single
 shared one. The partition, its ports and its pins are unchanged. The merger is release
 1.2's again, without the gates on the sectors' valid inputs that release 1.3 added.
+
+The change of release 1.5 keeps every register and its function: a gated stage still
+computes the same results in the cycles that the next stage reads, and holds them
+otherwise, where the ungated stage took rows that no later stage used. It adds four
+clock gates and their enables to each partition and turns 280 flip-flops with a load
+enable (``sedfxtp``) into plain scan flip-flops. The top, the partition's ports and its
+pins are unchanged. The locked testbench passes unchanged. The mutation test leaves one
+new survivor, the mask register gate's test enable stuck at 1, which clocks that register
+in every cycle. ``make mask-gate-proof`` proves by k-induction that it changes no
+partition output in any cycle, from reset with ``scan_en`` low.
