@@ -2,11 +2,10 @@ Track core integration notes
 ============================
 
 ``track_core`` is a hard block of 2,590.72 x 2,118.88 um in sky130 (sky130hd cells). This
-note describes release 1.4 (commit 9512342, run 23), signed off at both levels. Run 22 built an earlier
-candidate of it (commit b11477c), whose partition tree missed its budget.
-Sections that give earlier figures
-name their runs, and the section Release 1.3 keeps that release's change in metal. Release
-1.4 keeps release 1.3's outline, pins and abstract (section Release 1.4). The
+note describes release 1.5 (runs 24 and 25), a power recovery on release 1.4 (commit
+9512342, run 23) with the same function, outline, pins and abstract (section Release
+1.5). Sections that give earlier figures name their runs, and the section Release 1.3
+keeps that release's change in metal. The
 block holds four copies of the sector partition, eight mask SRAMs and the analog team's
 PLL, and runs at 84.8 MHz from the PLL, which multiplies the 21.2 MHz reference ``clk_ref``
 by four. The floorplan and the clock tree are described in the Track core specification,
@@ -94,7 +93,7 @@ Supplies
      - Static drop in the block
    * - ``VDD``, ``VSS``
      - 1.8 V (1.60 to 1.95 V over the corners)
-     - 147.2 mW for the whole block at tt (run 18)
+     - 137.27 mW for the whole block at tt, 48.93 mW of it in standard cells (run 24)
      - met5 at the end of every strap on the west and east edges, met4 at the end of every
        strap on the south and north edges, each 5 um long and 1.6 um wide
      - 0.369% and 0.362% at the top (limit 2%), 0.005% in a partition (limit 1%) (run 18)
@@ -109,8 +108,9 @@ The core grid is met4 and met5 straps, 1.6 um wide at pitches of 27.14 and 27.2 
 no strap and no feed pin over the PLL keep-out. The sign-off IR analysis held ``VDD`` and
 ``VSS`` ideal at the met5 pins on the west and east edges, so the chip must join those
 pins. The met4 pins on the south and north edges are further feed points, which the
-figure above does not count. The block's 147.2 mW is taken on the workload test, with
-every SRAM at an assumed 7.2 mW and the PLL at 4.5 mW.
+figure above does not count. The block's 137.27 mW is taken on the workload test,
+with every SRAM at its Liberty power plus an assumed 7.2 mW, about 10.5 mW or 5.8 mA at
+1.8 V, and the PLL at 4.5 mW.
 
 The PLL's pair has no connection to ``VDD`` or ``VSS`` inside the block. Its analysis fed
 each net at its met4 pin on the south edge, so the chip joins at least that pin, and the
@@ -247,7 +247,7 @@ names ``clk_ref`` as its clock pin, because the PLL has no arc that the view cou
 On silicon the PLL puts that edge ahead of the reference edge by the arrival at ``FB``. To
 time the view, give ``clk_ref`` the core period, 11.792 ns, and a source latency of minus
 that arrival at the same corner, as the Track core interface, section Hand-off views,
-describes. For release 1.4 (run 23; release 1.2 and 1.3 gave 3.655, 1.998 and 1.327 ns):
+describes. For release 1.5 (run 24; release 1.4 gave 3.738, 2.134 and 1.454 ns):
 
 .. list-table::
    :header-rows: 1
@@ -257,14 +257,14 @@ describes. For release 1.4 (run 23; release 1.2 and 1.3 gave 3.655, 1.998 and 1.
      - Arrival at ``FB``
      - ``clk_ref`` source latency
    * - ss_100C_1v60
-     - 3.738 ns
-     - -3.738 ns
+     - 4.216 ns
+     - -4.216 ns
    * - tt_025C_1v80
-     - 2.134 ns
-     - -2.134 ns
+     - 2.385 ns
+     - -2.385 ns
    * - ff_n40C_1v95
-     - 1.454 ns
-     - -1.454 ns
+     - 1.627 ns
+     - -1.627 ns
 
 The port budgets already count from the registers' mean clock arrival, which the PLL aligns
 with ``clk_ref``, so each port delay on ``clk_ref`` must include that latency
@@ -548,6 +548,20 @@ levels' netlists with parasitics extracted from the final DEF as sign-off extrac
 The tolerances are 0.11 ns in ``func`` and 0.18 ns in ``shift``, and the widest differences
 are listed under Estimates and known limits.
 
+Release 1.5
+-----------
+
+Release 1.5 is a power recovery on release 1.4. For the chip it changes nothing at the
+ports, pins, outline or abstract: ``make footprint`` finds 0 differences against a build
+of release 1.4 in both levels' DEF and abstract. The function is release 1.4's, ``ID``
+reads 0x5443_0328, and the register map is unchanged. The block's standard cells take
+48.93 mW at tt on the workload test, against 59.37 mW in release 1.4, because the
+partition's seed pipeline is clock-gated (Track core specification, section Power). The
+timing views, parasitics and netlists are new. The top's tree reaches the partition clock
+pins at 3.091 ns at ss (2.424 ns in release 1.4) with an insertion of 4.749 ns (4.133 ns),
+and the partitions' own tree reaches their registers in 1.556 ns (1.573 ns). Flat timing
+gives +0.319 ns of setup at ss and +0.085 ns of hold at ff (run 24).
+
 Release 1.4
 -----------
 
@@ -627,45 +641,51 @@ made for release 1.3:
 Estimates and known limits
 --------------------------
 
-Figures are release 1.4's (run 23). No target is open.
+Figures are release 1.5's (run 24) unless a run is named. No target is open.
 
-* The partition's own tree, built of clock cells alone, reaches its registers in 1.573 ns
-  at ss in flat timing, against its 1.8 ns budget, because a script rebuilds the top of the
-  tree builder's tree (Track core specification, section Clock tree). The script stops the
-  flow if the builder's tree takes another shape, which a change of the partition's
-  placement could bring. The block's skew is 0.353 ns at ss.
+* The partition's own tree, built of clock cells alone, reaches its registers in 1.556 ns
+  at ss in flat timing, against its 1.8 ns budget, because a script moves the clock gates
+  to the clock pin's net and cuts the tree builder's delay chain back (Track core
+  specification, section Clock tree). The script stops the flow if a gate drives more than
+  one tree cell. The block's skew is 0.584 ns at ss, and the top's tree builder lays
+  another tree after every change of the partition's views or of the top's placement
+  (insertion 3.5 to 4.7 ns over release 1.5's trials).
 * The SRAM has a typical-only timing view, used at every corner with a 10% derate, so every
-  SRAM path is an estimate. Flat timing's worst setup path keeps +0.559 ns at ss, inside
-  a partition, from a history register to a fabric counter (+1.152 ns in run 22).
+  SRAM path is an estimate. Flat timing's worst setup path keeps +0.319 ns at ss, inside
+  a partition, from a history register to a fabric counter (+0.559 ns in run 23).
   Each SRAM clock pin is driven by a clock buffer beside it and sees at most
-  0.079 ns of slew at ss, and the other input pins at most 0.089 ns.
-  Both are beyond the tables' 0.04 ns. The SRAM's 7.2 mW is an assumed figure, so the IR
-  drop near the SRAMs is an estimate too.
-* Rise against fall arrival at the SRAM clock pins is up to +0.174 ns at ss and
-  +0.046 ns at ff, and at the registers that capture the half-cycle read up to
-  +0.149 ns at ss, against a budget of 0.25 ns. The clock mux (``mux2_4``) gives
-  +0.210 ns of it at ss, and the tree's clock inverters take back 0.125 ns.
+  0.080 ns of slew at ss, and the other input pins at most 0.088 ns.
+  Both are beyond the tables' 0.04 ns. The 7.2 mW that the analysis adds to each SRAM's
+  Liberty power is an assumed figure, so the IR drop near the SRAMs is an estimate too.
+* Rise against fall arrival at the SRAM clock pins is up to +0.211 ns at ss and
+  +0.086 ns at ff, and at the registers that capture the half-cycle read up to
+  +0.188 ns at ss, against a budget of 0.25 ns. The clock mux (``mux2_4``) gives
+  +0.210 ns of it at ss, and the tree's clock inverters take back 0.060 ns on average.
 * The PLL's views have no arcs, no power and no layout. Its lock time, jitter and phase
   error are in no view, and the only allowance for them in the block's timing is the clock
   uncertainty of the constraints, 0.35 ns for setup and 50 ps for hold.
 * The feedback leaf is sized on estimated wires and not trimmed after routing. Its offsets
-  after extraction are -11 ps at ss and +1 ps at ff.
-* Hold margins are thin at ff: +0.095 ns in ``func`` and +0.109 ns in shift in flat
-  timing. In shift, the routed session read the register port's inputs 0.12 ns above flat
-  timing, so the flow repairs them there to 0.2 ns (run 23). The Track core
-  specification, section Scan, says what sets the margin.
-* The worst clock-path slew is 0.485 ns at ss, at a pin of the top's tree of clock
-  inverters, against the constraints' 0.5 ns (release 1.3: 0.344 ns). The tree builder
-  left one input 1,948 um from its driver at 0.501 ns; the flow now moves such a cell to
-  the middle of its path on the routed layout (run 23).
+  after extraction are -9 ps at ss and -6 ps at ff.
+* Hold margins are thin at ff: +0.085 ns in ``func`` and +0.106 ns in shift in flat
+  timing. The routed repairs read sign-off's extraction and repair to 0.05 ns in both
+  modes; their sessions read the worst hold 0.007 ns below flat timing in ``func``.
+* The worst clock-path slew is 0.394 ns at ss, against the 0.45 ns that the project holds
+  every tree pin to (the constraints' 0.5 ns less 10%). The top's tree builder keeps tree
+  cells at most 600 um apart (release 1.4: 0.485 ns, after a cell 1,948 um from its
+  driver).
+* The partition's spare flip-flops far from the ungated tree's few leaves have clock
+  leaves of their own, which put them up to 0.2 ns before the other leaves on placement
+  estimates. A fix that uses one must be timed with its own clock arrival.
 * Both trees' lengths jump between neighboring leaf slew aims of the tree builder (runs 17
   and 22). The aims are those that gave the shortest trees on the final placements, and
   the budget checks of 3.8 and 1.8 ns would catch a change that moves them.
 * The scan capture state is no sign-off mode. ``make capture-timing`` times it flat beside
   ``func`` with ``rst_n`` held inactive, since in test mode ``rst_n`` may change only while
   ``test_clk`` is stopped.
-* The view check's widest differences are 0.036 in ``func`` and 0.149 ns (run 23), against tolerances of
-  0.11 ns in ``func`` and 0.18 ns in ``shift``.
+* The view check's widest differences are 0.091 ns in ``func`` and 0.150 ns in ``shift``
+  (run 24; 0.036 and 0.149 ns in run 23), against tolerances of 0.11 and 0.18 ns. The
+  shift figure is the scan inputs' setup at ss. Views and flat timing both read sign-off's
+  extraction, so it does not come from the router's extraction; its cause was not traced.
 * The block's DRC did not check density, and it took the partitions, which passed in their
   own run, and the kit's SRAMs as black boxes. The PLL was checked by neither DRC nor LVS.
 * ``pll_lock`` leaves about 13 fF of the ``LOCK`` pin's load limit beyond the constraints'
