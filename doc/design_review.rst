@@ -3,8 +3,9 @@ Design review
 
 The plan of the track core was reviewed twice against the requirements before design work,
 each time by working concrete cases through it, a third time after the layout had
-changed its floorplan, a fourth time for the compact outline of release 1.1, and a fifth
-time for the changes of release 1.4. Every fault below held for the plan as it then stood.
+changed its floorplan, a fourth time for the compact outline of release 1.1, a fifth
+time for the changes of release 1.4, and a sixth time on release 1.4 as built. Every fault
+below held for the plan or the build as it then stood.
 The fixes are part of the specification and the interface specification, and each row
 names the test or run that covers it.
 
@@ -365,3 +366,69 @@ spare cells, and the interface specification, as they stood before run 22.
      - minor
      - The interface says so, and names masks without those roads as the remedy.
      - none; documented limit
+
+Sixth review: release 1.4 as built
+-----------------------------------
+
+The sixth review read release 1.4's layouts, sign-off reports and documents before the
+power recovery of release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 10 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Shift-mode hold at the register port rested on a 0.12 ns margin by which the routed
+       session read above flat timing, measured on one path.
+     - moderate
+     - The cause is extraction: the router's own gave single clock nets up to 28% less
+       capacitance than sign-off's. The routed repairs now read OpenROAD's extraction of
+       the repaired layout's DEF, and both modes' hold margin is 0.05 ns.
+     - flat timing and the repair logs (run 24): hold at ff +0.085 ns (func) and +0.106 ns (shift) in flat timing, where the repair sessions read +0.078 (func, every path) and +0.031 ns (shift, ports) before they repaired
+   * - 2
+     - The worst clock-path slew was 0.485 ns against 0.5 ns, after a step that moved a
+       tree cell whose input wire ran 1,948 um.
+     - moderate
+     - The top's tree builder keeps tree cells at most 600 um apart, and the move step is
+       gone. The clock slew check holds every tree pin to 90% of the limit.
+     - ``make clock-slew`` (run 24): worst 0.394 ns at ss
+   * - 3
+     - 1,101 hold buffers at the top, and a 30% routed slew and capacitance margin that
+       changed 613 cells.
+     - minor
+     - Margins set from the extraction that the routed repairs now read: 10% on slew and
+       capacitance, 0.05 ns on hold. Hold buffers are counted by stage and path class.
+     - run 24's record: 866 hold buffers at the top, 129 in the partition
+   * - 4
+     - Partition setup fell from +1.239 to +0.551 ns on a history-to-fabric path when the
+       history gates moved to the clock pin.
+     - minor
+     - Recorded with its clock arrivals (run 24's record). Setup repair with a 1 ns margin
+       gave +0.743 ns on the partition alone, but the top's tree builder then reached the
+       partitions 0.35 ns apart and flat skew failed, so it was not kept.
+     - partition sign-off (run 24): +0.414 ns at ss, launch clock 1.773 ns at a history register, capture clock 1.491 ns at a fabric counter; open
+   * - 5
+     - The top's spares reach 780 um for every type, because register port registers
+       stand in an SRAM column channel with no group.
+     - minor
+     - Not changed in release 1.5: moving the registers out of the channels changes the
+       top's placement, and the top's tree builder answers every placement change with
+       another tree. The reach stays 780 um.
+     - spare check (run 24): top farthest 619 um (574 um in run 23) against 780 um; open
+   * - 6
+     - The documents gave each SRAM at 7.2 mW, where sign-off adds that to Liberty's
+       3.28 mW, 10.48 mW or about 5.8 mA at 1.8 V.
+     - minor
+     - Specification (Power) and integration notes corrected.
+     - this document set
+   * - 7
+     - Release 1.4's release history described the clean run's result before that run.
+     - minor
+     - A release's history states only runs that have been made; the clean run's result
+       is added by the commit that records it.
+     - release history of release 1.5
