@@ -4,8 +4,10 @@ Track core release history
 ``track_core`` is released as a tagged state of the repository: a commit from which a clean
 checkout rebuilds both levels with ``make signoff`` and passes the sign-off command at each
 of them, and a run record that shows it. Every release below still builds from its commit
-in a checkout of its own (``git worktree add ../track_core_1_3 0ea31a9``, then ``make
+in a checkout of its own (``git worktree add ../track_core_1_4 9512342``, then ``make
 signoff`` there), with the make targets and sign-off configurations that the commit holds.
+A release's section states only runs that have been made: the clean-checkout run's result
+is added by the commit that records it.
 
 .. list-table::
    :header-rows: 1
@@ -35,6 +37,37 @@ signoff`` there), with the make targets and sign-off configurations that the com
      - 9512342
      - 23
      - all
+   * - 1.5
+     - recorded with run 25
+     - 24, 25
+     - all
+
+Release 1.5
+-----------
+
+Release 1.5 is a power recovery on release 1.4, with release 1.4's function (the locked
+testbench) and footprint. Its standard cells take 48.93 mW at tt on the sign-off workload,
+against 59.37 mW in release 1.4 and a budget of 50.5 mW: the top's own cells 17.18 mW and
+each partition 7.94 mW (10.56 mW in release 1.4). Run 24 recorded both levels from the
+working folder with SIGNOFF PASS (28 and 30 checks) and every check of the project's own
+passing; its record gives the table of release 1.4 against 1.5. The clean-checkout run of
+the release is run 25.
+
+* The partition's seed pipeline is clock-gated: the mask register, the fabric, the select
+  stage and the peak road and count registers each have a gate that opens only in the
+  cycles whose results the next stage reads, so 2,696 of the partition's 2,765 registers
+  are gated, and the peak register's 280 enable flip-flops became plain ones. ``ID``
+  stays 0x5443_0328. The Track core specification gives the change under Changes after
+  RTL freeze and the plan under Power.
+* The partition's tree script moves every gate to the clock pin's net and cuts the
+  builder's delay chain back; the partition's spare flip-flops far from the ungated tree's
+  few leaves have clock leaves of their own; the partition's outline is the fixed 587.52 um
+  square.
+* The top's tree builder keeps tree cells at most 600 um apart, and every clock tree pin
+  keeps 10% of the 0.5 ns limit in hand (worst 0.394 ns at ss).
+* The routed top's repairs read sign-off's extraction of the layout they repair, with
+  margins of 10% and 0.05 ns, and the top holds 866 hold buffers (1,101 in release 1.4).
+* ``make footprint`` compares both levels with a build of release 1.4 (commit 9512342).
 
 Release 1.4
 -----------
