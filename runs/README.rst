@@ -248,3 +248,13 @@ reports where no sign-off run is named. Cells exclude taps, fill and antenna dio
      - 0
      - die 5.489 mm2 as 1.3, 77,973 placed cells, 147.68 mW
      - 023_release_1_4_partition_tree.rst
+   * - 24
+     - both levels, release 1.5 (partition seed pipeline clock-gated, trees and routed repairs set again): trials, then an integration build recorded with whole sign-off runs and every own check
+     - SIGNOFF PASS at both levels (28 / 30 checks), every own check, exit summary 39 of 39; standard cells 48.93 mW against 50.5 mW
+     - +0.319 (top sign-off), +0.414 (partition), +0.319 (flat)
+     - 0
+     - +0.084 (top sign-off), +0.122 (partition), +0.085 (flat)
+     - 0
+     - 0
+     - die 5.489 mm2 as 1.4, 79,345 placed cells, 137.27 mW
+     - 024_release_1_5_power.rst
