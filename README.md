@@ -9,49 +9,46 @@ four 16-bit track words leave per cycle, and an asynchronous register port loads
 sets. The sector partition `sector_finder` is hardened once and placed four times; the analog
 team's PLL is a black box described by our own views.
 
-Main holds release 1.4 (commit 9512342, run 23), an all-layer revision of release 1.3.
-It takes `CONTROL.SECTOR_OFF` into the RTL, taken once per crossing, reads `ID` revision
-0x03, builds every clock network of clock cells and plans the spare cells again. Its
-outline, pins, macros and abstracts stay release 1.3's, so a chip floorplanned for 1.3
-takes it unchanged.
+Main holds release 1.5, a power recovery on release 1.4 (commit 9512342): the partition's
+seed pipeline is clock-gated, and its function (the locked testbench), outline, pins,
+macros and abstracts stay release 1.4's, so a chip floorplanned for 1.4 takes it
+unchanged. `ID` stays 0x5443_0328.
 
-<img src="runs/images/track_core_1_4_run23.png" width="480" alt="track_core, release 1.4">
+<img src="runs/images/track_core_1_5_run24.png" width="480" alt="track_core, release 1.5">
 
-`track_core` in release 1.4 (run 23): 2,590.72 x 2,118.88 um, the PLL in the southwest
+`track_core` in release 1.5 (run 24): 2,590.72 x 2,118.88 um, the PLL in the southwest
 corner under partition 0, the four partitions in sector order and two rows of four mask
 SRAMs above them.
 
 ## Targets and results
 
-In run 23, `make signoff` on a clean checkout of release 1.4 gave **SIGNOFF PASS** for
-`sector_finder` (29 checks) and `track_core` (31 checks), every project check and the
-exit-criteria summary (37 of 37 criteria) passed, and `signoff run --release` passed at
-both levels: release 1.4 is signed off. Its first candidate (commit b11477c, run 22) missed
-the partition's own clock tree budget.
+In run 24, whole sign-off runs of the working folder's build gave **SIGNOFF PASS** for
+`sector_finder` (28 checks) and `track_core` (30 checks), with every project check
+and the exit-criteria summary (39 of 39 criteria) passing. The clean-checkout run and the release
+bars are run 25.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at ss (1.60 V, 100 C), 5% OCV | 11.792 ns | flat setup +0.559 ns (ss), hold +0.095 ns (ff); partition +0.551 / +0.137 ns | 23 |
-| Sign-off, partition / top | SIGNOFF PASS | SIGNOFF PASS, 29 / 31 checks | 23 |
-| Top die | at most 5.5 mm2 | 5.489 mm2 (2,590.72 x 2,118.88 um) | 23 |
-| Partition outline | at most 345,200 um2 | 345,180 um2 (587.52 um square) | 23 |
-| Crossings processed | one per 4 cycles, none lost | 4 cycles, 0 lost | 23 |
-| Latency, last quarter to last track word | 18 cycles | 15 cycles | 23 |
-| Clock insertion from the PLL output, ss | 6.0 ns | 4.133 ns | 23 |
-| Skew over the flat design, ss / ff | 0.7 ns | 0.353 / 0.127 ns | 23 |
-| Feedback tap against the hit port registers, ss / ff | 250 ps | -11 / +1 ps | 23 |
-| PLL output to a partition clock pin / partition's own tree, ss | 3.8 / 1.8 ns | 2.424 / 1.573 ns | 23 |
-| Slew on clock paths, every tree pin, ss | 0.5 ns | 0.485 ns | 23 |
-| Slew at the SRAM clock pins, ss | 0.09 ns | 0.079 ns | 23 |
-| Clock networks of clock cells, rise against fall at the SRAM clock pins, ss | clock cells only, 0.25 ns | no data cell on any clock network (top 388 clock cells and the mux, partition 104); +0.174 ns | 23 |
-| Spare cells | as planned, within each type's reach | 296 in the partition, 304 at the top, farthest 152 / 574 um against reaches of 160 / 780 um | 23 |
-| Static IR drop, top + partition / PLL supply | 2% + 1% / 2% | 0.370% + 0.015% / 0.057% | 23 |
-| PLL keep-out | no cell, core signal or core grid | none | 23 |
-| Channels between partitions | at most 40 um | 39.92 um | 18 |
-| Footprint against release 1.3 | DEF and abstract unchanged | 0 differences | 23 |
-| Scan shift through every chain | passes | 8 chains of 1,699 to 1,700 registers, 0 bits wrong | 23 |
-| Four-state reset check | no unknown control output | 0 cycles on RTL, synthesized and final netlists | 23 |
-| Placed cells | about 69,000 | 77,973 with scan, buffers, spares, trees and hold repair | 23 |
+| Standard-cell power, tt, workload (top's own cells + 4 partitions) | 50.5 mW | 48.93 mW (17.18 + 4 x 7.94; release 1.4 59.37) | 24 |
+| Core clock at ss (1.60 V, 100 C), 5% OCV | 11.792 ns | flat setup +0.319 ns (ss), hold +0.085 ns (ff); partition +0.414 / +0.122 ns | 24 |
+| Sign-off, partition / top | SIGNOFF PASS | SIGNOFF PASS, 28 / 30 checks | 24 |
+| Footprint against release 1.4 | DEF and abstract unchanged | 0 differences | 24 |
+| Top die / partition outline | 5.5 mm2 / 345,200 um2 | 5.489 mm2 / 345,180 um2 (587.52 um square) | 24 |
+| Crossings processed | one per 4 cycles, none lost | 4 cycles, 0 lost | 24 |
+| Latency, last quarter to last track word | 18 cycles | 15 cycles | 24 |
+| Clock insertion from the PLL output, ss | 6.0 ns | 4.749 ns | 24 |
+| Skew over the flat design, ss / ff | 0.7 ns | 0.584 / 0.218 ns | 24 |
+| Feedback tap against the hit port registers, ss / ff | 250 ps | -9 / -6 ps | 24 |
+| PLL output to a partition clock pin / partition's own tree, ss | 3.8 / 1.8 ns | 3.091 / 1.556 ns | 24 |
+| Slew on clock paths, every tree pin, every corner and mode | 0.45 ns (0.5 ns less 10%) | 0.394 ns | 24 |
+| Slew at the SRAM clock pins, ss | 0.09 ns | 0.080 ns | 24 |
+| Clock networks of clock cells, rise against fall at the SRAM clock pins, ss | clock cells only, 0.25 ns | no data cell on any clock network (top 398 clock cells and the mux, partition 131); +0.211 ns | 24 |
+| Spare cells | as planned, within each type's reach | 296 in the partition, 304 at the top, farthest 154 / 619 um against reaches of 160 / 780 um | 24 |
+| Static IR drop, top + partition / PLL supply | 2% + 1% / 2% | 0.371% + 0.005% / 0.057% | 24 |
+| PLL keep-out | no cell, core signal or core grid | none | 24 |
+| Scan shift through every chain | passes | 8 chains of 1,699 to 1,700 registers, 0 bits wrong | 24 |
+| Four-state reset check | no unknown control output | 0 cycles on RTL, synthesized and final netlists | 24 |
+| Placed cells | about 69,000 | 79,345 with scan, buffers, spares, trees and hold repair | 24 |
 
 ## Releases
 
@@ -62,6 +59,7 @@ the partition's own clock tree budget.
 | 1.2 | 7fe1b54 | 19 | spare cells at both levels, a clock buffer at each SRAM clock pin, 0.5 ns slew on every clock path |
 | 1.3 | 0ea31a9 | 21 | `SECTOR_OFF` and `ID` revision 0x02 made in metal on the routed 1.2 top |
 | 1.4 | 9512342 | 23 | `SECTOR_OFF` per crossing in the RTL, `ID` revision 0x03, clock trees of clock cells, spares planned again, footprint of 1.3 |
+| 1.5 | run 25 | 24, 25 | partition seed pipeline clock-gated, 48.93 mW of standard cells (59.37 in 1.4), footprint of 1.4 |
 
 The document Track core release history gives each release's reasons and figures.
 
@@ -88,32 +86,28 @@ through placement, the SRAM register check, the four-state reset check and `sign
 builds each level to GDS with its hand-off views (`make sector_finder`, then `make
 track_core`), runs `signoff run signoff/sector_finder.toml` and `signoff run
 signoff/track_core.toml` whole, then the project's own checks and the exit-criteria
-summary, and last `make footprint`. That target compares both levels' DEF and abstract with
-a build of release 1.3, which it first makes from commit 0ea31a9 in `build/release_1_3`
-unless `FOOTPRINT_BASE` names such a build. A level is signed off only where the sign-off
-command reports SIGNOFF PASS.
+summary with the standard-cell power (`make power-budget`), and last `make footprint`.
+That target compares both levels' DEF and abstract with a build of release 1.4, which it
+first makes from commit 9512342 in `build/release_1_4` unless `FOOTPRINT_BASE` names such
+a build. A level is signed off only where the sign-off command reports SIGNOFF PASS.
 
-## Building release 1.3
+## Building release 1.4
 
-Main no longer holds release 1.3's change in metal, its make targets or its sign-off
-configuration. Release 1.3 builds from its own commit in a separate checkout:
+Release 1.4 and every earlier release build from their own commits in a separate
+checkout, with the make targets and sign-off configurations that the commit holds:
 
-    git worktree add ../track_core_1_3 0ea31a9
-    cd ../track_core_1_3
+    git worktree add ../track_core_1_4 9512342
+    cd ../track_core_1_4
     make signoff
 
-There, `make signoff` builds the partition and the release 1.2 top, makes the change on
-the routed top (`make sector_off`), runs the sign-off command on all three configurations,
-among them `signoff/track_core_sector_off.toml`, and runs the project's own checks on both
-tops. `make sector_off`, `make mask-diff` and `make sector-off-mutants` also run alone
-there, as that commit's README describes. Releases 1.0 to 1.2 build the same way from
-their commits.
+Release 1.3 (commit 0ea31a9) holds its change in metal there, with `make sector_off`,
+`make mask-diff` and `make sector-off-mutants`, as that commit's README describes.
 
 ## Where the rest is
 
 | Folder | Contents |
 |---|---|
-| `rtl/`, `tb/`, `tests/`, `model/`, `formal/` | RTL of both levels, testbench, reset and scan benches, reference model, handshake proof |
+| `rtl/`, `tb/`, `tests/`, `model/`, `formal/` | RTL of both levels, testbench, reset and scan benches, reference model, handshake and mask gate proofs |
 | `constraints/`, `views/` | SDC by level and mode; PLL views and SRAM simulation model |
 | `flow/` | floorplan, pins, power grid, scan, clock tree, routing, metal-change and check scripts |
 | `tools/` | all that is specific to the synthesis, place-and-route, simulation and equivalence tools, with the document Tools |
