@@ -38,7 +38,7 @@ is added by the commit that records it.
      - 23
      - all
    * - 1.5
-     - recorded with run 25
+     - 3b833db
      - 24, 25
      - all
 
@@ -50,8 +50,13 @@ testbench) and footprint. Its standard cells take 48.93 mW at tt on the sign-off
 against 59.37 mW in release 1.4 and a budget of 50.5 mW: the top's own cells 17.18 mW and
 each partition 7.94 mW (10.56 mW in release 1.4). Run 24 recorded both levels from the
 working folder with SIGNOFF PASS (28 and 30 checks) and every check of the project's own
-passing; its record gives the table of release 1.4 against 1.5. The clean-checkout run of
-the release is run 25.
+passing; its record gives the table of release 1.4 against 1.5. Release 1.5 is commit
+3b833db. In run 25, ``make signoff`` on a clean checkout of 88b7835, whose sources are
+release 1.5's (the commits between change only documents and run records), gave SIGNOFF
+PASS for sector_finder (29 checks) and track_core (31 checks) with all 19 steps passing,
+the exit summary 39 of 39 and the footprint unchanged, and rebuilt run 24's layouts byte
+for byte. ``signoff run --release`` then gave SIGNOFF PASS for both
+(367 s and 1,106 s).
 
 * The partition's seed pipeline is clock-gated: the mask register, the fabric, the select
   stage and the peak road and count registers each have a gate that opens only in the

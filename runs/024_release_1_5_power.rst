@@ -275,9 +275,93 @@ signoff``'s step logs.
    shift widest over every corner 0.150 at ss_100C_1v60, scan_in[4] fall (scan_inputs setup), tolerance 0.18
    exit summary: PASS, 39 of 39 criteria pass
 
-Not run here: the clean-checkout ``make signoff`` with its footprint base built from
-release 1.4's commit, and ``signoff run --release`` (run 25). The footprint check compared
-with the release 1.4 build of run 23 in another folder.
+The release run (run 25)
+------------------------
+
+Commit 88b7835 holds the sources and ``runs/signoff.csv`` of this build; the commits after
+it up to release 1.5 change only ``doc/``, ``runs/`` and the README. On a fresh clone of
+88b7835, with an empty build folder, an empty home folder and the kit's location unset,
+``make signoff`` rebuilt both levels from RTL to GDS, ran the sign-off command on each,
+every check of the project's own and the exit-criteria summary, and the footprint
+comparison. ``FOOTPRINT_BASE`` named run 23's build of release 1.4 in another folder, so
+the run did not build release 1.4 itself. It took 56.9 minutes on 8 cores, and all 19
+steps passed. Both levels' DEFs are byte for byte those of the integration build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 35 15
+
+   * - Step
+     - Result
+     - Time (s)
+   * - ``make sector_finder``
+     - pass
+     - 78
+   * - sector_finder sign-off, whole
+     - pass
+     - 398
+   * - ``make track_core``
+     - pass
+     - 375
+   * - track_core sign-off, whole
+     - pass
+     - 1,178
+   * - flat timing
+     - pass
+     - 269
+   * - view check
+     - pass
+     - 142
+   * - capture timing
+     - pass
+     - 284
+   * - SRAM slew
+     - pass
+     - 23
+   * - clock slew
+     - pass
+     - 195
+   * - spares
+     - pass
+     - 8
+   * - four-state
+     - pass
+     - 4
+   * - scan shift
+     - pass
+     - 2
+   * - SRAM registers
+     - pass
+     - 0
+   * - clock cells
+     - pass
+     - 92
+   * - handshake proof
+     - pass
+     - 2
+   * - mask gate proof
+     - pass
+     - 211
+   * - RTL mutants
+     - pass
+     - 146
+   * - exit summary
+     - pass
+     - 2
+   * - footprint
+     - pass
+     - 3
+
+.. code-block:: text
+
+   SIGNOFF PASS sector_finder: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS track_core: 31 passed; not applicable: frozen, rebuilt, faults
+   exit summary: PASS, 39 of 39 criteria pass
+   footprint check: PASS
+
+``signoff run --release`` then ran for both configurations on the same build, each into a
+folder of its own: SIGNOFF PASS for sector_finder (29 checks, 367 s) and track_core (31
+checks, 1,106 s).
 
 Layout
 ------

@@ -258,3 +258,13 @@ reports where no sign-off run is named. Cells exclude taps, fill and antenna dio
      - 0
      - die 5.489 mm2 as 1.4, 79,345 placed cells, 137.27 mW
      - 024_release_1_5_power.rst
+   * - 25
+     - both levels, release 1.5 (sources of 88b7835): make signoff and signoff run --release from a clean checkout, footprint against run 23's build of release 1.4
+     - make signoff: SIGNOFF PASS at both levels (29 / 31 checks), 19 of 19 steps, exit summary 39 of 39; signoff run --release: SIGNOFF PASS at both levels
+     - +0.319 (top sign-off), +0.414 (partition), +0.319 (flat)
+     - 0
+     - +0.084 (top sign-off), +0.122 (partition), +0.085 (flat)
+     - 0
+     - 0
+     - same DEFs as run 24, 48.93 mW of standard cells
+     - 024_release_1_5_power.rst

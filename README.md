@@ -9,7 +9,7 @@ four 16-bit track words leave per cycle, and an asynchronous register port loads
 sets. The sector partition `sector_finder` is hardened once and placed four times; the analog
 team's PLL is a black box described by our own views.
 
-Main holds release 1.5, a power recovery on release 1.4 (commit 9512342): the partition's
+Main holds release 1.5 (commit 3b833db), a power recovery on release 1.4: the partition's
 seed pipeline is clock-gated, and its function (the locked testbench), outline, pins,
 macros and abstracts stay release 1.4's, so a chip floorplanned for 1.4 takes it
 unchanged. `ID` stays 0x5443_0328.
@@ -22,10 +22,10 @@ SRAMs above them.
 
 ## Targets and results
 
-In run 24, whole sign-off runs of the working folder's build gave **SIGNOFF PASS** for
-`sector_finder` (28 checks) and `track_core` (30 checks), with every project check
-and the exit-criteria summary (39 of 39 criteria) passing. The clean-checkout run and the release
-bars are run 25.
+In run 25, `make signoff` on a clean checkout of release 1.5's sources gave **SIGNOFF
+PASS** for `sector_finder` (29 checks) and `track_core` (31 checks), and every project
+check and the exit-criteria summary (39 of 39 criteria) passed. `signoff run --release` passed at both levels: release 1.5 is signed off. The
+figures below are run 24's integration build, whose layouts run 25 rebuilt byte for byte.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -59,7 +59,7 @@ bars are run 25.
 | 1.2 | 7fe1b54 | 19 | spare cells at both levels, a clock buffer at each SRAM clock pin, 0.5 ns slew on every clock path |
 | 1.3 | 0ea31a9 | 21 | `SECTOR_OFF` and `ID` revision 0x02 made in metal on the routed 1.2 top |
 | 1.4 | 9512342 | 23 | `SECTOR_OFF` per crossing in the RTL, `ID` revision 0x03, clock trees of clock cells, spares planned again, footprint of 1.3 |
-| 1.5 | run 25 | 24, 25 | partition seed pipeline clock-gated, 48.93 mW of standard cells (59.37 in 1.4), footprint of 1.4 |
+| 1.5 | 3b833db | 24, 25 | partition seed pipeline clock-gated, 48.93 mW of standard cells (59.37 in 1.4), footprint of 1.4 |
 
 The document Track core release history gives each release's reasons and figures.
 
@@ -75,11 +75,11 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model tests, the testbench lock, the handshake proof, `signoff run --only
-lock,design,bench,coverage,mutants` at both levels, the mutant test of `SECTOR_OFF`'s RTL
-lines, the partition's flow through placement with its equivalence proof, the top's flow
-through placement, the SRAM register check, the four-state reset check and `signoff run
---early` on both placed levels, and ends with a pass/fail count.
+It runs the model tests, the testbench lock, the handshake and mask gate proofs, `signoff
+run --only lock,design,bench,coverage,mutants` at both levels, the mutant test of
+`SECTOR_OFF`'s RTL lines, the partition's flow through placement with its equivalence
+proof, the top's flow through placement, the SRAM register check, the four-state reset
+check and `signoff run --early` on both placed levels, and ends with a pass/fail count.
 
     make signoff
 
