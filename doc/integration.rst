@@ -319,6 +319,8 @@ high, so the core never runs on an unlocked clock. A normal start is as follows.
 
 A loss of lock resets the core at once, as ``rst_n`` does. ``CONTROL`` then returns to its
 reset value, so ``ENABLE`` must be written again, while the mask memory keeps its contents.
+Between a loss of ``clk_ref`` and the fall of ``LOCK`` the core runs on whatever clock the
+PLL gives, and its behavior is not specified.
 The register port's master follows the rule of the Track core interface, section Register
 port, across every reset. The PLL's behavioral model raises ``LOCK`` after 16 reference
 edges and drops it after two reference periods without an edge. Those are the model's
@@ -387,6 +389,9 @@ Capture, with ``test_mode`` at 1 and ``scan_en`` at 0, is not a mode of the bloc
 constraints. It is timed flat beside func by the project's capture check, as the Track
 core specification, section Scan capture, describes. In test mode ``rst_n`` reaches the
 flip-flops directly, so the tester must change it only while ``test_clk`` is stopped.
+
+Test mode can change any mask word, so the mask sets are loaded again after it (Track core
+specification, section Scan).
 
 Spare cells
 -----------

@@ -79,7 +79,8 @@ Top ports
      - 1
      - south
      - as ``hit_data``
-     - Quarter valid. A quarter with ``hit_valid`` low is taken as all zero.
+     - Quarter valid. With ``hit_valid`` low the quarter's ``hit_data`` is taken as all
+       zero, and the link words of that quarter are used as received.
    * - ``hit_start``
      - in
      - 1
@@ -410,6 +411,9 @@ The port is a four-phase handshake that needs no common clock.
        ``reg_ack`` low
      - at least 16 core cycles (189 ns) after step 4
 
+Cycles here are those of the clock that the core runs on, which is ``test_clk`` in test
+mode. The 189 ns of step 6 holds in func only.
+
 The core passes ``reg_req`` through a two-flip-flop synchronizer, so it sees a change
 within three core edges. It takes the bundle once the synchronized request is high and the
 port is idle, finishes the access and raises ``reg_ack`` within 8 core cycles of that,
@@ -547,23 +551,27 @@ candidate.
 
 .. list-table:: Counters
    :header-rows: 1
-   :widths: 20 10 40 30
+   :widths: 18 8 32 22 20
 
    * - Register
      - Bits
      - Counts
+     - Counts at
      - At the limit
    * - ``FRAME_ERRORS``
      - 7:0
      - ``hit_start`` with ``hit_valid`` in phases 1 to 3 while aligned
+     - the edge after the one that captures the start
      - stays at 255
    * - ``OVERFLOWS``
      - 7:0
      - sectors with more than four candidates, once per sector and crossing
+     - E13 of the crossing (output cycle 1)
      - stays at 255
    * - ``CROSSINGS``
      - 31:0
      - tokens issued
+     - E1 of the crossing
      - wraps from 0xFFFF_FFFF to 0
 
 Up to four sectors can overflow in one crossing, and ``OVERFLOWS`` then rises by that
@@ -663,7 +671,8 @@ it says the order is free, the testbench must accept either outcome and nothing 
        crossing in progress without a token gets none. The next quarter captured with
        ``hit_start`` and ``hit_valid`` aligns the core, and its crossing is evaluated with
        the older history cleared. A ``hit_start`` captured at the landing edge itself does
-       not align, so tokens stay at least four edges apart.
+       not align, so tokens stay at least four edges apart. If the core was aligned and
+       that start falls in phase 1 to 3, it is counted in ``FRAME_ERRORS``.
    * - ``ENABLE`` written 0 during traffic
      - Tokens stop after the landing edge: a token due at the landing edge itself is still
        issued, as ``CONTROL`` held 1 just before it. Crossings with a token complete. The
@@ -745,9 +754,11 @@ The last column gives release 1.3's outcome for ``SECTOR_OFF``, where it differs
 Partition ports
 ---------------
 
-Each ``sector_finder`` instance sees only the top. Every input is taken into a partition
-register, and every output comes straight from one. Delays are those of the partition's
-constraints, against the mean clock arrival at the partition's port registers.
+Each ``sector_finder`` instance sees only the top. Every output comes straight from a
+partition register. Every input is taken into one, except ``win_load``, which enables the
+history clock gate. ``mask_first`` also enables the mask register's clock gate. Delays are
+those of the partition's constraints, against the mean clock arrival at the partition's
+port registers.
 
 .. list-table::
    :header-rows: 1

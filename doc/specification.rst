@@ -32,7 +32,9 @@ layer: cells 24 to 31 of the western sector, its own 32 cells and cells 0 to 7 o
 eastern sector. Own cell c is window cell w = c + 8. Sectors 1 to 3 take their western
 cells from the sector beside them on this chip, and sectors 0 to 2 their eastern cells
 likewise. Sector 0's western cells and sector 3's eastern cells come over the links, one
-word per quarter in each direction. A quarter with ``hit_valid`` low is taken as empty.
+word per quarter in each direction. The ``hit_data`` of a quarter with ``hit_valid`` low
+is taken as all zero. The link words of that quarter are used as received, because a
+neighbor sends zeros for a quarter that is not valid at its own port.
 
 History
 ~~~~~~~
@@ -293,8 +295,10 @@ can therefore drop the crossing in progress, which gets no token, but never cuts
 evaluation short, and tokens are at least four cycles apart.
 
 A flag is set by reset, by a ``RESYNC`` write and while ``ENABLE`` is 0. The next token
-carries ``win_first`` and clears the flag. The interface specification, Where requests
-meet, gives the outcome of ``CONTROL`` and ``RESYNC`` writes in each cycle of a crossing.
+carries ``win_first`` and clears the flag. A write sets the flag from the edge after it
+lands, so a token issued at the landing edge itself carries ``win_first`` only if the flag
+was already set. The interface specification, Where requests meet, gives the outcome of
+``CONTROL`` and ``RESYNC`` writes in each cycle of a crossing.
 
 Memories
 --------
@@ -517,10 +521,10 @@ repeat.
        flag (set)
      - window register, own-hit delay registers, hit port data and link receive registers
    * - ``hit_valid`` and ``hit_start`` port registers, link transmit registers
-     - top and partition mask registers
+     - top and partition mask registers, stage B, peak road and count registers
    * - register port synchronizer, ``reg_ack`` and the access state
      - ``reg_rdata``
-   * - partition control, stage B, peak and candidate registers
+   * - partition control (strobes and ``min_layers``), peak flags, candidate registers
      - SRAM contents and the SRAM address, data, write-enable and write-mask registers
    * - SRAM chip selects (deselected), track output registers
      -
@@ -567,6 +571,10 @@ There are eight chains. Each partition has two, and top chain j runs through the
 segment j and then chain j mod 2 of partition j div 2. Scan is inserted in the layout, so
 the RTL ties ``scan_out`` low and leaves ``scan_in`` unused.
 
+The chains run through the SRAM select, write-enable, address and data registers, and
+``test_clk`` clocks both ports of every SRAM, so test mode can change any mask word. The
+mask sets are loaded again after test mode.
+
 Every top ``scan_in`` port feeds a register clocked on the falling edge of the scan clock
 first. In shift mode no PLL removes the tree's insertion delay, which may be up to 6 ns
 (the insertion limit). The tester may change ``scan_in`` from 0 to 20 ns after
@@ -600,7 +608,8 @@ so that every flip-flop loads its functional data, and the next shift unloads th
 In this state the core runs its normal function at the tester's rate.
 
 * ``test_clk`` drives the whole tree through the clock mux, as in shift. ``FB`` then
-  carries ``test_clk``, so the PLL loses lock, and test mode ignores ``LOCK``.
+  carries ``test_clk``, so the PLL loses lock, and test mode ignores ``LOCK``. ``clk_ref``
+  reaches only the PLL and may run or be held.
 * The reset synchronizer is bypassed, so ``rst_n`` asserts and releases the core reset
   directly, without waiting two edges. The synchronizer's own two flip-flops are clocked
   and load their functional data, which nothing reads in test mode.
@@ -670,8 +679,9 @@ release fails removal by 0.419 ns at ss and 0.144 ns at ff at the synchronizer's
 flip-flops, and the next worst reset pins, on the west link transmit registers, keep
 0.392 ns at ss and 0.158 ns at ff. Release 1.0's layout gave 0.431 and 0.167 ns of
 failure and kept 0.116 and 0.013 ns (run 13). In test mode ``rst_n`` must therefore
-change only while ``test_clk`` is stopped, as it does in the testbench's stopped-clock
-case, and the capture constraints hold it inactive like the shift constraints.
+change only while ``test_clk`` is stopped (low or high), as it does in the testbench's
+stopped-clock case, and the capture constraints hold it inactive like the shift
+constraints.
 
 Timing constraints and port budgets
 -----------------------------------
@@ -726,11 +736,14 @@ inputs of ``reset_sync`` are listed as asynchronous crossings.
 Partition budgets
 ~~~~~~~~~~~~~~~~~
 
-Every partition port is registered on the partition side. A path between the levels has
-the period less the setup uncertainty, 11.792 - 0.35 = 11.442 ns, which is split into the
-top's share, a reserve of 0.4 ns and what is left inside. The reserve covers the spread of
-clock arrivals and the early derate between the levels. The partition's constraints take
-the top's share plus the reserve, and flat timing holds the top to its share.
+Every partition port is registered on the partition side, except ``win_load``, which
+enables the history clock gate and enters no register. ``mask_first`` also enables the
+mask register's clock gate, beside its strobe register. Both enables are timed as
+clock-gating checks. A path between the levels has the period less the setup uncertainty,
+11.792 - 0.35 = 11.442 ns, which is split into the top's share, a reserve of 0.4 ns and
+what is left inside. The reserve covers the spread of clock arrivals and the early derate
+between the levels. The partition's constraints take the top's share plus the reserve,
+and flat timing holds the top to its share.
 
 .. list-table::
    :header-rows: 1
