@@ -202,7 +202,7 @@ exit-summary:
 	  --four-state-levels "$(FOUR_STATE_LEVELS)" --feedback-limit $(TC_FEEDBACK_LIMIT) \
 	  --insertion-limit $(TC_INSERTION_LIMIT) --skew-limit $(TC_SKEW_LIMIT) \
 	  --partition-pin-limit $(TC_PARTITION_PIN_LIMIT) --partition-tree-limit $(TC_PARTITION_TREE_LIMIT) \
-	  --power-limit $(POWER_LIMIT) \
+	  --power-limit $(POWER_LIMIT) --sram-slew-limit $(SRAM_SLEW_LIMIT) --sram-slew-groups "$(SRAM_SLEW_GROUPS)" \
 	  $(if $(EXIT_SUMMARY_SINCE),--since $(EXIT_SUMMARY_SINCE)) $(EXIT_SUMMARY_ARGS)
 
 # Scan capture state (test_mode 1, scan_en 0) beside func, flat on the routed top and its
@@ -319,6 +319,8 @@ endef
 # Slew at the SRAMs' input pins on the top's sign-off layout, by pin group, mode and corner
 SRAM_SLEW_BUILD = $(BUILD)/sram_slew
 SRAM_SLEW_GROUPS = addr0 din0 wmask0 web0 csb0 addr1 csb1 clk0 clk1
+# The specification's limit at every data, address, write-enable, chip-select and clock pin
+SRAM_SLEW_LIMIT = 0.09
 SRAM_SLEW_LIBERTY_ss_100C_1v60 = $(SLOW_LIB) $(TC_SLOW_LIBS)
 SRAM_SLEW_LIBERTY_ff_n40C_1v95 = $(FAST_LIB) $(TC_FAST_LIBS)
 SRAM_SLEW_SESSIONS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
@@ -338,7 +340,7 @@ define sram_slew
 	SRAM_SLEW_LIBERTY="$(SRAM_SLEW_LIBERTY_$(2))" SRAM_SLEW_NETLIST=$(FLAT_TOP_RUN)/layout/final.v \
 	SRAM_SLEW_SDC=$(filter %_$(1).sdc,$(TC_SDCS)) SRAM_SLEW_SPEF=$(FLAT_TOP_RUN)/parasitics/$(2).spef \
 	SRAM_SLEW_MACRO=$(SRAM_MACRO) SRAM_SLEW_MACROS=8 SRAM_SLEW_MACRO_LIBERTY=$(TC_SRAM_VIEWS)/$(SRAM_MACRO)_TT_1p8V_25C.lib \
-	SRAM_SLEW_GROUPS="$(SRAM_SLEW_GROUPS)" \
+	SRAM_SLEW_GROUPS="$(SRAM_SLEW_GROUPS)" SRAM_SLEW_LIMIT=$(SRAM_SLEW_LIMIT) \
 	  timeout 900 $(STA_EXE) -no_init -no_splash -threads 2 -exit flow/scripts/sram_slew.tcl \
 	  > $(SRAM_SLEW_BUILD)/$(1)_$(2).log 2>&1
 

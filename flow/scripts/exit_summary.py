@@ -337,6 +337,57 @@ def capture_timing(inputs, path, corners):
     return ", ".join(figures), not failed, ", ".join(failed) or None
 
 
+# Group lines "MODE CORNER GROUP pins N worst S ns at PIN, limit L ns, ..., within" and
+# one verdict line per session, "MODE CORNER pass" or "MODE CORNER FAIL findings". The
+# figures are held to the limit here as well, so a session run with another limit fails.
+SRAM_SLEW_LINE = re.compile(r"^(\S+) (\S+) (\S+)\s+pins\s+(\d+) worst ([\d.]+) ns at (\S+), limit ([\d.]+) ns, .*, "
+                            r"(within|OVER on \d+ pins)$")
+
+
+def sram_slew(inputs, path, modes, corners, groups, limit):
+    worst = {}
+    verdicts = {}
+    for count, line in enumerate(inputs.text(path).splitlines(), 1):
+        found = SRAM_SLEW_LINE.match(line)
+        tokens = line.split()
+        if found:
+            mode, corner, group = found.group(1, 2, 3)
+            if (mode, corner, group) in worst:
+                raise Unread(f"{path}: {mode} {corner} {group} stands twice")
+            if number(found.group(7), f"{path}:{count}: limit") != limit:
+                raise Unread(f"{path}:{count}: the check ran with a limit of {found.group(7)} ns, not {limit:g}")
+            worst[(mode, corner, group)] = (number(found.group(5), f"{path}:{count}: worst"), found.group(6))
+        elif len(tokens) >= 3 and tokens[2] in ("pass", "FAIL"):
+            if tokens[2] == "pass" and len(tokens) > 3:
+                raise Unread(f"{path}:{count}: line not understood")
+            verdicts[(tokens[0], tokens[1])] = " ".join(tokens[2:])
+        else:
+            raise Unread(f"{path}:{count}: line not understood")
+    failed = []
+    highest = None
+    for mode in modes:
+        for corner in corners:
+            if (mode, corner) not in verdicts:
+                raise Unread(f"no {mode} {corner} verdict in {path}")
+            if verdicts[(mode, corner)] != "pass":
+                failed.append(f"{mode} {corner}: {verdicts[(mode, corner)]}")
+            for group in groups:
+                if (mode, corner, group) not in worst:
+                    if verdicts[(mode, corner)] == "pass":
+                        raise Unread(f"no {mode} {corner} {group} line in {path}")
+                    continue
+                slew, pin = worst[(mode, corner, group)]
+                if slew > limit:
+                    failed.append(f"{mode} {corner}: {pin} at {slew:.3f} ns")
+                if highest is None or slew > highest[0]:
+                    highest = (slew, pin, mode, corner)
+    if highest is None:
+        raise Unread("; ".join(failed) or f"no group line in {path}")
+    slew, pin, mode, corner = highest
+    figure = f"{slew:.3f} ns at {pin} ({mode} {corner})"
+    return figure, not failed, "; ".join(dict.fromkeys(failed)) or None
+
+
 # The verdict from the step's log, the widest port difference from the check's summary:
 # "... hit setup view 2.812 flat 2.790 difference 0.190 at hit_data[125] rise, 516 transitions at 258 of 258 ports"
 def view_check(inputs, log, summary):
@@ -430,7 +481,7 @@ def criteria(args, inputs):
         rows.append((criterion, target, read))
 
     # An empty list from make would drop its criteria without a trace.
-    for option in ("flat_modes", "flat_corners", "insertion_corners", "four_state_levels"):
+    for option in ("flat_modes", "flat_corners", "insertion_corners", "four_state_levels", "sram_slew_groups"):
         if not getattr(args, option).split():
             add(f"--{option.replace('_', '-')}", "-", lambda option=option: unreadable(Unread("empty list given")))
 
@@ -519,6 +570,10 @@ def criteria(args, inputs):
     for level in args.spare_levels.split():
         add(f"Spare cells, {level}", lambda level=level: spare_target(inputs, PROJECT / "flow" / level / "spares.json"),
             lambda level=level: spares(inputs, build / "spares" / f"{level}.txt"))
+    add("Slew at the SRAM data, address, control and clock pins, every mode and corner",
+        f"<= {args.sram_slew_limit:.3f} ns",
+        lambda: sram_slew(inputs, build / "sram_slew" / "summary.txt", args.flat_modes.split(),
+                          args.flat_corners.split(), args.sram_slew_groups.split(), args.sram_slew_limit))
     add("Scan capture timing", "setup and hold met, tree after the mux as in func",
         lambda: capture_timing(inputs, build / "capture_timing" / "summary.txt", args.flat_corners.split()))
     add("Chip-level timing of the hand-off views", "every port within the flat run's tolerance",
@@ -552,6 +607,8 @@ def main():
     parser.add_argument("--log-prefix", default="", help="prefix of the top's step logs in make signoff's logs")
     parser.add_argument("--spare-levels", default="sector_finder track_core", help="spare reports under CHECKS/spares")
     parser.add_argument("--power-limit", required=True, help="standard-cell power target, mW")
+    parser.add_argument("--sram-slew-limit", type=float, required=True, help="slew limit at the SRAM pins, ns")
+    parser.add_argument("--sram-slew-groups", required=True, help="SRAM pin groups that the slew check measures")
     parser.add_argument("--label", default="", help="name of a changed top, given with its sign-off verdict")
     args = parser.parse_args()
     output = args.output or args.build / "exit_summary.txt"
