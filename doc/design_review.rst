@@ -95,8 +95,9 @@ First review
      - moderate
      - A buffer beside every SRAM data, address, write-enable and chip-select pin, and a
        0.09 ns limit on those pins in a run-time Liberty copy, in place of the kit's 0.04 ns
-       (specification, section Memories). The kit-limited pins are listed as macro pins
-       with that reason. The pins still see about twice the tables' last point at ss.
+       (specification, section Memories), which sign-off's electrical check and the SRAM
+       slew report hold at every pin. The pins still see about twice the tables' last point
+       at ss.
      - signoff run (electrical) at the top and the SRAM slew report (run 13: no pin over
        its slew, capacitance or fanout limit at ss, tt or ff in either mode; SRAM inputs at
        most 0.088 ns at ss and 0.040 ns at ff, against 1.109 and 0.478 ns in run 10)

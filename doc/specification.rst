@@ -352,8 +352,10 @@ repair therefore gives every pin buffer whose pin is over its limit a ``buf_4`` 
 beside it, which takes the long net and hands the pin buffer a sharp edge. The
 write-mask pins are tied and never switch. The timer takes no pin in
 ``set_max_transition``, so the 0.09 ns limit stands in the run-time copy of the macro's
-Liberty that the flow and the sign-off read in both modes, in place of the kit's 0.04 ns,
-and the sign-off configuration lists the kit-limited pins as macro pins with that reason.
+Liberty that the flow and the sign-off read in both modes, in place of the kit's 0.04 ns.
+Sign-off's electrical check holds every one of these pins to it at each corner and mode,
+and ``make sram-slew`` fails where any pin of a group, the clock pins included, is over
+0.09 ns.
 
 At ss the pins still see about twice the tables' last point, so the setup and hold figures
 at the SRAM inputs rest on extrapolated tables and stay estimates. At ff they reach the

@@ -40,10 +40,6 @@ lib = { slow = "build/sector_finder/views/sector_finder_ss_100C_1v60.lib", typic
 name = ["pll_cfg*", "pll_lock"]
 reason = "static configuration straps into the PLL and its lock status pin, wired straight between port and PLL pin"
 
-[[timing.macro_pin]]
-name = ["u_mask_reader.u_mask_sram*.u_macro/addr0*", "u_mask_reader.u_mask_sram*.u_macro/addr1*", "u_mask_reader.u_mask_sram*.u_macro/wmask0*"]
-reason = "the kit's SRAM Liberty limits slew at these pins to 0.04 ns, the last point of its tables, which no kit cell reaches at ss at this load (about 0.05 ns at best); the run-time copy of the view holds them to 0.09 ns instead, met by a buffer beside each pin"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["reg_req"]
