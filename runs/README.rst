@@ -268,3 +268,23 @@ reports where no sign-off run is named. Cells exclude taps, fill and antenna dio
      - 0
      - same DEFs as run 24, 48.93 mW of standard cells
      - 024_release_1_5_power.rst
+   * - 26
+     - track_core, working build of release 1.5's sources: the SRAM pins held to 0.09 ns at sign-off, the SRAM slew report seen to fail below the measured slew
+     - signoff run --only parasitics,electrical: pass, worst addr1[0] 0.0876 ns at ss against 0.09 ns; make sram-slew pass, and fail with a 0.08 ns limit
+     - 
+     - 
+     - 
+     - 
+     - 
+     - same DEFs as run 24
+     - 026_sram_pin_limits.rst
+   * - 27
+     - both levels, commit aad792a (release 1.5's layouts, SRAM pins held to 0.09 ns at sign-off): make signoff from a clean checkout with release 1.4 built for the footprint, then signoff run --release
+     - make signoff: SIGNOFF PASS at both levels (29 / 31 checks), 19 of 19 steps, exit summary 40 of 40; signoff run --release: SIGNOFF PASS at both levels
+     - +0.319 (top sign-off), +0.414 (partition), +0.319 (flat)
+     - 0
+     - +0.084 (top sign-off), +0.122 (partition), +0.085 (flat)
+     - 0
+     - 0
+     - same DEFs as run 24, SRAM pins at most 0.088 ns
+     - 026_sram_pin_limits.rst
