@@ -74,6 +74,16 @@ for byte. ``signoff run --release`` then gave SIGNOFF PASS for both
   margins of 10% and 0.05 ns, and the top holds 866 hold buffers (1,101 in release 1.4).
 * ``make footprint`` compares both levels with a build of release 1.4 (commit 9512342).
 
+After release 1.5, main's sign-off was made stricter with no layout change. The top's
+sign-off configuration no longer lists the SRAM address and write-mask pins as macro pins,
+so the electrical check holds them to the 0.09 ns of the run-time SRAM Liberty in place of
+the SDC's 1.5 ns, and the SRAM slew report fails where a pin is over 0.09 ns. In run 27,
+``make signoff`` on a clean checkout of commit aad792a gave SIGNOFF PASS for sector_finder
+(29 checks) and track_core (31 checks) with all 19 steps passing, the exit summary 40 of 40
+and the footprint unchanged against its own build of release 1.4, and rebuilt release
+1.5's layouts byte for byte. ``signoff run --release`` then gave SIGNOFF PASS for both
+(472 s and 1,349 s).
+
 Release 1.4
 -----------
 

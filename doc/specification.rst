@@ -365,7 +365,7 @@ clock-path limit of 0.5 ns. The clock pins thereby meet the data pins' 0.09 ns a
 where release 1.1's buf_1 trim stages gave up to 0.246 ns. The worst slew per pin group on
 the signed-off layout (``make sram-slew``):
 
-.. list-table:: Worst slew at the SRAM pins in ns, either mode (run 18; release 1.1, run 15)
+.. list-table:: Worst slew at the SRAM pins in ns, either mode (run 27; release 1.1, run 15)
    :header-rows: 1
    :widths: 34 12 18 18 18
 
@@ -381,7 +381,7 @@ the signed-off layout (``make sram-slew``):
      - 0.087
    * - ``din0`` (port 0 data)
      - 256
-     - 0.088
+     - 0.086
      - 0.040
      - 0.089
    * - ``wmask0`` (tied)
@@ -391,33 +391,33 @@ the signed-off layout (``make sram-slew``):
      - 0.001
    * - ``web0``
      - 8
-     - 0.082
-     - 0.038
+     - 0.084
+     - 0.039
      - 0.081
    * - ``csb0``
      - 8
-     - 0.080
-     - 0.037
+     - 0.085
+     - 0.039
      - 0.082
    * - ``addr1`` (port 1 address)
      - 64
-     - 0.089
+     - 0.088
      - 0.040
      - 0.086
    * - ``csb1``
      - 8
-     - 0.078
-     - 0.036
+     - 0.074
+     - 0.035
      - 0.074
    * - ``clk0`` (clock tree)
      - 8
-     - 0.081
-     - 0.036
+     - 0.080
+     - 0.033
      - 0.246
    * - ``clk1`` (clock tree)
      - 8
-     - 0.079
-     - 0.035
+     - 0.080
+     - 0.033
      - 0.232
 
 Clocks

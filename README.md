@@ -12,7 +12,10 @@ team's PLL is a black box described by our own views.
 Main holds release 1.5 (commit 3b833db), a power recovery on release 1.4: the partition's
 seed pipeline is clock-gated, and its function (the locked testbench), outline, pins,
 macros and abstracts stay release 1.4's, so a chip floorplanned for 1.4 takes it
-unchanged. `ID` stays 0x5443_0328.
+unchanged. `ID` stays 0x5443_0328. Main adds a stricter sign-off to release 1.5: the
+top's sign-off holds every SRAM data, address and control pin to the specification's
+0.09 ns, and the SRAM slew report fails where a pin is over it. The layouts are release
+1.5's.
 
 <img src="runs/images/track_core_1_5_run24.png" width="480" alt="track_core, release 1.5">
 
@@ -22,17 +25,19 @@ SRAMs above them.
 
 ## Targets and results
 
-In run 25, `make signoff` on a clean checkout of release 1.5's sources gave **SIGNOFF
-PASS** for `sector_finder` (29 checks) and `track_core` (31 checks), and every project
-check and the exit-criteria summary (39 of 39 criteria) passed. `signoff run --release` passed at both levels: release 1.5 is signed off. The
-figures below are run 24's integration build, whose layouts run 25 rebuilt byte for byte.
+In run 27, `make signoff` on a clean checkout of commit aad792a gave **SIGNOFF PASS** for
+`sector_finder` (29 checks) and `track_core` (31 checks), and every project check and the
+exit-criteria summary (40 of 40 criteria) passed. `signoff run --release` passed at both
+levels, so commit aad792a is signed off, and the commits after it change only documents
+and run records. The figures below are run 24's integration build, whose layouts runs 25
+and 27 rebuilt byte for byte, except where the run column names another.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Standard-cell power, tt, workload (top's own cells + 4 partitions) | 50.5 mW | 48.93 mW (17.18 + 4 x 7.94; release 1.4 59.37) | 24 |
 | Core clock at ss (1.60 V, 100 C), 5% OCV | 11.792 ns | flat setup +0.319 ns (ss), hold +0.085 ns (ff); partition +0.414 / +0.122 ns | 24 |
-| Sign-off, partition / top | SIGNOFF PASS | SIGNOFF PASS, 28 / 30 checks | 24 |
-| Footprint against release 1.4 | DEF and abstract unchanged | 0 differences | 24 |
+| Sign-off, partition / top | SIGNOFF PASS | SIGNOFF PASS, 29 / 31 checks | 27 |
+| Footprint against release 1.4 | DEF and abstract unchanged | 0 differences | 27 |
 | Top die / partition outline | 5.5 mm2 / 345,200 um2 | 5.489 mm2 / 345,180 um2 (587.52 um square) | 24 |
 | Crossings processed | one per 4 cycles, none lost | 4 cycles, 0 lost | 24 |
 | Latency, last quarter to last track word | 18 cycles | 15 cycles | 24 |
@@ -41,7 +46,7 @@ figures below are run 24's integration build, whose layouts run 25 rebuilt byte 
 | Feedback tap against the hit port registers, ss / ff | 250 ps | -9 / -6 ps | 24 |
 | PLL output to a partition clock pin / partition's own tree, ss | 3.8 / 1.8 ns | 3.091 / 1.556 ns | 24 |
 | Slew on clock paths, every tree pin, every corner and mode | 0.45 ns (0.5 ns less 10%) | 0.394 ns | 24 |
-| Slew at the SRAM clock pins, ss | 0.09 ns | 0.080 ns | 24 |
+| Slew at the SRAM data, address, control and clock pins, every corner and mode | 0.09 ns | 0.088 ns (`addr1`, ss), clock pins 0.080 ns | 27 |
 | Clock networks of clock cells, rise against fall at the SRAM clock pins, ss | clock cells only, 0.25 ns | no data cell on any clock network (top 398 clock cells and the mux, partition 131); +0.211 ns | 24 |
 | Spare cells | as planned, within each type's reach | 296 in the partition, 304 at the top, farthest 154 / 619 um against reaches of 160 / 780 um | 24 |
 | Static IR drop, top + partition / PLL supply | 2% + 1% / 2% | 0.371% + 0.005% / 0.057% | 24 |
@@ -101,7 +106,9 @@ checkout, with the make targets and sign-off configurations that the commit hold
     make signoff
 
 Release 1.3 (commit 0ea31a9) holds its change in metal there, with `make sector_off`,
-`make mask-diff` and `make sector-off-mutants`, as that commit's README describes.
+`make mask-diff` and `make sector-off-mutants`, as that commit's README describes. The
+metal-change scripts in `flow/scripts` (`eco_*`) stay in the tree outside the build and CI,
+and run at that commit.
 
 ## Where the rest is
 
