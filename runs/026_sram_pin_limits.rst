@@ -65,9 +65,11 @@ should:
    test $(grep -c " pass$" build/sram_slew_bad/summary.txt) -eq 4
    make: *** [checks.mk:334: sram-slew] Error 1
 
-The exit summary's line, given that failing report, failed with a limit of 0.08 ns and
-refused it with 0.09 ns (``the check ran with a limit of 0.080 ns, not 0.09``); it passed on
-the passing report with 0.088 ns at ``addr1[0]``. The sign-off command's electrical check
+The exit summary's reader of this line, called on its own with that failing report (the
+working build had no other inputs of the summary), failed it with a limit of 0.08 ns and
+refused it with 0.09 ns (``the check ran with a limit of 0.080 ns, not 0.09``). It passed
+the passing report with 0.088 ns at ``addr1[0]``. The whole summary read the line in run
+27. The sign-off command's electrical check
 was not given a bad input, since the project does not test that check.
 
 Run 27: make signoff from a clean checkout
